@@ -1,0 +1,411 @@
+Interface
+=========
+
+bfn is seen from outside through the element stream, eight beam ports, an APB slave and the test pins. This
+chapter gives what a testbench or an integrator can observe at those pins. The number formats and the frame
+schedule behind it are given in the specification (doc/plan.rst).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 6 8 62
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - clk
+     - in
+     - 1
+     -
+     - Core clock, 133 MHz.
+   * - rst_n
+     - in
+     - 1
+     - async
+     - Core reset, active low. Asserted asynchronously, released through a two-stage synchronizer on clk.
+   * - pclk
+     - in
+     - 1
+     -
+     - APB clock, 50 MHz, asynchronous to clk.
+   * - presetn
+     - in
+     - 1
+     - async
+     - APB reset, active low. Asserted asynchronously, released through a two-stage synchronizer on pclk.
+   * - elem_tdata
+     - in
+     - 24
+     - clk
+     - Element sample. I in [11:0], Q in [23:12], both signed two's complement.
+   * - elem_tvalid
+     - in
+     - 1
+     - clk
+     - Sample valid. There is no ready signal, and every valid beat is taken.
+   * - elem_tuser
+     - in
+     - 1
+     - clk
+     - First sample of a frame (sub-channel 0, element 0).
+   * - elem_tlast
+     - in
+     - 1
+     - clk
+     - Last sample of a frame (sub-channel 63, element 15).
+   * - beam_tdata
+     - out
+     - 256
+     - clk
+     - Port p in [32p+31:32p]. I in the low half, Q in the high half, both signed.
+   * - beam_tuser
+     - out
+     - 48
+     - clk
+     - Port p in [6p+5:6p]. Sub-channel of the transfer.
+   * - beam_tvalid
+     - out
+     - 8
+     - clk
+     - Bit p: port p holds a transfer.
+   * - beam_tlast
+     - out
+     - 8
+     - clk
+     - Bit p: the transfer is sub-channel 63.
+   * - beam_tready
+     - in
+     - 8
+     - clk
+     - Bit p: the demodulator on port p takes the transfer.
+   * - apb_paddr
+     - in
+     - 12
+     - pclk
+     - Byte address. Bits [1:0] are ignored.
+   * - apb_psel, apb_penable, apb_pwrite
+     - in
+     - 1 each
+     - pclk
+     - APB control.
+   * - apb_pwdata
+     - in
+     - 32
+     - pclk
+     - Write data.
+   * - apb_prdata
+     - out
+     - 32
+     - pclk
+     - Read data, valid in the cycle in which apb_pready is high.
+   * - apb_pready
+     - out
+     - 1
+     - pclk
+     - Transfer complete.
+   * - apb_pslverr
+     - out
+     - 1
+     - pclk
+     - Transfer refused. The access had no effect, except as noted under core reset.
+   * - scan_clk
+     - in
+     - 1
+     -
+     - Scan clock, 100 MHz, test only.
+   * - test_mode
+     - in
+     - 1
+     - static
+     - Selects the scan clocks and bypasses the reset synchronizers. Low in functional operation.
+   * - scan_en
+     - in
+     - 1
+     - scan
+     - Selects shift (high) or capture (low) for the next 40 ns scan cycle.
+   * - scan_in, scan_out
+     - in, out
+     - 16 each
+     - scan
+     - Chain c in bit c. Chain c belongs to group c/4.
+
+Every output is driven from a register. Inputs are sampled on the rising edge of their clock.
+
+Element stream
+--------------
+
+A frame is 1,024 samples: 64 sub-channels of 16 elements, element index fastest. Sample n of a frame is element
+n mod 16 of sub-channel n / 16. A beat is a cycle with elem_tvalid high, and beats may have gaps of any length.
+
+The receiver checks each frame as it arrives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Beat
+     - Outcome
+   * - elem_tuser high
+     - Starts a new frame at sample 0. A frame still in progress is dropped and counted as malformed.
+   * - elem_tlast high at sample 1,023
+     - The frame is complete and goes to the transform.
+   * - elem_tlast high before sample 1,023
+     - The frame is dropped and counted as malformed. The receiver waits for elem_tuser.
+   * - sample 1,023 without elem_tlast
+     - The frame is dropped and counted as malformed. The receiver waits for elem_tuser.
+   * - any beat without elem_tuser while waiting
+     - The first such beat counts one malformed frame. Further beats are ignored until elem_tuser.
+
+A frame that starts while no committed configuration exists (after rst_n, or after a memory test, and before the
+next commit) is refused. It is counted in REFUSED_COUNT, and every beat up to the next elem_tuser is ignored. Frames
+are also refused while the memory test runs.
+
+Beat elem_tuser with elem_tlast in the same beat is a frame start followed at once by an early elem_tlast, so it
+counts one malformed frame.
+
+Beam ports
+----------
+
+Each accepted frame gives 64 transfers on each of the eight ports, one for every sub-channel, in sub-channel order.
+Port p carries beam MAP.port[p] of the frame, multiplied by that beam's level. beam_tuser is the sub-channel and
+beam_tlast marks sub-channel 63. Two ports may carry the same beam, and each then gets its own copy.
+
+Each port holds one transfer in its output register until beam_tready is high on a rising edge while
+beam_tvalid is high, as AXI4-Stream requires. beam_tvalid never falls without a handshake, except at rst_n.
+
+Transfers are produced one at a time, port 0 to port 7 for each sub-channel, then the next sub-channel. The drain
+waits while the register of the port that it serves next is full, so a slow port slows every port. With every
+port ready a sub-channel takes 8 cycles and a frame 512.
+
+A sub-channel whose data the next frame in the same buffer has begun to overwrite is dropped. Its remaining ports
+get no transfer for it, and DRAIN_DROP_COUNT counts the sub-channel once. With back-to-back frames this happens only
+when the ports take less than one transfer each every 16 cycles on average.
+
+Throughput and latency
+^^^^^^^^^^^^^^^^^^^^^^
+
+With back-to-back frames and every port ready, one 16-beam vector (one sub-channel) is produced every 16 cycles
+in steady state. The last transfer of a frame leaves at most 2,100 cycles after the frame's last element sample
+is taken. The value measured by the workload run is given in the README.
+
+Register map
+------------
+
+The APB slave is 32 bits wide and word addressed. Offsets are byte offsets. Access types are RO (read only),
+RW, WO (write only, reads return 0) and W1C (write 1 to clear).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 8 60
+
+   * - Offset
+     - Name
+     - Type
+     - Content
+   * - 0x000
+     - ID
+     - RO
+     - 0x4246_4E01.
+   * - 0x004
+     - STATUS
+     - RO, W1C
+     - See STATUS fields.
+   * - 0x008
+     - COMMIT
+     - WO
+     - A write requests a commit. Bit 0 (SWAP) set swaps the active and shadow weight macros with it.
+   * - 0x00C
+     - MBIST
+     - RO, WO
+     - Write with bit 0 set starts the memory test. Read: bit 0 RUNNING, bit 1 DONE, bit 2 FAIL.
+   * - 0x010
+     - MBIST_FAIL
+     - RO
+     - Bits [13:0]: failing macros of the last test. See the macro order below.
+   * - 0x014
+     - FRAME_COUNT
+     - RO
+     - Bits [15:0]: accepted frames, wrapping.
+   * - 0x018
+     - MALFORMED_COUNT
+     - RO
+     - Bits [15:0]: frames dropped by the receiver's frame check, wrapping.
+   * - 0x01C
+     - REFUSED_COUNT
+     - RO
+     - Bits [15:0]: frames refused for lack of a committed configuration or during the memory test, wrapping.
+   * - 0x020
+     - DRAIN_DROP_COUNT
+     - RO
+     - Bits [15:0]: sub-channels dropped by the drain, wrapping.
+   * - 0x040
+     - SCALING
+     - RW
+     - Shadow. Bit s set: stage s shifts its results right by one bit.
+   * - 0x044
+     - MAP
+     - RW
+     - Shadow. Bits [4p+3:4p]: the beam that port p carries.
+   * - 0x080 + 4b
+     - LEVEL[b]
+     - RW
+     - Shadow, b = 0 to 15. Bits [15:0]: level of beam b, unsigned, 4,096 is unity.
+   * - 0x400 + 4i
+     - WEIGHT[i]
+     - RW
+     - Shadow weight macro, i = 0 to 255, i = 16g + e for element e and sub-channel group g (sub-channels 4g to
+       4g+3). Bits [15:0] I, bits [31:16] Q, signed, 32,768 is unity.
+
+Unused bits read 0 and are ignored on write. An access to any other offset, a write to an RO register (STATUS
+aside), ends with PSLVERR and has no effect. All registers reset to 0 on rst_n, except WEIGHT, which lives in the
+macros and is not reset.
+
+STATUS fields:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 28 8 54
+
+   * - Bit
+     - Field
+     - Type
+     - Meaning
+   * - 0
+     - COMMIT_PENDING
+     - RO
+     - A commit waits for the next frame start.
+   * - 1
+     - ACTIVE_WEIGHTS
+     - RO
+     - 0: weight_mem0 weights the stream and weight_mem1 is the shadow. 1: the reverse.
+   * - 2
+     - CONFIG_VALID
+     - RO
+     - A committed configuration exists. While 0, frames are refused.
+   * - 8
+     - WEIGHT_SATURATED
+     - W1C
+     - A weighted sample saturated.
+   * - 9
+     - TRANSFORM_SATURATED
+     - W1C
+     - A butterfly result saturated.
+   * - 10
+     - LEVEL_SATURATED
+     - W1C
+     - A levelled beam saturated.
+   * - 11
+     - FRAME_DROPPED
+     - W1C
+     - A frame was malformed or refused, or the drain dropped a sub-channel.
+
+MBIST_FAIL macro order: bit 0 weight_mem0, bit 1 weight_mem1, bit 2 + 4b + n buffer b bank n.
+
+Commits and the shadow set
+--------------------------
+
+SCALING, MAP, LEVEL and the shadow weight macro form the shadow set. A write to COMMIT sets COMMIT_PENDING. At
+the next frame start (an elem_tuser beat that the receiver accepts), or at once when the receiver is not inside a
+frame, the core applies the commit: it copies SCALING, MAP and LEVEL into the frame's configuration, swaps the
+weight macros if SWAP was set, sets CONFIG_VALID and clears COMMIT_PENDING. The frame that starts with that beat,
+and every frame after it until the next commit, is processed with the new configuration. A frame dropped after
+its start keeps the commit for the next frame.
+
+Each frame carries its own copy of the configuration from its start to its last transfer, so a commit can follow
+every frame, and a slow drain never mixes two frames' levels or map.
+
+Requests that meet
+^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Write to SCALING, MAP or LEVEL while COMMIT_PENDING or RUNNING
+     - PSLVERR, no effect.
+   * - Read of SCALING, MAP or LEVEL while COMMIT_PENDING
+     - Returns the shadow value.
+   * - WEIGHT read or write while COMMIT_PENDING or RUNNING
+     - PSLVERR, no effect.
+   * - COMMIT write while COMMIT_PENDING or RUNNING
+     - PSLVERR, no effect.
+   * - MBIST start while COMMIT_PENDING or RUNNING
+     - PSLVERR, no effect.
+   * - COMMIT write in the same cycle as a frame start reaches the core
+     - The order is free: the commit applies to that frame or to the next one, never to part of a frame.
+   * - Commit with SWAP
+     - The macro that was active becomes the shadow, so software must write the whole table before the next
+       commit with SWAP.
+   * - Frame start while COMMIT_PENDING and CONFIG_VALID is 0
+     - The commit applies at once, when the write reaches the core, because the receiver is not inside a frame.
+
+Memory test
+-----------
+
+A write to MBIST with bit 0 set starts the memory test, unless a commit is pending or a test runs. The core clears
+CONFIG_VALID and DONE, sets RUNNING, abandons every frame in flight, waits until the transform and drain pipelines
+are empty, and runs a March C- test (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0) with data 0x0000_0000 and
+0xFFFF_FFFF on all 14 macros in parallel, through the macros' BIST pins. The two-port banks are tested twice, through
+port A and then through port B. A transfer already in a beam port register stays there until taken.
+
+When the test ends, RUNNING falls, DONE rises, FAIL is set if any macro failed, and MBIST_FAIL shows which. The test
+takes about 5,200 core cycles. The weights and buffers are destroyed, so frames are refused until the next commit,
+and software must rewrite the weights first.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect
+   * - rst_n alone
+     - Frames in flight are lost and beam_tvalid falls. The shadow set (weights aside), every frame
+       configuration, COMMIT_PENDING, the counters, the sticky bits and the memory test are cleared,
+       CONFIG_VALID is 0 and weight_mem0 is active. Frames are refused until the first commit after release.
+       While the core is in reset, and until the APB bridge has seen it leave reset, every APB access ends
+       with PSLVERR. An access whose request was in flight when rst_n fell also ends with PSLVERR. A weight
+       write among such accesses may have reached the macro. Nothing else that such an access asked for takes
+       effect after the reset.
+   * - presetn alone
+     - The APB bridge holds PREADY low and accepts no transfer until its release, and then takes a transfer
+       already in its access phase. The core keeps running on its committed configuration. An access whose
+       request was in flight when presetn fell either takes effect exactly as issued or not at all, and the
+       bridge starts no new request until the core has finished it.
+
+A reset ends at the second rising edge of its own clock after the pin rises. The first cycle after reset is the
+cycle that starts at that edge. An elem_tuser beat in that cycle is seen by the receiver (it is refused, because
+no configuration exists). One cycle earlier it is lost, and the frame is counted as malformed at its next beat.
+An APB transfer whose access phase is under way in the first pclk cycle after presetn's release is taken.
+
+APB timing
+^^^^^^^^^^
+
+Every access is carried to the core over a four-phase handshake and waits with PREADY low until the core answers.
+A typical access takes 8 to 10 pclk cycles from its setup phase. An access refused by the bridge itself (core in
+reset) ends after one wait state.
+
+Test
+----
+
+While test_mode is low the scan clock generator is held, and the group clocks do not run. When test_mode rises, the
+generator counts rising edges of scan_clk. test_mode must rise at least 10 ns before the first edge that is counted.
+group_clk0 first rises on the second counted edge, and groups 1, 2 and 3 on the third, fourth and fifth. This
+40 ns pattern of four slots then repeats.
+
+The generator samples scan_en at each slot 3 edge (and at the first counted edge). The sample sets the scan enable
+of every chain and clock gate for the next 40 ns cycle. In a shift cycle, group G clocks once in slot G. In a
+capture cycle, all four groups clock once, together, in slot 2. The tester therefore applies scan_in of chain c and
+strobes scan_out of chain c around the edge of group c/4, and changes scan_en once per 40 ns cycle, at least 16 ns
+before the slot 3 edge.
+
+In both scan modes the reset synchronizers are bypassed, so rst_n and presetn act directly, and the macros are
+held disabled. The scan description in the hand-off views gives each chain's group, length and register order.

@@ -1,0 +1,299 @@
+Specification
+=============
+
+bfn is the receive beamformer and beam-to-port switch of one polarization. It weights the 16 element samples of
+each sub-channel with a complex element weight, forms 16 beams with a 16-point FFT across the elements, scales
+each beam by its level and sends eight chosen beams to eight demodulator ports. It is one flat level in IHP
+SG13G2, clocked at 133 MHz, with 14 SRAM macros. What is seen at the ports and registers is given in the interface
+chapter (doc/interface.rst).
+
+Data flow
+---------
+
+.. code-block:: text
+
+   elem_* -> elem_rx -> weight_unit -> fill ----+
+                           |                    |       three frame buffers,
+                  weight_mem0, weight_mem1      +---->  4 two-port banks each  <---> fft_engine <---> butterfly x2
+                                                                |
+                                                           drain_unit -> beam_* (8 ports)
+   apb_* -> apb_bridge ==handshake==> config_regs (shadow set, frame tags, commit, status, counters)
+                                      mbist_ctrl -> BIST pins of all 14 macros
+
+Frames of 64 sub-channels by 16 elements rotate through three buffers. One buffer fills, one is transformed in
+place, and one drains. Each buffer is four two-port banks of 256 words.
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Quantity
+     - Format
+     - Notes
+   * - Element sample (I, Q)
+     - 12-bit signed
+     - Integer units. Full scale is -2,048 to 2,047.
+   * - Weight (I, Q)
+     - 16-bit signed
+     - 32,768 is unity, so 32,767 is the largest gain.
+   * - Buffer word (I, Q)
+     - 16-bit signed
+     - Same units as the samples, which leaves four bits for the growth of a 16-point transform.
+   * - Twiddle (I, Q)
+     - 12-bit signed
+     - 2,048 is unity, and +1 is stored as 2,047.
+   * - Level
+     - 16-bit unsigned
+     - 4,096 is unity.
+   * - Port word (I, Q)
+     - 16-bit signed
+     - I in bits [15:0], Q in bits [31:16].
+
+Rounding and saturation
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Every narrowing by a right shift of n bits rounds half up: r = (x + 2^(n-1)) >> n with an arithmetic shift, and
+r = x for n = 0. The result then saturates to the 16-bit range -32,768 to 32,767. Each saturation sets the sticky
+status bit of its unit. Intermediate sums and products are kept at full width.
+
+Weighting
+^^^^^^^^^
+
+Sample x of element e in sub-channel k is multiplied by weight w = WEIGHT[16 (k / 4) + e] of the active macro:
+
+.. code-block:: text
+
+   y.i = sat16(round((x.i * w.i - x.q * w.q) >> 15))
+   y.q = sat16(round((x.i * w.q + x.q * w.i) >> 15))
+
+Transform
+^^^^^^^^^
+
+The 16-point transform is radix-2 decimation in frequency in four stages s = 0 to 3. Stage s pairs position e with
+e + D, for every e whose bit D is clear, where D = 8 >> s. With a the word at e, b the word at e + D and c the
+scaling bit of stage s (SCALING bit s of the frame's configuration):
+
+.. code-block:: text
+
+   t = (e mod D) << s
+   word[e]     = sat16(round((a + b) >> c))
+   word[e + D] = sat16(round(((a - b) * W[t]) >> (11 + c)))
+
+where (a - b) * W is the full complex product. The twiddles W[t] = round(2,048 exp(-j 2 pi t / 16)), with +1
+stored as 2,047, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - t
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - I
+     - 2047
+     - 1892
+     - 1448
+     - 784
+     - 0
+     - -784
+     - -1448
+     - -1892
+   * - Q
+     - 0
+     - -784
+     - -1448
+     - -1892
+     - -2048
+     - -1892
+     - -1448
+     - -784
+
+After stage 3 position p holds beam bitrev4(p), where beam b = sum over e of y[e] exp(-j 2 pi e b / 16), scaled by
+2 to the power of minus the number of scaling bits set.
+
+Twiddle width
+^^^^^^^^^^^^^
+
+The paper on FFT beamformers for MEO satellites (section III.B.3) relates the SNR of a quantized twiddle to its width
+as roughly 6b + 1.72 dB, the usual 6.02 dB a bit. The samples are 12 bits wide, so their own quantization limits the
+beams to about 74 dB. A 12-bit twiddle gives about the same figure, so the twiddle error stays at the level of the
+input's own noise, and a wider one would cost multiplier area for no gain. The reference model measures the SNR of
+the transform against a double-precision one for complex Gaussian inputs at several twiddle widths. Its figures,
+from ``python3 model/bfn_model.py --snr``, are recorded in the verification chapter of the README.
+
+Level and map
+^^^^^^^^^^^^^
+
+Port p carries beam b = MAP.port[p] with level L = LEVEL[b] of the frame:
+
+.. code-block:: text
+
+   out.i = sat16(round((beam.i * L) >> 12))
+   out.q = sat16(round((beam.q * L) >> 12))
+
+Frame schedule
+--------------
+
+With back-to-back frames the frame period is 1,024 cycles. Accepted frame n fills buffer n mod 3.
+
+- Fill: one weighted sample a cycle, written through port B.
+- Transform: starts when the fill's last write has landed, W cycles after the last sample. The four stages of 256
+  cycles run stage-major. In each cycle both butterfly units take one butterfly each from the same sub-channel. The
+  engine issues for exactly 1,024 cycles with no bubble, and its tail of L cycles overlaps the next frame's first
+  cycles, which read another buffer. Every write-back carries its buffer number.
+- Drain: starts after the frame's last write-back. For each sub-channel it reads the eight mapped beams, port 0 to
+  port 7, one a cycle, and waits while the register of the port that it serves is full.
+- A sub-channel is dropped when the fill of the next frame in its buffer has reached it (the receiver's sample
+  count of that fill is at least 16 times the sub-channel number). The check is made before every read, with the
+  receiver's count, which leads the writes by W cycles.
+
+Each frame carries a configuration tag (scaling, levels, map). There are four tags, used by accepted frames in
+turn, so a tag is rewritten only after its frame has fully drained or been dropped. The transform reads its frame's
+scaling, and every drain read takes its level and port number from its frame's tag and carries them down the drain
+pipeline. When frame n completes, the next tag is loaded with a copy of frame n's tag. A commit applied at the next
+frame start overwrites that copy with the shadow set.
+
+Latency
+^^^^^^^
+
+The latency from a frame's last element sample to its last port transfer is W + 1,024 + L + 512 + D with every port
+ready, where W, L and D are the weighting, engine and drain pipeline depths. The RTL gives W = 6, L = 12 and D = 4,
+so about 1,560 cycles against the limit of 2,100. Sinks that take one transfer every 16 cycles add about 512. A
+transform read of a row in stage s+1 comes at least 252 cycles after its write in stage s, so L must stay below
+240.
+
+Bank mapping
+------------
+
+Element e (4 bits) of sub-channel k (6 bits) is stored in bank {e[3]^e[2], e[1]^e[0]} at row {k, e[3], e[1]}.
+Stage s pairs e with e ^ D, D = 8 >> s. The second butterfly unit takes the pair offset by E, with E = 2 in stages 0
+and 1 and E = 8 in stages 2 and 3. The four operands {x, x^D, x^E, x^D^E} then lie in four different banks in every
+stage, and because results return to the same rows the four writes do too. Port A of every bank reads (transform,
+drain, memory test) and port B writes (fill, transform, memory test), so each bank sees at most one read and one
+write a cycle. With one butterfly unit the two operands of a pair always lie in two banks.
+
+Every macro read-data bit goes into a register at the macro's pin edge with no logic before it, because read data
+arrives 5.3 to 5.5 ns after the clock at the slow corner.
+
+Configuration and commit
+------------------------
+
+All configuration lives in the clk domain. The APB bridge keeps none: it forwards every access over one four-phase
+request and acknowledge handshake, and the APB transfer waits with PREADY low until the core answers with read data
+or an error. Commit, refusal while pending, and the tags are described in the interface chapter.
+
+Crossing protocol
+^^^^^^^^^^^^^^^^^
+
+The bridge's address, write data and direction registers have no reset and are loaded only when a new request
+starts, with request and acknowledge both low, so an APB reset cannot change an access that the core is about to
+take. The core samples them two clk cycles after the synchronized request rises, and holds its read data and error
+flag stable from before its acknowledge rises until the request falls.
+
+rst_n sets a core flag asynchronously. While it is set the core ignores the request, and the bridge ends every
+access with PSLVERR. The bridge acknowledges the flag, over a second four-phase handshake, only with its own request
+low, and the core clears the flag on that acknowledge. A request that was in flight when rst_n fell therefore can
+never execute after the reset.
+
+Resets
+------
+
+rst_n resets the clk domain and presetn the pclk domain. Both are asserted asynchronously and released through a
+two-stage synchronizer in their own domain. In the scan modes the synchronizers are bypassed. The effect of each
+reset alone is given in the interface chapter.
+
+Memory test
+-----------
+
+mbist_ctrl drives all 14 macros in parallel through their BIST pins, from each bank port's own registers. Each bank
+port compares its own read data and keeps a fail flag. Before BIST_EN changes, and after, every macro stays idle for
+one cycle, as the macro's datasheet requires.
+
+Scan
+----
+
+Scan is full, with clock gating. There are 16 chains in four groups of four, and chain c belongs to group c/4. Each
+group's registers in both domains are clocked through a clock multiplexer that selects clk or pclk in functional
+mode and group_clkG in the scan modes. Every macro is clocked through the multiplexer of its bank port's group and is
+held disabled in the scan modes.
+
+Clocks and modes
+^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Clock
+     - Source
+     - Period
+     - Use
+   * - clk
+     - port
+     - 7.518 ns
+     - datapath, memory test, macros
+   * - pclk
+     - port
+     - 20 ns
+     - APB bridge, asynchronous to clk
+   * - scan_clk
+     - port
+     - 10 ns
+     - scan clock generator
+   * - group_clk0 to 3
+     - scan clock gates
+     - 40 ns
+     - chain groups in the scan modes
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 52
+
+   * - Mode
+     - test_mode
+     - scan enable
+     - Clocks timed
+   * - func
+     - 0
+     - 0
+     - clk, pclk, and scan_clk at the generator alone
+   * - shift
+     - 1
+     - 1
+     - scan_clk, group_clk0 to 3, staggered by 10 ns
+   * - capture
+     - 1
+     - free
+     - scan_clk, group_clk0 to 3, all in slot 2
+
+The generator is a two-stage start register, a two-bit slot counter and the scan enable register on scan_clk, and
+one clock gate a group. It is cleared while test_mode is low. The slot sequence and the sampling of scan_en are
+given in the interface chapter. Because scan_en is sampled once a cycle at slot 3, and the scan enable reaches every
+register before the next slot 0, the change between staggered shift and aligned capture is an ordinary timed path
+from the slot 3 edge to the next edges of the four groups.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Use
+   * - weight_mem0, weight_mem1
+     - RM_IHPSG13_1P_256x32_c2_bm_bist (417 x 119 um)
+     - active and shadow weights
+   * - buffer0_bank0 to buffer2_bank3
+     - RM_IHPSG13_2P_256x32_c2_bm_bist (703 x 137 um)
+     - three frame buffers of four banks
+
+A_DLY and B_DLY are tied to 1 and the bit masks to all ones.

@@ -1,0 +1,39 @@
+include = "signoff/bfn.limits.toml"
+name = "bfn-shift"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/bfn/base/1_2_yosys.v"
+def = "build/flow/results/ihp-sg13g2/bfn/base/6_final.def"
+gds = "build/flow/results/ihp-sg13g2/bfn/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bfn_shift.sdc"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bfn_func.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/bfn_capture.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace plain ones after the floorplan and the chains are stitched after global placement"
+
+# power and drop while shifting random scan data
+
+[power]
+mode = "shift"
+workload = "test=scan"

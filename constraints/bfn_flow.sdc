@@ -1,0 +1,85 @@
+source /opt/signoff/sdc.tcl
+
+# The flow times functional and shift clocks together, with test_mode and scan_en free, so that one pass of repair
+# serves both: shift hold on the short chain hops and the scan enable tree. Sign-off times each mode on its own.
+
+# functional clocks
+create_clock -name clk -period 7.518 [get_ports clk]
+create_clock -name pclk -period 20.0 [get_ports pclk]
+
+# scan clocks, staggered as in shift
+create_clock -name scan_clk -period 10.0 [get_ports scan_clk]
+foreach group {0 1 2 3} {
+    set first [expr {2 * $group + 1}]
+    create_generated_clock -name group_clk$group -source [get_ports scan_clk] \
+        -edges [list $first [expr {$first + 1}] [expr {$first + 8}]] \
+        [get_pins u_scan_clock_gen.group_gate_$group.u_cell/GCLK]
+}
+
+# test_mode selects one set or the other at every clock multiplexer
+set_clock_groups -logically_exclusive -group {clk pclk} -group {scan_clk group_clk0 group_clk1 group_clk2 group_clk3}
+
+set_clock_uncertainty -setup 0.2 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# element stream
+set core_outside [at_mean_arrival clk]
+set_input_delay {*}$core_outside -max 3.0 [get_ports {elem_tdata* elem_tvalid elem_tuser elem_tlast}]
+set_input_delay {*}$core_outside -min 0.0 [get_ports {elem_tdata* elem_tvalid elem_tuser elem_tlast}]
+
+# beam ports
+set_input_delay {*}$core_outside -max 3.75 [get_ports beam_tready*]
+set_input_delay {*}$core_outside -min 0.0 [get_ports beam_tready*]
+set_output_delay {*}$core_outside -max 3.75 [get_ports {beam_tdata* beam_tuser* beam_tvalid* beam_tlast*}]
+set_output_delay {*}$core_outside -min 0.0 [get_ports {beam_tdata* beam_tuser* beam_tvalid* beam_tlast*}]
+
+# register bus
+set apb_outside [at_mean_arrival pclk]
+set_input_delay {*}$apb_outside -max 9.0 [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}]
+set_input_delay {*}$apb_outside -min 0.0 [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}]
+set_output_delay {*}$apb_outside -max 9.0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_output_delay {*}$apb_outside -min 0.0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
+
+# resets
+# both are asynchronous and enter only their own two-stage synchronizers, so one period of their clock bounds them
+set_max_delay -ignore_clock_latency 7.518 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency 20.0 -from [get_ports presetn]
+set_false_path -hold -from [get_ports presetn]
+
+# crossings between clk and pclk
+# request, acknowledge and the reset flag pass two-stage synchronizers, and address, data and read data are held stable
+# for two destination cycles before they are sampled, so one destination period bounds every path
+set_max_delay -ignore_clock_latency 7.518 -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 20.0 -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# scan enable and test mode
+# scan_en is loaded once in four scan_clk cycles, at slot 3
+set_input_delay -clock scan_clk -max 16.0 [get_ports scan_en]
+set_input_delay -clock scan_clk -min 0.0 [get_ports scan_en]
+set_multicycle_path -setup 4 -from [get_ports scan_en]
+set_multicycle_path -hold 3 -from [get_ports scan_en]
+set_false_path -from [get_ports test_mode]
+
+# scan chains
+foreach group {0 1 2 3} {
+    foreach chain [list [expr {4 * $group}] [expr {4 * $group + 1}] [expr {4 * $group + 2}] [expr {4 * $group + 3}]] {
+        set_input_delay -clock group_clk$group -max 16.0 [get_ports "scan_in\[$chain\]"]
+        set_input_delay -clock group_clk$group -min 0.0 [get_ports "scan_in\[$chain\]"]
+        set_output_delay -clock group_clk$group -max 16.0 [get_ports "scan_out\[$chain\]"]
+        set_output_delay -clock group_clk$group -min 0.0 [get_ports "scan_out\[$chain\]"]
+    }
+}

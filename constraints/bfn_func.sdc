@@ -1,0 +1,63 @@
+source /opt/signoff/sdc.tcl
+
+# clocks
+create_clock -name clk -period 7.518 [get_ports clk]
+create_clock -name pclk -period 20.0 [get_ports pclk]
+
+# the scan clock generator stays held while test_mode is low, but its registers still need a clock
+create_clock -name scan_clk -period 10.0 [get_ports scan_clk]
+
+set_clock_uncertainty -setup 0.2 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# functional mode
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# element stream
+set core_outside [at_mean_arrival clk]
+set_input_delay {*}$core_outside -max 3.0 [get_ports {elem_tdata* elem_tvalid elem_tuser elem_tlast}]
+set_input_delay {*}$core_outside -min 0.0 [get_ports {elem_tdata* elem_tvalid elem_tuser elem_tlast}]
+
+# beam ports
+set_input_delay {*}$core_outside -max 3.75 [get_ports beam_tready*]
+set_input_delay {*}$core_outside -min 0.0 [get_ports beam_tready*]
+set_output_delay {*}$core_outside -max 3.75 [get_ports {beam_tdata* beam_tuser* beam_tvalid* beam_tlast*}]
+set_output_delay {*}$core_outside -min 0.0 [get_ports {beam_tdata* beam_tuser* beam_tvalid* beam_tlast*}]
+
+# register bus
+set apb_outside [at_mean_arrival pclk]
+set_input_delay {*}$apb_outside -max 9.0 [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}]
+set_input_delay {*}$apb_outside -min 0.0 [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}]
+set_output_delay {*}$apb_outside -max 9.0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_output_delay {*}$apb_outside -min 0.0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
+
+# resets
+# both are asynchronous and enter only their own two-stage synchronizers, so one period of their clock bounds them
+set_max_delay -ignore_clock_latency 7.518 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency 20.0 -from [get_ports presetn]
+set_false_path -hold -from [get_ports presetn]
+
+# crossings between clk and pclk
+# request, acknowledge and the reset flag pass two-stage synchronizers, and address, data and read data are held stable
+# for two destination cycles before they are sampled, so one destination period bounds every path
+set_max_delay -ignore_clock_latency 7.518 -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 20.0 -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# scan outputs
+# the chain ends carry no functional data, and their timing is held in the shift and capture modes
+set_false_path -to [get_ports scan_out*]

@@ -1,0 +1,80 @@
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+
+# design
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = bfn
+export DESIGN_NICKNAME = bfn
+export NUM_CORES ?= 8
+
+# macros, taken from the kit in place
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+
+# corners, macro views last
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+
+# synthesis
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/bfn_flow.sdc
+BUILD ?= build
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/$(BUILD)/synth/bfn.v
+export DONT_USE_CELLS += sg13g2_IOPad*
+
+# floorplan
+# The outline is set here alone, and the floorplan, pin and grid scripts derive every position from the die.
+export BLOCK_WIDTH = 2080
+export BLOCK_HEIGHT = 1560
+export BLOCK_MARGIN = 10
+export DIE_AREA = 0 0 $(BLOCK_WIDTH) $(BLOCK_HEIGHT)
+export CORE_AREA = $(BLOCK_MARGIN) $(BLOCK_MARGIN) $(shell expr $(BLOCK_WIDTH) - $(BLOCK_MARGIN)) $(shell expr $(BLOCK_HEIGHT) - $(BLOCK_MARGIN))
+export CHANNEL_HEIGHTS = 190 340 190
+export UTILIZATION_TARGET = 0.56
+export UTILIZATION_TOLERANCE = 0.03
+export MACRO_HALO = 10
+export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
+export SCAN_ENABLE_NET = scan_enable
+export SCAN_CLOCK_PORT = scan_clk
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/supply_pins.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export PIN_HORIZONTAL_LAYERS = Metal3 Metal5
+export PIN_VERTICAL_LAYERS = Metal2 Metal4
+export IO_PLACER_H = $(PIN_HORIZONTAL_LAYERS)
+export IO_PLACER_V = $(PIN_VERTICAL_LAYERS)
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export SCAN_CHAIN_COUNT = 16
+export SCAN_GROUP_COUNT = 4
+export SCAN_CLOCK_MUX_PATTERNS = clock_mux_core_ clock_mux_apb_
+export SCAN_SYNC_FIRST_STAGE = *sync*stage_0*
+export SCAN_CHAINS_FILE = $(RESULTS_DIR)/scan_chains.txt
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# clock tree
+# Ports are timed against the built tree, so repair waits for the hook.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC = $(SDC_FILE)
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+# Hold into the macros needs the extra margin at the fast corner.
+export HOLD_SLACK_MARGIN = 0.1
+
+# routing and fill
+# Decap cells break rule M1.b of the kit, so fill uses filler cells alone.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -1,0 +1,1778 @@
+`timescale 1ns/1ps
+
+module bfn_tb;
+
+  // register map
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_STATUS = 12'h004;
+  localparam logic [11:0] ADDR_COMMIT = 12'h008;
+  localparam logic [11:0] ADDR_MBIST = 12'h00C;
+  localparam logic [11:0] ADDR_MBIST_FAIL = 12'h010;
+  localparam logic [11:0] ADDR_FRAME_COUNT = 12'h014;
+  localparam logic [11:0] ADDR_MALFORMED_COUNT = 12'h018;
+  localparam logic [11:0] ADDR_REFUSED_COUNT = 12'h01C;
+  localparam logic [11:0] ADDR_DRAIN_DROP_COUNT = 12'h020;
+  localparam logic [11:0] ADDR_SCALING = 12'h040;
+  localparam logic [11:0] ADDR_MAP = 12'h044;
+  localparam logic [11:0] ADDR_LEVEL = 12'h080;
+  localparam logic [11:0] ADDR_WEIGHT = 12'h400;
+  localparam logic [31:0] ID_VALUE = 32'h4246_4E01;
+
+  // case data sizes
+  localparam int MAX_FRAMES = 16;
+  localparam int MAX_TABLES = 8;
+  localparam int MAX_CONFIGS = 16;
+  localparam int MAX_JOBS = 80;
+  localparam int CONFIG_WORDS = 18;
+  localparam int MAX_SCOREBOARD = 48;
+
+  // expected outcome of an access
+  localparam int EXPECT_OK = 0;
+  localparam int EXPECT_ERROR = 1;
+  localparam int EXPECT_EITHER = 2;
+
+  // stream commands
+  localparam int STREAM_GOOD = 0;
+  localparam int STREAM_EARLY_TLAST = 1;
+  localparam int STREAM_NO_TUSER = 2;
+  localparam int STREAM_NO_TLAST = 3;
+  localparam int STREAM_PARTIAL = 4;
+  localparam int STREAM_TUSER_TLAST = 5;
+  localparam int STREAM_IDLE = 6;
+
+  // receiver states of the bench's model
+  localparam int RX_WAITING = 0;
+  localparam int RX_FRAME = 1;
+  localparam int RX_IGNORING = 2;
+  localparam int RX_REFUSING = 3;
+
+  // ready patterns
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_NEVER = 1;
+  localparam int READY_ONE_IN_16 = 2;
+  localparam int READY_RANDOM = 3;
+
+  // scoreboard modes
+  localparam int SB_STRICT = 0;
+  localparam int SB_DROPS = 1;
+  localparam int SB_CLOSED = 2;
+
+  // Inputs change 1 ns after the edge that launches them, as from registers outside the block, so that no
+  // input races a clock through the block's clock multiplexers in a simulation without delays.
+  localparam real INPUT_DELAY_NS = 1.0;
+
+  // clocks
+  real clk_period_ns = 7.518;
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic scan_clk = 1'b0;
+  bit clk_enable = 1'b1;
+  bit pclk_enable = 1'b1;
+  bit scan_clk_enable = 1'b0;
+  longint cycle = 0;
+
+  // design inputs
+  logic rst_n = 1'b0;
+  logic presetn = 1'b0;
+  logic [23:0] elem_tdata = '0;
+  logic elem_tvalid = 1'b0;
+  logic elem_tuser = 1'b0;
+  logic elem_tlast = 1'b0;
+  logic [7:0] beam_tready = '0;
+  logic [11:0] apb_paddr = '0;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [31:0] apb_pwdata = '0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+
+  // values for the inputs after the next edge
+  logic [23:0] next_elem_tdata = '0;
+  logic next_elem_tvalid = 1'b0;
+  logic next_elem_tuser = 1'b0;
+  logic next_elem_tlast = 1'b0;
+  logic [7:0] next_beam_tready = '0;
+  logic [11:0] next_apb_paddr = '0;
+  logic next_apb_psel = 1'b0;
+  logic next_apb_penable = 1'b0;
+  logic next_apb_pwrite = 1'b0;
+  logic [31:0] next_apb_pwdata = '0;
+
+  // design outputs
+  logic [255:0] beam_tdata;
+  logic [47:0] beam_tuser;
+  logic [7:0] beam_tvalid;
+  logic [7:0] beam_tlast;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic [15:0] scan_out;
+
+  bfn dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pclk(pclk),
+    .presetn(presetn),
+    .elem_tdata(elem_tdata),
+    .elem_tvalid(elem_tvalid),
+    .elem_tuser(elem_tuser),
+    .elem_tlast(elem_tlast),
+    .beam_tdata(beam_tdata),
+    .beam_tuser(beam_tuser),
+    .beam_tvalid(beam_tvalid),
+    .beam_tlast(beam_tlast),
+    .beam_tready(beam_tready),
+    .apb_paddr(apb_paddr),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .scan_clk(scan_clk),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // case data
+  logic [31:0] counts [0:3];
+  logic [23:0] samples [0:MAX_FRAMES*1024-1];
+  logic [31:0] weights [0:MAX_TABLES*256-1];
+  logic [31:0] configs [0:MAX_CONFIGS*CONFIG_WORDS-1];
+  logic [31:0] jobs [0:MAX_JOBS*4-1];
+  logic [31:0] beams [0:MAX_JOBS*512-1];
+  int frame_total = 0;
+  int table_total = 0;
+  int config_total = 0;
+  int job_total = 0;
+
+  // run control
+  string test_name = "";
+  int errors = 0;
+  real deadline_ns = 3.0e6;
+
+  // register model
+  logic [31:0] shadow_scaling = '0;
+  logic [31:0] shadow_map = '0;
+  logic [31:0] shadow_level [0:15];
+  logic [31:0] macro_word [0:511];
+  bit macro_known [0:511];
+  bit active_macro = 1'b0;
+  bit config_valid = 1'b0;
+  bit commit_pending = 1'b0;
+  bit pending_swap = 1'b0;
+  int committed_config = -1;
+  bit mbist_running = 1'b0;
+  bit mbist_done = 1'b0;
+  bit core_in_reset = 1'b1;
+  bit core_release_window = 1'b0;
+  bit [3:0] sticky = '0;
+  int model_frames = 0;
+  int model_starts = 0;
+  int model_malformed = 0;
+  int model_refused = 0;
+  int model_drops = 0;
+  longint pending_change_cycle = -1000;
+
+  // receiver model
+  int rx_state = RX_WAITING;
+  int rx_count = 0;
+  int rx_frame = 0;
+  int rx_config = -1;
+  int rx_table = -1;
+  int frames_started = 0;
+  int beats_driven = 0;
+  longint rx_blind_through = 0;
+
+  // stream driver
+  typedef struct packed {
+    int kind;
+    int frame;
+    int cut;
+    int pause_at;
+    int pause_length;
+    int gap_percent;
+  } stream_command_t;
+  stream_command_t stream_queue [$];
+  bit stream_busy = 1'b0;
+  bit stream_abort = 1'b0;
+
+  // ready drivers
+  int ready_mode [0:7];
+  int ready_phase [0:7];
+  int ready_percent = 100;
+
+  // scoreboard
+  int sb_count = 0;
+  int sb_job [0:MAX_SCOREBOARD-1];
+  int sb_mode [0:MAX_SCOREBOARD-1];
+  longint sb_last_sample [0:MAX_SCOREBOARD-1];
+  longint sb_done_cycle [0:MAX_SCOREBOARD-1];
+  int sb_ports_done [0:MAX_SCOREBOARD-1];
+  bit sb_delivered [0:MAX_SCOREBOARD*512-1];
+  longint sb_load [0:MAX_SCOREBOARD*512-1];
+  int sb_mode_next = SB_STRICT;
+  int port_frame [0:7];
+  int port_sub [0:7];
+  longint worst_latency = 0;
+  longint last_checked_load = -1;
+  int transfers_seen = 0;
+
+  // port monitor state
+  bit monitor_valid [0:7];
+  bit monitor_ready [0:7];
+  logic [31:0] monitor_data [0:7];
+  logic [5:0] monitor_user [0:7];
+  bit monitor_last [0:7];
+  longint monitor_fresh [0:7];
+
+  // APB requests
+  localparam int REQUEST_RAW = 0;
+  localparam int REQUEST_WRITE = 1;
+  localparam int REQUEST_READ = 2;
+  bit apb_abort_on_reset = 1'b1;
+  bit request_pending = 1'b0;
+  int request_kind = REQUEST_RAW;
+  bit request_write = 1'b0;
+  logic [11:0] request_address = '0;
+  logic [31:0] request_data = '0;
+  logic [31:0] reply_data = '0;
+  bit reply_error = 1'b0;
+  bit reply_aborted = 1'b0;
+  bit reply_taken = 1'b0;
+  int reply_waits = 0;
+
+  // reporting
+
+  task automatic fail(input string message);
+    errors++;
+    $display("BENCH FAIL [%0t] %s: %s", $time, test_name, message);
+    if (errors >= 20) begin
+      $display("BENCH FAIL too many errors");
+      $finish;
+    end
+  endtask
+
+  task automatic finish_run();
+    $display("run %s: %0d clk cycles, %0d transfers checked, %0d errors", test_name, cycle, transfers_seen, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  endtask
+
+  // clocks
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", clk_period_ns))
+      $display("clk period %0.3f ns", clk_period_ns);
+    forever begin
+      #(clk_period_ns / 2.0);
+      clk = clk_enable ? ~clk : 1'b0;
+    end
+  end
+
+  initial begin
+    #4.321;
+    forever begin
+      #10.0;
+      pclk = pclk_enable ? ~pclk : 1'b0;
+    end
+  end
+
+  initial begin
+    #1.7;
+    forever begin
+      #5.0;
+      scan_clk = scan_clk_enable ? ~scan_clk : 1'b0;
+    end
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // input drive
+  always @(posedge clk) begin
+    #(INPUT_DELAY_NS);
+    elem_tdata = next_elem_tdata;
+    elem_tvalid = next_elem_tvalid;
+    elem_tuser = next_elem_tuser;
+    elem_tlast = next_elem_tlast;
+    beam_tready = next_beam_tready;
+  end
+
+  always @(posedge pclk) begin
+    #(INPUT_DELAY_NS);
+    apb_paddr = next_apb_paddr;
+    apb_psel = next_apb_psel;
+    apb_penable = next_apb_penable;
+    apb_pwrite = next_apb_pwrite;
+    apb_pwdata = next_apb_pwdata;
+  end
+
+  // watchdog
+
+  initial begin
+    #1;
+    while ($realtime < deadline_ns)
+      #1000;
+    fail($sformatf("watchdog: run still going at %0.0f ns", $realtime));
+    finish_run();
+  end
+
+  // case lookup
+
+  function automatic int find_table(input bit macro);
+    for (int t = 0; t < table_total; t++) begin
+      bit same = 1'b1;
+      for (int i = 0; i < 256; i++) begin
+        if (!macro_known[macro * 256 + i] || macro_word[macro * 256 + i] !== weights[t * 256 + i]) begin
+          same = 1'b0;
+          break;
+        end
+      end
+      if (same)
+        return t;
+    end
+    return -1;
+  endfunction
+
+  function automatic int find_shadow_config();
+    for (int c = 0; c < config_total; c++) begin
+      bit same = (configs[c * CONFIG_WORDS] == (shadow_scaling & 32'hF)) && (configs[c * CONFIG_WORDS + 1] == shadow_map);
+      for (int b = 0; b < 16; b++)
+        if (configs[c * CONFIG_WORDS + 2 + b] != (shadow_level[b] & 32'hFFFF))
+          same = 1'b0;
+      if (same)
+        return c;
+    end
+    return -1;
+  endfunction
+
+  function automatic int find_job(input int frame, input int weight_table, input int configuration);
+    for (int j = 0; j < job_total; j++)
+      if (jobs[4 * j] == frame && jobs[4 * j + 1] == weight_table && jobs[4 * j + 2] == configuration)
+        return j;
+    return -1;
+  endfunction
+
+  // register model
+
+  function automatic bit pending_or_running();
+    return commit_pending || mbist_running;
+  endfunction
+
+  function automatic bit pending_sensitive(input logic [11:0] address);
+    logic [11:0] word = {address[11:2], 2'b00};
+    return word == ADDR_COMMIT || word == ADDR_MBIST || word == ADDR_SCALING || word == ADDR_MAP || word >= ADDR_LEVEL;
+  endfunction
+
+  function automatic bit valid_address(input logic [11:0] address);
+    logic [11:0] word = {address[11:2], 2'b00};
+    if (word <= ADDR_DRAIN_DROP_COUNT || word == ADDR_SCALING || word == ADDR_MAP)
+      return 1'b1;
+    if (word >= ADDR_LEVEL && word < ADDR_LEVEL + 64)
+      return 1'b1;
+    return word >= ADDR_WEIGHT && word < ADDR_WEIGHT + 1024;
+  endfunction
+
+  function automatic int expected_write_error(input logic [11:0] address, input logic [31:0] data);
+    logic [11:0] word = {address[11:2], 2'b00};
+    if (core_in_reset)
+      return EXPECT_ERROR;
+    if (core_release_window)
+      return EXPECT_EITHER;
+    if (!valid_address(address))
+      return EXPECT_ERROR;
+    if (word == ADDR_ID || word == ADDR_MBIST_FAIL || (word >= ADDR_FRAME_COUNT && word <= ADDR_DRAIN_DROP_COUNT))
+      return EXPECT_ERROR;
+    if (word == ADDR_SCALING || word == ADDR_MAP || (word >= ADDR_LEVEL && word < ADDR_LEVEL + 64) || word >= ADDR_WEIGHT)
+      return pending_or_running() ? EXPECT_ERROR : EXPECT_OK;
+    if (word == ADDR_COMMIT)
+      return pending_or_running() ? EXPECT_ERROR : EXPECT_OK;
+    if (word == ADDR_MBIST && data[0])
+      return pending_or_running() ? EXPECT_ERROR : EXPECT_OK;
+    return EXPECT_OK;
+  endfunction
+
+  function automatic int expected_read_error(input logic [11:0] address);
+    logic [11:0] word = {address[11:2], 2'b00};
+    if (core_in_reset)
+      return EXPECT_ERROR;
+    if (core_release_window)
+      return EXPECT_EITHER;
+    if (!valid_address(address))
+      return EXPECT_ERROR;
+    if (word >= ADDR_WEIGHT)
+      return pending_or_running() ? EXPECT_ERROR : EXPECT_OK;
+    return EXPECT_OK;
+  endfunction
+
+  // value a read returns; known is clear where the model cannot tell
+  function automatic logic [31:0] expected_read_data(input logic [11:0] address, output bit known);
+    logic [11:0] word = {address[11:2], 2'b00};
+    int index;
+    known = 1'b1;
+    case (word)
+      ADDR_ID: return ID_VALUE;
+      ADDR_STATUS: return {20'b0, sticky, 5'b0, config_valid, active_macro, commit_pending};
+      ADDR_COMMIT: return '0;
+      ADDR_MBIST: return {29'b0, 1'b0, mbist_done, mbist_running};
+      ADDR_MBIST_FAIL: return '0;
+      ADDR_FRAME_COUNT: return model_frames & 32'hFFFF;
+      ADDR_MALFORMED_COUNT: return model_malformed & 32'hFFFF;
+      ADDR_REFUSED_COUNT: return model_refused & 32'hFFFF;
+      ADDR_DRAIN_DROP_COUNT: return model_drops & 32'hFFFF;
+      ADDR_SCALING: return shadow_scaling & 32'hF;
+      ADDR_MAP: return shadow_map;
+      default: ;
+    endcase
+    if (word >= ADDR_LEVEL && word < ADDR_LEVEL + 64)
+      return shadow_level[4'((word - ADDR_LEVEL) >> 2)] & 32'hFFFF;
+    index = (active_macro ? 0 : 256) + ((word - ADDR_WEIGHT) >> 2);
+    known = macro_known[index];
+    return macro_word[index];
+  endfunction
+
+  function automatic void clear_core_model();
+    shadow_scaling = '0;
+    shadow_map = '0;
+    for (int b = 0; b < 16; b++)
+      shadow_level[b] = '0;
+    active_macro = 1'b0;
+    config_valid = 1'b0;
+    commit_pending = 1'b0;
+    pending_swap = 1'b0;
+    committed_config = -1;
+    mbist_running = 1'b0;
+    mbist_done = 1'b0;
+    sticky = '0;
+    model_frames = 0;
+    model_starts = 0;
+    model_malformed = 0;
+    model_refused = 0;
+    model_drops = 0;
+    rx_state = RX_WAITING;
+    rx_count = 0;
+  endfunction
+
+  function automatic void apply_commit();
+    committed_config = find_shadow_config();
+    if (pending_swap)
+      active_macro = ~active_macro;
+    config_valid = 1'b1;
+    commit_pending = 1'b0;
+    pending_swap = 1'b0;
+    pending_change_cycle = cycle;
+  endfunction
+
+  // effect of an access that the design completed without error
+  function automatic void apply_write(input logic [11:0] address, input logic [31:0] data);
+    logic [11:0] word = {address[11:2], 2'b00};
+    if (word == ADDR_STATUS)
+      sticky = sticky & ~data[11:8];
+    else if (word == ADDR_COMMIT) begin
+      commit_pending = 1'b1;
+      pending_swap = data[0];
+      pending_change_cycle = cycle;
+      if (rx_state != RX_FRAME)
+        apply_commit();
+    end
+    else if (word == ADDR_MBIST && data[0]) begin
+      mbist_running = 1'b1;
+      mbist_done = 1'b0;
+      config_valid = 1'b0;
+      for (int i = 0; i < 512; i++)
+        macro_known[i] = 1'b0;
+      if (rx_state == RX_FRAME)
+        rx_state = RX_WAITING;
+    end
+    else if (word == ADDR_SCALING)
+      shadow_scaling = data;
+    else if (word == ADDR_MAP)
+      shadow_map = data;
+    else if (word >= ADDR_LEVEL && word < ADDR_LEVEL + 64)
+      shadow_level[4'((word - ADDR_LEVEL) >> 2)] = data;
+    else if (word >= ADDR_WEIGHT) begin
+      macro_word[(active_macro ? 0 : 256) + ((word - ADDR_WEIGHT) >> 2)] = data;
+      macro_known[(active_macro ? 0 : 256) + ((word - ADDR_WEIGHT) >> 2)] = 1'b1;
+    end
+  endfunction
+
+  // receiver model, called for every beat that the driver puts on the stream
+
+  function automatic void model_beat(input bit tuser, input bit tlast, input int frame);
+    // a beat sampled before the design's reset has ended is lost
+    if (cycle <= rx_blind_through)
+      return;
+    if (tuser) begin
+      if (rx_state == RX_FRAME) begin
+        model_malformed++;
+        sticky[3] = 1'b1;
+      end
+      frames_started++;
+      if (!config_valid || mbist_running) begin
+        model_refused++;
+        sticky[3] = 1'b1;
+        rx_state = RX_REFUSING;
+        return;
+      end
+      if (commit_pending)
+        apply_commit();
+      model_starts++;
+      rx_state = RX_FRAME;
+      rx_count = 0;
+      rx_frame = frame;
+      rx_config = committed_config;
+      rx_table = find_table(active_macro);
+    end
+    else if (rx_state == RX_WAITING) begin
+      model_malformed++;
+      sticky[3] = 1'b1;
+      rx_state = RX_IGNORING;
+      return;
+    end
+    else if (rx_state != RX_FRAME)
+      return;
+    else
+      rx_count++;
+
+    if (tlast && rx_count == 1023)
+      accept_frame();
+    else if (tlast || rx_count == 1023) begin
+      model_malformed++;
+      sticky[3] = 1'b1;
+      rx_state = RX_WAITING;
+    end
+  endfunction
+
+  function automatic void accept_frame();
+    int job = find_job(rx_frame, rx_table, rx_config);
+    rx_state = RX_WAITING;
+    model_frames++;
+    if (job < 0) begin
+      errors++;
+      $display("BENCH FAIL [%0t] %s: no expected data for frame %0d with weight table %0d and configuration %0d",
+               $time, test_name, rx_frame, rx_table, rx_config);
+      return;
+    end
+    if (sb_count >= MAX_SCOREBOARD) begin
+      errors++;
+      $display("BENCH FAIL [%0t] %s: scoreboard full", $time, test_name);
+      return;
+    end
+    sb_job[sb_count] = job;
+    sb_mode[sb_count] = sb_mode_next;
+    sb_last_sample[sb_count] = cycle + 1;
+    sb_done_cycle[sb_count] = -1;
+    sb_ports_done[sb_count] = 0;
+    for (int i = 0; i < 512; i++) begin
+      sb_delivered[sb_count * 512 + i] = 1'b0;
+      sb_load[sb_count * 512 + i] = -1;
+    end
+    sticky[2:0] = sticky[2:0] | jobs[4 * job + 3][2:0];
+    sb_count++;
+  endfunction
+
+  // element stream driver
+
+  task automatic drive_beat(input int frame, input int index, input bit tuser, input bit tlast);
+    next_elem_tvalid <= 1'b1;
+    next_elem_tdata <= samples[frame * 1024 + index];
+    next_elem_tuser <= tuser;
+    next_elem_tlast <= tlast;
+    beats_driven++;
+    model_beat(tuser, tlast, frame);
+  endtask
+
+  task automatic drive_idle();
+    next_elem_tvalid <= 1'b0;
+    next_elem_tuser <= 1'b0;
+    next_elem_tlast <= 1'b0;
+    next_elem_tdata <= 24'($urandom);
+  endtask
+
+  task automatic run_command(input stream_command_t command);
+    int length = 1024;
+    bit first = 1'b1;
+    if (command.kind == STREAM_IDLE) begin
+      for (int i = 0; i < command.cut; i++) begin
+        if (!first)
+          @(posedge clk);
+        first = 1'b0;
+        drive_idle();
+      end
+      return;
+    end
+    if (command.kind == STREAM_EARLY_TLAST || command.kind == STREAM_PARTIAL)
+      length = command.cut;
+    if (command.kind == STREAM_TUSER_TLAST)
+      length = 1;
+    for (int n = 0; n < length; n++) begin
+      bit tuser = (n == 0) && (command.kind != STREAM_NO_TUSER);
+      bit tlast = (n == length - 1) && (command.kind == STREAM_GOOD || command.kind == STREAM_EARLY_TLAST
+                                        || command.kind == STREAM_NO_TUSER || command.kind == STREAM_TUSER_TLAST);
+      if (n == command.pause_at) begin
+        for (int i = 0; i < command.pause_length; i++) begin
+          if (!first)
+            @(posedge clk);
+          first = 1'b0;
+          drive_idle();
+        end
+      end
+      if (command.gap_percent > 0) begin
+        while (($urandom % 100) < command.gap_percent) begin
+          if (!first)
+            @(posedge clk);
+          first = 1'b0;
+          drive_idle();
+        end
+      end
+      if (!first)
+        @(posedge clk);
+      first = 1'b0;
+      if (stream_abort) begin
+        drive_idle();
+        return;
+      end
+      drive_beat(command.frame, n, tuser, tlast);
+    end
+  endtask
+
+  initial begin
+    forever begin
+      @(posedge clk);
+      if (stream_abort) begin
+        stream_queue.delete();
+        drive_idle();
+      end
+      else if (stream_queue.size() == 0) begin
+        stream_busy = 1'b0;
+        drive_idle();
+      end
+      else begin
+        automatic stream_command_t command = stream_queue.pop_front();
+        stream_busy = 1'b1;
+        run_command(command);
+      end
+    end
+  end
+
+  task automatic send(input int kind, input int frame, input int cut = 0, input int pause_at = -1,
+                      input int pause_length = 0, input int gap_percent = 0);
+    stream_command_t command;
+    command.kind = kind;
+    command.frame = frame;
+    command.cut = cut;
+    command.pause_at = pause_at;
+    command.pause_length = pause_length;
+    command.gap_percent = gap_percent;
+    stream_busy = 1'b1;
+    stream_queue.push_back(command);
+  endtask
+
+  task automatic wait_stream_idle();
+    while (stream_busy || stream_queue.size() != 0)
+      @(posedge clk);
+    @(posedge clk);
+  endtask
+
+  task automatic wait_frames_started(input int count);
+    while (frames_started < count)
+      @(posedge clk);
+  endtask
+
+  // ready drivers
+
+  always @(posedge clk) begin
+    logic [7:0] ready;
+    for (int p = 0; p < 8; p++) begin
+      case (ready_mode[p])
+        READY_ALWAYS: ready[p] = 1'b1;
+        READY_NEVER: ready[p] = 1'b0;
+        READY_ONE_IN_16: ready[p] = ((cycle + 1 + ready_phase[p]) % 16) == 0;
+        default: ready[p] = ($urandom % 100) < ready_percent;
+      endcase
+    end
+    next_beam_tready <= ready;
+  end
+
+  task automatic set_ready(input int mode);
+    for (int p = 0; p < 8; p++) begin
+      ready_mode[p] = mode;
+      ready_phase[p] = 0;
+    end
+  endtask
+
+  // port monitors
+
+  function automatic logic [31:0] expected_word(input int frame, input int subchannel, input int port);
+    return beams[sb_job[frame] * 512 + subchannel * 8 + port];
+  endfunction
+
+  function automatic void frame_port_done(input int frame, input longint when);
+    sb_ports_done[frame]++;
+    if (when > sb_done_cycle[frame])
+      sb_done_cycle[frame] = when;
+  endfunction
+
+  // transfers are produced one at a time, port 0 to 7 for each sub-channel
+  function automatic void check_production_order(input int frame);
+    for (int i = 0; i < 512; i++) begin
+      if (!sb_delivered[frame * 512 + i])
+        continue;
+      if (sb_load[frame * 512 + i] <= last_checked_load) begin
+        errors++;
+        $display("BENCH FAIL [%0t] %s: frame %0d sub-channel %0d port %0d loaded at cycle %0d, not after the transfer before it (cycle %0d)",
+                 $time, test_name, frame, i / 8, i % 8, sb_load[frame * 512 + i], last_checked_load);
+        return;
+      end
+      last_checked_load = sb_load[frame * 512 + i];
+    end
+  endfunction
+
+  function automatic void complete_frame(input int frame);
+    longint latency = sb_done_cycle[frame] - sb_last_sample[frame];
+    check_production_order(frame);
+    if (latency > worst_latency)
+      worst_latency = latency;
+    if (sb_mode[frame] == SB_STRICT && latency > 2100) begin
+      errors++;
+      $display("BENCH FAIL [%0t] %s: frame %0d took %0d cycles from its last sample to its last transfer (limit 2,100)",
+               $time, test_name, frame, latency);
+    end
+  endfunction
+
+  function automatic void take_transfer(input int port, input logic [31:0] data, input int subchannel, input bit last,
+                                        input longint fresh);
+    int frame = port_frame[port];
+    int found = -1;
+    transfers_seen++;
+    if (last !== (subchannel == 63)) begin
+      errors++;
+      $display("BENCH FAIL [%0t] %s: port %0d sub-channel %0d has tlast %0b", $time, test_name, port, subchannel, last);
+    end
+    if (frame >= sb_count) begin
+      errors++;
+      $display("BENCH FAIL [%0t] %s: port %0d transfer (sub-channel %0d, data %08h) with no frame expected",
+               $time, test_name, port, subchannel, data);
+      return;
+    end
+    if (sb_mode[frame] == SB_STRICT) begin
+      if (subchannel != port_sub[port] || data !== expected_word(frame, port_sub[port], port)) begin
+        errors++;
+        $display("BENCH FAIL [%0t] %s: port %0d frame %0d: expected sub-channel %0d data %08h, got sub-channel %0d data %08h",
+                 $time, test_name, port, frame, port_sub[port], expected_word(frame, port_sub[port], port), subchannel, data);
+      end
+      found = frame;
+    end
+    else begin
+      // a dropped sub-channel leaves a gap: find the frame by its data
+      for (int f = frame; f < sb_count && found < 0; f++) begin
+        if ((f > frame || subchannel >= port_sub[port]) && data === expected_word(f, subchannel, port))
+          found = f;
+        if (sb_mode[f] == SB_STRICT)
+          break;
+      end
+      if (found >= 0 && sb_mode[found] == SB_STRICT && subchannel != 0) begin
+        errors++;
+        $display("BENCH FAIL [%0t] %s: port %0d skipped into frame %0d at sub-channel %0d", $time, test_name, port, found, subchannel);
+      end
+      if (found < 0) begin
+        errors++;
+        $display("BENCH FAIL [%0t] %s: port %0d sub-channel %0d data %08h matches no frame in flight",
+                 $time, test_name, port, subchannel, data);
+        return;
+      end
+      while (port_frame[port] < found) begin
+        frame_port_done(port_frame[port], cycle);
+        if (sb_ports_done[port_frame[port]] == 8)
+          complete_frame(port_frame[port]);
+        port_frame[port]++;
+      end
+      port_sub[port] = subchannel;
+    end
+    sb_delivered[found * 512 + subchannel * 8 + port] = 1'b1;
+    sb_load[found * 512 + subchannel * 8 + port] = fresh;
+    port_sub[port]++;
+    if (port_sub[port] == 64) begin
+      port_sub[port] = 0;
+      port_frame[port]++;
+      frame_port_done(found, cycle);
+      if (sb_ports_done[found] == 8)
+        complete_frame(found);
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    for (int p = 0; p < 8; p++) begin
+      automatic bit valid = beam_tvalid[p];
+      automatic bit ready = beam_tready[p];
+      automatic logic [31:0] data = beam_tdata[32 * p +: 32];
+      automatic logic [5:0] user = beam_tuser[6 * p +: 6];
+      automatic bit last = beam_tlast[p];
+      if (!rst_n || test_mode) begin
+        monitor_valid[p] = 1'b0;
+        monitor_ready[p] = 1'b0;
+        continue;
+      end
+
+      // a transfer is held until taken
+      if (monitor_valid[p] && !monitor_ready[p]) begin
+        if (!valid)
+          fail($sformatf("port %0d dropped tvalid without a handshake", p));
+        else if (data !== monitor_data[p] || user !== monitor_user[p] || last !== monitor_last[p])
+          fail($sformatf("port %0d changed its transfer while not taken", p));
+      end
+      if (valid && (!monitor_valid[p] || monitor_ready[p]))
+        monitor_fresh[p] = cycle;
+      if (valid && ready)
+        take_transfer(p, data, int'(user), last, monitor_fresh[p]);
+      monitor_valid[p] = valid;
+      monitor_ready[p] = ready;
+      monitor_data[p] = data;
+      monitor_user[p] = user;
+      monitor_last[p] = last;
+    end
+  end
+
+  // every expected transfer delivered
+  function automatic bit drained();
+    for (int p = 0; p < 8; p++)
+      if (port_frame[p] < sb_count)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic wait_drained(input int limit_cycles = 6000);
+    longint start = cycle;
+    while (!drained()) begin
+      @(posedge clk);
+      if (cycle - start > limit_cycles) begin
+        fail($sformatf("frames not drained after %0d cycles (ports at frame %0d/%0d sub-channel %0d/%0d of %0d frames)",
+                       limit_cycles, port_frame[0], port_frame[7], port_sub[0], port_sub[7], sb_count));
+        return;
+      end
+    end
+  endtask
+
+  // frames whose drain may drop sub-channels: a dropped sub-channel reaches ports 0 to j-1 and no other
+  task automatic close_drop_frames(output int dropped);
+    dropped = 0;
+    for (int f = 0; f < sb_count; f++) begin
+      if (sb_mode[f] != SB_DROPS)
+        continue;
+      for (int k = 0; k < 64; k++) begin
+        int reached = 0;
+        bit prefix = 1'b1;
+        while (reached < 8 && sb_delivered[f * 512 + k * 8 + reached])
+          reached++;
+        for (int p = reached; p < 8; p++)
+          if (sb_delivered[f * 512 + k * 8 + p])
+            prefix = 1'b0;
+        if (!prefix)
+          fail($sformatf("frame %0d sub-channel %0d reached a port after a port that it skipped", f, k));
+        if (reached < 8)
+          dropped++;
+      end
+      sb_mode[f] = SB_CLOSED;
+    end
+    for (int p = 0; p < 8; p++) begin
+      port_frame[p] = sb_count;
+      port_sub[p] = 0;
+    end
+  endtask
+
+  // frames lost to a reset or a memory test: what was delivered is a prefix of the production order,
+  // less at most the last transfer of each port when a reset clears the port registers
+  task automatic abandon_frames(input bit registers_lost);
+    for (int f = 0; f < sb_count; f++) begin
+      int reached [0:7];
+      int produced = 0;
+      bit complete = 1'b1;
+      if (sb_mode[f] == SB_CLOSED)
+        continue;
+      for (int p = 0; p < 8; p++) begin
+        reached[p] = port_frame[p] > f ? 64 : (port_frame[p] == f ? port_sub[p] : 0);
+        if (reached[p] != 64)
+          complete = 1'b0;
+      end
+      sb_mode[f] = SB_CLOSED;
+      if (complete)
+        continue;
+      for (int p = 0; p < 8; p++)
+        if (reached[p] > 0 && (reached[p] - 1) * 8 + p + 1 > produced)
+          produced = (reached[p] - 1) * 8 + p + 1;
+      for (int p = 0; p < 8; p++) begin
+        int should = produced > p ? (produced - p + 7) / 8 : 0;
+        if (reached[p] != should && !(registers_lost && reached[p] == should - 1))
+          fail($sformatf("abandoned frame %0d: port %0d delivered %0d sub-channels, not a prefix of the drain order (%0d transfers)",
+                         f, p, reached[p], produced));
+      end
+      $display("frame %0d abandoned after %0d of its 512 transfers", f, produced);
+    end
+    for (int p = 0; p < 8; p++) begin
+      port_frame[p] = sb_count;
+      port_sub[p] = 0;
+    end
+  endtask
+
+  // APB master
+
+  task automatic apb_cycle(input bit write_access, input logic [11:0] address, input logic [31:0] data,
+                           output logic [31:0] read_data, output bit error, output bit aborted, output int waits);
+    aborted = 1'b0;
+    waits = 0;
+    read_data = '0;
+    error = 1'b0;
+    @(posedge pclk);
+    next_apb_psel <= 1'b1;
+    next_apb_penable <= 1'b0;
+    next_apb_pwrite <= write_access;
+    next_apb_paddr <= address;
+    next_apb_pwdata <= data;
+    @(posedge pclk);
+    next_apb_penable <= 1'b1;
+    forever begin
+      @(posedge pclk or negedge presetn);
+      if (!presetn && apb_abort_on_reset) begin
+        aborted = 1'b1;
+        break;
+      end
+      if (!pclk)
+        continue;
+      if (apb_pready === 1'b1) begin
+        read_data = apb_prdata;
+        error = apb_pslverr;
+        break;
+      end
+      waits++;
+      if (waits > 200 && presetn) begin
+        fail($sformatf("APB %s of %03h not answered in 200 cycles", write_access ? "write" : "read", address));
+        aborted = 1'b1;
+        break;
+      end
+    end
+    next_apb_psel <= 1'b0;
+    next_apb_penable <= 1'b0;
+  endtask
+
+  task automatic check_outcome(input string what, input logic [11:0] address, input bit error, input int expected);
+    if (expected == EXPECT_ERROR && !error)
+      fail($sformatf("%s of %03h completed, PSLVERR expected", what, address));
+    if (expected == EXPECT_OK && error)
+      fail($sformatf("%s of %03h ended with PSLVERR", what, address));
+  endtask
+
+  // one process makes every access, so that its checks are compiled once
+  task automatic serve_request();
+    int expected;
+    longint start = cycle;
+    bit known;
+    logic [31:0] expected_data;
+    if (request_kind == REQUEST_WRITE)
+      expected = expected_write_error(request_address, request_data);
+    else
+      expected = expected_read_error(request_address);
+    apb_cycle(request_write, request_address, request_data, reply_data, reply_error, reply_aborted, reply_waits);
+    reply_taken = !reply_error && !reply_aborted;
+    if (reply_aborted || request_kind == REQUEST_RAW)
+      return;
+    if (request_kind == REQUEST_WRITE) begin
+      if (pending_change_cycle >= start && expected != EXPECT_EITHER && pending_sensitive(request_address))
+        fail($sformatf("bench schedule: write of %03h overlapped a commit taking effect", request_address));
+      check_outcome("write", request_address, reply_error, expected);
+      if (reply_taken)
+        apply_write(request_address, request_data);
+    end
+    else begin
+      check_outcome("read", request_address, reply_error, expected);
+      expected_data = expected_read_data(request_address, known);
+      if (!reply_error && expected == EXPECT_OK && known && reply_data !== expected_data)
+        fail($sformatf("read of %03h returned %08h, expected %08h", request_address, reply_data, expected_data));
+    end
+  endtask
+
+  initial begin
+    forever begin
+      wait (request_pending);
+      serve_request();
+      request_pending = 1'b0;
+    end
+  end
+
+  task automatic apb_call(input int kind, input bit write_access, input logic [11:0] address, input logic [31:0] data);
+    if (request_pending)
+      fail("two APB accesses at once in the bench");
+    request_kind = kind;
+    request_write = write_access;
+    request_address = address;
+    request_data = data;
+    request_pending = 1'b1;
+    wait (!request_pending);
+  endtask
+
+  task automatic apb_transfer(input bit write_access, input logic [11:0] address, input logic [31:0] data,
+                              output logic [31:0] read_data, output bit error, output bit aborted, output int waits);
+    apb_call(REQUEST_RAW, write_access, address, data);
+    read_data = reply_data;
+    error = reply_error;
+    aborted = reply_aborted;
+    waits = reply_waits;
+  endtask
+
+  // write through the register model; taken says whether the design took it
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data, output bit taken);
+    apb_call(REQUEST_WRITE, 1'b1, address, data);
+    taken = reply_taken;
+  endtask
+
+  task automatic write(input logic [11:0] address, input logic [31:0] data);
+    apb_call(REQUEST_WRITE, 1'b1, address, data);
+  endtask
+
+  // read checked against the register model
+  task automatic read(input logic [11:0] address);
+    apb_call(REQUEST_READ, 1'b0, address, '0);
+  endtask
+
+  task automatic raw_read(input logic [11:0] address, output logic [31:0] value, output bit error);
+    apb_call(REQUEST_RAW, 1'b0, address, '0);
+    value = reply_data;
+    error = reply_error;
+  endtask
+
+  task automatic load_table(input int weight_table, input int first = 0, input int count = 256);
+    for (int i = first; i < first + count; i++)
+      write(ADDR_WEIGHT + 12'(4 * i), weights[weight_table * 256 + i]);
+  endtask
+
+  task automatic write_config(input int configuration);
+    write(ADDR_SCALING, configs[configuration * CONFIG_WORDS]);
+    write(ADDR_MAP, configs[configuration * CONFIG_WORDS + 1]);
+    for (int b = 0; b < 16; b++)
+      write(ADDR_LEVEL + 12'(4 * b), configs[configuration * CONFIG_WORDS + 2 + b]);
+  endtask
+
+  task automatic commit(input bit swap);
+    write(ADDR_COMMIT, {31'b0, swap});
+  endtask
+
+  // configuration for the next frame, written while the current one fills
+  task automatic commit_during_frame(input int frame_start, input int configuration, input bit swap);
+    wait_frames_started(frame_start);
+    repeat (8) @(posedge clk);
+    if (commit_pending)
+      fail("commit still pending when the next configuration is written");
+    read(ADDR_STATUS);
+    write_config(configuration);
+    commit(swap);
+    if (frames_started != frame_start)
+      fail($sformatf("bench schedule: commit for frame %0d finished after it started", frame_start));
+  endtask
+
+  // counters and status at a quiet point
+  task automatic check_registers(input bit frame_count_either = 1'b0);
+    logic [31:0] value;
+    bit error;
+    read(ADDR_STATUS);
+    read(ADDR_MALFORMED_COUNT);
+    read(ADDR_REFUSED_COUNT);
+    read(ADDR_DRAIN_DROP_COUNT);
+    read(ADDR_MBIST);
+    if (!frame_count_either)
+      read(ADDR_FRAME_COUNT);
+    else begin
+      // frames that started and then failed the frame check may count as accepted or not
+      raw_read(ADDR_FRAME_COUNT, value, error);
+      if (error || (value != (model_frames & 32'hFFFF) && value != (model_starts & 32'hFFFF)))
+        fail($sformatf("FRAME_COUNT %0d, expected %0d complete or %0d started frames", value, model_frames, model_starts));
+      else
+        $display("FRAME_COUNT %0d counts %s frames", value, value == model_frames ? "complete" : "started");
+    end
+  endtask
+
+  // resets
+
+  task automatic reset_both();
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    core_in_reset = 1'b1;
+    clear_core_model();
+    repeat (4) @(posedge pclk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    @(negedge pclk);
+    presetn = 1'b1;
+    repeat (4) @(posedge pclk);
+    core_in_reset = 1'b0;
+    core_release_window = 1'b1;
+    repeat (40) @(posedge pclk);
+    core_release_window = 1'b0;
+  endtask
+
+  task automatic assert_core_reset();
+    rst_n = 1'b0;
+    rx_blind_through = 64'h7FFF_FFFF_FFFF_FFFF;
+    core_in_reset = 1'b1;
+    stream_abort = 1'b1;
+    clear_core_model();
+  endtask
+
+  // the design's reset ends at the second rising clk edge after rst_n rises
+  task automatic release_core_reset();
+    @(negedge clk);
+    rst_n = 1'b1;
+    rx_blind_through = cycle;
+    stream_abort = 1'b0;
+    core_in_reset = 1'b0;
+    core_release_window = 1'b1;
+  endtask
+
+  task automatic settle_core_release();
+    repeat (40) @(posedge pclk);
+    core_release_window = 1'b0;
+  endtask
+
+  // start of every functional run: weights and configuration committed with a swap
+  task automatic start_up(input int weight_table, input int configuration);
+    reset_both();
+    read(ADDR_ID);
+    read(ADDR_STATUS);
+    load_table(weight_table);
+    write_config(configuration);
+    commit(1'b1);
+    read(ADDR_STATUS);
+  endtask
+
+  // runs
+
+  task automatic run_workload();
+    longint first_ns;
+    longint vector_total;
+    deadline_ns = 1.0e6;
+    start_up(0, 0);
+    for (int f = 0; f < 8; f++)
+      send(STREAM_GOOD, f);
+    wait_frames_started(2);
+    first_ns = longint'($realtime);
+    wait_stream_idle();
+    $display("FIGURE power_start_ns %0d", first_ns);
+    $display("FIGURE power_end_ns %0d", longint'($realtime));
+    wait_drained();
+    check_registers();
+
+    // steady state from the third frame on
+    vector_total = sb_done_cycle[7] - sb_done_cycle[1];
+    $display("FIGURE vector_cycles %0d", (vector_total + 6 * 64 - 1) / (6 * 64));
+    $display("FIGURE latency_cycles %0d", worst_latency);
+    for (int f = 0; f < 8; f++)
+      $display("frame %0d: last transfer %0d cycles after its last sample", f, sb_done_cycle[f] - sb_last_sample[f]);
+  endtask
+
+  task automatic run_commits();
+    deadline_ns = 1.2e6;
+    set_ready(READY_RANDOM);
+    ready_percent = 70;
+    start_up(0, 1);
+    load_table(1);
+    for (int f = 0; f < 8; f++)
+      send(STREAM_GOOD, f);
+    for (int f = 1; f < 8; f++)
+      commit_during_frame(f, f + 1, f == 2);
+    wait_stream_idle();
+    wait_drained();
+
+    // the macro that was active before the swap is now the shadow
+    if (active_macro != 1'b0)
+      fail("bench model: weight_mem0 should be active after two swaps");
+    for (int i = 0; i < 256; i += 17)
+      read(ADDR_WEIGHT + 12'(4 * i));
+    check_registers();
+  endtask
+
+  task automatic run_backpressure();
+    int dropped;
+    deadline_ns = 1.8e6;
+    start_up(0, 1);
+
+    // one transfer in 16 cycles on every port, with a new configuration on the first frames
+    set_ready(READY_ONE_IN_16);
+    for (int f = 0; f < 8; f++)
+      send(STREAM_GOOD, f);
+    for (int f = 1; f < 5; f++)
+      commit_during_frame(f, f + 1, 1'b0);
+    wait_stream_idle();
+    wait_drained(4000);
+    $display("FIGURE slow_sink_latency_cycles %0d", worst_latency);
+    for (int f = 0; f < 8; f++)
+      $display("frame %0d: last transfer %0d cycles after its last sample", f, sb_done_cycle[f] - sb_last_sample[f]);
+
+    // at exactly the frame rate the drain must keep up, so the latency may not creep from frame to frame
+    if (sb_done_cycle[7] - sb_last_sample[7] > sb_done_cycle[0] - sb_last_sample[0] + 16)
+      fail($sformatf("the drain falls behind at one transfer in 16 cycles: latency grew from %0d to %0d cycles over 8 frames",
+                     sb_done_cycle[0] - sb_last_sample[0], sb_done_cycle[7] - sb_last_sample[7]));
+    check_registers();
+
+    // port 3 stalls in mid-drain while frames keep coming; frames that end after it recovers lose nothing
+    set_ready(READY_ALWAYS);
+    sb_mode_next = SB_DROPS;
+    for (int f = 0; f < 8; f++)
+      send(STREAM_GOOD, (f + 5) % 8);
+    wait_frames_started(10);
+    while (port_frame[3] < 9 || port_sub[3] < 10)
+      @(posedge clk);
+    ready_mode[3] = READY_NEVER;
+    repeat (1500) @(posedge clk);
+    ready_mode[3] = READY_ALWAYS;
+    sb_mode_next = SB_STRICT;
+    wait_stream_idle();
+    wait_drained();
+    close_drop_frames(dropped);
+    model_drops += dropped;
+    if (dropped > 0)
+      sticky[3] = 1'b1;
+    $display("%0d sub-channels dropped while port 3 stalled", dropped);
+    if (dropped == 0)
+      fail("the stalled port caused no drop");
+    check_registers();
+
+    // sticky bit clears on a write of one
+    write(ADDR_STATUS, 32'h0000_0800);
+    read(ADDR_STATUS);
+  endtask
+
+  task automatic run_pending();
+    deadline_ns = 1.2e6;
+    start_up(0, 1);
+
+    // register map
+    read(ADDR_ID);
+    read(ADDR_ID + 12'h2);
+    read(ADDR_COMMIT);
+    read(ADDR_MBIST);
+    read(ADDR_MBIST_FAIL);
+    for (int address = 'h24; address < 'h40; address += 4)
+      read(12'(address));
+    read(12'h048);
+    read(12'h07C);
+    read(12'h0C0);
+    read(12'h3FC);
+    write(ADDR_ID, 32'h1234_5678);
+    write(ADDR_MBIST_FAIL, 32'hFFFF_FFFF);
+    write(ADDR_FRAME_COUNT, 32'h1);
+    write(ADDR_MALFORMED_COUNT, 32'h1);
+    write(ADDR_REFUSED_COUNT, 32'h1);
+    write(ADDR_DRAIN_DROP_COUNT, 32'h1);
+    write(12'h0C4, 32'h1);
+    write(12'h034, 32'h1);
+    read(ADDR_ID);
+    write(ADDR_SCALING, 32'hFFFF_FFF5);
+    read(ADDR_SCALING);
+    write(ADDR_MAP, 32'hFEDC_BA98);
+    read(ADDR_MAP);
+    write(ADDR_LEVEL + 12'h3C, 32'hABCD_1234);
+    read(ADDR_LEVEL + 12'h3C);
+    write(ADDR_WEIGHT + 12'h3FD, 32'h0102_0304);
+    read(ADDR_WEIGHT + 12'h3FC);
+    write(ADDR_WEIGHT + 12'h014, 32'h1357_9BDF);
+    read(ADDR_WEIGHT + 12'h014);
+    write(ADDR_MBIST, 32'h0000_0000);
+    read(ADDR_MBIST);
+    write(ADDR_STATUS, 32'hFFFF_FFFF);
+    read(ADDR_STATUS);
+    check_registers();
+
+    // a commit held pending by a frame that pauses in its middle
+    send(STREAM_GOOD, 0, 0, 500, 3500);
+    send(STREAM_GOOD, 1);
+    send(STREAM_GOOD, 2);
+    wait_frames_started(1);
+    write_config(2);
+    while (beats_driven < 500)
+      @(posedge clk);
+    commit(1'b0);
+    if (!commit_pending)
+      fail("bench schedule: the commit did not stay pending");
+    read(ADDR_STATUS);
+    write(ADDR_WEIGHT + 12'h014, 32'h2468_ACE0);
+    read(ADDR_WEIGHT + 12'h014);
+    write(ADDR_LEVEL + 12'h8, 32'h0000_7777);
+    write(ADDR_MAP, 32'h0123_4567);
+    write(ADDR_SCALING, 32'h0000_000F);
+    read(ADDR_SCALING);
+    read(ADDR_MAP);
+    read(ADDR_LEVEL + 12'h8);
+    write(ADDR_COMMIT, 32'h1);
+    write(ADDR_MBIST, 32'h1);
+    read(ADDR_MBIST);
+    read(ADDR_STATUS);
+    if (frames_started != 1)
+      fail("bench schedule: the pause ended before the accesses");
+    wait_frames_started(2);
+    repeat (20) @(posedge clk);
+    read(ADDR_STATUS);
+    read(ADDR_WEIGHT + 12'h014);
+    wait_stream_idle();
+    wait_drained();
+    check_registers();
+  endtask
+
+  task automatic run_malformed();
+    deadline_ns = 1.5e6;
+    start_up(0, 1);
+    load_table(1);
+
+    // commit, malformed frame, good frame
+    send(STREAM_GOOD, 0);
+    send(STREAM_EARLY_TLAST, 1, 300);
+    send(STREAM_GOOD, 2, 0, -1, 0, 10);
+    commit_during_frame(1, 2, 1'b0);
+    wait_frames_started(2);
+    repeat (20) @(posedge clk);
+    read(ADDR_STATUS);
+
+    // each kind of malformed frame
+    send(STREAM_NO_TUSER, 3);
+    send(STREAM_GOOD, 4);
+    send(STREAM_NO_TLAST, 5);
+    send(STREAM_GOOD, 6);
+    send(STREAM_PARTIAL, 7, 500);
+    send(STREAM_GOOD, 0);
+    send(STREAM_IDLE, 0, 40);
+    send(STREAM_TUSER_TLAST, 2);
+    send(STREAM_GOOD, 1);
+
+    // a commit with a swap taken by the frame cut short by tuser
+    commit_during_frame(6, 3, 1'b1);
+    wait_stream_idle();
+    wait_drained();
+    if (model_malformed != 5)
+      fail($sformatf("bench model counts %0d malformed frames, 5 sent", model_malformed));
+    check_registers(1'b1);
+    write(ADDR_STATUS, 32'h0000_0800);
+    read(ADDR_STATUS);
+  endtask
+
+  task automatic run_presetn();
+    logic [31:0] value;
+    logic [31:0] level_before;
+    bit error;
+    bit aborted;
+    int waits;
+    deadline_ns = 1.2e6;
+    set_ready(READY_RANDOM);
+    ready_percent = 80;
+    start_up(0, 1);
+    for (int f = 0; f < 7; f++)
+      send(STREAM_GOOD, f);
+
+    // commit pending while presetn pulses, with a read in its access phase across the release
+    wait_frames_started(2);
+    repeat (8) @(posedge clk);
+    write_config(2);
+    commit(1'b0);
+    if (!commit_pending)
+      fail("bench schedule: the commit did not stay pending");
+    @(negedge pclk);
+    #3.3;
+    presetn = 1'b0;
+    apb_abort_on_reset = 1'b0;
+    fork
+      apb_transfer(1'b0, ADDR_MAP, '0, value, error, aborted, waits);
+      begin
+        repeat (6) begin
+          @(posedge pclk);
+          if (apb_pready !== 1'b0)
+            fail("PREADY high while presetn is low");
+        end
+        @(negedge pclk);
+        presetn = 1'b1;
+      end
+    join
+    apb_abort_on_reset = 1'b1;
+    if (error || value !== configs[2 * CONFIG_WORDS + 1])
+      fail($sformatf("read across the presetn release: error %0b data %08h", error, value));
+    read(ADDR_STATUS);
+    if (frames_started != 2)
+      fail("bench schedule: the commit was taken before the presetn checks ended");
+
+    // a level write cut by presetn takes effect whole or not at all
+    wait_frames_started(3);
+    repeat (8) @(posedge clk);
+    read(ADDR_STATUS);
+    level_before = shadow_level[3];
+    fork
+      apb_transfer(1'b1, ADDR_LEVEL + 12'hC, 32'h0000_2345, value, error, aborted, waits);
+      begin
+        repeat (3) @(posedge pclk);
+        #2.1;
+        presetn = 1'b0;
+        repeat (3) @(posedge pclk);
+        @(negedge pclk);
+        presetn = 1'b1;
+      end
+    join
+    if (!aborted)
+      fail("the bench did not abort the write at presetn");
+
+    // a read whose setup phase is the first pclk cycle after the release
+    @(posedge pclk);
+    raw_read(ADDR_LEVEL + 12'hC, value, error);
+    if (error || (value !== level_before && value !== 32'h0000_2345))
+      fail($sformatf("LEVEL[3] after the cut write: error %0b data %08h", error, value));
+    shadow_level[3] = value;
+
+    // the core kept running on its committed configuration
+    commit_during_frame(4, 3, 1'b0);
+    commit_during_frame(5, 1, 1'b0);
+    wait_stream_idle();
+    wait_drained();
+    check_registers();
+  endtask
+
+  task automatic run_rstn();
+    logic [31:0] value;
+    bit error;
+    bit aborted;
+    bit taken;
+    int waits;
+    deadline_ns = 2.5e6;
+    start_up(0, 1);
+    load_table(1);
+
+    // half of a new table written when rst_n falls in mid-traffic
+    for (int f = 0; f < 8; f++)
+      send(STREAM_GOOD, f);
+    wait_frames_started(1);
+    load_table(4, 0, 128);
+    if (frames_started < 3 || !stream_busy)
+      fail("bench schedule: the reset does not fall in mid-traffic");
+    repeat (37) @(posedge clk);
+    #1.3;
+    assert_core_reset();
+    @(posedge clk);
+    #0.1;
+    if (beam_tvalid !== 8'h00)
+      fail("beam_tvalid still high during rst_n");
+
+    // the bridge refuses accesses while the core is in reset
+    repeat (5) @(posedge pclk);
+    apb_transfer(1'b0, ADDR_STATUS, '0, value, error, aborted, waits);
+    if (!error)
+      fail("read during rst_n completed without PSLVERR");
+    if (waits != 1)
+      fail($sformatf("read refused during rst_n ended after %0d wait states, not one", waits));
+    apb_transfer(1'b1, ADDR_MAP, 32'h1111_1111, value, error, aborted, waits);
+    if (!error)
+      fail("write during rst_n completed without PSLVERR");
+    repeat (20) @(posedge clk);
+    abandon_frames(1'b1);
+
+    // elem_tuser in the first cycle after the release is seen and refused; an APB write at once
+    release_core_reset();
+    @(posedge clk);
+    #0.1;
+    send(STREAM_GOOD, 0);
+    reg_write(ADDR_MAP, configs[3 * CONFIG_WORDS + 1], taken);
+    $display("write in the first pclk cycle after rst_n %s", taken ? "taken" : "refused");
+    settle_core_release();
+    read(ADDR_MAP);
+    wait_stream_idle();
+    check_registers();
+
+    // weight_mem0 is active and holds the half-written table, and accesses go to weight_mem1
+    for (int i = 0; i < 256; i += 51)
+      read(ADDR_WEIGHT + 12'(4 * i));
+    send(STREAM_GOOD, 1);
+    wait_stream_idle();
+    write_config(2);
+    commit(1'b0);
+    send(STREAM_GOOD, 2);
+    send(STREAM_GOOD, 3);
+    wait_stream_idle();
+    wait_drained();
+    check_registers();
+
+    // elem_tuser one cycle earlier is lost, and the frame counts as malformed at its next beat
+    send(STREAM_GOOD, 4);
+    wait_frames_started(frames_started + 1);
+    repeat (100) @(posedge clk);
+    assert_core_reset();
+    repeat (5) @(posedge clk);
+    abandon_frames(1'b1);
+    release_core_reset();
+    #0.1;
+    send(STREAM_GOOD, 4);
+    send(STREAM_GOOD, 5);
+    settle_core_release();
+    wait_stream_idle();
+    check_registers();
+
+    // a short rst_n pulse while a commit write is in flight
+    write_config(2);
+    fork
+      apb_transfer(1'b1, ADDR_COMMIT, 32'h0, value, error, aborted, waits);
+      begin
+        repeat (3) @(posedge pclk);
+        #1.1;
+        assert_core_reset();
+        #4.0;
+        rst_n = 1'b1;
+        rx_blind_through = cycle + 2;
+        stream_abort = 1'b0;
+        core_in_reset = 1'b0;
+        core_release_window = 1'b1;
+      end
+    join
+    if (!error)
+      fail("commit write cut by rst_n completed without PSLVERR");
+    settle_core_release();
+    repeat (100) @(posedge clk);
+    read(ADDR_STATUS);
+    send(STREAM_GOOD, 7);
+    wait_stream_idle();
+    check_registers();
+
+    // frames after the next commit are weighted by weight_mem0
+    write_config(2);
+    commit(1'b0);
+    send(STREAM_GOOD, 4);
+    wait_stream_idle();
+    wait_drained();
+    check_registers();
+  endtask
+
+  task automatic run_saturation();
+    deadline_ns = 1.2e6;
+    start_up(6, 11);
+    load_table(3);
+
+    // coherent full-scale wave, scaled in every stage: no saturation
+    send(STREAM_GOOD, 9);
+    wait_stream_idle();
+    wait_drained();
+    check_registers();
+
+    // the same wave unscaled saturates the transform
+    write_config(9);
+    commit(1'b0);
+    send(STREAM_GOOD, 9);
+    wait_stream_idle();
+    wait_drained();
+    check_registers();
+    write(ADDR_STATUS, 32'h0000_0000);
+    write(ADDR_STATUS, 32'h0000_0500);
+    read(ADDR_STATUS);
+    write(ADDR_STATUS, 32'h0000_0200);
+    read(ADDR_STATUS);
+
+    // levels of 16 saturate the level stage
+    write_config(10);
+    commit(1'b0);
+    send(STREAM_GOOD, 0);
+    wait_stream_idle();
+    wait_drained();
+    check_registers();
+    write(ADDR_STATUS, 32'h0000_0400);
+    read(ADDR_STATUS);
+
+    // extreme weights on extreme samples: the weighting itself cannot exceed 13 bits
+    write_config(0);
+    commit(1'b1);
+    send(STREAM_GOOD, 8);
+    wait_stream_idle();
+    wait_drained();
+    check_registers();
+  endtask
+
+  task automatic run_mbist();
+    logic [31:0] value;
+    bit error;
+    longint start;
+    deadline_ns = 2.0e6;
+    start_up(0, 1);
+    load_table(1);
+
+    // the test starts while frame 1 drains, held by port 5, and frame 2 fills
+    send(STREAM_GOOD, 0);
+    send(STREAM_GOOD, 1);
+    send(STREAM_PARTIAL, 2, 600);
+    wait_stream_idle();
+    while (port_frame[0] < 1 || port_sub[0] < 20)
+      @(posedge clk);
+    ready_mode[5] = READY_NEVER;
+    repeat (30) @(posedge clk);
+    write(ADDR_MBIST, 32'h1);
+    start = cycle;
+    if (!mbist_running)
+      fail("memory test start refused");
+
+    // the transfer held in port 5 stays there until taken
+    repeat (200) @(posedge clk);
+    if (beam_tvalid[5] !== 1'b1)
+      fail("port 5 lost its transfer when the memory test started");
+    ready_mode[5] = READY_ALWAYS;
+
+    // accesses refused while it runs
+    read(ADDR_MBIST);
+    read(ADDR_STATUS);
+    read(ADDR_WEIGHT + 12'h10);
+    write(ADDR_WEIGHT + 12'h10, 32'h1111_2222);
+    write(ADDR_LEVEL, 32'h0000_1000);
+    write(ADDR_MAP, 32'h0);
+    write(ADDR_SCALING, 32'h0);
+    write(ADDR_COMMIT, 32'h0);
+    write(ADDR_MBIST, 32'h1);
+    send(STREAM_GOOD, 3);
+    wait_stream_idle();
+    read(ADDR_MBIST);
+
+    // until done
+    do begin
+      repeat (200) @(posedge clk);
+      raw_read(ADDR_MBIST, value, error);
+    end while (!error && value[0] && cycle - start < 20000);
+    $display("memory test ran for about %0d cycles", cycle - start);
+    if (error || value[2:0] !== 3'b010)
+      fail($sformatf("MBIST reads %08h after the test, expected DONE alone", value));
+    mbist_running = 1'b0;
+    mbist_done = 1'b1;
+    read(ADDR_MBIST_FAIL);
+    abandon_frames(1'b0);
+    check_registers();
+
+    // refused until the next commit, then checked again
+    send(STREAM_GOOD, 4);
+    wait_stream_idle();
+    load_table(1);
+    write_config(2);
+    commit(1'b1);
+    read(ADDR_STATUS);
+    send(STREAM_GOOD, 5);
+    send(STREAM_GOOD, 6);
+    wait_stream_idle();
+    wait_drained();
+    check_registers();
+  endtask
+
+  task automatic run_scan();
+    int shift_cycles = 1536;
+    deadline_ns = 1.0e6;
+    set_ready(READY_ALWAYS);
+    reset_both();
+    read(ADDR_ID);
+
+    // test mode with both resets asserted: no port may move
+    clk_enable = 1'b0;
+    pclk_enable = 1'b0;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    core_in_reset = 1'b1;
+    #20;
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    #20;
+    scan_clk_enable = 1'b1;
+    repeat (64) begin
+      @(negedge scan_clk);
+      scan_in = 16'($urandom);
+      if (beam_tvalid !== 8'h00 || apb_pready !== 1'b0)
+        fail($sformatf("beam_tvalid %02h apb_pready %0b in test mode under reset", beam_tvalid, apb_pready));
+    end
+
+    // shift random data; the window after the chains have filled is the shift power workload
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    for (int i = 0; i < shift_cycles; i++) begin
+      if (i == 1024)
+        $display("FIGURE shift_start_ns %0d", longint'($realtime));
+      repeat (4) @(negedge scan_clk);
+      scan_in = 16'($urandom);
+    end
+    $display("FIGURE shift_end_ns %0d", longint'($realtime));
+
+    // back to functional mode
+    scan_clk_enable = 1'b0;
+    scan_en = 1'b0;
+    #20;
+    test_mode = 1'b0;
+    #20;
+    clk_enable = 1'b1;
+    pclk_enable = 1'b1;
+    reset_both();
+    read(ADDR_ID);
+    check_registers();
+  endtask
+
+  // main
+
+  initial begin
+    automatic int seed = 1;
+    for (int b = 0; b < 16; b++)
+      shadow_level[b] = '0;
+    for (int i = 0; i < 512; i++) begin
+      macro_word[i] = '0;
+      macro_known[i] = 1'b0;
+    end
+    for (int p = 0; p < 8; p++) begin
+      ready_mode[p] = READY_ALWAYS;
+      ready_phase[p] = 0;
+      port_frame[p] = 0;
+      port_sub[p] = 0;
+      monitor_valid[p] = 1'b0;
+      monitor_ready[p] = 1'b0;
+      monitor_data[p] = '0;
+      monitor_user[p] = '0;
+      monitor_last[p] = 1'b0;
+      monitor_fresh[p] = 0;
+    end
+    if ($value$plusargs("seed=%d", seed))
+      $display("seed %0d", seed);
+    void'($urandom(seed));
+    if (!$value$plusargs("test=%s", test_name)) begin
+      fail("no +test=NAME given");
+      finish_run();
+    end
+
+    $readmemh("tests/cases/counts.hex", counts);
+    $readmemh("tests/cases/samples.hex", samples);
+    $readmemh("tests/cases/weights.hex", weights);
+    $readmemh("tests/cases/configs.hex", configs);
+    $readmemh("tests/cases/jobs.hex", jobs);
+    $readmemh("tests/cases/beams.hex", beams);
+    frame_total = counts[0];
+    table_total = counts[1];
+    config_total = counts[2];
+    job_total = counts[3];
+    if (frame_total == 0 || job_total == 0 || job_total > MAX_JOBS) begin
+      fail("case data missing from tests/cases");
+      finish_run();
+    end
+
+    case (test_name)
+      "workload": run_workload();
+      "commits": run_commits();
+      "backpressure": run_backpressure();
+      "pending": run_pending();
+      "malformed": run_malformed();
+      "presetn": run_presetn();
+      "rstn": run_rstn();
+      "saturation": run_saturation();
+      "mbist": run_mbist();
+      "scan": run_scan();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    repeat (20) @(posedge clk);
+    if (!drained())
+      fail("transfers still expected at the end of the run");
+    finish_run();
+  end
+
+endmodule

@@ -28,7 +28,7 @@ that the specification carries, and the test or run that covers it. Bench runs a
      - medium
      - The drain waits on a full port register. A sub-channel is dropped only when the next fill of its buffer reaches
        it.
-     - Bench run ``test=slow_ports``: ready one cycle in 16 with no loss, and a port held not ready with drops counted.
+     - Bench run ``test=backpressure``: ready one cycle in 16 with no loss, and a port held not ready with drops counted.
    * - O3
      - A weight read after a commit met the weight swap, so one single-port macro had to serve two requests.
      - medium
@@ -51,13 +51,13 @@ that the specification carries, and the test or run that covers it. Bench runs a
      - presetn during a pending commit cleared APB-side shadow registers that the core still had to copy.
      - high
      - All configuration lives in the clk domain, and the bridge forwards every access over one handshake.
-     - Bench run ``test=apb_reset``.
+     - Bench run ``test=presetn``.
    * - L3
      - After rst_n alone weight_mem0 became active while it held a half-loaded table.
      - high
      - After rst_n frames are refused until the first commit, the active macro is shown in STATUS, and weight accesses
        go to the shadow macro.
-     - Bench run ``test=core_reset``.
+     - Bench run ``test=rstn``.
    * - L4
      - Nothing set the state of the group clock generator, so group_clk0 could start on any of four edges.
      - medium
@@ -67,7 +67,7 @@ that the specification carries, and the test or run that covers it. Bench runs a
      - elem_tuser and an APB access in the first cycle after a reset were missed.
      - medium
      - A reset ends at the synchronized release, and the first cycle after reset counts from there.
-     - Bench runs ``test=core_reset`` and ``test=apb_reset``.
+     - Bench runs ``test=rstn`` and ``test=presetn``.
    * - B1
      - No standard cell was connected to the supply taps, because the followpins and Metal5 straps both run
        horizontally.
@@ -86,7 +86,7 @@ that the specification carries, and the test or run that covers it. Bench runs a
      - high
      - Four tags are used by frames in turn, and every drain read carries its level and port number down the drain
        pipeline.
-     - Bench run ``test=slow_ports`` with a different map and levels on consecutive frames.
+     - Bench run ``test=backpressure`` with a different map and levels on consecutive frames.
    * - R2
      - scan_en was common to the staggered groups, so no timing of it could serve both the staggered shift edges and
        the aligned capture edge.
@@ -100,13 +100,13 @@ that the specification carries, and the test or run that covers it. Bench runs a
      - high
      - rst_n sets a core flag asynchronously, and the core takes no request until the bridge has acknowledged the flag
        with its request low.
-     - Bench run ``test=core_reset``.
+     - Bench run ``test=rstn``.
    * - R4
      - presetn during a request cleared its address and data, so the core could execute a different write.
      - high
      - The bridge's address, data and direction registers have no reset and load only when request and acknowledge are
        both low.
-     - Bench run ``test=apb_reset``.
+     - Bench run ``test=presetn``.
    * - R5
      - Weight writes and commits during the memory test were accepted and then lost.
      - medium

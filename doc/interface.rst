@@ -221,7 +221,8 @@ RW, WO (write only, reads return 0) and W1C (write 1 to clear).
    * - 0x00C
      - MBIST
      - RO, WO
-     - Write with bit 0 set starts the memory test. Read: bit 0 RUNNING, bit 1 DONE, bit 2 FAIL.
+     - Write with bit 0 set starts the memory test, and a write with bit 0 clear does nothing. Read: bit 0
+       RUNNING, bit 1 DONE, bit 2 FAIL.
    * - 0x010
      - MBIST_FAIL
      - RO
@@ -229,7 +230,8 @@ RW, WO (write only, reads return 0) and W1C (write 1 to clear).
    * - 0x014
      - FRAME_COUNT
      - RO
-     - Bits [15:0]: accepted frames, wrapping.
+     - Bits [15:0]: frames completed and sent to the transform, wrapping. Every frame start ends in exactly one of
+       FRAME_COUNT, MALFORMED_COUNT and REFUSED_COUNT.
    * - 0x018
      - MALFORMED_COUNT
      - RO
@@ -286,10 +288,6 @@ STATUS fields:
      - CONFIG_VALID
      - RO
      - A committed configuration exists. While 0, frames are refused.
-   * - 8
-     - WEIGHT_SATURATED
-     - W1C
-     - A weighted sample saturated.
    * - 9
      - TRANSFORM_SATURATED
      - W1C
@@ -302,6 +300,8 @@ STATUS fields:
      - FRAME_DROPPED
      - W1C
      - A frame was malformed or refused, or the drain dropped a sub-channel.
+
+STATUS bit 8 is reserved and reads 0. A weighted sample fits in 14 bits, so the weighting never saturates.
 
 MBIST_FAIL macro order: bit 0 weight_mem0, bit 1 weight_mem1, bit 2 + 4b + n buffer b bank n.
 
@@ -342,6 +342,8 @@ Requests that meet
    * - Commit with SWAP
      - The macro that was active becomes the shadow, so software must write the whole table before the next
        commit with SWAP.
+   * - W1C write to STATUS in the cycle in which the same bit is set again
+     - The bit stays set.
    * - Frame start while COMMIT_PENDING and CONFIG_VALID is 0
      - The commit applies at once, when the write reaches the core, because the receiver is not inside a frame.
 
@@ -349,7 +351,7 @@ Memory test
 -----------
 
 A write to MBIST with bit 0 set starts the memory test, unless a commit is pending or a test runs. The core clears
-CONFIG_VALID and DONE, sets RUNNING, abandons every frame in flight, waits until the transform and drain pipelines
+CONFIG_VALID, DONE, FAIL and MBIST_FAIL, sets RUNNING, abandons every frame in flight, waits until the transform and drain pipelines
 are empty, and runs a March C- test (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0) with data 0x0000_0000 and
 0xFFFF_FFFF on all 14 macros in parallel, through the macros' BIST pins. The two-port banks are tested twice, through
 port A and then through port B. A transfer already in a beam port register stays there until taken.

@@ -69,6 +69,8 @@ Sample x of element e in sub-channel k is multiplied by weight w = WEIGHT[16 (k 
    y.i = sat16(round((x.i * w.i - x.q * w.q) >> 15))
    y.q = sat16(round((x.i * w.q + x.q * w.i) >> 15))
 
+The result lies between -4,096 and 4,096, so this narrowing never saturates.
+
 Transform
 ^^^^^^^^^
 
@@ -142,7 +144,8 @@ Port p carries beam b = MAP.port[p] with level L = LEVEL[b] of the frame:
 Frame schedule
 --------------
 
-With back-to-back frames the frame period is 1,024 cycles. Accepted frame n fills buffer n mod 3.
+With back-to-back frames the frame period is 1,024 cycles. Accepted frame n fills buffer n mod 3. The buffer advances only when a frame completes, so a dropped frame's
+buffer is filled again by the next frame.
 
 - Fill: one weighted sample a cycle, written through port B.
 - Transform: starts when the fill's last write has landed, W cycles after the last sample. The four stages of 256
@@ -152,8 +155,9 @@ With back-to-back frames the frame period is 1,024 cycles. Accepted frame n fill
 - Drain: starts after the frame's last write-back. For each sub-channel it reads the eight mapped beams, port 0 to
   port 7, one a cycle, and waits while the register of the port that it serves is full.
 - A sub-channel is dropped when the fill of the next frame in its buffer has reached it (the receiver's sample
-  count of that fill is at least 16 times the sub-channel number). The check is made before every read, with the
-  receiver's count, which leads the writes by W cycles.
+  count of that fill is at least 16 times the sub-channel number). The check is made in every cycle, also while
+  the drain waits on a full port register, with the receiver's count, which leads the writes by W cycles. When
+  that fill completes, every sub-channel of the old frame still undrained is dropped and counted.
 
 Each frame carries a configuration tag (scaling, levels, map). There are four tags, used by accepted frames in
 turn, so a tag is rewritten only after its frame has fully drained or been dropped. The transform reads its frame's
@@ -165,8 +169,11 @@ Latency
 ^^^^^^^
 
 The latency from a frame's last element sample to its last port transfer is W + 1,024 + L + 512 + D with every port
-ready, where W, L and D are the weighting, engine and drain pipeline depths. The RTL gives W = 6, L = 12 and D = 4,
-so about 1,560 cycles against the limit of 2,100. Sinks that take one transfer every 16 cycles add about 512. A
+ready, where W, L and D are the weighting, engine and drain pipeline depths. W runs from the edge that takes the
+last sample at the pins to its write into the bank, L from the engine's last issue to its last write-back, and D
+from the drain's last issue to the port register, with the handshake. The RTL gives W = 11, L = 13 and D = 7, so
+1,567 cycles against the limit of 2,100. Sinks that take one transfer every 16 cycles add about 500. With one
+butterfly unit the engine takes 2,048 cycles a frame and the latency is about 2,590 cycles against 4,200. A
 transform read of a row in stage s+1 comes at least 252 cycles after its write in stage s, so L must stay below
 240.
 
@@ -274,8 +281,9 @@ Clocks and modes
      - free
      - scan_clk, group_clk0 to 3, all in slot 2
 
-The generator is a two-stage start register, a two-bit slot counter and the scan enable register on scan_clk, and
-one clock gate a group. It is cleared while test_mode is low. The slot sequence and the sampling of scan_en are
+The generator is a two-bit slot counter and the scan enable register on scan_clk, and one clock gate a group. It is
+cleared while test_mode is low, with the slot counter at 3, so the first counted edge acts as the slot 3 edge of a
+capture cycle: it samples scan_en and clocks no group. The slot sequence and the sampling of scan_en are
 given in the interface chapter. Because scan_en is sampled once a cycle at slot 3, and the scan enable reaches every
 register before the next slot 0, the change between staggered shift and aligned capture is an ordinary timed path
 from the slot 3 edge to the next edges of the four groups.

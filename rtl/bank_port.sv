@@ -35,11 +35,11 @@ module bank_port #(
   input  logic            bist_read,
   input  logic            bist_write,
   input  logic [7:0]      bist_address,
-  input  logic [31:0]     bist_write_data,
+  input  logic            bist_write_ones,
   input  logic            bist_clear,
   input  logic            bist_check,
   input  logic            bist_check_port_b,
-  input  logic [31:0]     bist_expected,
+  input  logic            bist_expected_ones,
   output logic            bist_fail,
 
   output logic            macro_bist_enable,
@@ -114,7 +114,7 @@ module bank_port #(
       b_enable_next = bist_port_b && (bist_read || bist_write);
       b_write_next = bist_port_b && bist_write;
       b_address_next = bist_address;
-      write_data_next = bist_write_data;
+      write_data_next = {32{bist_write_ones}};
       write_data_load = bist_write;
     end else begin
       b_enable_next = engine_write_hit || fill_hit;
@@ -180,7 +180,7 @@ module bank_port #(
       bist_fail <= 1'b0;
     end else if (bist_clear) begin
       bist_fail <= 1'b0;
-    end else if (bist_check && (checked_data != bist_expected)) begin
+    end else if (bist_check && (checked_data != {32{bist_expected_ones}})) begin
       bist_fail <= 1'b1;
     end
   end

@@ -33,22 +33,24 @@ module bfn #(
   output logic [15:0]  scan_out
 );
 
-  // Scan chain group of every unit. The split gives the four groups 1,641 to
-  // 1,671 registers each at the first synthesis with two butterfly units.
-  localparam logic [1:0] CORE_RESET_GROUP = 2'd0;
+  // Scan chain group of every unit. The split gives the four groups 1,696 to
+  // 1,711 registers each at synthesis with two butterfly units, and the APB
+  // bridge's registers join group 0 through their own multiplexer.
   localparam logic [1:0] CONFIG_GROUP = 2'd0;
-  localparam logic [1:0] BUFFER_CTRL_GROUP = 2'd0;
+  localparam logic [1:0] CORE_RESET_GROUP = 2'd1;
   localparam logic [1:0] WEIGHT_GROUP = 2'd1;
   localparam logic [1:0] DRAIN_GROUP = 2'd1;
+  localparam logic [1:0] MBIST_GROUP = 2'd1;
+  localparam logic [1:0] BUFFER_CTRL_GROUP = 2'd2;
   localparam logic [1:0][1:0] BUTTERFLY_GROUP = {2'd2, 2'd2};
-  localparam logic [1:0] MBIST_GROUP = 2'd2;
   localparam logic [1:0] ELEM_RX_GROUP = 2'd3;
   localparam logic [1:0] ENGINE_GROUP = 2'd3;
   localparam logic [11:0][1:0] BANK_GROUP = {
-    2'd2, 2'd2, 2'd3, 2'd3,
+    2'd2, 2'd2, 2'd2, 2'd2,
     2'd3, 2'd3, 2'd3, 2'd3,
-    2'd3, 2'd1, 2'd1, 2'd1
+    2'd3, 2'd3, 2'd3, 2'd3
   };
+
 
   // the flow stitches the chains, so scan_in and scan_out join no logic here
   assign scan_out = '0;
@@ -95,9 +97,9 @@ module bfn #(
     .clock            (core_clock[3])
   );
 
-  clock_mux clock_mux_apb_3 (
+  clock_mux clock_mux_apb_0 (
     .functional_clock (pclk),
-    .test_clock       (group_clock[3]),
+    .test_clock       (group_clock[0]),
     .select           (test_mode),
     .clock            (apb_clock)
   );
@@ -227,9 +229,9 @@ module bfn #(
   logic        bist_read;
   logic        bist_write;
   logic [7:0]  bist_address;
-  logic [31:0] bist_write_data;
+  logic        bist_write_ones;
   logic        bist_compare;
-  logic [31:0] bist_expected;
+  logic        bist_expected_ones;
   logic        bist_clear;
   logic [13:0] bist_fail;
 
@@ -247,9 +249,9 @@ module bfn #(
     .bist_read       (bist_read),
     .bist_write      (bist_write),
     .bist_address    (bist_address),
-    .bist_write_data (bist_write_data),
+    .bist_write_ones (bist_write_ones),
     .bist_compare    (bist_compare),
-    .bist_expected   (bist_expected),
+    .bist_expected_ones (bist_expected_ones),
     .bist_clear      (bist_clear),
     .bist_fail       (bist_fail)
   );
@@ -259,7 +261,7 @@ module bfn #(
   // macros rather than in every bank port.
   logic [2:0]       bist_check_pipe;
   logic [2:0]       bist_port_b_pipe;
-  logic [2:0][31:0] bist_expected_pipe;
+  logic [2:0]       bist_expected_pipe;
 
   always_ff @(posedge core_clock[MBIST_GROUP] or negedge core_reset_n) begin
     if (!core_reset_n) begin
@@ -269,7 +271,7 @@ module bfn #(
     end else begin
       bist_check_pipe <= {bist_check_pipe[1:0], bist_compare};
       bist_port_b_pipe <= {bist_port_b_pipe[1:0], bist_port_b};
-      bist_expected_pipe <= {bist_expected_pipe[1:0], bist_expected};
+      bist_expected_pipe <= {bist_expected_pipe[1:0], bist_expected_ones};
     end
   end
 
@@ -350,11 +352,11 @@ module bfn #(
     .bist_read          (bist_read),
     .bist_write         (bist_write),
     .bist_address       (bist_address),
-    .bist_write_data    (bist_write_data),
+    .bist_write_ones    (bist_write_ones),
     .bist_clear         (bist_clear),
     .bist_check         (bist_check_pipe[2]),
     .bist_check_port_b  (bist_port_b_pipe[2]),
-    .bist_expected      (bist_expected_pipe[2]),
+    .bist_expected_ones (bist_expected_pipe[2]),
     .bist_fail          (bist_fail[1:0]),
     .macro_bist_enable  (weight_macro_bist_enable),
     .macro_enable       (weight_macro_enable),
@@ -575,11 +577,11 @@ module bfn #(
       .bist_read            (bist_read),
       .bist_write           (bist_write),
       .bist_address         (bist_address),
-      .bist_write_data      (bist_write_data),
+      .bist_write_ones      (bist_write_ones),
       .bist_clear           (bist_clear),
       .bist_check           (bist_check_pipe[2]),
       .bist_check_port_b    (bist_port_b_pipe[2]),
-      .bist_expected        (bist_expected_pipe[2]),
+      .bist_expected_ones   (bist_expected_pipe[2]),
       .bist_fail            (bist_fail[2 + i]),
       .macro_bist_enable    (bank_macro_bist_enable[i]),
       .macro_a_enable       (bank_macro_a_enable[i]),

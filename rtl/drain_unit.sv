@@ -56,7 +56,6 @@ module drain_unit (
   // sequence: ports 0 to 7 of each sub-channel in turn
   logic       active;
   logic       loading;
-  logic [3:0] load_step;
   logic [1:0] buffer;
   logic [1:0] tag;
   logic [5:0] subchannel;
@@ -109,12 +108,9 @@ module drain_unit (
       subchannel_dropped <= 1'b0;
     end else begin
       subchannel_dropped <= drop && !flush;
-      if (load_step == 4'd9) begin
-        loading <= 1'b0;
-      end
+      loading <= 1'b0;
       if (flush) begin
         active <= 1'b0;
-        loading <= 1'b0;
       end else if (!active) begin
         if (start) begin
           active <= 1'b1;
@@ -142,47 +138,8 @@ module drain_unit (
     end
   end
 
-  // port table of the frame
-  // The beam and level of each port are copied from the frame's tag while the
-  // drain starts, one port a cycle in two steps, because the tag select, the map
-  // and the level select in one cycle do not fit the clock. The tag stays valid
-  // until the frame has drained, so the copy never goes stale.
-  logic [3:0]        load_beam;
-  logic [2:0]        load_port;
-  logic              load_valid;
-  logic [7:0][3:0]   port_beam;
-  logic [7:0][15:0]  port_level;
-
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      load_step <= '0;
-      load_beam <= '0;
-      load_port <= '0;
-      load_valid <= 1'b0;
-    end else begin
-      if (loading && !flush) begin
-        load_step <= load_step + 4'd1;
-      end else begin
-        load_step <= '0;
-      end
-      load_beam <= tag_map[tag][4 * load_step[2:0] +: 4];
-      load_port <= load_step[2:0];
-      load_valid <= loading && !load_step[3];
-    end
-  end
-
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      port_beam <= '0;
-      port_level <= '0;
-    end else if (load_valid) begin
-      port_beam[load_port] <= load_beam;
-      port_level[load_port] <= tag_level[tag][16 * load_beam +: 16];
-    end
-  end
-
-  // Bank, row and level of the read that the sequence holds are looked up a
-  // cycle ahead, so the bank ports take the read straight from registers. The
+  // Bank and row of the read that the sequence holds are looked up a cycle
+  // ahead, so the bank ports take the read straight from registers. The
   // transform leaves beam b at position bitrev4(b).
   logic [2:0]  next_port;
   logic [3:0]  next_beam;
@@ -190,10 +147,10 @@ module drain_unit (
   logic [5:0]  next_subchannel;
   logic [1:0]  target_bank;
   logic [7:0]  target_row;
-  logic [15:0] target_level;
+  logic [3:0]  target_beam;
 
   assign next_port = (loading || wrap) ? 3'd0 : port + 3'd1;
-  assign next_beam = port_beam[next_port];
+  assign next_beam = tag_map[tag][4 * next_port +: 4];
   assign next_position = {next_beam[0], next_beam[1], next_beam[2], next_beam[3]};
   assign next_subchannel = wrap ? subchannel + 6'd1 : subchannel;
 
@@ -201,11 +158,11 @@ module drain_unit (
     if (!reset_n) begin
       target_bank <= '0;
       target_row <= '0;
-      target_level <= '0;
+      target_beam <= '0;
     end else if (loading || wrap || advance) begin
       target_bank <= {next_position[3] ^ next_position[2], next_position[1] ^ next_position[0]};
       target_row <= {next_subchannel, next_position[3], next_position[1]};
-      target_level <= port_level[next_port];
+      target_beam <= next_beam;
     end
   end
 
@@ -214,13 +171,17 @@ module drain_unit (
   assign read_bank = target_bank;
   assign read_address = target_row;
 
-  // state carried with every read, the level among it
+  // State carried with every read. The level is looked up from the frame's tag
+  // a few stages down, off the sequence's own path, and the tag stays valid
+  // until the frame has drained, so every read takes its own frame's level.
   logic [LAST_STAGE:0]           pipe_valid;
   logic [LAST_STAGE:0][2:0]      pipe_port;
   logic [LAST_STAGE:0][5:0]      pipe_subchannel;
   logic [READ_DATA_STAGE:0][1:0] pipe_buffer;
   logic [READ_DATA_STAGE:0][1:0] pipe_bank;
-  logic [LEVEL_STAGE:0][15:0]    pipe_level;
+  logic [LEVEL_STAGE-1:0][3:0]   pipe_beam;
+  logic [LEVEL_STAGE-1:0][1:0]   pipe_tag;
+  logic [15:0]                   level;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -229,14 +190,17 @@ module drain_unit (
       pipe_subchannel <= '0;
       pipe_buffer <= '0;
       pipe_bank <= '0;
-      pipe_level <= '0;
+      pipe_beam <= '0;
+      pipe_tag <= '0;
+      level <= '0;
     end else begin
       pipe_valid[0] <= issue;
       pipe_port[0] <= port;
       pipe_subchannel[0] <= subchannel;
       pipe_buffer[0] <= buffer;
       pipe_bank[0] <= target_bank;
-      pipe_level[0] <= target_level;
+      pipe_beam[0] <= target_beam;
+      pipe_tag[0] <= tag;
       for (int i = 1; i <= LAST_STAGE; i++) begin
         pipe_valid[i] <= pipe_valid[i-1];
         pipe_port[i] <= pipe_port[i-1];
@@ -246,9 +210,11 @@ module drain_unit (
         pipe_buffer[i] <= pipe_buffer[i-1];
         pipe_bank[i] <= pipe_bank[i-1];
       end
-      for (int i = 1; i <= LEVEL_STAGE; i++) begin
-        pipe_level[i] <= pipe_level[i-1];
+      for (int i = 1; i < LEVEL_STAGE; i++) begin
+        pipe_beam[i] <= pipe_beam[i-1];
+        pipe_tag[i] <= pipe_tag[i-1];
       end
+      level <= tag_level[pipe_tag[LEVEL_STAGE-1]][16 * pipe_beam[LEVEL_STAGE-1] +: 16];
     end
   end
 
@@ -290,8 +256,8 @@ module drain_unit (
 
   assign beam_real = beam_word[15:0];
   assign beam_imag = beam_word[31:16];
-  assign level_low = {1'b0, pipe_level[LEVEL_STAGE][7:0]};
-  assign level_high = {1'b0, pipe_level[LEVEL_STAGE][15:8]};
+  assign level_low = {1'b0, level[7:0]};
+  assign level_high = {1'b0, level[15:8]};
 
   logic signed [25:0] real_low;
   logic signed [25:0] real_high;

@@ -164,7 +164,9 @@ module elem_rx (
     end
   end
 
-  assign receiver_idle = state != IN_FRAME;
+  // A frame's last sample still has its weight to read in the next cycle, so
+  // the receiver counts as idle, and a commit may swap the weights, only after it.
+  assign receiver_idle = state != IN_FRAME && !sample_valid;
   assign fill_active = state == IN_FRAME;
 
 endmodule

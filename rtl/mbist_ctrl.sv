@@ -12,9 +12,9 @@ module mbist_ctrl (
   output logic        bist_read,
   output logic        bist_write,
   output logic [7:0]  bist_address,
-  output logic [31:0] bist_write_data,
+  output logic        bist_write_ones,
   output logic        bist_compare,
-  output logic [31:0] bist_expected,
+  output logic        bist_expected_ones,
   output logic        bist_clear,
   input  logic [13:0] bist_fail
 );
@@ -73,9 +73,9 @@ module mbist_ctrl (
       bist_read <= 1'b0;
       bist_write <= 1'b0;
       bist_address <= '0;
-      bist_write_data <= '0;
+      bist_write_ones <= 1'b0;
       bist_compare <= 1'b0;
-      bist_expected <= '0;
+      bist_expected_ones <= 1'b0;
       bist_clear <= 1'b0;
     end else begin
       bist_read <= 1'b0;
@@ -128,9 +128,9 @@ module mbist_ctrl (
           bist_read <= issue_read;
           bist_write <= issue_write;
           bist_address <= address;
-          bist_write_data <= {32{write_ones}};
+          bist_write_ones <= write_ones;
           bist_compare <= issue_read;
-          bist_expected <= {32{read_ones}};
+          bist_expected_ones <= read_ones;
           if (paired && !second_operation) begin
             second_operation <= 1'b1;
           end else begin

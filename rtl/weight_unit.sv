@@ -31,11 +31,11 @@ module weight_unit (
   input  logic            bist_read,
   input  logic            bist_write,
   input  logic [7:0]      bist_address,
-  input  logic [31:0]     bist_write_data,
+  input  logic            bist_write_ones,
   input  logic            bist_clear,
   input  logic            bist_check,
   input  logic            bist_check_port_b,
-  input  logic [31:0]     bist_expected,
+  input  logic            bist_expected_ones,
   output logic [1:0]      bist_fail,
 
   output logic            macro_bist_enable,
@@ -115,7 +115,7 @@ module weight_unit (
     end
     if (bist_enable) begin
       write_data_load = bist_write;
-      write_data_next = bist_write_data;
+      write_data_next = {32{bist_write_ones}};
     end else begin
       write_data_load = access_issue && weight_write;
       write_data_next = weight_write_data;
@@ -378,7 +378,7 @@ module weight_unit (
       for (int m = 0; m < 2; m++) begin
         if (bist_clear) begin
           bist_fail[m] <= 1'b0;
-        end else if (bist_check && !bist_check_port_b && (read_data[m] != bist_expected)) begin
+        end else if (bist_check && !bist_check_port_b && (read_data[m] != {32{bist_expected_ones}})) begin
           bist_fail[m] <= 1'b1;
         end
       end

@@ -3,9 +3,9 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/bfn/base/1_2_yosys.v"
-def = "build/flow/results/ihp-sg13g2/bfn/base/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/bfn/base/6_final.gds"
+synth = "build/synth/bfn.v"
+def = "build/layout/results/ihp-sg13g2/bfn/base/6_final.def"
+gds = "build/layout/results/ihp-sg13g2/bfn/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
@@ -40,3 +40,5 @@ reason = "scan flops replace plain ones after the floorplan and the chains are s
 [power]
 mode = "func"
 workload = "test=workload"
+from_ns = "power_start_ns"
+to_ns = "power_end_ns"

@@ -171,16 +171,33 @@ module bank_port #(
   end
 
   // memory test compare
+  // The compare controls come a long way from the memory test controller, so
+  // each port takes them into registers of its own before it uses them.
+  logic        check_local;
+  logic        check_port_b_local;
+  logic        expected_ones_local;
   logic [31:0] checked_data;
 
-  assign checked_data = bist_check_port_b ? b_read_data : read_data;
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      check_local <= 1'b0;
+      check_port_b_local <= 1'b0;
+      expected_ones_local <= 1'b0;
+    end else begin
+      check_local <= bist_check;
+      check_port_b_local <= bist_check_port_b;
+      expected_ones_local <= bist_expected_ones;
+    end
+  end
+
+  assign checked_data = check_port_b_local ? b_read_data : read_data;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       bist_fail <= 1'b0;
     end else if (bist_clear) begin
       bist_fail <= 1'b0;
-    end else if (bist_check && (checked_data != {32{bist_expected_ones}})) begin
+    end else if (check_local && (checked_data != {32{expected_ones_local}})) begin
       bist_fail <= 1'b1;
     end
   end

@@ -33,23 +33,24 @@ module bfn #(
   output logic [15:0]  scan_out
 );
 
-  // Scan chain group of every unit. The split gives the four groups 1,696 to
-  // 1,711 registers each at synthesis with two butterfly units, and the APB
-  // bridge's registers join group 0 through their own multiplexer.
+  // Scan chain group of every unit. The split gives the four groups 1,609 to
+  // 1,622 registers each at synthesis with two butterfly units, and the APB
+  // bridge's registers join group 3 through their own multiplexer.
   localparam logic [1:0] CONFIG_GROUP = 2'd0;
-  localparam logic [1:0] CORE_RESET_GROUP = 2'd1;
-  localparam logic [1:0] WEIGHT_GROUP = 2'd1;
+  localparam logic [1:0] BUFFER_CTRL_GROUP = 2'd1;
   localparam logic [1:0] DRAIN_GROUP = 2'd1;
-  localparam logic [1:0] MBIST_GROUP = 2'd1;
-  localparam logic [1:0] BUFFER_CTRL_GROUP = 2'd2;
-  localparam logic [1:0][1:0] BUTTERFLY_GROUP = {2'd2, 2'd2};
-  localparam logic [1:0] ELEM_RX_GROUP = 2'd3;
-  localparam logic [1:0] ENGINE_GROUP = 2'd3;
+  localparam logic [1:0] ELEM_RX_GROUP = 2'd1;
+  localparam logic [1:0] ENGINE_GROUP = 2'd1;
+  localparam logic [1:0] WEIGHT_GROUP = 2'd2;
+  localparam logic [1:0] CORE_RESET_GROUP = 2'd3;
+  localparam logic [1:0] MBIST_GROUP = 2'd3;
+  localparam logic [1:0][1:0] BUTTERFLY_GROUP = {2'd2, 2'd3};
   localparam logic [11:0][1:0] BANK_GROUP = {
-    2'd2, 2'd2, 2'd2, 2'd2,
     2'd3, 2'd3, 2'd3, 2'd3,
-    2'd3, 2'd3, 2'd3, 2'd3
+    2'd3, 2'd3, 2'd3, 2'd2,
+    2'd2, 2'd2, 2'd1, 2'd1
   };
+
 
 
   // the flow stitches the chains, so scan_in and scan_out join no logic here
@@ -97,9 +98,9 @@ module bfn #(
     .clock            (core_clock[3])
   );
 
-  clock_mux clock_mux_apb_0 (
+  clock_mux clock_mux_apb_3 (
     .functional_clock (pclk),
-    .test_clock       (group_clock[0]),
+    .test_clock       (group_clock[3]),
     .select           (test_mode),
     .clock            (apb_clock)
   );
@@ -256,12 +257,12 @@ module bfn #(
     .bist_fail       (bist_fail)
   );
 
-  // Every macro returns read data three cycles after the test issues the read,
-  // so the compare and expected data are delayed here once for all fourteen
-  // macros rather than in every bank port.
-  logic [2:0]       bist_check_pipe;
-  logic [2:0]       bist_port_b_pipe;
-  logic [2:0]       bist_expected_pipe;
+  // Every macro returns read data three cycles after the test issues the read.
+  // The compare and expected data are delayed two cycles here once for all
+  // fourteen macros, and the last cycle in every bank port.
+  logic [1:0]       bist_check_pipe;
+  logic [1:0]       bist_port_b_pipe;
+  logic [1:0]       bist_expected_pipe;
 
   always_ff @(posedge core_clock[MBIST_GROUP] or negedge core_reset_n) begin
     if (!core_reset_n) begin
@@ -269,9 +270,9 @@ module bfn #(
       bist_port_b_pipe <= '0;
       bist_expected_pipe <= '0;
     end else begin
-      bist_check_pipe <= {bist_check_pipe[1:0], bist_compare};
-      bist_port_b_pipe <= {bist_port_b_pipe[1:0], bist_port_b};
-      bist_expected_pipe <= {bist_expected_pipe[1:0], bist_expected_ones};
+      bist_check_pipe <= {bist_check_pipe[0], bist_compare};
+      bist_port_b_pipe <= {bist_port_b_pipe[0], bist_port_b};
+      bist_expected_pipe <= {bist_expected_pipe[0], bist_expected_ones};
     end
   end
 
@@ -354,9 +355,9 @@ module bfn #(
     .bist_address       (bist_address),
     .bist_write_ones    (bist_write_ones),
     .bist_clear         (bist_clear),
-    .bist_check         (bist_check_pipe[2]),
-    .bist_check_port_b  (bist_port_b_pipe[2]),
-    .bist_expected_ones (bist_expected_pipe[2]),
+    .bist_check         (bist_check_pipe[1]),
+    .bist_check_port_b  (bist_port_b_pipe[1]),
+    .bist_expected_ones (bist_expected_pipe[1]),
     .bist_fail          (bist_fail[1:0]),
     .macro_bist_enable  (weight_macro_bist_enable),
     .macro_enable       (weight_macro_enable),
@@ -579,9 +580,9 @@ module bfn #(
       .bist_address         (bist_address),
       .bist_write_ones      (bist_write_ones),
       .bist_clear           (bist_clear),
-      .bist_check           (bist_check_pipe[2]),
-      .bist_check_port_b    (bist_port_b_pipe[2]),
-      .bist_expected_ones   (bist_expected_pipe[2]),
+      .bist_check           (bist_check_pipe[1]),
+      .bist_check_port_b    (bist_port_b_pipe[1]),
+      .bist_expected_ones   (bist_expected_pipe[1]),
       .bist_fail            (bist_fail[2 + i]),
       .macro_bist_enable    (bank_macro_bist_enable[i]),
       .macro_a_enable       (bank_macro_a_enable[i]),

@@ -90,6 +90,16 @@ module config_regs (
   logic       hit_map;
   logic       hit_level;
   logic       hit_weight;
+  logic       hit_id_next;
+  logic       hit_status_next;
+  logic       hit_commit_next;
+  logic       hit_mbist_next;
+  logic       hit_mbist_fail_next;
+  logic       hit_counter_next;
+  logic       hit_scaling_next;
+  logic       hit_map_next;
+  logic       hit_level_next;
+  logic       hit_weight_next;
   logic       busy;
   logic       refused;
   logic       decode_write;
@@ -138,16 +148,18 @@ module config_regs (
   end
 
   // access decode
-  assign hit_id = access_address == ID_ADDRESS;
-  assign hit_status = access_address == STATUS_ADDRESS;
-  assign hit_commit = access_address == COMMIT_ADDRESS;
-  assign hit_mbist = access_address == MBIST_ADDRESS;
-  assign hit_mbist_fail = access_address == MBIST_FAIL_ADDRESS;
-  assign hit_counter = (access_address >= FRAME_COUNT_ADDRESS) && (access_address <= DRAIN_DROP_COUNT_ADDRESS);
-  assign hit_scaling = access_address == SCALING_ADDRESS;
-  assign hit_map = access_address == MAP_ADDRESS;
-  assign hit_level = access_address[9:4] == LEVEL_PAGE;
-  assign hit_weight = access_address[9:8] == WEIGHT_PAGE;
+  // The address is decoded from the bridge's held register and taken with it,
+  // so the register select is ready when the access is decoded.
+  assign hit_id_next = address == ID_ADDRESS;
+  assign hit_status_next = address == STATUS_ADDRESS;
+  assign hit_commit_next = address == COMMIT_ADDRESS;
+  assign hit_mbist_next = address == MBIST_ADDRESS;
+  assign hit_mbist_fail_next = address == MBIST_FAIL_ADDRESS;
+  assign hit_counter_next = (address >= FRAME_COUNT_ADDRESS) && (address <= DRAIN_DROP_COUNT_ADDRESS);
+  assign hit_scaling_next = address == SCALING_ADDRESS;
+  assign hit_map_next = address == MAP_ADDRESS;
+  assign hit_level_next = address[9:4] == LEVEL_PAGE;
+  assign hit_weight_next = address[9:8] == WEIGHT_PAGE;
 
   assign busy = commit_pending || mbist_running;
 
@@ -221,6 +233,16 @@ module config_regs (
       access_address <= '0;
       access_data <= '0;
       access_write <= 1'b0;
+      hit_id <= 1'b0;
+      hit_status <= 1'b0;
+      hit_commit <= 1'b0;
+      hit_mbist <= 1'b0;
+      hit_mbist_fail <= 1'b0;
+      hit_counter <= 1'b0;
+      hit_scaling <= 1'b0;
+      hit_map <= 1'b0;
+      hit_level <= 1'b0;
+      hit_weight <= 1'b0;
       acknowledge <= 1'b0;
       read_data <= '0;
       error <= 1'b0;
@@ -242,6 +264,16 @@ module config_regs (
             access_address <= address;
             access_data <= write_data;
             access_write <= write;
+            hit_id <= hit_id_next;
+            hit_status <= hit_status_next;
+            hit_commit <= hit_commit_next;
+            hit_mbist <= hit_mbist_next;
+            hit_mbist_fail <= hit_mbist_fail_next;
+            hit_counter <= hit_counter_next;
+            hit_scaling <= hit_scaling_next;
+            hit_map <= hit_map_next;
+            hit_level <= hit_level_next;
+            hit_weight <= hit_weight_next;
             state <= DECODE;
           end else begin
             state <= IDLE;
@@ -381,10 +413,18 @@ module config_regs (
   assign copy_tag = fill_tag + 2'd1;
   assign apply_tag = frame_complete ? copy_tag : fill_tag;
 
-  always_comb begin
-    for (int t = 0; t < 4; t++) begin
-      tag_from_shadow[t] = apply && (apply_tag == 2'(t));
-      tag_load[t] = tag_from_shadow[t] || (frame_complete && (copy_tag == 2'(t)));
+  // The tag loads a cycle after its cause, because each select fans out to a
+  // whole tag. No tag is read so soon after its load, and the shadow set cannot
+  // change in that cycle, since a write needs longer to be decoded.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      tag_from_shadow <= '0;
+      tag_load <= '0;
+    end else begin
+      for (int t = 0; t < 4; t++) begin
+        tag_from_shadow[t] <= apply && (apply_tag == 2'(t));
+        tag_load[t] <= (apply && (apply_tag == 2'(t))) || (frame_complete && (copy_tag == 2'(t)));
+      end
     end
   end
 

@@ -370,7 +370,23 @@ module weight_unit (
     end
   end
 
-  // memory test compare, port A pass only
+  // memory test compare, port A pass only, with local copies of the far controls
+  logic check_local;
+  logic check_port_b_local;
+  logic expected_ones_local;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      check_local <= 1'b0;
+      check_port_b_local <= 1'b0;
+      expected_ones_local <= 1'b0;
+    end else begin
+      check_local <= bist_check;
+      check_port_b_local <= bist_check_port_b;
+      expected_ones_local <= bist_expected_ones;
+    end
+  end
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       bist_fail <= '0;
@@ -378,7 +394,7 @@ module weight_unit (
       for (int m = 0; m < 2; m++) begin
         if (bist_clear) begin
           bist_fail[m] <= 1'b0;
-        end else if (bist_check && !bist_check_port_b && (read_data[m] != {32{bist_expected_ones}})) begin
+        end else if (check_local && !check_port_b_local && (read_data[m] != {32{expected_ones_local}})) begin
           bist_fail[m] <= 1'b1;
         end
       end

@@ -62,9 +62,13 @@ read_rtl {*}$options {*}$files
 # the constraints may source the sign-off helper
 read_sdc -read_dir /opt/signoff $env(SDC_FILE)
 
+# Synthesis aims inside the core clock by a margin of its own, for what layout adds: scan flops, wires, slews
+# and the spread of placement. The margin lives only here, and the written constraints stay as they are.
+set_clock_uncertainty -setup [expr {0.2 + $env(SYNTH_MARGIN)}] [get_clocks clk]
+
 # build
 file mkdir $env(SYNTH_STAGES_DIR)
-synthesize -stages $env(SYNTH_STAGES_DIR)
+synthesize -effort high -stages $env(SYNTH_STAGES_DIR)
 report_results
 report_cell_usage
 report_design_area

@@ -2,6 +2,7 @@ SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 
 include tools/tools.mk
+include tools/sim.mk
 
 # flow settings, read here for the stamps and the synthesis step and passed to the flow by file alone
 VARIABLES_BEFORE := $(.VARIABLES)
@@ -31,23 +32,25 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
        -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 # settings and scripts that each stage reads
-SYNTH_VARS = DESIGN_NAME TECH_LEF SLOW_LIB_FILES DONT_USE_CELLS TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT
+SYNTH_VARS = SYNTH_MARGIN DESIGN_NAME TECH_LEF SLOW_LIB_FILES DONT_USE_CELLS TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT
 FLOORPLAN_VARS = PLATFORM ADDITIONAL_LEFS CORNERS SLOW_LIB_FILES FAST_LIB_FILES DIE_AREA CORE_AREA CHANNEL_HEIGHTS \
                  MACRO_HALO SCAN_ENABLE_NET SCAN_CLOCK_PORT MIN_ROUTING_LAYER MAX_ROUTING_LAYER PIN_HORIZONTAL_LAYERS PIN_VERTICAL_LAYERS \
-                 MACRO_PLACE_HALO DONT_USE_CELLS PLACE_SITE
-PLACE_VARS = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN SCAN_CHAIN_COUNT SCAN_GROUP_COUNT \
+                 MACRO_PLACE_HALO DONT_USE_CELLS PLACE_SITE CORNER_CAPACITANCE_SCALES
+PLACE_VARS = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN SLEW_MARGIN CAP_MARGIN SCAN_CHAIN_COUNT SCAN_GROUP_COUNT \
              SCAN_CLOCK_MUX_PATTERNS SCAN_SYNC_FIRST_STAGE
-CTS_VARS = CTS_CLUSTER_SIZE CTS_BUF_DISTANCE SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN
-ROUTE_VARS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER FILL_CELLS
+CTS_VARS = CTS_CLUSTER_SIZE CTS_BUF_DISTANCE CTS_MAX_SKEW CTS_ARGS SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN PORT_BUFFER_CELL
+GRT_VARS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+ROUTE_VARS = FILL_CELLS
 FINAL_VARS = ADDITIONAL_GDS
-FLOORPLAN_FILES = $(SYNTH_NETLIST) $(SYNTH_SDC) $(MAKE_TRACKS) $(FASTROUTE_TCL) $(POST_FLOORPLAN_TCL) \
+FLOORPLAN_FILES = $(SYNTH_NETLIST) $(SYNTH_SDC) $(LAYER_PARASITICS_FILE) $(MAKE_TRACKS) $(FASTROUTE_TCL) $(POST_FLOORPLAN_TCL) \
                   $(MACRO_PLACEMENT_TCL) $(POST_MACRO_PLACE_TCL) $(PDN_TCL) $(POST_PDN_TCL)
 PLACE_FILES = $(POST_GLOBAL_PLACE_TCL)
 CTS_FILES = $(POST_CTS_TCL)
+GRT_FILES = $(FASTROUTE_TCL)
 ROUTE_FILES =
 FINAL_FILES =
 
-.PHONY: all synth floorplan place cts route final check test-floorplan-check picture timing clean FORCE
+.PHONY: all synth floorplan place cts grt route final eco picture-routed check test-floorplan-check picture timing clean FORCE
 all: place
 
 # A stamp holds the hash of a stage's inputs and is rewritten only when that hash changes,
@@ -72,7 +75,7 @@ $(STAMPS)/synth.hash: $(filter $(SYNTH_DIR)/files.f,$(RTL_FILE_LIST)) FORCE
 $(SYNTH_NETLIST) $(SYNTH_SDC) &: $(STAMPS)/synth.hash
 	@mkdir -p $(SYNTH_DIR)
 	env DESIGN_NAME=$(DESIGN_NAME) NUM_CORES=$(NUM_CORES) RTL_FILE_LIST=$(RTL_FILE_LIST) SDC_FILE=$(SDC_FILE) \
-	  TECH_LEF=$(TECH_LEF) SYNTH_LIB_FILES="$(SLOW_LIB_FILES)" SYNTH_DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+	  TECH_LEF=$(TECH_LEF) SYNTH_LIB_FILES="$(SLOW_LIB_FILES)" SYNTH_DONT_USE_CELLS="$(DONT_USE_CELLS)" SYNTH_MARGIN=$(SYNTH_MARGIN) \
 	  TIEHI_CELL_AND_PORT="$(TIEHI_CELL_AND_PORT)" TIELO_CELL_AND_PORT="$(TIELO_CELL_AND_PORT)" \
 	  SYNTH_NETLIST=$(SYNTH_NETLIST) SYNTH_SDC=$(SYNTH_SDC) SYNTH_STAGES_DIR=$(SYNTH_DIR)/stages \
 	  $(SYNTH_COMMAND) 2>&1 | tee $(SYNTH_DIR)/synth.log
@@ -92,8 +95,12 @@ upper = $(shell echo $(1) | tr a-z A-Z)
 $(eval $(call layout_stage,floorplan,synth,@mkdir -p $(RESULTS) && cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v && cp $(SYNTH_SDC) $(RESULTS)/1_2_yosys.sdc && $(ORFS) do-1_synth do-floorplan,2_floorplan.odb,))
 $(eval $(call layout_stage,place,floorplan,$(ORFS) do-place,3_place.odb,2_floorplan.odb))
 $(eval $(call layout_stage,cts,place,$(ORFS) do-cts,4_cts.odb,3_place.odb))
-$(eval $(call layout_stage,route,cts,$(ORFS) do-route,5_route.odb,4_cts.odb))
-$(eval $(call layout_stage,final,route,$(ORFS) do-finish,6_final.odb,5_route.odb))
+$(eval $(call layout_stage,grt,cts,$(ORFS) do-5_1_grt,5_1_grt.odb,4_cts.odb))
+$(eval $(call layout_stage,route,grt,$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb,5_1_grt.odb))
+$(eval $(call layout_stage,final,route,$(ORFS) do-finish do-gds,6_final.gds,5_route.odb))
+
+# the final DEF is written from the final database, ahead of extraction
+$(RESULTS)/6_final.def: $(RESULTS)/6_final.gds
 
 # floorplan and scan targets on the placed design
 CHECK_DB ?= $(RESULTS)/3_place.odb
@@ -101,6 +108,20 @@ CHECK_VARS = DIE_AREA MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_HALO UTILIZATION
              SCAN_CHAIN_COUNT SCAN_GROUP_COUNT SCAN_CLOCK_MUX_PATTERNS SCAN_SYNC_FIRST_STAGE
 check: $(CHECK_DB)
 	env CHECK_DB=$(CHECK_DB) $(foreach v,$(CHECK_VARS),$(v)="$($(v))") $(LAYOUT_COMMAND) flow/check_floorplan.tcl
+	$(MAKE) --no-print-directory utilization
+
+# constraints, placement and supplies of the placed design: the flow stops on what reading them would only warn about
+check-flow: $(CHECK_DB)
+	env CHECK_DB=$(CHECK_DB) CHECK_SDC=$(SDC_FILE) SLOW_LIB_FILES="$(SLOW_LIB_FILES)" $(LAYOUT_COMMAND) flow/check_flow.tcl
+
+# the flow check must fail on constraints that name a port the design lacks
+test-check-flow: $(CHECK_DB)
+	@mkdir -p $(BUILD)/tests
+	{ cat $(SDC_FILE); echo 'set_false_path -to [get_ports missing_port]'; } > $(BUILD)/tests/missing_port.sdc
+	! env CHECK_DB=$(CHECK_DB) CHECK_SDC=$(BUILD)/tests/missing_port.sdc SLOW_LIB_FILES="$(SLOW_LIB_FILES)" \
+	  $(LAYOUT_COMMAND) flow/check_flow.tcl > $(BUILD)/tests/missing_port.log 2>&1
+	grep 'matches nothing: get_ports missing_port' $(BUILD)/tests/missing_port.log
+	grep '^FLOW CHECK FAIL' $(BUILD)/tests/missing_port.log
 
 # setup at the slow corner after placement
 timing: $(RESULTS)/3_place.odb
@@ -114,6 +135,85 @@ test-floorplan-check: $(RESULTS)/3_place.odb
 	! $(MAKE) --no-print-directory check CHECK_DB=$(CURDIR)/$(BUILD)/tests/moved_pin.odb > $(BUILD)/tests/moved_pin.log 2>&1
 	grep '^MISS .*pins off their edge or layer.*elem_tdata\[0\]' $(BUILD)/tests/moved_pin.log
 
+# clock skew, hold buffers and utilization, on the final layout unless LAYOUT_STAGE names another;
+# they read what is built and rebuild nothing
+.PHONY: skew hold-buffers utilization test-skew test-hold-buffers test-utilization
+LAYOUT_STAGE ?= 6_final
+SKEW_DB ?= $(RESULTS)/$(LAYOUT_STAGE).odb
+SKEW_SDC ?= $(SKEW_DB:.odb=.sdc)
+HOLD_DB ?= $(RESULTS)/$(LAYOUT_STAGE).odb
+UTILIZATION_DIR ?= $(RESULTS)
+UTILIZATION_STAGES = 1_synth 2_floorplan 3_place 4_cts 5_1_grt 5_route 6_final
+
+skew:
+	@mkdir -p $(REPORTS)
+	env CHECK_DB=$(SKEW_DB) CHECK_SDC=$(SKEW_SDC) SKEW_CLOCKS="$(SKEW_CLOCKS)" SKEW_LIMIT=$(SKEW_LIMIT) \
+	  SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(RCX_RULES) \
+	  TECH_LEF=$(TECH_LEF) CORNER_CAPACITANCE_SCALES="$(CORNER_CAPACITANCE_SCALES)" $(LAYOUT_COMMAND) flow/clock_skew.tcl | tee $(REPORTS)/$(notdir $(SKEW_DB:.odb=))_clock_skew.rpt
+
+hold-buffers:
+	@mkdir -p $(REPORTS)
+	env CHECK_DB=$(HOLD_DB) HOLD_BUFFER_LIMIT=$(HOLD_BUFFER_LIMIT) $(LAYOUT_COMMAND) flow/hold_buffers.tcl \
+	  | tee $(REPORTS)/$(notdir $(HOLD_DB:.odb=))_hold_buffers.rpt
+
+# every stage that is built, judged at the start; a missing netlist is a miss
+utilization:
+	@mkdir -p $(REPORTS)
+	@misses=0; \
+	[ -f $(UTILIZATION_DIR)/1_synth.odb ] || { echo 'MISS  no synthesized netlist in $(UTILIZATION_DIR)'; exit 1; }; \
+	for stage in $(UTILIZATION_STAGES); do \
+	  [ -f $(UTILIZATION_DIR)/$$stage.odb ] || continue; \
+	  env CHECK_DB=$(UTILIZATION_DIR)/$$stage.odb CHECK_STAGE=$$stage UTILIZATION_START_STAGE=1_synth CORE_AREA="$(CORE_AREA)" \
+	    UTILIZATION_TARGET=$(UTILIZATION_TARGET) UTILIZATION_TOLERANCE=$(UTILIZATION_TOLERANCE) \
+	    $(LAYOUT_COMMAND) flow/utilization.tcl > $(REPORTS)/utilization_$$stage.log 2>&1 || misses=$$((misses + 1)); \
+	  grep -E '^(pass|MISS| )' $(REPORTS)/utilization_$$stage.log || { cat $(REPORTS)/utilization_$$stage.log; misses=$$((misses + 1)); }; \
+	done; \
+	exit $$misses
+
+# each check must fail on a broken copy of a real layout
+test-skew:
+	@mkdir -p $(BUILD)/tests
+	env SOURCE_DB=$(RESULTS)/4_cts.odb BROKEN_DB=$(CURDIR)/$(BUILD)/tests/late_clock.odb REGISTER_FILE=$(CURDIR)/$(BUILD)/tests/late_clock.txt \
+	  $(LAYOUT_COMMAND) tests/clock_skew/delay_clock.tcl
+	! $(MAKE) --no-print-directory skew SKEW_DB=$(CURDIR)/$(BUILD)/tests/late_clock.odb SKEW_SDC=$(RESULTS)/4_cts.sdc \
+	  > $(BUILD)/tests/late_clock.log 2>&1
+	grep -A2 '^MISS  clk ' $(BUILD)/tests/late_clock.log | grep -F "latest   $$(cat $(BUILD)/tests/late_clock.txt)"
+
+test-hold-buffers:
+	@mkdir -p $(BUILD)/tests
+	env SOURCE_DB=$(RESULTS)/4_cts.odb BROKEN_DB=$(CURDIR)/$(BUILD)/tests/hold_heavy.odb $(LAYOUT_COMMAND) tests/hold_buffers/add_hold_buffers.tcl
+	! $(MAKE) --no-print-directory hold-buffers HOLD_DB=$(CURDIR)/$(BUILD)/tests/hold_heavy.odb > $(BUILD)/tests/hold_heavy.log 2>&1
+	grep '^MISS  hold buffer area' $(BUILD)/tests/hold_heavy.log
+
+test-utilization:
+	@mkdir -p $(BUILD)/tests/grown
+	env SOURCE_DB=$(RESULTS)/1_synth.odb BROKEN_DB=$(CURDIR)/$(BUILD)/tests/grown/1_synth.odb CORE_AREA="$(CORE_AREA)" \
+	  $(LAYOUT_COMMAND) tests/utilization/grow_netlist.tcl
+	! $(MAKE) --no-print-directory utilization UTILIZATION_DIR=$(CURDIR)/$(BUILD)/tests/grown REPORTS=$(CURDIR)/$(BUILD)/tests/grown > $(BUILD)/tests/grown.log 2>&1
+	grep '^MISS  1_synth .*not within' $(BUILD)/tests/grown.log
+
+# repair of the routed design: incremental global route, repair, detailed route, fill, supply connections
+ECO_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/eco
+ECO_REPORTS = $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/eco
+eco:
+	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
+	env ECO_INPUT_DB=$(RESULTS)/6_final.odb ECO_INPUT_SDC=$(RESULTS)/6_final.sdc \
+	  ECO_OUTPUT_DB=$(ECO_RESULTS)/6_1_fill.odb ECO_OUTPUT_SDC=$(ECO_RESULTS)/6_1_fill.sdc ECO_REPORTS=$(ECO_REPORTS) \
+	  $(if $(ECO_SPEF_SLOW),ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST)) \
+	  SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(RCX_RULES) \
+	  TECH_LEF=$(TECH_LEF) CORNER_CAPACITANCE_SCALES="$(CORNER_CAPACITANCE_SCALES)" DONT_USE_CELLS="$(DONT_USE_CELLS)" FILL_CELLS="$(FILL_CELLS)" HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) NUM_CORES=$(NUM_CORES) \
+	  $(LAYOUT_COMMAND) flow/eco.tcl 2>&1 | tee $(ECO_REPORTS)/eco.log
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+
+# picture of the routed design
+picture-routed: doc/images/bfn_routed.png
+
+doc/images/bfn_routed.png: $(RESULTS)/6_final.def flow/save_routed_image.tcl
+	@mkdir -p $(@D)
+	env QT_QPA_PLATFORM=offscreen LEF_FILES="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" DEF_FILE=$< IMAGE_FILE=$(CURDIR)/$@ \
+	  $(PICTURE_COMMAND) flow/save_routed_image.tcl
+
 # picture of the placed design, drawn from a DEF
 picture: doc/images/bfn_placed.png
 
@@ -126,5 +226,117 @@ doc/images/bfn_placed.png: $(RESULTS)/3_place.def flow/save_image.tcl
 	env QT_QPA_PLATFORM=offscreen LEF_FILES="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" DEF_FILE=$< IMAGE_FILE=$(CURDIR)/$@ \
 	  $(PICTURE_COMMAND) flow/save_image.tcl
 
+# netlist simulations and the chain check, on the placed netlist unless SIM_DB or SIM_NETLIST names another
+.PHONY: sim-scan test-sim-scan sim-mbist test-sim-mbist sim-xcheck test-sim-xcheck check-chains test-check-chains
+SIM_DB ?= $(RESULTS)/3_place.odb
+SIM_NETLIST ?= $(SIM_DB:.odb=.v)
+SCAN_DESCRIPTION ?= $(RESULTS)/scan_chains.txt
+SIM_DIR = $(BUILD)/sim
+PYTHON ?= python3
+KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+             $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+             $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/verilog/$(m).v) \
+             $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+             $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+RTL_SOURCES = $(shell sed -e 's@//.*@@' -e 's@#.*@@' $(RTL_FILE_LIST))
+
+# runs a check into its log and ends on one line: name, command, log, the line that a pass prints
+define checked_run
+	@mkdir -p $(dir $(3))
+	@status=0; $(2) 2>&1 | tee $(3) || status=$$?; \
+	if [ $$status -eq 0 ] && grep -q '^$(4)' $(3); then echo "$(1) PASS"; else echo "$(1) FAIL (exit $$status, log $(3))"; exit 1; fi
+endef
+
+$(SIM_DB:.odb=.v): $(SIM_DB)
+	echo 'read_db $<; write_verilog $@' > $(@D)/write_verilog.tcl
+	$(LAYOUT_COMMAND) $(@D)/write_verilog.tcl
+
+# the flow writes the scan description at placement
+$(RESULTS)/scan_chains.txt: $(RESULTS)/3_place.odb ;
+
+# scan shift through every chain of the description
+SCAN_LOG ?= $(SIM_DIR)/scan_shift.log
+sim-scan: $(SIM_NETLIST) $(SCAN_DESCRIPTION)
+	$(call checked_run,sim-scan,$(call simulate,scan_shift_tb,tests/scan/scan_shift_tb.sv $(SIM_NETLIST) $(KIT_MODELS),,+scan_chains=$(abspath $(SCAN_DESCRIPTION))),$(SCAN_LOG),SCAN SHIFT PASS)
+
+# the shift simulation must fail on a copy with one register of one chain bypassed
+BROKEN_CHAIN ?= 5
+BROKEN_POSITION ?= 200
+test-sim-scan: $(SIM_DB) $(SCAN_DESCRIPTION)
+	@mkdir -p $(BUILD)/tests
+	env SOURCE_DB=$(SIM_DB) SCAN_CHAINS=$(SCAN_DESCRIPTION) BROKEN_CHAIN=$(BROKEN_CHAIN) BROKEN_POSITION=$(BROKEN_POSITION) \
+	  BROKEN_NETLIST=$(CURDIR)/$(BUILD)/tests/broken_chain.v $(LAYOUT_COMMAND) tests/scan/break_chain.tcl
+	! $(MAKE) --no-print-directory sim-scan SIM_NETLIST=$(BUILD)/tests/broken_chain.v SCAN_LOG=$(BUILD)/tests/broken_chain.log \
+	  > $(BUILD)/tests/broken_chain.make.log 2>&1
+	grep '^ERROR: chain $(BROKEN_CHAIN) ' $(BUILD)/tests/broken_chain.log
+	grep '^SCAN SHIFT FAIL: 1 of ' $(BUILD)/tests/broken_chain.log
+	@echo "test-sim-scan PASS: the shift simulation fails on chain $(BROKEN_CHAIN) alone"
+
+# memory test over APB, with good macros and with one read-data bit stuck in FAULT_MACRO
+FAULT_MACRO ?= buffer1_bank2
+MBIST_SOURCES = tests/mbist/mbist_tb.sv $(SIM_NETLIST) $(KIT_MODELS)
+$(SIM_DIR)/macro_faults.svh: $(SIM_NETLIST) tests/mbist/macro_faults.py
+	@mkdir -p $(@D)
+	$(PYTHON) tests/mbist/macro_faults.py $(SIM_NETLIST) $@
+
+sim-mbist: $(SIM_NETLIST) $(SIM_DIR)/macro_faults.svh
+	$(call checked_run,sim-mbist good macros,$(call simulate,mbist_tb,$(MBIST_SOURCES),$(SIM_DIR)),$(SIM_DIR)/mbist_good.log,MBIST PASS)
+	$(call checked_run,sim-mbist $(FAULT_MACRO) faulty,$(call simulate,mbist_tb,$(MBIST_SOURCES),$(SIM_DIR),+fault=$(FAULT_MACRO) +expect_fail=$(FAULT_MACRO)),$(SIM_DIR)/mbist_fault.log,MBIST PASS)
+	@echo "sim-mbist PASS"
+
+# a run that expects good macros must fail on the faulty one and name it alone
+test-sim-mbist: $(SIM_NETLIST) $(SIM_DIR)/macro_faults.svh
+	@mkdir -p $(BUILD)/tests
+	! $(call simulate,mbist_tb,$(MBIST_SOURCES),$(SIM_DIR),+fault=$(FAULT_MACRO)) > $(BUILD)/tests/mbist_fault_unexpected.log 2>&1
+	grep '^MBIST FAIL' $(BUILD)/tests/mbist_fault_unexpected.log
+	test "$$(grep -c '^MBIST_FAIL bit .* set' $(BUILD)/tests/mbist_fault_unexpected.log)" = 1
+	grep '^MBIST_FAIL bit [0-9]* set: $(FAULT_MACRO)$$' $(BUILD)/tests/mbist_fault_unexpected.log
+	@echo "test-sim-mbist PASS: the memory test fails on $(FAULT_MACRO) and names it alone"
+
+# no control output unknown after reset, on the RTL and on the netlist
+sim-xcheck: $(SIM_NETLIST)
+	$(call checked_run,sim-xcheck RTL,$(call simulate,xcheck_tb,tests/xcheck/xcheck_tb.sv $(RTL_SOURCES) $(KIT_MODELS)),$(SIM_DIR)/xcheck_rtl.log,X CHECK PASS)
+	$(call checked_run,sim-xcheck netlist,$(call simulate,xcheck_tb,tests/xcheck/xcheck_tb.sv $(SIM_NETLIST) $(KIT_MODELS)),$(SIM_DIR)/xcheck_netlist.log,X CHECK PASS)
+	@echo "sim-xcheck PASS"
+
+# the X check must fail on a copy whose beam_tlast[0] register has no reset
+test-sim-xcheck: $(SIM_DB)
+	@mkdir -p $(BUILD)/tests
+	env SOURCE_DB=$(SIM_DB) BROKEN_OUTPUT='beam_tlast[0]' BROKEN_NETLIST=$(CURDIR)/$(BUILD)/tests/no_reset.v \
+	  $(LAYOUT_COMMAND) tests/xcheck/drop_reset.tcl
+	! $(call simulate,xcheck_tb,tests/xcheck/xcheck_tb.sv $(BUILD)/tests/no_reset.v $(KIT_MODELS)) > $(BUILD)/tests/no_reset.log 2>&1
+	grep '^ERROR: .* beam_tlast is 0000000x' $(BUILD)/tests/no_reset.log
+	grep '^X CHECK FAIL' $(BUILD)/tests/no_reset.log
+	@echo "test-sim-xcheck PASS: the X check fails on beam_tlast[0] without reset"
+
+# chains of the scan description against the scan targets
+check-chains: $(SCAN_DESCRIPTION)
+	$(call checked_run,check-chains,$(PYTHON) tests/scan/check_chains.py $(SCAN_DESCRIPTION),$(SIM_DIR)/check_chains.log,CHAIN CHECK PASS)
+
+# the chain check passes on a balanced description and fails on one with a chain 3% short
+test-check-chains:
+	@mkdir -p $(BUILD)/tests
+	$(PYTHON) tests/scan/check_chains.py tests/cases/scan_chains_balanced.txt
+	! $(PYTHON) tests/scan/check_chains.py tests/cases/scan_chains_unbalanced.txt > $(BUILD)/tests/unbalanced.log
+	grep '^MISS lengths 97 to 100, 3.0% apart .* shortest chains \[13\]' $(BUILD)/tests/unbalanced.log
+	@echo "test-check-chains PASS: the chain check fails on a chain 3% short"
+
+# continuous integration: function sign-off, the flow through placement with its checks, the netlist
+# simulations, equivalence and the early sign-off of the placed design
+.PHONY: ci
+ci:
+	signoff run signoff/bfn.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory check-flow test-check-flow
+	$(MAKE) --no-print-directory check test-floorplan-check
+	$(MAKE) --no-print-directory check-chains test-check-chains
+	$(MAKE) --no-print-directory sim-scan sim-mbist sim-xcheck SIM_DB=$(RESULTS)/3_place.odb
+	$(MAKE) --no-print-directory eqcheck
+	$(MAKE) --no-print-directory $(RESULTS)/3_place.def
+	signoff run signoff/bfn.toml --early $(RESULTS)/3_place.def
+
 clean:
 	rm -rf $(STAMPS) $(SYNTH_DIR) $(WORK_HOME)
+
+# equivalence of the placed netlist
+include tools/eqcheck.mk

@@ -27,23 +27,6 @@ result [expr {[microns [$die dx]] == $die_ux - $die_lx && [microns [$die dy]] ==
   "die [microns [$die dx]] x [microns [$die dy]] um as set in the flow"
 result [expr {$ratio >= 1.25 && $ratio <= 1.42}] "die is wider than tall, about 4:3 ([format %.3f $ratio])"
 
-# utilization, macros and cells over the core
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {double([$master getWidth]) * [$master getHeight]}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } elseif {![$master isFiller]} {
-    set cell_area [expr {$cell_area + $area}]
-  }
-}
-set utilization [expr {($cell_area + $macro_area) / ([$core dx] * double([$core dy]))}]
-result [expr {abs($utilization - $::env(UTILIZATION_TARGET)) <= $::env(UTILIZATION_TOLERANCE)}] \
-  [format "utilization %.1f%% within %.0f points of %.0f%%" [expr {100 * $utilization}] \
-  [expr {100 * $::env(UTILIZATION_TOLERANCE)}] [expr {100 * $::env(UTILIZATION_TARGET)}]]
-
 # macros: place, orientation and keep-out
 set macros [dict create]
 foreach inst [$block getInsts] {

@@ -25,6 +25,12 @@ export SDC_FILE ?= $(PROJECT_DIR)/constraints/bfn_flow.sdc
 BUILD ?= build
 export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/$(BUILD)/synth/bfn.v
 export DONT_USE_CELLS += sg13g2_IOPad*
+# margin inside the core clock that synthesis aims for, in ns
+export SYNTH_MARGIN = 1.2
+
+# wire parasitics for estimates, as sign-off extracts them at its slow and fast corners
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+export CORNER_CAPACITANCE_SCALES = slow 1.12 fast 0.88
 
 # floorplan
 # The outline is set here alone, and the floorplan, pin and grid scripts derive every position from the die.
@@ -66,14 +72,32 @@ export SCAN_CHAINS_FILE = $(RESULTS_DIR)/scan_chains.txt
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # clock tree
-# Ports are timed against the built tree, so repair waits for the hook.
+# The tree is built from the two root ports through the five clock multiplexers, so the four group clocks share the
+# leaves of the functional ones. The kit's fanout limit of 8 binds clock nets too.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 160
+# Without a bound the tree builder trades skew for slack. 0.45 ns keeps room under the 0.6 ns limit for routing.
+export CTS_MAX_SKEW = 0.45
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) \
+                  -max_skew $(CTS_MAX_SKEW)
+# Ports are timed against the built tree, so repair waits for the hook.
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # Hold into the macros needs the extra margin at the fast corner.
 export HOLD_SLACK_MARGIN = 0.1
+export PORT_BUFFER_CELL = sg13g2_buf_2
+
+# repair
+# Long wires behind small drivers reached the Liberty slew limit of 2.5 ns at sign-off's slow corner, so repair
+# keeps a fifth of each slew and load limit in hand.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
+# clock and repair targets
+export SKEW_CLOCKS = clk group_clk0 group_clk1 group_clk2 group_clk3
+export SKEW_LIMIT = 0.6
+export HOLD_BUFFER_LIMIT = 0.10
 
 # routing and fill
 # Decap cells break rule M1.b of the kit, so fill uses filler cells alone.

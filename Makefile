@@ -321,6 +321,19 @@ test-check-chains:
 	grep '^MISS lengths 97 to 100, 3.0% apart .* shortest chains \[13\]' $(BUILD)/tests/unbalanced.log
 	@echo "test-check-chains PASS: the chain check fails on a chain 3% short"
 
+# the scan enable register's load condition, on which the capture mode's multicycle path rests, holds in the
+# generator, and its assertion fails on a copy that loads scan_en in every slot
+KIT_CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+test-scan-clock:
+	@mkdir -p $(BUILD)/tests
+	$(call simulate,scan_clock_gen_tb,tests/scan_clock/scan_clock_gen_tb.sv rtl/scan_clock_gen.sv rtl/clock_gate.sv $(KIT_CELL_MODELS)) \
+	  > $(BUILD)/tests/scan_clock.log 2>&1
+	grep '^SCAN CLOCK PASS' $(BUILD)/tests/scan_clock.log
+	sed 's/if (slot == 2.d3) begin/if (1) begin/' rtl/scan_clock_gen.sv > $(BUILD)/tests/scan_clock_gen_every_slot.sv
+	! $(call simulate,scan_clock_gen_tb,tests/scan_clock/scan_clock_gen_tb.sv $(BUILD)/tests/scan_clock_gen_every_slot.sv \
+	  rtl/clock_gate.sv $(KIT_CELL_MODELS)) > $(BUILD)/tests/scan_clock_every_slot.log 2>&1
+	grep -i 'sampled_at_slot_3' $(BUILD)/tests/scan_clock_every_slot.log
+
 # continuous integration: function sign-off, the flow through placement with its checks, the netlist
 # simulations, equivalence and the early sign-off of the placed design
 .PHONY: ci
@@ -329,7 +342,7 @@ ci:
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check-flow test-check-flow
 	$(MAKE) --no-print-directory check test-floorplan-check
-	$(MAKE) --no-print-directory check-chains test-check-chains
+	$(MAKE) --no-print-directory check-chains test-check-chains test-scan-clock
 	$(MAKE) --no-print-directory sim-scan sim-mbist sim-xcheck SIM_DB=$(RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory eqcheck
 	$(MAKE) --no-print-directory $(RESULTS)/3_place.def

@@ -14,7 +14,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # functional mode
+# test_mode low selects clk and pclk at every clock multiplexer and holds the scan clock generator cleared
 set_case_analysis 0 [get_ports test_mode]
+# scan_en low keeps every scan flop on its functional input and every clock gate on its own enable
 set_case_analysis 0 [get_ports scan_en]
 
 # on-chip variation
@@ -58,6 +60,10 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency 20.0 -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
-# scan outputs
-# the chain ends carry no functional data, and their timing is held in the shift and capture modes
-set_false_path -to [get_ports scan_out*]
+# scan ports
+# The chains stand still in this mode and the scan ports carry nothing, so they are held to the core clock with the
+# whole period. Their real budgets are timed in the shift and capture modes.
+set_input_delay {*}$core_outside -max 0.0 [get_ports scan_in*]
+set_input_delay {*}$core_outside -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$core_outside -max 0.0 [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]

@@ -406,8 +406,8 @@ group_clk0 first rises on the second counted edge, and groups 1, 2 and 3 on the 
 The generator samples scan_en at each slot 3 edge (and at the first counted edge). The sample sets the scan enable
 of every chain and clock gate for the next 40 ns cycle. In a shift cycle, group G clocks once in slot G. In a
 capture cycle, all four groups clock once, together, in slot 2. The tester therefore applies scan_in of chain c and
-strobes scan_out of chain c around the edge of group c/4, and changes scan_en once per 40 ns cycle, at least 16 ns
-before the slot 3 edge.
+strobes scan_out of chain c around the edge of group c/4. It changes scan_en at most 16 ns after a slot 3 edge, and
+the next slot 3 edge samples it.
 
 In both scan modes the reset synchronizers are bypassed, so rst_n and presetn act directly, and the macros are
 held disabled. The scan description in the hand-off views gives each chain's group, length and register order.

@@ -25,6 +25,11 @@ module scan_clock_gen (
     end
   end
 
+  // scan_en is taken only at the slot 3 edge, which the capture mode's
+  // constraints count on for their four-cycle path from scan_en
+  sampled_at_slot_3 : assert property (@(posedge scan_clk) disable iff (!test_mode)
+    slot != 2'd3 |=> $stable(scan_enable_sample));
+
   // shift clocks group g in slot g, capture clocks every group in slot 2
   always_comb begin
     for (int g = 0; g < 4; g++) begin

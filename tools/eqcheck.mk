@@ -21,6 +21,7 @@ eqcheck: $(RESULTS)/3_place.odb
 	  echo 'coarse_cells: true'; \
 	  echo "clock: ['clk', 'pclk', 'scan_clk']"; \
 	  echo 'reset: {rst_n: 0, presetn: 0}'; \
+	  echo 'reset_cycles: 4'; \
 	  echo 'constants: {scan_en: 0, test_mode: 0}'; \
 	  echo 'control_rule: off'; \
 	  echo "hints: ['in/stages']"; \
@@ -28,6 +29,6 @@ eqcheck: $(RESULTS)/3_place.odb
 	  echo 'budget_wall_s: 1800'; \
 	  echo 'report_json: report.json'; \
 	  echo 'log_file: eqcheck.log'; } > $(EQ_DIR)/job.yaml
-	cd $(realpath $(EQ_DIR)) && eqcheck --config job.yaml 2>&1 | tail -20
+	cd "$$(realpath $(EQ_DIR))" && eqcheck --config job.yaml 2>&1 | tail -20
 
 comma = ,

@@ -1,0 +1,78 @@
+Runs
+====
+
+Every run below was made from the commit named in its row, with the flow's slow-corner timing after global and
+detailed placement (ideal clocks, wires estimated from placement, 5% derates, 0.2 ns setup uncertainty, scan flops
+in). Hold is not repaired before the clock tree and is left out at placement. Runs named "before" a commit ran on the working
+state that the commit then recorded with its next fix. Records of the runs that decided something are in
+placement_timing.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 12 12 9 9 10 10 9 23
+
+   * - Run
+     - Commit
+     - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Change
+   * - S1
+     - 24b6ce7
+     - synthesis
+     -
+     -
+     -
+     -
+     - 32,459
+     - first full RTL, two butterfly units (one unit: 27,122)
+   * - P1
+     - before 24b6ce7
+     - placement
+     - -4.66
+     - -136
+     - not run
+     - not run
+     - not recorded
+     - drain level select on the control path
+   * - P2
+     - before b19c94b
+     - placement
+     - -1.53
+     - -53.6
+     - not run
+     - not run
+     - not recorded
+     - drain fixed; butterfly partial products worst
+   * - P3
+     - before 4c6d156
+     - placement
+     - -1.00
+     - -7.1
+     - not run
+     - not run
+     - not recorded
+     - synthesis margin 1.2 ns at high effort
+   * - P4
+     - before 4c6d156
+     - placement
+     - -0.89
+     - -7.1
+     - not run
+     - not run
+     - not recorded
+     - memory test data one bit wide, compare registered in each bank port
+   * - P5
+     - 4c6d156
+     - placement
+     - -0.29
+     - -3.3
+     - not run
+     - not run
+     - 40,471
+     - register select decoded from the held address, tag loads registered
+
+The run S1 count decided BUTTERFLY_UNITS = 2, which is nearer the planned 31,000 cells than one unit.

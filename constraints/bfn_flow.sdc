@@ -83,3 +83,9 @@ foreach group {0 1 2 3} {
         set_output_delay -clock group_clk$group -min 0.0 [get_ports "scan_out\[$chain\]"]
     }
 }
+
+# scan ports against the core clock too, as the functional mode holds them
+set_input_delay {*}$core_outside -max 3.75 -add_delay [get_ports scan_in*]
+set_input_delay {*}$core_outside -min 0.0 -add_delay [get_ports scan_in*]
+set_output_delay {*}$core_outside -max 3.75 -add_delay [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0.0 -add_delay [get_ports scan_out*]

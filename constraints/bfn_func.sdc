@@ -61,9 +61,9 @@ set_max_delay -ignore_clock_latency 20.0 -from [get_clocks clk] -to [get_clocks 
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
 # scan ports
-# The chains stand still in this mode and the scan ports carry nothing, so they are held to the core clock with the
-# whole period. Their real budgets are timed in the shift and capture modes.
-set_input_delay {*}$core_outside -max 0.0 [get_ports scan_in*]
+# The chains stand still in this mode and nothing reads the scan ports, so they are held to the core clock with the
+# demodulator ports' budget. Their real budgets are timed in the shift and capture modes.
+set_input_delay {*}$core_outside -max 3.75 [get_ports scan_in*]
 set_input_delay {*}$core_outside -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$core_outside -max 0.0 [get_ports scan_out*]
+set_output_delay {*}$core_outside -max 3.75 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]

@@ -26,6 +26,14 @@ sdc = ["constraints/bfn_func.sdc"]
 name = "capture"
 sdc = ["constraints/bfn_capture.sdc"]
 
+# the scan ports in functional mode, where the chains stand still and nothing reads them, held to the core clock
+# with the 3.75 ns that the demodulator ports get across the die
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.75]
+output_ns = [0.0, 3.75]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

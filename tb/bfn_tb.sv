@@ -247,6 +247,16 @@ module bfn_tb;
   bit reply_taken = 1'b0;
   int reply_waits = 0;
 
+  // scan slots; the counter starts at 2 so that the first counted edge is slot 3
+  int scan_slot = 2;
+  bit scan_shift_cycle = 1'b0;
+  bit scan_edge_shift = 1'b0;
+  logic [3:0] scan_groups = '0;
+  realtime scan_edge_ns = 0.0;
+  bit slot_check = 1'b0;
+  int shift_changes [0:3] = '{0, 0, 0, 0};
+  int capture_changes [0:3] = '{0, 0, 0, 0};
+
   // reporting
 
   task automatic fail(input string message);
@@ -315,6 +325,51 @@ module bfn_tb;
     apb_pwrite = next_apb_pwrite;
     apb_pwdata = next_apb_pwdata;
   end
+
+  // scan slot of every counted scan_clk edge, and the groups that clock on it
+  always @(posedge scan_clk or negedge test_mode) begin
+    if (!test_mode) begin
+      scan_slot = 2;
+      scan_shift_cycle = 1'b0;
+    end
+    else begin
+      scan_slot = (scan_slot + 1) % 4;
+      scan_edge_ns = $realtime;
+      scan_edge_shift = scan_shift_cycle;
+      for (int g = 0; g < 4; g++)
+        scan_groups[g] = scan_shift_cycle ? scan_slot == g : scan_slot == 2;
+      if (scan_slot == 3)
+        scan_shift_cycle = scan_en;
+    end
+  end
+
+  // Every output comes from a register. In test mode an output may change only on an edge of its unit's
+  // chain group: the APB bridge lies in group 3 and the drain, which holds the beam port registers, in
+  // group 1. The check waits half a nanosecond so that the slot of the edge is known.
+  task automatic check_group_edge(input realtime changed, input int group, input string outputs);
+    string kind;
+    #0.5;
+    kind = scan_edge_shift ? "shift" : "capture";
+    if (changed != scan_edge_ns || !scan_groups[group])
+      fail($sformatf("%s changed at %0.1f ns, not on a group %0d edge (last edge %0.1f ns, slot %0d of a %s cycle)",
+                     outputs, changed, group, scan_edge_ns, scan_slot, kind));
+    else if (scan_edge_shift)
+      shift_changes[group]++;
+    else
+      capture_changes[group]++;
+  endtask
+
+  always @(apb_pready or apb_pslverr or apb_prdata)
+    if (slot_check)
+      fork
+        check_group_edge($realtime, 3, "APB output");
+      join_none
+
+  always @(beam_tvalid or beam_tdata or beam_tuser or beam_tlast)
+    if (slot_check)
+      fork
+        check_group_edge($realtime, 1, "beam port");
+      join_none
 
   // watchdog
 
@@ -1592,9 +1647,23 @@ module bfn_tb;
     check_registers();
   endtask
 
-  task automatic run_mbist();
+  // poll until the memory test ends, which takes about 5,200 cycles once the datapath is empty
+  task automatic finish_mbist(input longint start);
     logic [31:0] value;
     bit error;
+    do begin
+      repeat (200) @(posedge clk);
+      raw_read(ADDR_MBIST, value, error);
+    end while (!error && value[0] && cycle - start < 20000);
+    $display("memory test ran for about %0d cycles", cycle - start);
+    if (error || value[2:0] !== 3'b010)
+      fail($sformatf("MBIST reads %08h after the test, expected DONE alone", value));
+    mbist_running = 1'b0;
+    mbist_done = 1'b1;
+    read(ADDR_MBIST_FAIL);
+  endtask
+
+  task automatic run_mbist();
     longint start;
     deadline_ns = 2.0e6;
     start_up(0, 1);
@@ -1634,17 +1703,7 @@ module bfn_tb;
     wait_stream_idle();
     read(ADDR_MBIST);
 
-    // until done
-    do begin
-      repeat (200) @(posedge clk);
-      raw_read(ADDR_MBIST, value, error);
-    end while (!error && value[0] && cycle - start < 20000);
-    $display("memory test ran for about %0d cycles", cycle - start);
-    if (error || value[2:0] !== 3'b010)
-      fail($sformatf("MBIST reads %08h after the test, expected DONE alone", value));
-    mbist_running = 1'b0;
-    mbist_done = 1'b1;
-    read(ADDR_MBIST_FAIL);
+    finish_mbist(start);
     abandon_frames(1'b0);
     check_registers();
 
@@ -1660,9 +1719,59 @@ module bfn_tb;
     wait_stream_idle();
     wait_drained();
     check_registers();
+
+    // twice more from a datapath with no traffic at all, the second test straight after the first
+    for (int i = 0; i < 2; i++) begin
+      write(ADDR_MBIST, 32'h1);
+      start = cycle;
+      if (!mbist_running)
+        fail("memory test start refused with the datapath idle");
+      read(ADDR_MBIST);
+      read(ADDR_MBIST_FAIL);
+      read(ADDR_STATUS);
+      finish_mbist(start);
+    end
+    send(STREAM_GOOD, 7);
+    wait_stream_idle();
+    check_registers();
+  endtask
+
+  // inputs change once a 40 ns scan cycle, half a period after its slot 3 edge
+  task automatic next_scan_cycle();
+    do
+      @(negedge scan_clk);
+    while (scan_slot != 3);
+  endtask
+
+  // An APB access in test mode. The bridge clocks once in every scan cycle, in slot 2 or 3, so the access
+  // moves one APB cycle a scan cycle. Pattern bit i gives scan_en for cycle i, cycling.
+  task automatic scan_apb_access(input bit write_access, input logic [11:0] address, input logic [31:0] data,
+                                 input logic [7:0] pattern, output bit completed);
+    int i = 0;
+    completed = 1'b0;
+    next_scan_cycle();
+    scan_en = pattern[0];
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write_access;
+    apb_paddr = address;
+    apb_pwdata = data;
+    next_scan_cycle();
+    scan_en = pattern[1];
+    apb_penable = 1'b1;
+    for (i = 2; i < 100 && !completed; i++) begin
+      next_scan_cycle();
+      scan_en = pattern[i % 8];
+      completed = apb_pready === 1'b1;
+    end
+    next_scan_cycle();
+    scan_en = pattern[i % 8];
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
   endtask
 
   task automatic run_scan();
+    bit completed;
     int shift_cycles = 1536;
     deadline_ns = 1.0e6;
     set_ready(READY_ALWAYS);
@@ -1675,6 +1784,14 @@ module bfn_tb;
     rst_n = 1'b0;
     presetn = 1'b0;
     core_in_reset = 1'b1;
+    #20;
+
+    // scan_clk runs for a few edges with test_mode low, as in functional mode. The generator takes its held
+    // state on those edges, and without them it starts the session from whatever state it had.
+    scan_clk_enable = 1'b1;
+    repeat (3)
+      @(negedge scan_clk);
+    scan_clk_enable = 1'b0;
     #20;
     test_mode = 1'b1;
     scan_en = 1'b1;
@@ -1697,6 +1814,59 @@ module bfn_tb;
       scan_in = 16'($urandom);
     end
     $display("FIGURE shift_end_ns %0d", longint'($realtime));
+
+    // both resets again, acting directly in test mode, and capture cycles from here
+    next_scan_cycle();
+    scan_en = 1'b0;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    repeat (4)
+      next_scan_cycle();
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    repeat (40)
+      next_scan_cycle();
+    // From here every change of an APB or beam output is checked against the slot of its group. In shift
+    // cycles the registers of a scan netlist take scan data, so only accesses in capture cycles must finish.
+    slot_check = 1'b1;
+    scan_apb_access(1'b0, ADDR_ID, '0, 8'h00, completed);
+    if (!completed)
+      fail("APB read in capture cycles not answered in 100 scan cycles");
+
+    // commit and one frame; the macros are held disabled, so the transfers carry unknown data
+    scan_apb_access(1'b1, ADDR_COMMIT, '0, 8'h00, completed);
+    if (!completed)
+      fail("APB write in capture cycles not answered in 100 scan cycles");
+    for (int n = 0; n < 1024; n++) begin
+      next_scan_cycle();
+      elem_tvalid = 1'b1;
+      elem_tdata = 24'($urandom);
+      elem_tuser = n == 0;
+      elem_tlast = n == 1023;
+    end
+    next_scan_cycle();
+    elem_tvalid = 1'b0;
+    elem_tuser = 1'b0;
+    elem_tlast = 1'b0;
+    for (int i = 0; i < 3000 && capture_changes[1] < 256; i++)
+      next_scan_cycle();
+    if (capture_changes[1] == 0)
+      fail("no beam port changed after a frame in capture cycles");
+
+    // the rest of the drain in mixed cycles, then accesses in shift cycles alone and mixed
+    for (int i = 0; i < 256; i++) begin
+      next_scan_cycle();
+      scan_en = i[1] ^ i[3];
+    end
+    scan_apb_access(1'b0, ADDR_STATUS, '0, 8'hFF, completed);
+    scan_apb_access(1'b0, ADDR_ID, '0, 8'b0110_0101, completed);
+    scan_apb_access(1'b1, ADDR_SCALING, 32'h5, 8'b1001_1010, completed);
+    scan_apb_access(1'b0, ADDR_SCALING, '0, 8'b0011_0110, completed);
+    repeat (4)
+      next_scan_cycle();
+    slot_check = 1'b0;
+    $display("in test mode the APB outputs changed on %0d shift and %0d capture edges, the beam ports on %0d and %0d",
+             shift_changes[3], capture_changes[3], shift_changes[1], capture_changes[1]);
 
     // back to functional mode
     scan_clk_enable = 1'b0;

@@ -89,6 +89,9 @@ export HOLD_SLACK_MARGIN = 0.1
 export PORT_BUFFER_CELL = sg13g2_buf_2
 
 # repair
+# Routed setup came out up to 0.8 ns below the global route's estimate on the read-back paths of the
+# configuration registers, so every setup repair keeps 0.3 ns in hand.
+export SETUP_SLACK_MARGIN = 0.3
 # Long wires behind small drivers reached the Liberty slew limit of 2.5 ns at sign-off's slow corner, so repair
 # keeps a fifth of each slew and load limit in hand.
 export SLEW_MARGIN = 20

@@ -49,6 +49,7 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 repair_design
+# Pins and logic cones stay as they are, so that the repaired netlist stays close to the one it mends.
 repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap
 detailed_placement
 check_placement
@@ -92,7 +93,7 @@ global_connect
 write_db $::env(ECO_OUTPUT_DB)
 write_sdc -no_timestamp $::env(ECO_OUTPUT_SDC)
 
-# timing on the new wires; with sign-off's parasitics read, the layout must be extracted again for its new wires
+# timing on the new wires
 source [file join [file dirname [info script]] extract_corners.tcl]
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

@@ -305,3 +305,78 @@ Memories
      - three frame buffers of four banks
 
 A_DLY and B_DLY are tied to 1 and the bit masks to all ones.
+
+Floorplan
+---------
+
+.. code-block:: text
+
+              north edge: supply pins on TopMetal1
+    +----------------------+-------------------+----------------------+
+    | buffer0_bank0   R0   | weight_mem0  R0   | buffer0_bank2   R0   |
+    |   channel 1: bank ports of buffer 0, weighting                  |  <- elem_* (west)
+    | buffer0_bank1   MX   | weight_mem1  MX   | buffer0_bank3   MX   |
+    | buffer1_bank0   R0   |                   | buffer1_bank2   R0   |
+    |   channel 2: bank ports of buffer 1, engine, butterflies, drain |  -> beam_* (east)
+    | buffer1_bank1   MX   |                   | buffer1_bank3   MX   |
+    | buffer2_bank0   R0   |                   | buffer2_bank2   R0   |
+    |   channel 3: bank ports of buffer 2, APB, configuration, test   |
+    | buffer2_bank1   MX   |                   | buffer2_bank3   MX   |
+    +----------------------+-------------------+----------------------+
+              south edge: clocks, resets, APB, test pins, supply pins
+
+Every macro pin lies on the bottom edge of its master, so R0 turns the pins down and MX turns them up, and each
+pair of banks faces its channel. The twelve banks stand in a west and an east column, flush with the core's edges,
+and the two weight macros face each other at the north end of the spine between the columns. Metal1 to Metal4
+cannot cross a macro, so all traffic between the rows of banks runs through the spine, about 650 um wide. Each
+macro keeps a halo of 10 um, blocked to cells.
+
+The channel heights start from 190, 340 and 190 um and are scaled together so that six rows of banks and three
+channels fill the core height. Channel 2 is the widest because it carries the transform's traffic between all
+twelve bank ports and the engine. The pins are placed by edge: elem_* on the west edge level with channel 1, beam_*
+on the east edge level with channel 2, and the APB, clock, reset and test pins on the south edge. Signal pins use
+Metal2 to Metal5 and no net is routed above TopMetal1, because TopMetal2 belongs to the chip.
+
+Outline
+^^^^^^^
+
+The outline is sized for a starting utilization of 56%, measured as the synthesized standard cells and the macros
+over the core, before scan replacement. At the first full synthesis the cells took 0.574 mm2 and the macros
+1.254 mm2, 1.828 mm2 together, which asks for a core of 3.26 mm2. The die of 2,080 by 1,560 um (4:3) with a 10 um
+margin gives a core of 3.17 mm2, so the starting utilization is 57.6%. Scan replacement adds 0.106 mm2, and
+placement, the clock tree and repair bring the routed utilization to about 64%.
+
+Power grid
+----------
+
+The rails are VDD and VSS. Every macro's VDD! and VDDARRAY! join VDD. Metal1 followpins run along the cell rows.
+TopMetal1 straps of 5 um run north to south across the whole core at a 75.6 um pitch, one VDD and one VSS strap a
+pitch, and drop via stacks to every followpin. Metal5 straps of 2 um at a 36 um pitch cross every macro and join
+its Metal4 supply pins to the TopMetal1 straps above. Three pairs of TopMetal1 straps of 10 um, one over each column
+of banks and one over the spine, run out to the north and south edges and carry the block's only supply pins, one
+at each end. Each rail therefore has three taps on the north edge and three on the south, and sign-off feeds the
+grid at those taps alone.
+
+The IR-drop limit is 2% at 1.25 times the workload's power, which is 1.6% at the workload's own power, because a
+static drop is linear in the current. The same limit holds in shift, at the power of shifting random scan data.
+
+Margins
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget at the slow corner
+   * - macro read
+     - data 5.3 to 5.5 ns after the clock, into a register at the pin edge with no logic before it
+   * - element input
+     - 3.0 ns outside, 4.3 ns to the first register at the west edge
+   * - beam output
+     - 3.75 ns outside, 3.5 ns from the port register at the east edge
+   * - APB
+     - 9 ns each way of 20 ns, registers at both ends
+   * - scan
+     - 16 ns each way of 40 ns
+   * - synthesis
+     - aims 1.2 ns inside the core clock, for scan flops, wires and placement that it does not see

@@ -341,10 +341,11 @@ Outline
 ^^^^^^^
 
 The outline is sized for a starting utilization of 56%, measured as the synthesized standard cells and the macros
-over the core, before scan replacement. At the first full synthesis the cells took 0.574 mm2 and the macros
-1.254 mm2, 1.828 mm2 together, which asks for a core of 3.26 mm2. The die of 2,080 by 1,560 um (4:3) with a 10 um
-margin gives a core of 3.17 mm2, so the starting utilization is 57.6%. Scan replacement adds 0.106 mm2, and
-placement, the clock tree and repair bring the routed utilization to about 64%.
+over the core, before scan replacement. The RTL was frozen after the first routed sign-off run. Its synthesis gives
+574,209 um2 of standard cells and 1,254,176 um2 of macros, 1.828 mm2 together, which asks for a core of 3.265 mm2.
+A core of 2,090 by 1,562 um (4:3) gives 3.265 mm2 and a starting utilization of 56.0%, and a margin of 10 um on
+every side makes the die 2,110 by 1,582 um (3.338 mm2). Scan replacement adds about 0.106 mm2 of cells, and
+placement, the clock tree and repair bring the routed utilization to about 62%.
 
 Power grid
 ----------

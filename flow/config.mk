@@ -34,8 +34,10 @@ export CORNER_CAPACITANCE_SCALES = slow 1.12 fast 0.88
 
 # floorplan
 # The outline is set here alone, and the floorplan, pin and grid scripts derive every position from the die.
-export BLOCK_WIDTH = 2080
-export BLOCK_HEIGHT = 1560
+# Frozen RTL: 0.574 mm2 of synthesized cells and 1.254 mm2 of macros need a core of 3.265 mm2 for 56%, which
+# a 4:3 core of 2,090 by 1,562 um gives inside a 10 um margin.
+export BLOCK_WIDTH = 2110
+export BLOCK_HEIGHT = 1582
 export BLOCK_MARGIN = 10
 export DIE_AREA = 0 0 $(BLOCK_WIDTH) $(BLOCK_HEIGHT)
 export CORE_AREA = $(BLOCK_MARGIN) $(BLOCK_MARGIN) $(shell expr $(BLOCK_WIDTH) - $(BLOCK_MARGIN)) $(shell expr $(BLOCK_HEIGHT) - $(BLOCK_MARGIN))
@@ -93,9 +95,10 @@ export PORT_BUFFER_CELL = sg13g2_buf_2
 # configuration registers, so every setup repair keeps 0.3 ns in hand.
 export SETUP_SLACK_MARGIN = 0.3
 # Long wires behind small drivers reached the Liberty slew limit of 2.5 ns at sign-off's slow corner, so repair
-# keeps a fifth of each slew and load limit in hand.
-export SLEW_MARGIN = 20
-export CAP_MARGIN = 20
+# keeps a share of each slew and load limit in hand. At 20% four pins still read 2.61 ns and one load 304 fF
+# after routing, at sign-off.
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 30
 
 # clock and repair targets
 export SKEW_CLOCKS = clk group_clk0 group_clk1 group_clk2 group_clk3

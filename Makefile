@@ -3,6 +3,7 @@ SHELL = /bin/bash
 
 include tools/tools.mk
 include tools/sim.mk
+include tools/handoff.mk
 
 # flow settings, read here for the stamps and the synthesis step and passed to the flow by file alone
 VARIABLES_BEFORE := $(.VARIABLES)
@@ -347,6 +348,129 @@ ci:
 	$(MAKE) --no-print-directory eqcheck
 	$(MAKE) --no-print-directory $(RESULTS)/3_place.def
 	signoff run signoff/bfn.toml --early $(RESULTS)/3_place.def
+
+# hand-off views of the final layout
+.PHONY: handoff check-handoff test-handoff
+HANDOFF_DIR = $(BUILD)/handoff
+VIEW_WORK = $(BUILD)/views
+VIEW_CORNERS = slow typ fast
+LIB_FILES_slow = $(SLOW_LIB_FILES)
+LIB_FILES_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+LIB_FILES_fast = $(FAST_LIB_FILES)
+# the typical corner takes the nominal extraction
+VIEW_CAPACITANCE_SCALES = $(CORNER_CAPACITANCE_SCALES) typ 1.0
+MODES = func shift capture
+HANDOFF_VIEWS = $(DESIGN_NAME).gds $(DESIGN_NAME).lef $(DESIGN_NAME).v scan_chains.txt \
+                $(foreach corner,$(VIEW_CORNERS),$(DESIGN_NAME)_$(corner).lib $(DESIGN_NAME)_$(corner).spef) \
+                $(foreach mode,$(MODES),$(DESIGN_NAME)_$(mode).sdc)
+VIEW_ENV = VIEW_DB=$(RESULTS)/6_final.odb VIEW_DIR=$(HANDOFF_DIR) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) \
+           RCX_RULES=$(RCX_RULES) VIEW_CAPACITANCE_SCALES="$(VIEW_CAPACITANCE_SCALES)" NUM_CORES=$(NUM_CORES)
+
+handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
+	$(MAKE) --no-print-directory check-handoff
+
+$(HANDOFF_DIR)/$(DESIGN_NAME).gds: $(RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# the flow writes the final netlist with the database, without fill and tap cells
+$(HANDOFF_DIR)/$(DESIGN_NAME).v: $(RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	cp $(RESULTS)/6_final.v $@
+
+$(HANDOFF_DIR)/scan_chains.txt: $(RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	cp $(RESULTS)/scan_chains.txt $@
+
+$(HANDOFF_DIR)/$(DESIGN_NAME)_%.sdc: constraints/$(DESIGN_NAME)_%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN_NAME).lef: $(RESULTS)/6_final.gds flow/write_abstract.tcl
+	@mkdir -p $(@D) $(VIEW_WORK)
+	env $(VIEW_ENV) $(LAYOUT_COMMAND) flow/write_abstract.tcl 2>&1 | tee $(VIEW_WORK)/abstract.log
+
+# write_timing_model counts the driving cell of the inputs into every arc of the view, the clock port's included. The
+# chip drives the ports with its own cells and times those again, so hold at the chip would read better than it is.
+# The views are therefore written from a copy of the functional constraints without set_driving_cell.
+VIEW_SDC = $(VIEW_WORK)/$(DESIGN_NAME)_func_view.sdc
+$(VIEW_SDC): constraints/$(DESIGN_NAME)_func.sdc
+	@mkdir -p $(@D)
+	grep -q '^set_driving_cell' $<
+	sed '/^set_driving_cell/d' $< > $@
+
+# one session for each corner: with several corners loaded, a fast view takes the slow clock-to-output delay
+$(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib $(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef: $(RESULTS)/6_final.gds $(VIEW_SDC) \
+    flow/write_timing_view.tcl flow/extract_corners.tcl flow/layer_rc.tcl
+	@mkdir -p $(@D) $(VIEW_WORK)
+	env $(VIEW_ENV) VIEW_CORNER=$* VIEW_LIB_FILES="$(LIB_FILES_$*)" VIEW_SDC=$(VIEW_SDC) \
+	  $(LAYOUT_COMMAND) flow/write_timing_view.tcl 2>&1 | tee $(VIEW_WORK)/timing_view_$*.log
+
+# each view present and not empty, the abstract against the final DEF, and every Liberty and SPEF file read back
+VIEW_CHECK_DIR ?= $(HANDOFF_DIR)
+VIEW_CHECK_LOG ?= $(VIEW_WORK)/check_handoff.log
+check-handoff:
+	$(call checked_run,check-handoff,env HANDOFF_DIR=$(VIEW_CHECK_DIR) HANDOFF_VIEWS="$(HANDOFF_VIEWS)" HANDOFF_DEF=$(RESULTS)/6_final.def \
+	  VIEW_CORNERS="$(VIEW_CORNERS)" $(foreach corner,$(VIEW_CORNERS),LIB_FILES_$(corner)="$(LIB_FILES_$(corner))") \
+	  VIEW_CAPACITANCE_SCALES="$(VIEW_CAPACITANCE_SCALES)" TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) ADDITIONAL_LEFS="$(ADDITIONAL_LEFS)" \
+	  SCAN_CHAIN_COUNT=$(SCAN_CHAIN_COUNT) $(VIEW_CHECK_COMMAND) flow/check_handoff.tcl,$(VIEW_CHECK_LOG),HANDOFF CHECK PASS)
+
+# the check must fail on a copy of the views with one Liberty file empty, the scan description missing and one
+# SPEF file cut short
+test-handoff:
+	@rm -rf $(BUILD)/tests/handoff && mkdir -p $(BUILD)/tests/handoff
+	cp $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)) $(BUILD)/tests/handoff/
+	: > $(BUILD)/tests/handoff/$(DESIGN_NAME)_typ.lib
+	rm $(BUILD)/tests/handoff/scan_chains.txt
+	! $(MAKE) --no-print-directory check-handoff VIEW_CHECK_DIR=$(BUILD)/tests/handoff VIEW_CHECK_LOG=$(BUILD)/tests/handoff_empty.log \
+	  > $(BUILD)/tests/handoff_empty.make.log 2>&1
+	grep '^MISS  $(DESIGN_NAME)_typ.lib is empty' $(BUILD)/tests/handoff_empty.log
+	grep '^MISS  scan_chains.txt is missing' $(BUILD)/tests/handoff_empty.log
+	cp $(HANDOFF_DIR)/$(DESIGN_NAME)_typ.lib $(HANDOFF_DIR)/scan_chains.txt $(BUILD)/tests/handoff/
+	head -c 100000 $(HANDOFF_DIR)/$(DESIGN_NAME)_fast.spef > $(BUILD)/tests/handoff/$(DESIGN_NAME)_fast.spef
+	! $(MAKE) --no-print-directory check-handoff VIEW_CHECK_DIR=$(BUILD)/tests/handoff VIEW_CHECK_LOG=$(BUILD)/tests/handoff_short.log \
+	  > $(BUILD)/tests/handoff_short.make.log 2>&1
+	grep '^MISS  $(DESIGN_NAME)_fast.spef' $(BUILD)/tests/handoff_short.log
+	@echo "test-handoff PASS: the check fails on an empty, a missing and a truncated view"
+
+# Sign-off from a clean checkout: the final layout of the one level, the sign-off command for each configuration one
+# after the other, then the project's own scripts on the final layout. An open sign-off, whose misses all stand in
+# signoff/pending, exits 0, so the scripts still run. The first step that fails ends the target with the summary of the
+# steps run so far. The configurations read build/, so another BUILD is refused unless SIGNOFF_CONFIGS is emptied,
+# and a run without them never ends signed off.
+.PHONY: signoff
+SIGNOFF_CONFIGS ?= signoff/bfn.toml signoff/bfn_shift.toml
+SIGNOFF_SCRIPTS = skew hold-buffers utilization check check-flow check-chains sim-scan sim-mbist sim-xcheck
+SIGNOFF_STEPS = $(BUILD)/signoff_steps
+SIGNOFF_SUMMARY = $(SIGNOFF_STEPS)/summary.txt
+
+# one step: name, then its command, whose output goes to the step's log
+signoff_step = step() { \
+  name=$$1; shift; log=$(SIGNOFF_STEPS)/$$name.log; status=0; mkdir -p $(SIGNOFF_STEPS); \
+  echo "$$name: $$*"; "$$@" > $$log 2>&1 || status=$$?; \
+  verdict=$$(grep -h '^SIGNOFF ' $$log | tail -1 | cut -d' ' -f1,2); \
+  if [ $$status -eq 0 ]; then result="pass"; else result="FAIL (exit $$status)"; fi; \
+  printf '%-16s %-16s %-18s %s\n' "$$name" "$$result" "$$verdict" "$$log" >> $(SIGNOFF_SUMMARY); \
+  [ $$status -eq 0 ] || { echo; echo "make signoff stopped at $$name"; cat $(SIGNOFF_SUMMARY); exit 1; }; \
+}; step
+
+signoff:
+	@if [ -n "$(SIGNOFF_CONFIGS)" ] && [ "$(BUILD)" != build ]; then echo "the sign-off configurations read build/, not $(BUILD)"; exit 1; fi
+	@rm -rf $(SIGNOFF_STEPS)
+	@$(signoff_step) final $(MAKE) --no-print-directory final
+	@for config in $(SIGNOFF_CONFIGS); do \
+	  $(signoff_step) $$(basename $$config .toml) signoff run -j $(NUM_CORES) $$config || exit 1; \
+	done
+	@for script in $(SIGNOFF_SCRIPTS); do \
+	  $(signoff_step) $$script $(MAKE) --no-print-directory $$script SIM_DB=$(RESULTS)/6_final.odb || exit 1; \
+	done
+	@echo; echo "make signoff"; cat $(SIGNOFF_SUMMARY)
+	@if [ -z "$(SIGNOFF_CONFIGS)" ]; then echo "NOT SIGNED OFF: the sign-off command was not run"; exit 1; fi
+	@if [ $$(grep -c ' SIGNOFF PASS ' $(SIGNOFF_SUMMARY)) -eq $(words $(SIGNOFF_CONFIGS)) ]; then \
+	  echo "SIGNED OFF: every configuration passes and every script passes"; \
+	else \
+	  echo "NOT SIGNED OFF: sign-off is open, see signoff/pending"; \
+	fi
 
 clean:
 	rm -rf $(STAMPS) $(SYNTH_DIR) $(WORK_HOME)

@@ -361,6 +361,45 @@ grid at those taps alone.
 The IR-drop limit is 2% at 1.25 times the workload's power, which is 1.6% at the workload's own power, because a
 static drop is linear in the current. The same limit holds in shift, at the power of shifting random scan data.
 
+At the workload's power of 106 mW each rail carries about 88 mA, and 1.6% of the 1.2 V supply is 19.2 mV. A pinned
+strap is 3.3 ohm from end to end, at 0.021 ohm a square for TopMetal1. If it carried a third of the current alone,
+drawn evenly along its length and fed from both ends, it would drop I R / 8, about 12 mV, at mid-height. The 5 um
+straps share that current wherever the followpins or the Metal5 over the banks tie them to the pinned ones, so
+the drop on TopMetal1 should stay below about 12 mV. A via stack from a followpin to a 5 um strap has 12 cuts on each of Via1 to
+Via4 and 5 on TopVia1, about 7.5 ohm. At the average cell density it carries about 8 uA, so the stacks and the
+followpins add well under 1 mV.
+
+Sign-off measured the drops below with its grid, power and ir checks, in the func and shift configurations, on the
+routed layout built from commit 428b41f.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Power
+     - VDD drop
+     - VSS drop
+     - Limit
+   * - func
+     - 105.7 mW
+     - 8.15 mV (0.68%)
+     - 8.36 mV (0.70%)
+     - 19.2 mV (1.6%)
+   * - shift
+     - 27.2 mW
+     - 2.24 mV (0.19%)
+     - 2.15 mV (0.18%)
+     - 19.2 mV (1.6%)
+
+The worst cells lie in the west half of the spine, among the butterfly units' registers. No Metal5 crosses the
+spine, so its straps reach the pinned ones only through the followpins. The largest current in a followpin is
+0.31 mA, beside the pinned strap over the spine at the south edge. That is 0.70 mA/um on the 0.44 um followpin,
+against the kit's limit of 1 mA/um for Metal1. Sign-off does not judge current density.
+
+The flow's final report reads about 2.8% on the same layout. Its analysis takes each layer's resistance from the
+platform's wire values for timing, which give Metal1 1.37 ohm a square against the kit's 0.135. With the kit's
+values and sign-off's power for each instance, the same analysis reads 1.07%. Sign-off uses the kit's values.
+
 Margins
 -------
 

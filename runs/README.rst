@@ -76,3 +76,34 @@ placement_timing.rst.
      - register select decoded from the held address, tag loads registered
 
 The run S1 count decided BUTTERFLY_UNITS = 2, which is nearer the planned 31,000 cells than one unit.
+
+Routed runs
+-----------
+
+The routed runs below were made with ``make final`` and read by the whole sign-off run (setup at the slow
+corner, hold at the fast corner, all three modes). Their decisions are recorded in layout_closure.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 12 14 10 10 10 10 28
+
+   * - Run
+     - Commit
+     - Stage
+     - Setup (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Result
+   * - R1
+     - 428b41f
+     - sign-off
+     - +0.186
+     - +0.028
+     - 0 short
+     - 0
+     - SIGNOFF OPEN, mutants open; cell area 764,369 um2, 43,902 placed cells, utilization 62.0%
+
+Overflow counts global-route edges short of real tracks; against the kit's adjusted capacity the global route
+ends about 2,700 tracks over, beside weight_mem1, and detailed routing ends clean.
+

@@ -1,0 +1,22 @@
+name,figure,value
+bfn,bench_latency_cycles,1568
+bfn,bench_power_end_ns,129253
+bfn,bench_power_start_ns,75357
+bfn,bench_shift_end_ns,63317
+bfn,bench_shift_start_ns,42837
+bfn,bench_slow_sink_latency_cycles,2073
+bfn,bench_vector_cycles,16
+bfn,cell_area_um2,764369
+bfn,core_area_um2,3.25476e+06
+bfn,die_area_um2,3.33802e+06
+bfn,excepted_endpoints,242
+bfn,exceptions,17
+bfn,hold_slack_ns,0.028403
+bfn,max_delays_ns,27.518
+bfn,multicycles,7
+bfn,period_ns,7.518
+bfn,power_mw,105.734
+bfn,setup_slack_ns,0.185548
+bfn,synth_cells,33098
+bfn,timed_endpoints,68269
+bfn,wire_length_um,3.52569e+06

@@ -20,3 +20,24 @@ bfn,setup_slack_ns,0.185548
 bfn,synth_cells,33098
 bfn,timed_endpoints,68269
 bfn,wire_length_um,3.52569e+06
+bfn-shift,bench_latency_cycles,1568
+bfn-shift,bench_power_end_ns,129253
+bfn-shift,bench_power_start_ns,75357
+bfn-shift,bench_shift_end_ns,63317
+bfn-shift,bench_shift_start_ns,42837
+bfn-shift,bench_slow_sink_latency_cycles,2073
+bfn-shift,bench_vector_cycles,16
+bfn-shift,cell_area_um2,764369
+bfn-shift,core_area_um2,3.25476e+06
+bfn-shift,die_area_um2,3.33802e+06
+bfn-shift,excepted_endpoints,242
+bfn-shift,exceptions,17
+bfn-shift,hold_slack_ns,0.028403
+bfn-shift,max_delays_ns,27.518
+bfn-shift,multicycles,7
+bfn-shift,period_ns,10
+bfn-shift,power_mw,27.1555
+bfn-shift,setup_slack_ns,0.185548
+bfn-shift,synth_cells,33098
+bfn-shift,timed_endpoints,68269
+bfn-shift,wire_length_um,3.52569e+06

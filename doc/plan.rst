@@ -314,8 +314,9 @@ Floorplan
               north edge: supply pins on TopMetal1
     +----------------------+-------------------+----------------------+
     | buffer0_bank0   R0   | weight_mem0  R0   | buffer0_bank2   R0   |
+    |                      | weight_mem1  MX   |                      |
     |   channel 1: bank ports of buffer 0, weighting                  |  <- elem_* (west)
-    | buffer0_bank1   MX   | weight_mem1  MX   | buffer0_bank3   MX   |
+    | buffer0_bank1   MX   |                   | buffer0_bank3   MX   |
     | buffer1_bank0   R0   |                   | buffer1_bank2   R0   |
     |   channel 2: bank ports of buffer 1, engine, butterflies, drain |  -> beam_* (east)
     | buffer1_bank1   MX   |                   | buffer1_bank3   MX   |
@@ -328,12 +329,21 @@ Floorplan
 Every macro pin lies on the bottom edge of its master, so R0 turns the pins down and MX turns them up, and each
 pair of banks faces its channel. The twelve banks stand in a west and an east column, flush with the core's edges,
 and the two weight macros face each other at the north end of the spine between the columns. Metal1 to Metal4
-cannot cross a macro, so all traffic between the rows of banks runs through the spine, about 650 um wide. Each
+cannot cross a macro, so all traffic between the rows of banks runs through the spine, about 680 um wide. Each
 macro keeps a halo of 10 um, blocked to cells.
 
-The channel heights start from 190, 340 and 190 um and are scaled together so that six rows of banks and three
-channels fill the core height. Channel 2 is the widest because it carries the transform's traffic between all
-twelve bank ports and the engine. The pins are placed by edge: elem_* on the west edge level with channel 1, beam_*
+Both weight macros stand in channel 1. weight_mem0 sits at the north edge and weight_mem1 40 um below it, so the
+read registers of both lie in the gap between their pin edges. Every wire between channel 1 and the engine enters
+the spine between buffer0_bank1 and buffer0_bank3. A 417 um macro in that mouth, or in the spine below it, leaves
+the wires two strips of about 130 um, in which the via stacks of the TopMetal1 straps take most of the tracks, and
+global routing overflowed there. weight_mem1 therefore keeps a band of about 100 um of channel 1 open above the
+mouth, in which the wires turn toward the middle of the spine. The floorplan script stops if that band falls below
+80 um.
+
+The channel heights start from 250, 300 and 170 um and are scaled together so that six rows of banks and three
+channels fill the core height. Channel 2 is the tallest because it carries the transform's traffic between all
+twelve bank ports and the engine. Channel 1 holds the weight macros and the band below them besides its bank ports,
+so it is taller than channel 3. The pins are placed by edge: elem_* on the west edge level with channel 1, beam_*
 on the east edge level with channel 2, and the APB, clock, reset and test pins on the south edge. Signal pins use
 Metal2 to Metal5 and no net is routed above TopMetal1, because TopMetal2 belongs to the chip.
 

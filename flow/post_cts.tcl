@@ -41,8 +41,41 @@ foreach bterm [$block getBTerms] {
   set_dont_touch [get_cells port_buffer_$added]
   incr added
 }
-global_connect
 utl::info FLW 62 "$added output ports got a buffer of their own"
+
+# Inputs alike: repair can leave an input port wired straight to logic (apb_psel on one layout), so each input
+# that does not already drive a single buffer gets one, placed at its pin and kept by dont_touch.
+set added 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial]} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set first_load [[lindex $loads 0] getInst]
+  if {[llength $loads] == 1 && [regexp {^sg13g2_buf_} [[$first_load getMaster] getName]]} {
+    set_dont_touch [get_cells [string map {\\ {}} [$first_load getName]]]
+    continue
+  }
+  set buffer [odb::dbInst_create $block $buffer_master input_buffer_$added]
+  set port_net [odb::dbNet_create $block input_buffer_net_$added]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm X] connect $net
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  $buffer setLocation [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [$buffer_master getWidth])}] \
+    [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+  $buffer setPlacementStatus PLACED
+  set_dont_touch [get_cells input_buffer_$added]
+  incr added
+}
+global_connect
+utl::info FLW 63 "$added input ports got a buffer of their own"
 
 # setup and hold at both corners
 estimate_parasitics -placement

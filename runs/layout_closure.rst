@@ -25,6 +25,36 @@ engine passes. There the TopMetal1 straps' via stacks leave 6 to 8 tracks a cell
 every run, so the kit's adjustments stay. A route with no overflow against the adjusted capacity needs more room
 in the spine beside weight_mem1.
 
+Weight macros out of the spine's mouth
+--------------------------------------
+
+Three attempts at the floorplan followed, each judged at global route. Raising weight_mem1 one bank row put it
+right on the spine's mouth and moved the overflow there (1,206 tracks). Both weight macros in channel 1, with
+weight_mem1 40 um below weight_mem0 and a band of about 100 um of channel 1 left open above the mouth, brought the
+global route from 1,662 to 77 tracks over the adjusted capacity at its end, with 0 edges short of real tracks. The same
+band with channel 2 at its planned height and channel 3 lower instead gave 86 tracks and worse timing at global
+route, so the second attempt stands. What is left is 1 to 3 tracks an edge, under TopMetal1 straps at the mouth's
+east corner and under weight_mem1's east corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - weight_mem1 in the mouth
+     - both weight macros in channel 1
+   * - global route overflow at its end, and after the last incremental route (tracks)
+     - 1,662 and 821
+     - 77 and 15
+   * - routed wire (m)
+     - 3.53
+     - 3.31
+   * - clk skew, slow corner (ns)
+     - 0.422
+     - 0.208
+   * - hold buffers (share of cell area)
+     - 1.35%
+     - 1.11%
+
 Correlation with sign-off
 -------------------------
 

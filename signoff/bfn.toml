@@ -72,12 +72,6 @@ from = ["u_config_regs.read_data", "u_config_regs.error"]
 to = ["u_apb_bridge.apb_prdata", "u_apb_bridge.error_held"]
 reason = "held by the core from before its acknowledge rises until the request falls, and taken after the synchronized acknowledge"
 
-[[crossing]]
-scheme = "other"
-from = ["u_apb_bridge.*"]
-to = ["scan_out"]
-reason = "chain ends in the bridge drive scan outputs, which carry nothing in functional mode"
-
 # structure
 
 [[allow]]

@@ -60,12 +60,16 @@ foreach bterm [$block getBTerms] {
     set_dont_touch [get_cells [string map {\\ {}} [$first_load getName]]]
     continue
   }
+  # The port keeps its own net, whose name netlists tie to the port, and the loads move behind the buffer.
   set buffer [odb::dbInst_create $block $buffer_master input_buffer_$added]
-  set port_net [odb::dbNet_create $block input_buffer_net_$added]
-  $bterm disconnect
-  $bterm connect $port_net
-  [$buffer findITerm A] connect $port_net
-  [$buffer findITerm X] connect $net
+  set inner_net [odb::dbNet_create $block input_buffer_net_$added]
+  $inner_net setSigType [$net getSigType]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $inner_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $inner_net
   set pin_box [[lindex [$bterm getBPins] 0] getBBox]
   set core [$block getCoreArea]
   $buffer setLocation [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [$buffer_master getWidth])}] \

@@ -401,6 +401,9 @@ routed layout built from commit 428b41f.
      - 2.15 mV (0.18%)
      - 19.2 mV (1.6%)
 
+The layout of commit 6f0c446, with the weight macros in channel 1, reads 7.77 mV (0.65%) at 104.1 mW in func and
+2.51 mV (0.21%) at 26.6 mW in shift, the larger rail in each.
+
 The worst cells lie in the west half of the spine, among the butterfly units' registers. No Metal5 crosses the
 spine, so its straps reach the pinned ones only through the followpins. The largest current in a followpin is
 0.31 mA, beside the pinned strap over the spine at the south edge. That is 0.70 mA/um on the 0.44 um followpin,

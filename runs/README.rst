@@ -104,6 +104,16 @@ corner, hold at the fast corner, all three modes). Their decisions are recorded 
      - 0
      - SIGNOFF OPEN, mutants open; cell area 764,369 um2, 43,902 placed cells, utilization 62.0%
 
+   * - R2
+     - 6f0c446
+     - sign-off
+     - +0.464
+     - +0.018
+     - 0 short
+     - 0
+     - SIGNOFF OPEN, mutants open; weight macros in channel 1, input port buffers; cell area 759,446 um2,
+       43,895 placed cells, utilization 61.9%
+
 Overflow counts global-route edges short of real tracks; against the kit's adjusted capacity the global route
-ends about 2,700 tracks over, beside weight_mem1, and detailed routing ends clean.
+ends about 1,700 tracks over in R1, beside weight_mem1, and 77 in R2, and detailed routing ends clean.
 

@@ -345,7 +345,7 @@ ci:
 	$(MAKE) --no-print-directory check test-floorplan-check
 	$(MAKE) --no-print-directory check-chains test-check-chains test-scan-clock
 	$(MAKE) --no-print-directory sim-scan sim-mbist sim-xcheck SIM_DB=$(RESULTS)/3_place.odb
-	$(MAKE) --no-print-directory eqcheck
+	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory $(RESULTS)/3_place.def
 	signoff run signoff/bfn.toml --early $(RESULTS)/3_place.def
 
@@ -476,4 +476,4 @@ clean:
 	rm -rf $(STAMPS) $(SYNTH_DIR) $(WORK_HOME)
 
 # equivalence of the placed netlist
-include tools/eqcheck.mk
+include tools/equivalence.mk

@@ -59,7 +59,7 @@ foreach define $defines {
   lappend options -define $define
 }
 read_rtl {*}$options {*}$files
-# the constraints may source the sign-off helper
+# the constraints may source the SDC procedures of the sign-off command
 read_sdc -read_dir /opt/signoff $env(SDC_FILE)
 
 # Synthesis aims inside the core clock by a margin of its own, for what layout adds: scan flops, wires, slews

@@ -2,7 +2,7 @@
 EQ_DIR = $(BUILD)/eqcheck
 EQ_LIBS = $(SLOW_LIB_FILES)
 
-eqcheck: $(RESULTS)/3_place.odb
+equivalence: $(RESULTS)/3_place.odb
 	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	echo 'read_db $(abspath $<); write_verilog $(abspath $(EQ_DIR))/in/placed.v' > $(EQ_DIR)/write_netlist.tcl
 	$(LAYOUT_COMMAND) $(EQ_DIR)/write_netlist.tcl > $(EQ_DIR)/write_netlist.log

@@ -125,11 +125,43 @@ Twiddle width
 ^^^^^^^^^^^^^
 
 The paper on FFT beamformers for MEO satellites (section III.B.3) relates the SNR of a quantized twiddle to its width
-as roughly 6b + 1.72 dB, the usual 6.02 dB a bit. The samples are 12 bits wide, so their own quantization limits the
-beams to about 74 dB. A 12-bit twiddle gives about the same figure, so the twiddle error stays at the level of the
-input's own noise, and a wider one would cost multiplier area for no gain. The reference model measures the SNR of
-the transform against a double-precision one for complex Gaussian inputs at several twiddle widths. Its figures,
-from ``python3 model/bfn_model.py --snr``, are recorded in the verification chapter of the README.
+as roughly 6b + 1.72 dB, the usual 6.02 dB a bit. The twiddle's error should stay below the noise that the 12-bit
+samples already carry, and each further bit costs multiplier area. The reference model measures the transform's
+SNR against a double-precision DFT for complex Gaussian inputs (sigma 512 a component, 65,536 vectors), with
+``python3 model/bfn_model.py --snr``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Twiddle bits
+     - 8
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 16
+   * - SCALING 0x0 (dB)
+     - 40.4
+     - 51.9
+     - 57.6
+     - 62.8
+     - 67.2
+     - 70.6
+     - 71.0
+   * - SCALING 0xF (dB)
+     - 39.6
+     - 46.0
+     - 46.6
+     - 46.7
+     - 46.7
+     - 46.7
+     - 46.7
+
+At that loading the 12-bit input quantization itself gives 53.2 dB. Added to it, the transform's own error costs
+3.7 dB of SNR with a 10-bit twiddle, 1.35 dB with 11 bits, 0.45 dB with 12 bits and 0.17 dB with 13 bits. Twelve bits
+is the narrowest twiddle that costs under half a decibel, so it was chosen. With every stage scaling, the rounding
+of the stages limits the SNR to 46.7 dB from 11 bits on.
 
 Level and map
 ^^^^^^^^^^^^^

@@ -90,3 +90,14 @@ max = 16
 [[goal]]
 figure = "bench_latency_cycles"
 max = 2100
+
+# latency with every demodulator port taking one transfer in 16 cycles, the slowest sink that sustains the frame
+# rate, FIGURE slow_sink_latency_cycles
+[[goal]]
+figure = "bench_slow_sink_latency_cycles"
+max = 2100
+
+# outline frozen with the RTL: 2,110 x 1,582 um die for 56% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3338100

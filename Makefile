@@ -357,9 +357,10 @@ ci:
 	signoff run signoff/bfn.toml --early $(RESULTS)/3_place.def
 
 # hand-off views of the final layout
-.PHONY: handoff check-handoff test-handoff
+.PHONY: handoff check-handoff test-handoff test-handoff-views
 HANDOFF_DIR = $(BUILD)/handoff
 VIEW_WORK = $(BUILD)/views
+# corners from the slowest to the fastest
 VIEW_CORNERS = slow typ fast
 LIB_FILES_slow = $(SLOW_LIB_FILES)
 LIB_FILES_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
@@ -367,8 +368,10 @@ LIB_FILES_fast = $(FAST_LIB_FILES)
 # the typical corner takes the nominal extraction
 VIEW_CAPACITANCE_SCALES = $(CORNER_CAPACITANCE_SCALES) typ 1.0
 MODES = func shift capture
-HANDOFF_VIEWS = $(DESIGN_NAME).gds $(DESIGN_NAME).lef $(DESIGN_NAME).v scan_chains.txt \
-                $(foreach corner,$(VIEW_CORNERS),$(DESIGN_NAME)_$(corner).lib $(DESIGN_NAME)_$(corner).spef) \
+SCAN_VIEW_MODES = shift capture
+TIMING_VIEWS = $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(DESIGN_NAME)_$(mode)_$(corner).lib))
+HANDOFF_VIEWS = $(DESIGN_NAME).gds $(DESIGN_NAME).lef $(DESIGN_NAME).v scan_chains.txt $(TIMING_VIEWS) \
+                $(foreach corner,$(VIEW_CORNERS),$(DESIGN_NAME)_$(corner).spef) \
                 $(foreach mode,$(MODES),$(DESIGN_NAME)_$(mode).sdc)
 VIEW_ENV = VIEW_DB=$(RESULTS)/6_final.odb VIEW_DIR=$(HANDOFF_DIR) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) \
            RCX_RULES=$(RCX_RULES) VIEW_CAPACITANCE_SCALES="$(VIEW_CAPACITANCE_SCALES)" NUM_CORES=$(NUM_CORES)
@@ -399,46 +402,90 @@ $(HANDOFF_DIR)/$(DESIGN_NAME).lef: $(RESULTS)/6_final.gds flow/write_abstract.tc
 
 # write_timing_model counts the driving cell of the inputs into every arc of the view, the clock port's included. The
 # chip drives the ports with its own cells and times those again, so hold at the chip would read better than it is.
-# The views are therefore written from a copy of the functional constraints without set_driving_cell.
-VIEW_SDC = $(VIEW_WORK)/$(DESIGN_NAME)_func_view.sdc
-$(VIEW_SDC): constraints/$(DESIGN_NAME)_func.sdc
+# The views are therefore written from a copy of each mode's constraints without set_driving_cell.
+$(VIEW_WORK)/$(DESIGN_NAME)_%_view.sdc: constraints/$(DESIGN_NAME)_%.sdc
 	@mkdir -p $(@D)
-	grep -q '^set_driving_cell' $<
 	sed '/^set_driving_cell/d' $< > $@
+	! grep -n 'set_driving_cell' $@
 
-# one session for each corner: with several corners loaded, a fast view takes the slow clock-to-output delay
-$(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib $(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef: $(RESULTS)/6_final.gds $(VIEW_SDC) \
-    flow/write_timing_view.tcl flow/extract_corners.tcl flow/layer_rc.tcl
+# One session for each view, with its own corner alone: with several corners loaded, a fast view takes times of the
+# slow corner (the scan clock's minimum period here). The functional view of a corner extracts the parasitics and
+# keeps them as the corner's SPEF, and the scan shift and capture views of that corner read that file.
+$(HANDOFF_DIR)/$(DESIGN_NAME)_func_%.lib $(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef: $(RESULTS)/6_final.gds \
+    $(VIEW_WORK)/$(DESIGN_NAME)_func_view.sdc flow/write_timing_view.tcl flow/extract_corners.tcl flow/layer_rc.tcl
 	@mkdir -p $(@D) $(VIEW_WORK)
-	env $(VIEW_ENV) VIEW_CORNER=$* VIEW_LIB_FILES="$(LIB_FILES_$*)" VIEW_SDC=$(VIEW_SDC) \
-	  $(LAYOUT_COMMAND) flow/write_timing_view.tcl 2>&1 | tee $(VIEW_WORK)/timing_view_$*.log
+	env $(VIEW_ENV) VIEW_MODE=func VIEW_CORNER=$* VIEW_LIB_FILES="$(LIB_FILES_$*)" VIEW_SDC=$(VIEW_WORK)/$(DESIGN_NAME)_func_view.sdc \
+	  $(LAYOUT_COMMAND) flow/write_timing_view.tcl 2>&1 | tee $(VIEW_WORK)/timing_view_func_$*.log
 
-# each view present and not empty, the abstract against the final DEF, and every Liberty and SPEF file read back
+define scan_mode_view
+$(HANDOFF_DIR)/$(DESIGN_NAME)_$(1)_%.lib: $(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef $(VIEW_WORK)/$(DESIGN_NAME)_$(1)_view.sdc flow/write_timing_view.tcl
+	@mkdir -p $$(@D) $(VIEW_WORK)
+	env $(VIEW_ENV) VIEW_MODE=$(1) VIEW_CORNER=$$* VIEW_LIB_FILES="$$(LIB_FILES_$$*)" VIEW_SDC=$(VIEW_WORK)/$(DESIGN_NAME)_$(1)_view.sdc \
+	  VIEW_SPEF=$$< $(LAYOUT_COMMAND) flow/write_timing_view.tcl 2>&1 | tee $(VIEW_WORK)/timing_view_$(1)_$$*.log
+endef
+$(foreach mode,$(SCAN_VIEW_MODES),$(eval $(call scan_mode_view,$(mode))))
+.SECONDARY: $(foreach mode,$(MODES),$(VIEW_WORK)/$(DESIGN_NAME)_$(mode)_view.sdc) \
+            $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).spef)
+
+# each view present and not empty, the abstract against the final DEF, the scan description against the layout,
+# every timing view and SPEF file read back, and the scan arcs of the shift and capture views
 VIEW_CHECK_DIR ?= $(HANDOFF_DIR)
 VIEW_CHECK_LOG ?= $(VIEW_WORK)/check_handoff.log
 check-handoff:
 	$(call checked_run,check-handoff,env HANDOFF_DIR=$(VIEW_CHECK_DIR) HANDOFF_VIEWS="$(HANDOFF_VIEWS)" HANDOFF_DEF=$(RESULTS)/6_final.def \
+	  VIEW_MODES="$(MODES)" SCAN_VIEW_MODES="$(SCAN_VIEW_MODES)" SCAN_CLOCK_PORT=$(SCAN_CLOCK_PORT) \
 	  VIEW_CORNERS="$(VIEW_CORNERS)" $(foreach corner,$(VIEW_CORNERS),LIB_FILES_$(corner)="$(LIB_FILES_$(corner))") \
 	  VIEW_CAPACITANCE_SCALES="$(VIEW_CAPACITANCE_SCALES)" TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) ADDITIONAL_LEFS="$(ADDITIONAL_LEFS)" \
 	  SCAN_CHAIN_COUNT=$(SCAN_CHAIN_COUNT) $(VIEW_CHECK_COMMAND) flow/check_handoff.tcl,$(VIEW_CHECK_LOG),HANDOFF CHECK PASS)
 
 # the check must fail on a copy of the views with one Liberty file empty, the scan description missing and one
 # SPEF file cut short
+HANDOFF_TESTS ?= $(BUILD)/tests
 test-handoff:
-	@rm -rf $(BUILD)/tests/handoff && mkdir -p $(BUILD)/tests/handoff
-	cp $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)) $(BUILD)/tests/handoff/
-	: > $(BUILD)/tests/handoff/$(DESIGN_NAME)_typ.lib
-	rm $(BUILD)/tests/handoff/scan_chains.txt
-	! $(MAKE) --no-print-directory check-handoff VIEW_CHECK_DIR=$(BUILD)/tests/handoff VIEW_CHECK_LOG=$(BUILD)/tests/handoff_empty.log \
-	  > $(BUILD)/tests/handoff_empty.make.log 2>&1
-	grep '^MISS  $(DESIGN_NAME)_typ.lib is empty' $(BUILD)/tests/handoff_empty.log
-	grep '^MISS  scan_chains.txt is missing' $(BUILD)/tests/handoff_empty.log
-	cp $(HANDOFF_DIR)/$(DESIGN_NAME)_typ.lib $(HANDOFF_DIR)/scan_chains.txt $(BUILD)/tests/handoff/
-	head -c 100000 $(HANDOFF_DIR)/$(DESIGN_NAME)_fast.spef > $(BUILD)/tests/handoff/$(DESIGN_NAME)_fast.spef
-	! $(MAKE) --no-print-directory check-handoff VIEW_CHECK_DIR=$(BUILD)/tests/handoff VIEW_CHECK_LOG=$(BUILD)/tests/handoff_short.log \
-	  > $(BUILD)/tests/handoff_short.make.log 2>&1
-	grep '^MISS  $(DESIGN_NAME)_fast.spef' $(BUILD)/tests/handoff_short.log
+	@rm -rf $(HANDOFF_TESTS)/handoff && mkdir -p $(HANDOFF_TESTS)/handoff
+	cp $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)) $(HANDOFF_TESTS)/handoff/
+	: > $(HANDOFF_TESTS)/handoff/$(DESIGN_NAME)_func_typ.lib
+	rm $(HANDOFF_TESTS)/handoff/scan_chains.txt
+	! $(MAKE) --no-print-directory check-handoff VIEW_CHECK_DIR=$(HANDOFF_TESTS)/handoff VIEW_CHECK_LOG=$(HANDOFF_TESTS)/handoff_empty.log \
+	  > $(HANDOFF_TESTS)/handoff_empty.make.log 2>&1
+	grep '^MISS  $(DESIGN_NAME)_func_typ.lib is empty' $(HANDOFF_TESTS)/handoff_empty.log
+	grep '^MISS  scan_chains.txt is missing' $(HANDOFF_TESTS)/handoff_empty.log
+	cp $(HANDOFF_DIR)/$(DESIGN_NAME)_func_typ.lib $(HANDOFF_DIR)/scan_chains.txt $(HANDOFF_TESTS)/handoff/
+	head -c 100000 $(HANDOFF_DIR)/$(DESIGN_NAME)_fast.spef > $(HANDOFF_TESTS)/handoff/$(DESIGN_NAME)_fast.spef
+	! $(MAKE) --no-print-directory check-handoff VIEW_CHECK_DIR=$(HANDOFF_TESTS)/handoff VIEW_CHECK_LOG=$(HANDOFF_TESTS)/handoff_short.log \
+	  > $(HANDOFF_TESTS)/handoff_short.make.log 2>&1
+	grep '^MISS  $(DESIGN_NAME)_fast.spef' $(HANDOFF_TESTS)/handoff_short.log
 	@echo "test-handoff PASS: the check fails on an empty, a missing and a truncated view"
+
+# the read-back must fail on a copy of the views with one fault in each of six files (tests/handoff/README.rst),
+# each with its own miss and no other
+BROKEN_VIEWS = $(HANDOFF_TESTS)/broken_views
+test-handoff-views: $(VIEW_WORK)/$(DESIGN_NAME)_capture_view.sdc
+	@rm -rf $(BROKEN_VIEWS) && mkdir -p $(BROKEN_VIEWS)
+	cp $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)) $(BROKEN_VIEWS)/
+	tclsh tests/handoff/drop_arc.tcl $(HANDOFF_DIR)/$(DESIGN_NAME)_shift_fast.lib 'scan_in[5]' hold_rising \
+	  > $(BROKEN_VIEWS)/$(DESIGN_NAME)_shift_fast.lib
+	tclsh tests/handoff/drop_arc.tcl $(HANDOFF_DIR)/$(DESIGN_NAME)_capture_slow.lib 'scan_out[9]' rising_edge \
+	  > $(BROKEN_VIEWS)/$(DESIGN_NAME)_capture_slow.lib
+	env VIEW_CORNERS="slow fast" LIB_FILES_slow="$(LIB_FILES_slow)" LIB_FILES_fast="$(LIB_FILES_fast)" \
+	  SPEF_slow=$(HANDOFF_DIR)/$(DESIGN_NAME)_slow.spef SPEF_fast=$(HANDOFF_DIR)/$(DESIGN_NAME)_fast.spef VIEW_DB=$(RESULTS)/6_final.odb \
+	  VIEW_SDC=$< VIEW_MODE=capture VIEW_FILE=$(BROKEN_VIEWS)/$(DESIGN_NAME)_capture_fast.lib \
+	  $(LAYOUT_COMMAND) tests/handoff/write_mixed_view.tcl > $(BROKEN_VIEWS).mixed.log 2>&1
+	sed -i "s/^ *area *:.*/$$(grep -m1 '^ *area *:' $(HANDOFF_DIR)/$(DESIGN_NAME)_capture_fast.lib)/" $(BROKEN_VIEWS)/$(DESIGN_NAME)_capture_fast.lib
+	sed 's/^\( *area *: *\)[0-9.]*;/\11000.000;/' $(HANDOFF_DIR)/$(DESIGN_NAME)_func_slow.lib > $(BROKEN_VIEWS)/$(DESIGN_NAME)_func_slow.lib
+	sed '/pin("apb_pready")/,/direction/s/direction : output/direction : input/' $(HANDOFF_DIR)/$(DESIGN_NAME)_func_typ.lib \
+	  > $(BROKEN_VIEWS)/$(DESIGN_NAME)_func_typ.lib
+	sed '0,/^  [^ ]/s/^  [^ ].*/  u_missing_register/' $(HANDOFF_DIR)/scan_chains.txt > $(BROKEN_VIEWS)/scan_chains.txt
+	! $(MAKE) --no-print-directory check-handoff VIEW_CHECK_DIR=$(BROKEN_VIEWS) VIEW_CHECK_LOG=$(BROKEN_VIEWS).log \
+	  > $(BROKEN_VIEWS).make.log 2>&1
+	grep '^MISS  $(DESIGN_NAME)_shift_fast.lib lacks 1 scan arcs .* scan_in\[5\] hold' $(BROKEN_VIEWS).log
+	grep '^MISS  $(DESIGN_NAME)_capture_slow.lib lacks 1 scan arcs .* scan_out\[9\] Reg Clk to Q' $(BROKEN_VIEWS).log
+	grep '^MISS  $(DESIGN_NAME)_capture: 1 of [0-9]* times at fast not below typ, such as scan_clk minimum period' $(BROKEN_VIEWS).log
+	grep '^MISS  $(DESIGN_NAME)_func_slow.lib gives an area of 1000' $(BROKEN_VIEWS).log
+	grep '^MISS  $(DESIGN_NAME)_func_typ.lib has 1 ports whose direction differs .*apb_pready input output' $(BROKEN_VIEWS).log
+	grep '^MISS  scan_chains.txt chain 0 lists 1 registers that the layout lacks, such as u_missing_register' $(BROKEN_VIEWS).log
+	test "$$(grep -c '^MISS' $(BROKEN_VIEWS).log)" = 6
+	@echo "test-handoff-views PASS: the read-back fails on each broken view and on nothing else"
 
 # Sign-off from a clean checkout: the final layout of the one level, the sign-off command for each configuration one
 # after the other, then the project's own scripts on the final layout. An open sign-off, whose misses all stand in
@@ -447,7 +494,10 @@ test-handoff:
 # and a run without them never ends signed off.
 .PHONY: signoff
 SIGNOFF_CONFIGS ?= signoff/bfn.toml signoff/bfn_shift.toml
-SIGNOFF_SCRIPTS = skew hold-buffers utilization check check-flow check-chains sim-scan sim-mbist sim-xcheck
+SIGNOFF_SCRIPTS = skew hold-buffers utilization check check-flow handoff check-chains sim-scan sim-mbist sim-xcheck
+# the chain check and the netlist simulations read the netlist and the scan description that the hand-off carries
+SIGNOFF_SCRIPT_VARS = SIM_DB=$(RESULTS)/6_final.odb SIM_NETLIST=$(HANDOFF_DIR)/$(DESIGN_NAME).v \
+                      SCAN_DESCRIPTION=$(HANDOFF_DIR)/scan_chains.txt
 SIGNOFF_STEPS = $(BUILD)/signoff_steps
 SIGNOFF_SUMMARY = $(SIGNOFF_STEPS)/summary.txt
 
@@ -469,7 +519,7 @@ signoff:
 	  $(signoff_step) $$(basename $$config .toml) signoff run -j $(NUM_CORES) $$config || exit 1; \
 	done
 	@for script in $(SIGNOFF_SCRIPTS); do \
-	  $(signoff_step) $$script $(MAKE) --no-print-directory $$script SIM_DB=$(RESULTS)/6_final.odb || exit 1; \
+	  $(signoff_step) $$script $(MAKE) --no-print-directory $$script $(SIGNOFF_SCRIPT_VARS) || exit 1; \
 	done
 	@echo; echo "make signoff"; cat $(SIGNOFF_SUMMARY)
 	@if [ -z "$(SIGNOFF_CONFIGS)" ]; then echo "NOT SIGNED OFF: the sign-off command was not run"; exit 1; fi

@@ -12,11 +12,38 @@ read_db $::env(VIEW_DB)
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 
-# parasitics of this corner, kept as its SPEF
-set ::env(CORNER_CAPACITANCE_SCALES) [list $corner [dict get $::env(VIEW_CAPACITANCE_SCALES) $corner]]
-set ::env(SPEF_DIR) $::env(VIEW_DIR)
-source [file join [file dirname [info script]] extract_corners.tcl]
+# parasitics of this corner: the first view extracts them and keeps them as the corner's SPEF, the others read it
+if {[info exists ::env(VIEW_SPEF)]} {
+  read_spef -corner $corner $::env(VIEW_SPEF)
+} else {
+  set ::env(CORNER_CAPACITANCE_SCALES) [list $corner [dict get $::env(VIEW_CAPACITANCE_SCALES) $corner]]
+  set ::env(SPEF_DIR) $::env(VIEW_DIR)
+  source [file join [file dirname [info script]] extract_corners.tcl]
+}
 
-# timing view
-set design [[ord::get_db_block] getName]
-write_timing_model -scene $corner -library_name ${design}_$corner [file join $::env(VIEW_DIR) ${design}_$corner.lib]
+# timing view of this mode and corner
+set block [ord::get_db_block]
+set library [$block getName]_$::env(VIEW_MODE)_$corner
+set view [file join $::env(VIEW_DIR) $library.lib]
+write_timing_model -scene $corner -library_name $library $view
+
+# The writer gives the cell the area of its instances. The chip counts the block by its outline, as the kit's macro
+# views do, so the cell takes the die's area.
+set die [$block getDieArea]
+set microns [$block getDbUnitsPerMicron]
+set area [format %.3f [expr {double([$die dx]) * [$die dy] / $microns / $microns}]]
+set channel [open $view]
+set text [read $channel]
+close $channel
+if {![regexp -indices {\n\s*cell\s*\(} $text cell]} {
+  error "no cell in $view"
+}
+set head [string range $text 0 [lindex $cell 0]-1]
+set body [string range $text [lindex $cell 0] end]
+if {![regsub -line {^(\s*area\s*:\s*)[-0-9.eE+]+\s*;} $body "\\1$area;" body]} {
+  error "no cell area in $view"
+}
+set channel [open $view w]
+puts -nonewline $channel $head$body
+close $channel
+puts "$library: cell area set to the die's $area um2"

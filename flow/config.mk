@@ -106,5 +106,9 @@ export SKEW_LIMIT = 0.6
 export HOLD_BUFFER_LIMIT = 0.10
 
 # routing and fill
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_route.tcl
+# The flow drops the repair margins of earlier stages before routing, so the routed repair gets its own names.
+export ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+export ROUTE_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 # Decap cells break rule M1.b of the kit, so fill uses filler cells alone.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

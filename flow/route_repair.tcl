@@ -1,0 +1,55 @@
+# Hold repair of a routed design on its extracted parasitics. Only the nets whose pins change or move lose their
+# wires, and the caller routes them again.
+set block [ord::get_db_block]
+
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+}
+
+# placed cells and net pins before the repair
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+global_route -start_incremental
+# Pins and logic cones stay as they are, so that the repaired netlist stays close to the one it mends.
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -setup_margin $::env(ROUTE_SETUP_MARGIN) -skip_pin_swap \
+  -skip_cell_moves -skip_placing_again
+detailed_placement
+check_placement
+
+# nets whose pins changed or moved
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $now} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])} {
+    dict set touched $name $net
+  }
+}
+foreach {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 71 "[dict size $touched] nets to route again after the hold repair"
+global_route -end_incremental

@@ -1,0 +1,591 @@
+Integration notes
+=================
+
+bfn is the receive beamformer and beam-to-port switch of one polarization. The chip carries two instances, one
+for each polarization, and places both flat in its core as hard blocks. Each instance is a single power domain
+with 14 SRAM macros, fed from supply taps on TopMetal1, and uses no layer above it. TopMetal2 belongs to the
+chip, which routes over the block and brings the supply to it on that layer. The ports and registers are
+specified in the interface chapter (doc/interface.rst), and the floorplan and power grid are derived in the
+specification (doc/plan.rst).
+
+Outline and placement
+---------------------
+
+The block is a rectangle, wider than tall, drawn and signed off in R0. The coordinates in this chapter are taken
+from the final layout and counts from the lower left corner of the die in R0. The abstract view gives the same
+outline and pins. When an instance is mirrored, its pin edges and taps are mirrored with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Die
+     - 2,110 x 1,582 um (3.338 mm2)
+   * - Core
+     - 10.08 to 2,100.00 um by 11.34 to 1,568.70 um, 2,089.92 x 1,557.36 um (3.255 mm2)
+   * - Margin between die and core
+     - 10.08 um west, 11.34 um south, 10.00 um east, 13.30 um north
+   * - Orientation of the views
+     - R0, element stream on the west edge and supply taps on the north and south edges
+   * - Starting utilization
+     - 56.0% (synthesized cells and macros over the core)
+
+No cell lies outside the core. The margin carries the wires to the signal pins and the ends of the six pinned
+TopMetal1 straps, which run out to the die edge.
+
+Pins
+^^^^
+
+Each signal pin is a 0.20 x 0.72 um shape at the die edge, 0.72 um deep. The pins of each edge lie within the
+ranges below. The abstract view gives the place of each pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 10 18 36
+
+   * - Ports
+     - Pins
+     - Edge
+     - Layers
+     - Range along the edge (um)
+   * - elem_tdata, elem_tvalid, elem_tuser, elem_tlast
+     - 27
+     - west
+     - Metal3, Metal5
+     - y 1,180.52 to 1,305.04 (channel 1)
+   * - beam_tdata, beam_tuser, beam_tvalid, beam_tlast, beam_tready
+     - 328
+     - east
+     - Metal3, Metal5
+     - y 616.04 to 886.72 (channel 2)
+   * - apb_*, clk, pclk, rst_n, presetn, scan_clk, test_mode, scan_en, scan_in, scan_out
+     - 120
+     - south
+     - Metal2, Metal4
+     - x 713.66 to 1,119.94 (the spine)
+
+The clock, reset and test pins sit on the south edge at the following centres.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Pin
+     - Layer
+     - Centre x (um)
+   * - scan_clk
+     - Metal2
+     - 987.36
+   * - clk
+     - Metal4
+     - 990.24
+   * - scan_en
+     - Metal2
+     - 991.20
+   * - pclk
+     - Metal2
+     - 995.04
+   * - presetn
+     - Metal2
+     - 967.20
+   * - test_mode
+     - Metal2
+     - 1,043.04
+   * - rst_n
+     - Metal4
+     - 1,119.84
+
+Layers and keep-out
+^^^^^^^^^^^^^^^^^^^
+
+Signal nets are routed on Metal2 to TopMetal1. Metal1 carries the cell pins and the supply followpins, Metal5 the
+supply straps over the macros, and TopMetal1 the supply straps and taps. The macros block Metal1 to Metal4 over
+their own area. Nothing in the layout lies above TopMetal1.
+
+The abstract view blocks each layer that the block occupies over the whole die. The chip can therefore route
+across the block on TopMetal2 alone and reaches the block only at its pins and supply taps. The project defines
+no keep-out outside the die. The block's DRC was run on the block alone.
+
+Neighbours and port budgets
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The port budgets assume the neighbours below. They are the external delays of the functional constraints
+(constraints/bfn_func.sdc) at the core clock of 7.518 ns, and count from the mean arrival of the clock at the
+block's registers. The Liberty views give the same ports against the clock pins, with the block's own clock tree
+included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 16 50
+
+   * - Ports
+     - Edge
+     - Budget outside
+     - Neighbour assumed
+   * - elem_*
+     - west
+     - 3.0 ns input
+     - The channelizer is adjacent to the west edge, and its output registers reach the element pins over a
+       short wire.
+   * - beam_* outputs, beam_tready
+     - east
+     - 3.75 ns output and input
+     - The eight demodulators are reached by a route across the chip from the east edge.
+   * - apb_*
+     - south
+     - 9.0 ns each way of 20 ns
+     - Registers at both ends. No placement is given.
+
+Each port was timed with an sg13g2_buf_4 driving each input and a load of 20 fF on each output. The Liberty
+views were written without the driving cell, and the chip times its drivers and loads against them.
+
+Power
+-----
+
+The block has one supply, VDD at 1.2 V, and one ground, VSS. The macros' VDD! and VDDARRAY! join VDD. Metal1
+followpins run along the cell rows. TopMetal1 straps of 5 um, one VDD and one VSS every 75.6 um, cross the core
+from north to south and drop via stacks to each followpin. Metal5 straps of 2 um at a 36 um pitch cross each
+macro and join its Metal4 supply pins to the TopMetal1 straps above. Three pairs of 10 um TopMetal1 straps, one
+over each column of banks and one over the spine, run the full height of the die. They carry the block's only
+supply pins, one at each end.
+
+Supply taps
+^^^^^^^^^^^
+
+Each rail has six taps, three on the north edge and three on the south. Each tap is a 10 x 10 um shape on
+TopMetal1, at y 0 to 10 um on the south edge and y 1,572 to 1,582 um on the north edge. The taps of one rail
+are 680.4 um apart, and the VSS tap of each pair stands east of its VDD tap with a gap of 3 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Rail
+     - West pair, x (um)
+     - Spine pair, x (um)
+     - East pair, x (um)
+   * - VDD
+     - 363.14 to 373.14
+     - 1,043.54 to 1,053.54
+     - 1,723.94 to 1,733.94
+   * - VSS
+     - 376.14 to 386.14
+     - 1,056.54 to 1,066.54
+     - 1,736.94 to 1,746.94
+
+The chip's TopMetal2 grid must connect to all twelve tap shapes of each instance, with vias on each shape. The
+abstract view offers no other point of the block's grid, and the rest of TopMetal1 is blocked. Sign-off fed each
+rail at its six taps alone, all at the ideal supply voltage. A tap left unconnected raises the drop inside the
+block above the figure quoted.
+
+Drop budget
+^^^^^^^^^^^
+
+The specification allows a static drop of 2% of the supply on each rail at 1.25 times the sustained workload's
+power. A static drop is linear in the current, so this is 1.6% (19.2 mV) at the workload's own power. The same
+limit holds in shift, at the power of shifting random scan data. The limit covers the whole path from the chip's
+supply to the block's cells, and the drop of the chip's grid up to the taps adds to the drop inside the block.
+The chip's grid therefore has 19.2 mV less the block's drop, on each rail and at each tap, at the block's power
+in that mode. An analysis at 1.25 times the power scales both by 1.25. The block's drop and power, the current of
+one rail and the share left for the chip are given under `Sign-off figures`_. The func share binds. The chip's
+grid carries the current of both instances.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 18 52
+
+   * - Clock
+     - Period
+     - Modes
+     - Use
+   * - clk
+     - 7.518 ns (133 MHz)
+     - func
+     - Datapath, macros and memory test.
+   * - pclk
+     - 20 ns (50 MHz)
+     - func
+     - APB bridge. Asynchronous to clk.
+   * - scan_clk
+     - 10 ns (100 MHz)
+     - shift, capture
+     - Scan clock generator. Test only.
+
+clk and pclk need no phase relation. Each signal between the two domains crosses through two-stage
+synchronizers or is held stable under a four-phase handshake inside the block, and the mode constraints bound
+each crossing by one period of the receiving clock. scan_clk is defined in the func constraints only because the
+generator's registers need a clock. While test_mode is low the generator is held cleared and no group clock runs,
+so scan_clk can be held low in functional operation.
+
+Each clock domain reaches its registers through a clock multiplexer (sg13g2_mux2_2) that test_mode switches to
+a group clock. There are four multiplexers in the clk domain and one in the pclk domain, which joins group 3.
+Clock gates are sg13g2_slgcp_1, with their test enable on the registered scan enable. The clock tree was built
+with a skew bound of 0.45 ns against the specification's limit of 0.6 ns in the core domain and in each shift
+group.
+
+Resets
+^^^^^^
+
+rst_n resets the clk domain and presetn the pclk domain, both active low. Each is asserted asynchronously and
+released through a two-stage synchronizer on its own clock (u_core_reset_sync, u_apb_reset_sync), so neither
+pin needs to be synchronous to its clock. A reset ends at the second rising edge of the clock after the pin
+rises, and the first cycle after reset starts at that edge. In the scan modes test_mode bypasses both
+synchronizers, and the pins act directly.
+
+A reset of one domain alone has the following effects at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 56
+
+   * - Reset
+     - Ports
+     - Effect
+   * - rst_n alone
+     - beam_*
+     - Frames in flight are lost and beam_tvalid falls without a handshake. A demodulator must accept this or be
+       reset with the block.
+   * - rst_n alone
+     - elem_*
+     - A frame in progress is lost. After the release every frame is refused and counted (REFUSED_COUNT) until
+       the first commit, because no committed configuration exists.
+   * - rst_n alone
+     - apb_*
+     - Every access ends with PSLVERR after one wait state until the bridge has seen the core leave reset. An
+       access in flight when rst_n fell also ends with PSLVERR. All registers but WEIGHT read their reset values,
+       and weight_mem0 is active.
+   * - presetn alone
+     - apb_*
+     - apb_pready stays low and no transfer is accepted until the release. A transfer already in its access phase
+       at the release is then taken. An access in flight when presetn fell takes effect exactly as issued or not
+       at all.
+   * - presetn alone
+     - elem_*, beam_*
+     - No effect. The core runs on with its committed configuration.
+
+Test
+----
+
+The block has full scan with clock gating, in 16 chains of four groups, and a memory BIST controller for the 14
+macros. Scan covers the registers of both domains, apart from the three of the scan clock generator. The macros
+are held disabled in the scan modes and are tested by the memory test in functional mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 16 56
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - clk, pclk, and scan_clk at the held generator. The memory test runs in this mode.
+   * - shift
+     - 1
+     - 1
+     - scan_clk, four group clocks, staggered by 10 ns
+   * - capture
+     - 1
+     - 0
+     - scan_clk, four group clocks, all in slot 2
+
+Scan cycle
+^^^^^^^^^^
+
+The generator divides scan_clk into a scan cycle of 40 ns, four slots of one scan_clk period each. Each group
+clock is a 5 ns pulse on the high phase of scan_clk. scan_en is sampled once a cycle, at the slot 3 edge, and
+the sample sets shift or capture for the next cycle at all scan flip-flops and clock gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 36 36
+
+   * - Slot
+     - Rising edge
+     - Shift cycle
+     - Capture cycle
+   * - 0
+     - 0 ns
+     - group_clk0
+     -
+   * - 1
+     - 10 ns
+     - group_clk1
+     -
+   * - 2
+     - 20 ns
+     - group_clk2
+     - group_clk0 to group_clk3, together
+   * - 3
+     - 30 ns
+     - group_clk3, scan_en sampled
+     - scan_en sampled
+
+A scan test runs in the following sequence.
+
+1. Hold rst_n and presetn high and scan_clk low, and raise test_mode at least 10 ns before the first scan_clk
+   rising edge.
+2. The first rising edge is counted as a slot 3 edge. It samples scan_en and clocks no group. group_clk0 first
+   rises on the second edge, and groups 1, 2 and 3 on the third, fourth and fifth.
+3. Shift with scan_en high. Group G shifts once a cycle, in slot G. A load takes one cycle for each register
+   of the longest chain.
+4. For a capture, change scan_en to low within 16 ns after a slot 3 edge. The next slot 3 edge samples it, and
+   in the cycle after that all four groups clock once, together, in slot 2. Raise scan_en again in the same way
+   to unload.
+
+Chains
+^^^^^^
+
+Chain c runs from scan_in[c] to scan_out[c] and belongs to group c/4. The scan description in the hand-off
+views (scan_chains.txt, also kept as doc/scan_chains.txt) gives each chain's group, length and register order,
+scan_in first. A chain never ends on the first stage of a synchronizer. The lengths below are those of that
+description. There are 6,480 scan flip-flops in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 14 38 20
+
+   * - Group
+     - Chains
+     - Shift slot
+     - Lengths
+     - Registers
+   * - 0
+     - 0 to 3
+     - 0
+     - 409, 409, 409, 410
+     - 1,637
+   * - 1
+     - 4 to 7
+     - 1
+     - 405, 406, 405, 406
+     - 1,622
+   * - 2
+     - 8 to 11
+     - 2
+     - 402, 402, 402, 403
+     - 1,609
+   * - 3
+     - 12 to 15
+     - 3
+     - 403, 403, 403, 403
+     - 1,612
+
+Tester timing
+^^^^^^^^^^^^^
+
+The shift and capture constraints (constraints/bfn_shift.sdc, constraints/bfn_capture.sdc) time each port
+against one group clock, or against scan_clk for scan_en. An input is applied 0 to 16 ns after an edge of its
+reference clock and is taken at the next edge, 40 ns later. An output is valid from 24 ns after an edge of its
+reference clock until that clock's next edge. In shift the reference edge lies in the group's slot, and in
+capture all four group clocks rise in slot 2. These windows count from the mean arrival of the clock at the
+registers. The shift and capture Liberty views give the timing at the pins, with the block's clock tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 20 46
+
+   * - Ports
+     - Reference
+     - Shift / capture
+   * - scan_clk
+     -
+     - 10 ns period, high for the first 5 ns of each period
+   * - test_mode
+     -
+     - held at 1
+   * - scan_en
+     - scan_clk, slot 3
+     - held at 1 in shift. Changed 0 to 16 ns after a slot 3 edge, sampled at the next one.
+   * - rst_n, presetn
+     - group_clk0
+     - held at 1 in shift. In capture applied 0 to 16 ns after the capture edge.
+   * - scan_in[c], scan_out[c]
+     - group_clk(c/4)
+     - input and output windows above
+   * - elem_*, beam_tready, beam_tdata, beam_tuser, beam_tvalid, beam_tlast
+     - group_clk1
+     - input and output windows above
+   * - apb_paddr, apb_psel, apb_penable, apb_pwrite, apb_pwdata, apb_prdata, apb_pready, apb_pslverr
+     - group_clk3
+     - input and output windows above
+   * - clk, pclk
+     -
+     - not used in the scan modes (held low in the shift simulation)
+
+The ports are timed with the same driver and load as in func. The shift mode was also judged for power and drop
+by a sign-off configuration of its own (signoff/bfn_shift.toml).
+
+Memory test
+^^^^^^^^^^^
+
+The memory test runs in func mode at clk, with both resets released, and is started and read over APB. The
+registers are specified in the interface chapter.
+
+1. Write 1 to MBIST (offset 0x00C). The write ends with PSLVERR and has no effect while a commit is pending
+   (STATUS bit 0) or a test runs.
+2. The core clears DONE, FAIL, MBIST_FAIL and CONFIG_VALID, sets RUNNING, abandons the frames in flight and
+   runs a March C- test on all 14 macros in parallel, the two-port banks through port A and then port B. The test
+   takes about 5,200 core cycles.
+3. Read MBIST until DONE (bit 1) is set. RUNNING (bit 0) is then clear, and FAIL (bit 2) is set if any macro
+   failed.
+4. Read MBIST_FAIL (offset 0x010). Bit 0 is weight_mem0, bit 1 weight_mem1 and bit 2 + 4b + n buffer b bank n.
+
+While the test runs, incoming frames are refused and counted, the beam ports send nothing new, and weight
+accesses, shadow writes, commits and a second start end with PSLVERR. The test destroys the weights and the
+frame buffers, so frames are refused after it until software has written the weights again and committed.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views to build/handoff from the final layout and reads each one back
+(``make check-handoff``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 16 18 26
+
+   * - View
+     - Files
+     - Modes
+     - Corners
+     - Made by
+   * - Layout
+     - bfn.gds
+     -
+     -
+     - The flow's GDS merge of the final database, with the kit's SRAM layouts. It holds filler cells, no metal
+       density fill and nothing above TopMetal1.
+   * - Abstract
+     - bfn.lef
+     -
+     -
+     - write_abstract_lef on the final database. Each occupied layer is blocked over the whole die.
+   * - Netlist
+     - bfn.v
+     -
+     -
+     - The flow's final netlist, without fill and tap cells.
+   * - Timing models
+     - bfn_MODE_CORNER.lib, one for each mode and corner (bfn_func_slow.lib, for example)
+     - func, shift, capture
+     - slow, typical, fast
+     - write_timing_model on the final database with the corner's extracted parasitics, one session a mode and
+       corner, from the mode's constraints without set_driving_cell
+   * - Parasitics
+     - bfn_slow.spef, bfn_typ.spef, bfn_fast.spef
+     - all
+     - slow, typical, fast
+     - extract_parasitics with the platform's rules and the cut resistances of the technology LEF, the wire
+       capacitance scaled for the corner
+   * - Constraints
+     - bfn_func.sdc, bfn_shift.sdc, bfn_capture.sdc
+     - one each
+     - all
+     - Copies of constraints/.
+   * - Scan description
+     - scan_chains.txt
+     - shift, capture
+     -
+     - The stitching script (flow/scan_stitch.tcl) after the first global placement, copied from the final
+       layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Corner
+     - Standard cells
+     - SRAM macros
+     - Wire capacitance
+   * - slow
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+     - 1.12 times nominal
+   * - typical
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+     - nominal
+   * - fast
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C
+     - 0.88 times nominal
+
+The constraint files source the sign-off command's SDC procedures (/opt/signoff/sdc.tcl) for ``at_mean_arrival``,
+which refers each port delay to the register nearest the mean clock arrival. A chip flow without that file must
+replace those references before it reads the constraints.
+
+Checks and their limits
+^^^^^^^^^^^^^^^^^^^^^^^
+
+``make check-handoff`` finds each view present and not empty. It compares the abstract with the final DEF
+(outline, each pin with its use, shape count and layers) and finds the supplies on TopMetal1 alone and nothing
+blocked on TopMetal2. It reads each Liberty view back at its corner's voltage with every signal port, each SPEF
+file with its corner's capacitance unit and every driver annotated, the netlist's top module and each chain of
+the scan description.
+
+The following was not checked or rests on an estimate.
+
+- The timing models are not compared with sign-off timing. Sign-off times setup at the slow corner and hold at
+  the fast corner, so the typical views were never judged.
+- The typical and fast parasitics differ from the slow ones in wire capacitance alone. Resistance is the same
+  extraction at all three corners.
+- Power rests on the activity of two testbench runs: the sustained workload with every beam port ready (func)
+  and a run that shifts random scan data (shift). The drop is a static analysis with ideal supplies at the
+  taps. Current density was not judged.
+- DRC ran on the kit's deck without its extra rules, which the sign-off configuration leaves out because they
+  take over an hour on a die of this size. The GDS holds no metal density fill.
+- The layout of run R2 is not signed off. Its sign-off is open on the mutant bar alone (23 of 30 caught against
+  26), as signoff/pending records.
+- The shift and memory test simulations on the final netlist run in ``make signoff``. runs/ holds no record of
+  them for run R2.
+
+Sign-off figures
+----------------
+
+The figures below come from run R2 of the table of runs (runs/README.rst), the whole sign-off runs of
+signoff/bfn.toml and signoff/bfn_shift.toml on the layout of commit 6f0c446, and from the project's scripts on
+that layout. They are to be replaced by the figures of the release run. Figures marked derived are computed
+from the figures of the same run, at the 1.2 V supply.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 40 22
+
+   * - Figure
+     - Value
+     - Run
+   * - Setup slack, slow corner
+     - +0.464 ns func, +3.60 ns shift, +4.21 ns capture
+     - R2 (6f0c446)
+   * - Hold slack, fast corner
+     - +0.018 ns func, +0.089 ns shift and capture
+     - R2 (6f0c446)
+   * - Clock skew (``make skew``)
+     - 0.20 ns clk, at most 0.19 ns in each group
+     - R2 (6f0c446)
+   * - Hold buffers (``make hold-buffers``)
+     - 1.05% of cell area
+     - R2 (6f0c446)
+   * - Power, func (workload)
+     - 104.1 mW
+     - R2 (6f0c446)
+   * - Power, shift (random scan data)
+     - 26.6 mW
+     - R2 (6f0c446)
+   * - Current of one rail (derived)
+     - 86.7 mA func, 22.2 mA shift
+     - R2 (6f0c446)
+   * - Static drop inside the block, larger rail
+     - 7.77 mV (0.65%) func, 2.51 mV (0.21%) shift
+     - R2 (6f0c446)
+   * - Share left for the chip's grid at each tap (derived)
+     - 11.4 mV (0.95%) func, 16.7 mV (1.39%) shift, at the powers above
+     - R2 (6f0c446)

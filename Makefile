@@ -157,6 +157,21 @@ hold-buffers:
 	env CHECK_DB=$(HOLD_DB) HOLD_BUFFER_LIMIT=$(HOLD_BUFFER_LIMIT) $(LAYOUT_COMMAND) flow/hold_buffers.tcl \
 	  | tee $(REPORTS)/$(notdir $(HOLD_DB:.odb=))_hold_buffers.rpt
 
+# Activity of the shift power window, from the power run of the shift configuration: every chain shifting,
+# each register toggling on about half its shifts, and no macro enabled.
+SHIFT_ACTIVITY ?= $(BUILD)/signoff/bfn-shift/activity/activity.tcl
+SHIFT_DESCRIPTION ?= $(RESULTS)/scan_chains.txt
+shift-activity:
+	python3 tests/power/shift_activity.py $(SHIFT_ACTIVITY) $(SHIFT_DESCRIPTION)
+
+# the check must fail on a copy of the activity in which chain 5 stands still
+test-shift-activity:
+	@mkdir -p $(BUILD)/tests
+	python3 tests/power/quiet_chain.py $(SHIFT_ACTIVITY) $(SHIFT_DESCRIPTION) 5 $(BUILD)/tests/quiet_chain_activity.tcl
+	! python3 tests/power/shift_activity.py $(BUILD)/tests/quiet_chain_activity.tcl $(SHIFT_DESCRIPTION) > $(BUILD)/tests/quiet_chain.log
+	grep '^MISS  chain 5:' $(BUILD)/tests/quiet_chain.log
+	@echo "test-shift-activity PASS: a chain that stands still fails the check"
+
 # every stage that is built, judged at the start; a missing netlist is a miss
 utilization:
 	@mkdir -p $(REPORTS)
@@ -494,7 +509,8 @@ test-handoff-views: $(VIEW_WORK)/$(DESIGN_NAME)_capture_view.sdc
 # and a run without them never ends signed off.
 .PHONY: signoff
 SIGNOFF_CONFIGS ?= signoff/bfn.toml signoff/bfn_shift.toml
-SIGNOFF_SCRIPTS = skew hold-buffers utilization check check-flow handoff check-chains sim-scan sim-mbist sim-xcheck
+SIGNOFF_SCRIPTS = skew hold-buffers utilization check check-flow handoff check-chains sim-scan sim-mbist sim-xcheck \
+                  shift-activity
 # the chain check and the netlist simulations read the netlist and the scan description that the hand-off carries
 SIGNOFF_SCRIPT_VARS = SIM_DB=$(RESULTS)/6_final.odb SIM_NETLIST=$(HANDOFF_DIR)/$(DESIGN_NAME).v \
                       SCAN_DESCRIPTION=$(HANDOFF_DIR)/scan_chains.txt

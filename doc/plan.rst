@@ -434,7 +434,8 @@ routed layout built from commit 428b41f.
      - 19.2 mV (1.6%)
 
 The layout of commit 6f0c446, with the weight macros in channel 1, reads 7.77 mV (0.65%) at 104.1 mW in func and
-2.51 mV (0.21%) at 26.6 mW in shift, the larger rail in each.
+2.51 mV (0.21%) at 26.6 mW in shift, the larger rail in each. The layout of commit 6c1bdef, with hold repaired
+after routing, reads 7.79 mV (0.65%) at 104.3 mW and 2.52 mV (0.21%) at 26.8 mW.
 
 The worst cells lie in the west half of the spine, among the butterfly units' registers. No Metal5 crosses the
 spine, so its straps reach the pinned ones only through the followpins. The largest current in a followpin is
@@ -444,6 +445,54 @@ against the kit's limit of 1 mA/um for Metal1. Sign-off does not judge current d
 The flow's final report reads about 2.8% on the same layout. Its analysis takes each layer's resistance from the
 platform's wire values for timing, which give Metal1 1.37 ohm a square against the kit's 0.135. With the kit's
 values and sign-off's power for each instance, the same analysis reads 1.07%. Sign-off uses the kit's values.
+
+Power in shift
+^^^^^^^^^^^^^^
+
+Shift draws about a quarter of the functional power, because the staggered shift clocks every register at a
+fifth of the core clock and the macros stand still. Each group clock pulses once in the 40 ns scan cycle, so a
+scan flip-flop is clocked at 25 MHz in shift, against 133 MHz for clk, and the four groups never clock together.
+A shifting register toggles on about half its shifts, or 12.5 million transitions a second. In the functional
+workload the registers toggle on 0.19 of the clk cycles, about 25.7 million transitions a second. test_mode
+holds every macro's memory enables low, so in shift the 14 macros draw only their clock and input pins' power.
+
+The power runs of both sign-off configurations on the layout of commit 6c1bdef split as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - func (mW)
+     - shift (mW)
+     - Ratio
+   * - Macros
+     - 41.7
+     - 2.4
+     - 0.06
+   * - Registers
+     - 36.8
+     - 15.3
+     - 0.42
+   * - Clock tree
+     - 12.1
+     - 3.7
+     - 0.30
+   * - Other logic
+     - 13.7
+     - 5.4
+     - 0.39
+   * - Total
+     - 104.3
+     - 26.8
+     - 0.26
+
+The shift window of bench run scan starts after 1,024 scan cycles, once every chain holds random data, and spans
+512 scan cycles with new random scan inputs in every cycle. ``make shift-activity`` reads the activity of that
+window from the power run of the shift configuration. All 16 chains shift, their registers toggle on 0.47 to
+0.52 of their shifts (0.498 on average, no register without a toggle), no macro is enabled, and clk and pclk
+stand still. An aligned shift at the core clock would clock all 6,480 scan flip-flops together at 133 MHz, and
+the registers, clock tree and logic would then draw about five times their 24 mW in shift. The staggered shift
+is what keeps the test mode below the functional power.
 
 Margins
 -------

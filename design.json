@@ -44,7 +44,8 @@
       "+test=rstn",
       "+test=saturation",
       "+test=mbist",
-      "+test=scan"
+      "+test=scan",
+      "+test=capture"
     ],
     "timescale": "1ns/1ps"
   },

@@ -176,6 +176,8 @@ beam_tlast marks sub-channel 63. Two ports may carry the same beam, and each the
 
 Each port holds one transfer in its output register until beam_tready is high on a rising edge while
 beam_tvalid is high, as AXI4-Stream requires. beam_tvalid never falls without a handshake, except at rst_n.
+The register keeps its last transfer after the handshake, so beam_tdata, beam_tuser and beam_tlast change only at
+the edge that loads a new transfer, and hold in every other cycle whether beam_tvalid is high or low.
 
 Transfers are produced one at a time, port 0 to port 7 for each sub-channel, then the next sub-channel. The drain
 waits while the register of the port that it serves next is full, so a slow port slows every port. With every
@@ -376,12 +378,14 @@ Resets
        While the core is in reset, and until the APB bridge has seen it leave reset, every APB access ends
        with PSLVERR. An access whose request was in flight when rst_n fell also ends with PSLVERR. A weight
        write among such accesses may have reached the macro. Nothing else that such an access asked for takes
-       effect after the reset.
+       effect after the reset. Every beam port register is cleared, so beam_tvalid, beam_tdata, beam_tuser and
+       beam_tlast are 0 from the fall of rst_n until the first transfer after the release.
    * - presetn alone
      - The APB bridge holds PREADY low and accepts no transfer until its release, and then takes a transfer
        already in its access phase. The core keeps running on its committed configuration. An access whose
        request was in flight when presetn fell either takes effect exactly as issued or not at all, and the
-       bridge starts no new request until the core has finished it.
+       bridge starts no new request until the core has finished it. apb_prdata, apb_pready and apb_pslverr
+       are 0 from the fall of presetn until the next access answers.
 
 A reset ends at the second rising edge of its own clock after the pin rises. The first cycle after reset is the
 cycle that starts at that edge. An elem_tuser beat in that cycle is seen by the receiver (it is refused, because
@@ -394,6 +398,10 @@ APB timing
 Every access is carried to the core over a four-phase handshake and waits with PREADY low until the core answers.
 A typical access takes 8 to 10 pclk cycles from its setup phase. An access refused by the bridge itself (core in
 reset) ends after one wait state.
+
+apb_pready is high for one pclk cycle, the last cycle of an access phase, and low in every other cycle.
+apb_pslverr is high only in that cycle. apb_prdata changes only at an edge at which apb_psel is high, and holds
+between accesses. It carries read data only in the apb_pready cycle of a read.
 
 Test
 ----
@@ -411,3 +419,10 @@ the next slot 3 edge samples it.
 
 In both scan modes the reset synchronizers are bypassed, so rst_n and presetn act directly, and the macros are
 held disabled. The scan description in the hand-off views gives each chain's group, length and register order.
+
+A memory test that runs in capture cycles reads neither pattern back from the disabled macros, so it ends with
+FAIL set and MBIST_FAIL at 0x3FFF. The registers keep their values when test_mode falls while every clock is
+stopped, and the result can then be read in functional mode until the next memory test clears it.
+
+In functional mode scan_out carries the last register of each chain once the chains are stitched, so it follows
+the functional state and has no defined value.

@@ -897,6 +897,127 @@ module bfn_tb;
     end
   end
 
+  // Every clk cycle in functional mode: a beam port register changes only when it takes a new transfer, and
+  // rst_n clears it. The reset of the start of a run has no falling edge, so only the ungated beam_tvalid is
+  // judged in it: the gated data registers keep their start values until the first load.
+  logic [255:0] port_tdata_before;
+  logic [47:0] port_tuser_before;
+  logic [7:0] port_tvalid_before;
+  logic [7:0] port_tlast_before;
+  logic [7:0] port_tready_before;
+  bit port_known = 1'b0;
+  bit port_after_test = 1'b0;
+  bit port_reset_fell = 1'b0;
+  bit port_reset_low = 1'b0;
+  bit port_rst_n_before = 1'b1;
+
+  always @(negedge rst_n)
+    if ($realtime > 0.0) begin
+      port_reset_fell = 1'b1;
+      port_reset_low = 1'b1;
+    end
+
+  always @(posedge rst_n)
+    port_reset_low = 1'b0;
+
+  always @(posedge clk) begin
+    bit cleared;
+    bit held_low;
+    bit fresh;
+    cleared = port_reset_fell || (!rst_n && port_reset_low);
+    held_low = !rst_n && !port_rst_n_before;
+    port_reset_fell = 1'b0;
+    port_rst_n_before = rst_n;
+    if (test_mode) begin
+      port_known = 1'b0;
+      port_after_test = 1'b1;
+    end
+    else if (cleared || held_low) begin
+      if (beam_tvalid !== '0)
+        fail($sformatf("beam_tvalid %02h in rst_n", beam_tvalid));
+      if (cleared && (beam_tdata !== '0 || beam_tuser !== '0 || beam_tlast !== '0))
+        fail($sformatf("beam port registers not clear in rst_n: tlast %02h tuser %012h", beam_tlast, beam_tuser));
+      port_known = 1'b1;
+    end
+    else if (port_known) begin
+      for (int p = 0; p < 8; p++) begin
+        fresh = beam_tvalid[p] && (!port_tvalid_before[p] || port_tready_before[p]);
+        if (!fresh && (beam_tdata[32 * p +: 32] !== port_tdata_before[32 * p +: 32]
+                       || beam_tuser[6 * p +: 6] !== port_tuser_before[6 * p +: 6]
+                       || beam_tlast[p] !== port_tlast_before[p]))
+          fail($sformatf("port %0d changed tdata, tuser or tlast without a new transfer (tvalid %0b, before %0b, tready %0b)",
+                         p, beam_tvalid[p], port_tvalid_before[p], port_tready_before[p]));
+      end
+    end
+    else if (port_after_test && rst_n)
+      port_known = 1'b1;
+    if (!test_mode)
+      port_after_test = 1'b0;
+    port_tdata_before = beam_tdata;
+    port_tuser_before = beam_tuser;
+    port_tvalid_before = beam_tvalid;
+    port_tlast_before = beam_tlast;
+    port_tready_before = beam_tready;
+  end
+
+  // Every pclk cycle in functional mode: PREADY is high for one cycle at the end of an access phase, PSLVERR
+  // only with it, PRDATA changes only in an access, and presetn clears all three.
+  logic [31:0] apb_prdata_before;
+  bit apb_pready_before = 1'b0;
+  bit apb_psel_before = 1'b0;
+  bit apb_known = 1'b0;
+  bit apb_after_test = 1'b0;
+  bit apb_reset_fell = 1'b0;
+  bit apb_presetn_before = 1'b1;
+
+  always @(negedge presetn)
+    if ($realtime > 0.0)
+      apb_reset_fell = 1'b1;
+
+  always @(posedge pclk) begin
+    bit cleared;
+    cleared = apb_reset_fell || (!presetn && !apb_presetn_before);
+    apb_reset_fell = 1'b0;
+    apb_presetn_before = presetn;
+    if (test_mode) begin
+      apb_known = 1'b0;
+      apb_after_test = 1'b1;
+    end
+    else if (cleared) begin
+      if (apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || apb_prdata !== '0)
+        fail($sformatf("APB outputs not clear in presetn: PREADY %0b PSLVERR %0b PRDATA %08h", apb_pready, apb_pslverr,
+                       apb_prdata));
+      apb_known = 1'b1;
+    end
+    else if (apb_known) begin
+      if (apb_pslverr !== 1'b0 && apb_pready !== 1'b1)
+        fail("PSLVERR high without PREADY");
+      if (apb_pready !== 1'b0 && !(apb_psel && apb_penable))
+        fail("PREADY high outside an access phase");
+      if (apb_pready !== 1'b0 && apb_pready_before)
+        fail("PREADY high in two cycles in a row");
+      if (!apb_psel_before && apb_prdata !== apb_prdata_before)
+        fail($sformatf("PRDATA changed from %08h to %08h outside an access", apb_prdata_before, apb_prdata));
+    end
+    else if (apb_after_test && presetn)
+      apb_known = 1'b1;
+    if (!test_mode)
+      apb_after_test = 1'b0;
+    apb_prdata_before = apb_prdata;
+    apb_pready_before = apb_pready === 1'b1;
+    apb_psel_before = apb_psel;
+  end
+
+  // a reset in test mode is judged by the scan checks, and the state left by test mode is taken as it is
+  always @(posedge test_mode or negedge test_mode) begin
+    port_reset_fell = 1'b0;
+    port_known = 1'b0;
+    port_after_test = 1'b1;
+    apb_reset_fell = 1'b0;
+    apb_known = 1'b0;
+    apb_after_test = 1'b1;
+  end
+
   // every expected transfer delivered
   function automatic bit drained();
     for (int p = 0; p < 8; p++)
@@ -1338,6 +1459,37 @@ module bfn_tb;
     read(ADDR_WEIGHT + 12'h3FC);
     write(ADDR_WEIGHT + 12'h014, 32'h1357_9BDF);
     read(ADDR_WEIGHT + 12'h014);
+
+    // Pairs of accesses whose word address and data differ in every bit that the register uses, and every
+    // register read twice with the complement of its value on PWDATA, which a read ignores.
+    for (int b = 0; b < 8; b++) begin
+      write(ADDR_LEVEL + 12'(4 * b), {16'h0, {4{4'(b)}}});
+      write(ADDR_LEVEL + 12'(4 * (15 - b)), {16'h0, ~{4{4'(b)}}});
+    end
+    for (int b = 0; b < 8; b++)
+      for (int i = 0; i < 2; i++) begin
+        apb_call(REQUEST_READ, 1'b0, ADDR_LEVEL + 12'(4 * b), ~shadow_level[b]);
+        apb_call(REQUEST_READ, 1'b0, ADDR_LEVEL + 12'(4 * (15 - b)), ~shadow_level[15 - b]);
+      end
+    for (int i = 0; i < 4; i++) begin
+      logic [7:0] index;
+      logic [31:0] word;
+      index = {4{2'(i)}};
+      word = {16{2'(i)}} ^ 32'h3C3C_C3C3;
+      write(ADDR_WEIGHT + 12'(4 * index), word);
+      write(ADDR_WEIGHT + 12'(4 * (8'hFF ^ index)), ~word);
+      apb_call(REQUEST_READ, 1'b0, ADDR_WEIGHT + 12'(4 * index), ~word);
+      apb_call(REQUEST_READ, 1'b0, ADDR_WEIGHT + 12'(4 * (8'hFF ^ index)), word);
+      read(ADDR_WEIGHT + 12'(4 * index));
+    end
+    write(ADDR_MAP, 32'h0F0F_0F0F);
+    write(ADDR_SCALING, 32'hFFFF_FFF0);
+    apb_call(REQUEST_READ, 1'b0, ADDR_MAP, 32'hFFFF_FFFF);
+    apb_call(REQUEST_READ, 1'b0, ADDR_SCALING, 32'hFFFF_FFFF);
+    read(12'hFFC);
+    read(ADDR_ID);
+    read(ADDR_MAP);
+    read(ADDR_SCALING);
     write(ADDR_MBIST, 32'h0000_0000);
     read(ADDR_MBIST);
     write(ADDR_STATUS, 32'hFFFF_FFFF);
@@ -1497,6 +1649,7 @@ module bfn_tb;
     bit error;
     bit aborted;
     bit taken;
+    int writes_taken;
     int waits;
     deadline_ns = 2.5e6;
     start_up(0, 1);
@@ -1602,6 +1755,35 @@ module bfn_tb;
     wait_stream_idle();
     wait_drained();
     check_registers();
+
+    // Writes across a short rst_n pulse, each to its own LEVEL register, so that a write refused with PSLVERR
+    // can be told from one that was taken. The writes start one pclk cycle later on each pass.
+    for (int offset = 0; offset < 4; offset++) begin
+      assert_core_reset();
+      writes_taken = 0;
+      fork
+        begin
+          repeat (5) @(posedge clk);
+          release_core_reset();
+        end
+        begin
+          repeat (offset) @(posedge pclk);
+          for (int b = 0; b < 16; b++) begin
+            apb_transfer(1'b1, ADDR_LEVEL + 12'(4 * b), 32'h0000_1000 + 32'(16 * offset + b), value, error, aborted,
+                         waits);
+            if (!error) begin
+              shadow_level[b] = 32'h0000_1000 + 32'(16 * offset + b);
+              writes_taken++;
+            end
+          end
+        end
+      join
+      $display("%0d of 16 writes taken across rst_n with %0d pclk cycles of delay", writes_taken, offset);
+      settle_core_release();
+      for (int b = 0; b < 16; b++)
+        read(ADDR_LEVEL + 12'(4 * b));
+    end
+    check_registers();
   endtask
 
   task automatic run_saturation();
@@ -1654,6 +1836,8 @@ module bfn_tb;
     do begin
       repeat (200) @(posedge clk);
       raw_read(ADDR_MBIST, value, error);
+      if (!error && value[0] && value[2:1] != 2'b00)
+        fail($sformatf("MBIST reads %08h: DONE or FAIL while RUNNING", value));
     end while (!error && value[0] && cycle - start < 20000);
     $display("memory test ran for about %0d cycles", cycle - start);
     if (error || value[2:0] !== 3'b010)
@@ -1881,6 +2065,175 @@ module bfn_tb;
     check_registers();
   endtask
 
+  // An APB access in capture cycles alone, with the inputs changed once a scan cycle as in scan_apb_access.
+  // It ends in the scan cycle that follows PREADY.
+  task automatic capture_access(input bit write_access, input logic [11:0] address, input logic [31:0] data,
+                                output logic [31:0] value, output bit error, output bit completed);
+    int waits = 0;
+    completed = 1'b0;
+    value = '0;
+    error = 1'b0;
+    next_scan_cycle();
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write_access;
+    apb_paddr = address;
+    apb_pwdata = data;
+    next_scan_cycle();
+    apb_penable = 1'b1;
+    while (!completed && waits < 100) begin
+      next_scan_cycle();
+      waits++;
+      if (apb_pready === 1'b1) begin
+        completed = 1'b1;
+        value = apb_prdata;
+        error = apb_pslverr;
+      end
+    end
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    if (!completed)
+      fail($sformatf("APB %s of %03h in capture cycles not answered in 100 scan cycles", write_access ? "write" : "read",
+                     address));
+  endtask
+
+  task automatic capture_expect(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    bit error;
+    bit completed;
+    capture_access(1'b0, address, '0, value, error, completed);
+    if (completed && (error || value !== expected))
+      fail($sformatf("%s: read of %03h in capture cycles gave %08h (PSLVERR %0b), expected %08h", what, address, value,
+                     error, expected));
+  endtask
+
+  // rst_n low for 10 ns around a slot 0 edge, so that no group clocks while it is low
+  task automatic capture_reset_pulse();
+    next_scan_cycle();
+    rst_n = 1'b0;
+    @(negedge scan_clk);
+    @(negedge scan_clk);
+    rst_n = 1'b1;
+  endtask
+
+  bit second_pulse_done = 1'b0;
+
+  task automatic run_capture();
+    string taken_list = "";
+    logic [31:0] value;
+    bit error;
+    bit completed;
+    int taken;
+    int reads;
+    deadline_ns = 1.5e6;
+    set_ready(READY_ALWAYS);
+    reset_both();
+    read(ADDR_ID);
+
+    // into capture cycles with both resets asserted, as in the scan run
+    clk_enable = 1'b0;
+    pclk_enable = 1'b0;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    core_in_reset = 1'b1;
+    #20;
+    scan_clk_enable = 1'b1;
+    repeat (3)
+      @(negedge scan_clk);
+    scan_clk_enable = 1'b0;
+    #20;
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+    #20;
+    scan_clk_enable = 1'b1;
+    repeat (4)
+      next_scan_cycle();
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    repeat (40)
+      next_scan_cycle();
+    slot_check = 1'b1;
+    capture_expect(ADDR_ID, ID_VALUE, "after the resets in test mode");
+
+    // A second rst_n pulse at each scan cycle of the first accesses after a first one. Whatever access the
+    // second pulse meets, SCALING reads its reset value once the core has left reset.
+    for (int delay = 0; delay < 24; delay++) begin
+      capture_reset_pulse();
+      second_pulse_done = 1'b0;
+      taken = 0;
+      fork
+        while (!second_pulse_done) begin
+          capture_access(1'b1, ADDR_SCALING, 32'h0000_000F, value, error, completed);
+          if (completed && !error)
+            taken++;
+        end
+        begin
+          repeat (delay)
+            next_scan_cycle();
+          capture_reset_pulse();
+          second_pulse_done = 1'b1;
+        end
+      join
+      taken_list = $sformatf("%s %0d", taken_list, taken);
+      repeat (40)
+        next_scan_cycle();
+      capture_expect(ADDR_SCALING, 32'h0, $sformatf("SCALING written across a rst_n pulse %0d scan cycles after another",
+                                                    delay));
+    end
+    $display("writes taken before the second rst_n pulse, by its delay:%s", taken_list);
+
+    // The macros are held disabled in test mode, so a memory test in capture cycles reads neither pattern back
+    // and fails every macro.
+    capture_access(1'b1, ADDR_MBIST, 32'h1, value, error, completed);
+    if (!completed || error)
+      fail("memory test start in capture cycles refused");
+
+    // the reads follow each other with no gap, so that one of them falls in the last cycles of the test
+    reads = 0;
+    do begin
+      capture_access(1'b0, ADDR_MBIST, '0, value, error, completed);
+      reads++;
+      if (completed && !error && value[0] && value[2:1] != 2'b00)
+        fail($sformatf("MBIST reads %08h in capture cycles: DONE or FAIL while RUNNING", value));
+    end while (completed && !error && value[0] && reads < 1000);
+    $display("memory test in capture cycles polled %0d times", reads);
+    if (!completed || error || value !== 32'h6)
+      fail($sformatf("MBIST reads %08h after the test in capture cycles, expected DONE and FAIL", value));
+    capture_expect(ADDR_MBIST_FAIL, 32'h3FFF, "memory test in capture cycles");
+    repeat (4)
+      next_scan_cycle();
+    slot_check = 1'b0;
+
+    // back to functional mode with the clocks stopped and no reset, so the failed result stays
+    scan_clk_enable = 1'b0;
+    #20;
+    test_mode = 1'b0;
+    #20;
+    clk_enable = 1'b1;
+    pclk_enable = 1'b1;
+    clear_core_model();
+    core_in_reset = 1'b0;
+    mbist_done = 1'b1;
+    raw_read(ADDR_MBIST, value, error);
+    if (error || value !== 32'h6)
+      fail($sformatf("MBIST reads %08h in functional mode after the test in capture cycles, expected DONE and FAIL",
+                     value));
+    raw_read(ADDR_MBIST_FAIL, value, error);
+    if (error || value !== 32'h3FFF)
+      fail($sformatf("MBIST_FAIL reads %08h in functional mode after the test in capture cycles, expected 3fff", value));
+
+    // a test with the macros enabled clears every fail flag of the one before
+    write(ADDR_MBIST, 32'h1);
+    if (!mbist_running)
+      fail("memory test start refused after the test in capture cycles");
+    finish_mbist(cycle);
+    check_registers();
+
+    reset_both();
+    read(ADDR_ID);
+    check_registers();
+  endtask
+
   // main
 
   initial begin
@@ -1937,6 +2290,7 @@ module bfn_tb;
       "saturation": run_saturation();
       "mbist": run_mbist();
       "scan": run_scan();
+      "capture": run_capture();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (20) @(posedge clk);

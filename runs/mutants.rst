@@ -1,0 +1,188 @@
+Mutants against the testbench
+=============================
+
+The mutants check drew 30 mutants over all modules and 20 more in control logic from the RTL of commit 9283b1f,
+which is unchanged since. With the testbench of that commit it caught 23 of the 30, against a bar of 26. The
+testbench was then extended, and the check was run again on the default draw and on the draws of seeds 1 and 2,
+each with ``signoff run signoff/bfn.toml --only mutants`` (``--seed 1``, ``--seed 2``). The default draw ran as part of
+``--only lock,design,bench,coverage,mutants``, in which lock, design, bench and coverage passed. The seeds are no
+gate and were run to see how far the new checks reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All modules, before
+     - All modules, after
+     - Control logic, before
+     - Control logic, after
+   * - default
+     - 23 of 30
+     - 24 of 30
+     - 19 of 20
+     - 19 of 20
+   * - seed 1
+     - 25 of 30
+     - 26 of 30
+     - 17 of 20
+     - 18 of 20
+   * - seed 2
+     - 25 of 30
+     - 26 of 30
+     - 17 of 20
+     - 18 of 20
+
+Testbench changes
+-----------------
+
+Every output now counts in every cycle. In functional mode the bench checks, at each clk edge, that a beam port
+changes tdata, tuser or tlast only when it takes a new transfer, and that rst_n clears every port register. At
+each pclk edge it checks that PREADY is high for one cycle at the end of an access phase, that PSLVERR is high only
+with it, that PRDATA changes only in an access, and that presetn clears all three. The interface chapter now states
+these rules. scan_out is not checked: once the chains are stitched it carries the last register of each chain, and
+the bench also runs on the routed netlist.
+
+A new run, capture, works in capture cycles alone. It pulses rst_n for 10 ns between two capture edges, and pulses
+it again at each of the next 24 scan cycles while writes to SCALING go on, and checks that SCALING then reads 0. It
+then runs the memory test in capture cycles, in which the macros are held disabled, so the test must end with FAIL
+and MBIST_FAIL at 0x3FFF. It leaves test mode with every clock stopped and no reset, reads that result again in
+functional mode, and runs a normal memory test, which must clear every fail flag. The MBIST register is polled with
+no gap between reads in capture cycles, and no read may show DONE or FAIL with RUNNING.
+
+The pending run writes pairs of LEVEL and WEIGHT registers whose word addresses and data differ in every bit that
+the register uses, and reads each twice with the complement of its value on PWDATA. The rstn run writes each LEVEL
+register in turn across a short rst_n pulse, at four offsets of one pclk cycle, and reads all sixteen back: a write
+that ended with PSLVERR must have had no effect. Eleven runs now take 6.5 s of simulation in Verilator together.
+
+Survivors
+---------
+
+The port trace of each survivor was compared with that of the design, change by change, in all eleven runs. Only
+seed 2 mutants 15 and 22 changed a port at all, and both only the length of some APB accesses, which the interface
+leaves open. For the others the reason that no input can show them is given from the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 28 62
+
+   * - Draw, number
+     - Change
+     - Reason
+   * - default 0, seed 1 24
+     - bist_clear decoded in MARCH as well as IDLE, or in every state
+     - start comes only from an accepted MBIST write, which is refused while RUNNING, and RUNNING is high in
+       every state but IDLE
+   * - default 3, 20, seed 2 20
+     - fft_engine pipe_stage, drain_unit pipe_port, butterfly_first never reset
+     - each is used only with the valid bit of its own stage, which is reset and loads together with it
+   * - default 9 (control 91)
+     - access_address (access_data) loaded in every state while the synchronized request is high
+     - the bridge changes its held address and data only as it raises a new request, which the core sees two
+       edges later, so every extra load takes the value that the load in ALIGN takes; seed 2 control 107, a
+       like change, was proved equivalent
+   * - default 22, seed 1 3, seed 2 21 (control 95)
+     - a bank's BIST_EN stuck at 1 or 0
+     - sram_2p drives the functional and the BIST pins from the same registers and clock, so the macro model acts
+       the same on either set; the macro's idle cycle around a change of BIST_EN is not modelled
+   * - default 23
+     - fft_engine count bit 2 toggles while idle
+     - count is cleared by start and by flush, and while idle it reaches only the read address and sub-channel
+       of the pipeline, which are used only with a valid bit set
+   * - seed 1 12 (control 106 of seed 2)
+     - A_BIST_REN of weight_mem1 (B read enable of a bank) stuck at 1
+     - the extra read only puts the written word on the read data, which the next read replaces before any
+       compare
+   * - seed 1 29
+     - bit 4 of the levelled sum stuck at 0 before the rounding add
+     - adding 2,048 leaves bits 4 to 0 alone, and the shifted result could change only if bits 11 to 0 of the
+       rounded sum were below 16, which needs bit 4 clear
+   * - seed 1 control 93
+     - elem_rx takes the 1,024th sample of a frame that has no tlast
+     - the word lands in the buffer of a dropped frame, which the next accepted frame fills again, and the drain
+       of that buffer had dropped sub-channel 63 at count 1,023 already
+   * - seed 1 control 101
+     - port B enable of buffer0_bank2 stuck at 1
+     - with write and read enable low the macro does nothing; in test mode the port then works, but port A of the
+       same macro still fails the memory test in capture cycles
+   * - seed 2 15
+     - group 0 clocks in slot 0 of a capture cycle instead of slot 2
+     - group 0 holds no output register; the APB access in capture cycles ends one scan cycle sooner, and the
+       interface gives no access length in capture cycles
+   * - seed 2 22
+     - the bridge starts a request while it sees the core in reset
+     - its flag acknowledge blocks the start except in the first such cycle, when the core's flag is still set
+       and the request is ignored; the access still ends with PSLVERR after one wait state, and the accesses
+       after it end one pclk cycle later, because the request holds the flag acknowledge back a cycle
+
+The default draw therefore stays at 24 of 30, two below the bar, and its six survivors are unreachable from the
+ports. The report of the default draw reads::
+
+   OPEN  mutants      1 of 2 items passed, 419 s
+           fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+
+and both seeds read ``PASS  mutants      2 of 2 items passed``.
+
+Checks seen to fail
+-------------------
+
+Each new check was seen to fail on a faulty design. Mutants are named by draw and number; a compiled mutant that
+the draw did not pick is marked as a spare, and was run from the same build with ``+signoff_mutant=N``. Three
+checks are caught by none of the compiled mutants, and were run instead on a copy of one RTL file with the fault
+named, made for the purpose and not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - Check
+     - Faulty design, run
+     - Message
+   * - rst_n pulse in capture cycles
+     - default 17 (flag_ack stage_1 never reset), capture
+     - SCALING written across a rst_n pulse 9 scan cycles after another: ... gave 0000000f
+   * - memory test in capture cycles fails every macro
+     - seed 2 control 97 (weight_mem0 enabled in test mode), capture
+     - read of 010 in capture cycles gave 00003ffe, expected 00003fff
+   * - FAIL after the memory test in capture cycles
+     - default spare 117 (fail not loaded in FINISH), capture
+     - MBIST reads 00000002 after the test in capture cycles, expected DONE and FAIL
+   * - a normal test clears the fail flags
+     - default spare 51 (bist_clear never raised), capture
+     - MBIST reads 00000006 after the test, expected DONE alone
+   * - no DONE or FAIL while RUNNING
+     - seed 1 18 (done raised early in FINISH), capture
+     - MBIST reads 00000003 in capture cycles: DONE or FAIL while RUNNING
+   * - reads twice with complement PWDATA
+     - seed 1 control 91 (a LEVEL loads outside DECODE), pending
+     - read of 0b0 returned 00003333, expected 0000cccc
+   * - writes across a short rst_n pulse
+     - default spare 46 (LEVEL[13] load enable inverted), rstn
+     - read of 0b4 returned 00000000, expected 0000100d
+   * - PSLVERR only with PREADY
+     - seed 2 0 (PREADY decode of WAIT_ACKNOWLEDGE moved), rstn
+     - PSLVERR high without PREADY
+   * - PREADY for one cycle in an access phase
+     - seed 1 spare 120 (a state constant of the bridge's PREADY decode inverted), presetn
+     - PREADY high outside an access phase; PREADY high in two cycles in a row
+   * - beam_tvalid low in rst_n
+     - seed 1 spare 53 (select of clock_mux_core_3 inverted), rstn
+     - beam_tvalid ff in rst_n
+   * - beam port registers cleared by rst_n
+     - seed 2 spare 68 (beam_tdata[162] stuck at 1), capture
+     - beam port registers not clear in rst_n
+   * - beam port holds between transfers
+     - seed 1 control 94 (port 7 loads for another port), backpressure
+     - port 7 changed tdata, tuser or tlast without a new transfer (tvalid 1, before 1, tready 0)
+   * - beam port holds between transfers, with tvalid low
+     - drain_unit.sv with the port clock gate also open while tvalid is low, workload
+     - port 0 changed tdata, tuser or tlast without a new transfer (tvalid 0, before 0, tready 1)
+   * - PRDATA changes only in an access
+     - apb_bridge.sv clearing apb_prdata in IDLE with PSEL low, workload
+     - PRDATA changed from 42464e01 to 00000000 outside an access
+   * - presetn clears the APB outputs
+     - apb_bridge.sv without the reset of apb_prdata, presetn
+     - APB outputs not clear in presetn: PREADY 0 PSLVERR 0 PRDATA 00000006
+
+The gate-level check ran on its own as well (``--only gatesim``): all eleven runs pass on the synthesized and the
+routed netlist, from three random starts and from all ones (22 of 22 items). The default draw's two missing
+catches stay on the pending list.

@@ -114,6 +114,48 @@ corner, hold at the fast corner, all three modes). Their decisions are recorded 
      - SIGNOFF OPEN, mutants open; weight macros in channel 1, input port buffers; cell area 759,446 um2,
        43,895 placed cells, utilization 61.9%
 
+   * - R3
+     - 6c1bdef
+     - sign-off
+     - +0.393
+     - +0.089
+     - 0 short
+     - 0
+     - every check of bfn.toml but the function checks passes (the bench was being extended); hold repaired
+       after routing, func hold +0.108 ns; cell area 770,906 um2, 45,471 placed cells, utilization 62.2%;
+       runs/hold_closure.rst. The extra DRC rules on this GDS: 0 markers (runs/drc_extra_rules.rst)
+
 Overflow counts global-route edges short of real tracks; against the kit's adjusted capacity the global route
 ends about 1,700 tracks over in R1, beside weight_mem1, and 77 in R2, and detailed routing ends clean.
 
+
+Function runs
+-------------
+
+The mutant runs below were made with ``signoff run signoff/bfn.toml --only mutants``, on the RTL frozen since
+commit 9283b1f and the testbench of commit 008c941. Their survivors and the checks added for them are recorded in
+mutants.rst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Draw
+     - All modules (bar 26 of 30)
+     - Control logic (bar 14 of 20)
+     - Verdict
+   * - M1
+     - default
+     - 24 of 30
+     - 19 of 20
+     - OPEN, in signoff/pending
+   * - M2
+     - ``--seed 1``
+     - 26 of 30
+     - 18 of 20
+     - PASS
+   * - M3
+     - ``--seed 2``
+     - 26 of 30
+     - 18 of 20
+     - PASS

@@ -511,9 +511,10 @@ test-handoff-views: $(VIEW_WORK)/$(DESIGN_NAME)_capture_view.sdc
 SIGNOFF_CONFIGS ?= signoff/bfn.toml signoff/bfn_shift.toml
 SIGNOFF_SCRIPTS = skew hold-buffers utilization check check-flow handoff check-chains sim-scan sim-mbist sim-xcheck \
                   shift-activity
-# the chain check and the netlist simulations read the netlist and the scan description that the hand-off carries
-SIGNOFF_SCRIPT_VARS = SIM_DB=$(RESULTS)/6_final.odb SIM_NETLIST=$(HANDOFF_DIR)/$(DESIGN_NAME).v \
-                      SCAN_DESCRIPTION=$(HANDOFF_DIR)/scan_chains.txt
+# the floorplan and flow checks read the final database, the chain check and the netlist simulations the
+# netlist and the scan description that the hand-off carries
+SIGNOFF_SCRIPT_VARS = CHECK_DB=$(RESULTS)/6_final.odb SIM_DB=$(RESULTS)/6_final.odb \
+                      SIM_NETLIST=$(HANDOFF_DIR)/$(DESIGN_NAME).v SCAN_DESCRIPTION=$(HANDOFF_DIR)/scan_chains.txt
 SIGNOFF_STEPS = $(BUILD)/signoff_steps
 SIGNOFF_SUMMARY = $(SIGNOFF_STEPS)/summary.txt
 

@@ -527,33 +527,38 @@ Checks and their limits
 
 ``make check-handoff`` finds each view present and not empty. It compares the abstract with the final DEF
 (outline, each pin with its use, shape count and layers) and finds the supplies on TopMetal1 alone and nothing
-blocked on TopMetal2. It reads each Liberty view back at its corner's voltage with every signal port, each SPEF
-file with its corner's capacitance unit and every driver annotated, the netlist's top module and each chain of
-the scan description.
+blocked on TopMetal2. It reads each of the nine Liberty views back at its corner's voltage, with the die's area
+and exactly the layout's signal pins and directions, and requires every clock-to-output delay and minimum period
+to fall from the slow to the typical to the fast corner. The shift and capture views must carry setup and hold
+checks on every chain's scan_in and a clock-to-output arc on its scan_out, against the rising edge of scan_clk.
+It reads each SPEF file with its corner's capacitance unit and every driver annotated, the netlist's top module,
+and each chain of the scan description, whose registers must all be instances of the final layout.
+``make test-handoff-views`` breaks six views one way each and passes only if each fault is reported alone.
 
 The following was not checked or rests on an estimate.
 
-- The timing models are not compared with sign-off timing. Sign-off times setup at the slow corner and hold at
-  the fast corner, so the typical views were never judged.
+- The timing models are not compared with sign-off timing. Sign-off timed the layout itself in every mode at
+  the slow, typical and fast corners, and the views are read back for their structure and corner order only.
 - The typical and fast parasitics differ from the slow ones in wire capacitance alone. Resistance is the same
   extraction at all three corners.
 - Power rests on the activity of two testbench runs: the sustained workload with every beam port ready (func)
   and a run that shifts random scan data (shift). The drop is a static analysis with ideal supplies at the
   taps. Current density was not judged.
-- DRC ran on the kit's deck without its extra rules, which the sign-off configuration leaves out because they
-  take over an hour on a die of this size. The GDS holds no metal density fill.
-- The layout of run R2 is not signed off. Its sign-off is open on the mutant bar alone (23 of 30 caught against
-  26), as signoff/pending records.
-- The shift and memory test simulations on the final netlist run in ``make signoff``. runs/ holds no record of
-  them for run R2.
+- Sign-off runs the kit's main DRC deck. The extra rules were run once, on a layout identical to the release
+  layout, and found nothing (runs/drc_extra_rules.rst). Density was not checked, and the GDS holds no metal
+  density fill.
+- Release 1.0 is not signed off. Its sign-off is open on the mutant bar alone (24 of 30 caught against 26), as
+  signoff/pending records. The layout checks all pass.
+- The scan shift through all 16 chains, the memory test and the four-state simulation ran on the hand-off
+  netlist in the release run of ``make signoff`` and passed (runs/release_1.0.rst).
 
 Sign-off figures
 ----------------
 
-The figures below come from run R2 of the table of runs (runs/README.rst), the whole sign-off runs of
-signoff/bfn.toml and signoff/bfn_shift.toml on the layout of commit 6f0c446, and from the project's scripts on
-that layout. They are to be replaced by the figures of the release run. Figures marked derived are computed
-from the figures of the same run, at the 1.2 V supply.
+The figures below come from the release run of release 1.0 (runs/release_1.0.rst): ``make signoff`` on a clean
+checkout of commit 008c941, with the whole sign-off runs of signoff/bfn.toml and signoff/bfn_shift.toml and the
+project's scripts on that layout. Figures marked derived are computed from the figures of the same run, at the
+1.2 V supply.
 
 .. list-table::
    :header-rows: 1
@@ -563,29 +568,29 @@ from the figures of the same run, at the 1.2 V supply.
      - Value
      - Run
    * - Setup slack, slow corner
-     - +0.464 ns func, +3.60 ns shift, +4.21 ns capture
-     - R2 (6f0c446)
+     - +0.393 ns func, +3.60 ns shift, +4.20 ns capture
+     - release 1.0
    * - Hold slack, fast corner
-     - +0.018 ns func, +0.089 ns shift and capture
-     - R2 (6f0c446)
+     - +0.108 ns func, +0.089 ns shift and capture
+     - release 1.0
    * - Clock skew (``make skew``)
      - 0.20 ns clk, at most 0.19 ns in each group
-     - R2 (6f0c446)
+     - release 1.0
    * - Hold buffers (``make hold-buffers``)
-     - 1.05% of cell area
-     - R2 (6f0c446)
+     - 2.55% of cell area
+     - release 1.0
    * - Power, func (workload)
-     - 104.1 mW
-     - R2 (6f0c446)
+     - 104.3 mW
+     - release 1.0
    * - Power, shift (random scan data)
-     - 26.6 mW
-     - R2 (6f0c446)
+     - 26.8 mW
+     - release 1.0
    * - Current of one rail (derived)
-     - 86.7 mA func, 22.2 mA shift
-     - R2 (6f0c446)
+     - 86.9 mA func, 22.3 mA shift
+     - release 1.0
    * - Static drop inside the block, larger rail
-     - 7.77 mV (0.65%) func, 2.51 mV (0.21%) shift
-     - R2 (6f0c446)
+     - 7.79 mV (0.65%) func, 2.52 mV (0.21%) shift
+     - release 1.0
    * - Share left for the chip's grid at each tap (derived)
      - 11.4 mV (0.95%) func, 16.7 mV (1.39%) shift, at the powers above
-     - R2 (6f0c446)
+     - release 1.0

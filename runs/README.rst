@@ -125,6 +125,17 @@ corner, hold at the fast corner, all three modes). Their decisions are recorded 
        after routing, func hold +0.108 ns; cell area 770,906 um2, 45,471 placed cells, utilization 62.2%;
        runs/hold_closure.rst. The extra DRC rules on this GDS: 0 markers (runs/drc_extra_rules.rst)
 
+   * - R4
+     - 008c941
+     - release 1.0
+     - +0.393
+     - +0.089
+     - 0 short
+     - 0
+     - make signoff from a clean checkout: both configurations SIGNOFF OPEN, mutants alone open (24 of 30);
+       with --release both SIGNOFF FAIL on mutants; every project script passes; layout identical to R3;
+       runs/release_1.0.rst
+
 Overflow counts global-route edges short of real tracks; against the kit's adjusted capacity the global route
 ends about 1,700 tracks over in R1, beside weight_mem1, and 77 in R2, and detailed routing ends clean.
 

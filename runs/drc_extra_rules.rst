@@ -2,10 +2,10 @@ DRC with the kit's extra rules
 ==============================
 
 Sign-off runs the kit's main DRC deck on every layout and leaves the extra rules out, as a release of a block of
-over 10,000 cells does. The extra rules were run once on the final GDS of the layout of commit 6c1bdef (SHA-256
-32de30d63a695300a3b673b4564052dc94ffd6dd8a0128b70dd89cdfe27372c7), by the sign-off command's own drc check
-with the extra rules switched on and nothing else changed: ``signoff run CONFIG --only drc -j 4`` with a copy of
-signoff/bfn.toml in which ``extra_rules = true``. The run took 2,971 s on four cores.
+over 10,000 cells does. The extra rules were run once on the final GDS of the layout of commit 6c1bdef, by the
+sign-off command's own drc check with the extra rules switched on and nothing else changed: ``signoff run CONFIG
+--only drc -j 4`` with a copy of signoff/bfn.toml in which ``extra_rules = true``. The run took 2,971 s on four
+cores.
 
 Result
 ------
@@ -213,5 +213,7 @@ fill.
      - V4.b1 V4.c1
 
 The rule families were read from the six report databases of the extra-rule parts (drc/extra0.lyrdb to
-extra5.lyrdb of the run), and each holds no item. The layouts signed off later are checked against this GDS by
-their SHA-256. Where the hash differs, the extra rules have not been run on that layout.
+extra5.lyrdb of the run), and each holds no item. A GDS carries the time at which it was written, so a later
+layout is compared with this one shape by shape (KLayout's LayoutDiff), not by its hash. The release layout of
+commit 008c941, built from a clean checkout, is identical to it in every cell and shape, and so is its DEF, so
+the result holds for the release.

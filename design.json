@@ -2,6 +2,7 @@
   "top": "bfn",
   "files": [
     "rtl/clock_gate.sv",
+    "rtl/revision_bit.sv",
     "rtl/clock_mux.sv",
     "rtl/bit_sync.sv",
     "rtl/reset_sync.sv",

@@ -211,7 +211,8 @@ RW, WO (write only, reads return 0) and W1C (write 1 to clear).
    * - 0x000
      - ID
      - RO
-     - 0x4246_4E01.
+     - 0x4246_4E11. Bits 31 to 8 hold the design code 0x42464E, bits 7 to 4 the major release and bits 3 to 0
+       the minor release (1.1).
    * - 0x004
      - STATUS
      - RO, W1C

@@ -229,6 +229,12 @@ All configuration lives in the clk domain. The APB bridge keeps none: it forward
 request and acknowledge handshake, and the APB transfer waits with PREADY low until the core answers with read data
 or an error. Commit, refusal while pending, and the tags are described in the interface chapter.
 
+The ID register reads the design code 0x42464E in bits 31 to 8 and the release in bits 7 to 0, the major release
+in bits 7 to 4 and the minor in bits 3 to 0. Release 1.1 reads 0x4246_4E11. Each release bit comes from a revision
+cell of its own (revision_bit), which holds a TIEHI and a TIELO cell side by side and joins the bit to one of them.
+Synthesis and layout keep both cells in place, so a later release that changes only the metal layers can set each
+bit by moving one connection.
+
 Crossing protocol
 ^^^^^^^^^^^^^^^^^
 

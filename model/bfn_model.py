@@ -15,6 +15,14 @@ SUBCHANNELS = 64
 PORTS = 8
 FRAME_SAMPLES = ELEMENTS * SUBCHANNELS
 
+# ID register: design code, then the major and minor release in one byte
+DESIGN_CODE = 0x42464E
+RELEASE = (1, 1)
+
+
+def identifier(major=RELEASE[0], minor=RELEASE[1]):
+    return DESIGN_CODE << 8 | major << 4 | minor
+
 TWIDDLE_I = np.array([2047, 1892, 1448, 784, 0, -784, -1448, -1892], dtype=np.int64)
 TWIDDLE_Q = np.array([0, -784, -1448, -1892, -2048, -1892, -1448, -784], dtype=np.int64)
 

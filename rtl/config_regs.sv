@@ -39,7 +39,9 @@ module config_regs (
   input  logic [13:0]      mbist_fail_map
 );
 
-  localparam logic [31:0] IDENTIFIER = 32'h4246_4E01;
+  // major release in bits 7 to 4, minor in bits 3 to 0
+  localparam logic [23:0] DESIGN_CODE = 24'h4246_4E;
+  localparam logic [7:0] REVISION = 8'h11;
 
   // word addresses
   localparam logic [9:0] ID_ADDRESS = 10'h000;
@@ -110,6 +112,7 @@ module config_regs (
   logic [15:0] level_load;
   logic       status_clear;
   logic [31:0] register_value;
+  logic [7:0]  revision;
 
   logic       apply;
   logic [1:0] apply_tag;
@@ -119,6 +122,15 @@ module config_regs (
   logic [3:0] tag_clock;
   logic       map_clock;
   logic [15:0] level_clock;
+
+  // revision cells
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : gen_revision
+    revision_bit #(
+      .VALUE (REVISION[bit_index])
+    ) u_revision_bit (
+      .value (revision[bit_index])
+    );
+  end
 
   // handshake synchronizers
   bit_sync u_request_sync (
@@ -198,7 +210,7 @@ module config_regs (
     register_value = '0;
     if (!access_write) begin
       if (hit_id) begin
-        register_value = IDENTIFIER;
+        register_value = {DESIGN_CODE, revision};
       end else if (hit_status) begin
         register_value = {20'd0, sticky, 6'd0, config_valid, active_weights, commit_pending};
       end else if (hit_mbist) begin

@@ -1,4 +1,5 @@
 rtl/clock_gate.sv
+rtl/revision_bit.sv
 rtl/clock_mux.sv
 rtl/bit_sync.sv
 rtl/reset_sync.sv

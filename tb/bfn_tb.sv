@@ -16,7 +16,7 @@ module bfn_tb;
   localparam logic [11:0] ADDR_MAP = 12'h044;
   localparam logic [11:0] ADDR_LEVEL = 12'h080;
   localparam logic [11:0] ADDR_WEIGHT = 12'h400;
-  localparam logic [31:0] ID_VALUE = 32'h4246_4E01;
+  localparam logic [31:0] ID_VALUE = 32'h4246_4E11;
 
   // case data sizes
   localparam int MAX_FRAMES = 16;

@@ -59,6 +59,9 @@ foreach define $defines {
   lappend options -define $define
 }
 read_rtl {*}$options {*}$files
+
+# both tie cells of each revision bit stay, so that a metal change can move the bit
+set_dont_touch [get_cells -hierarchical *u_revision_bit]
 # the constraints may source the SDC procedures of the sign-off command
 read_sdc -read_dir /opt/signoff $env(SDC_FILE)
 

@@ -395,6 +395,31 @@ A core of 2,090 by 1,562 um (4:3) gives 3.265 mm2 and a starting utilization of 
 every side makes the die 2,110 by 1,582 um (3.338 mm2). Scan replacement adds about 0.106 mm2 of cells, and
 placement, the clock tree and repair bring the routed utilization to about 62%.
 
+Spare cells
+^^^^^^^^^^^
+
+A later release that changes only the metal layers needs cells already in the base layers. 28 groups of spare
+cells stand in the standard-cell area, each with two INV_1, two NAND2_1, two NOR2_1, one A21OI_1, one O21AI_1,
+one MUX2_1, one BUF_1 and one DFRBP_1, 308 spare cells in all (about 1% of the logic cells, 3,810 um2 or 0.5% of
+the cell area). Fourteen groups stand beside the registers that small fixes usually touch: four at the
+configuration registers and their read-back, two at the APB bridge, four at the drain and its port registers, two
+at the engine's control and two at the receiver's control. The other fourteen stand on an even grid over the spine
+and the channels. Each group is placed after global placement, beside the median of a slice of its module's
+registers, and the detailed placer legalizes it.
+
+Every spare input is tied low through a TIELO cell of the group, eight inputs at most to a tie cell, and every
+spare output is left open. Repair and the tree builder keep the spares (dont_touch), except that the spare
+flip-flops stay free until the clock tree is built. Each spare flip-flop hangs on the core clock of its
+neighbourhood as a sink of the tree, taken from the nearest register that a core clock multiplexer drives
+directly, so a fix can use it without a new clock connection and the tree's balance already includes it. Its D
+and RESET_B are tied low, so it stays in reset and draws only its clock pin's power. The spare flip-flops are
+plain flip-flops and join no scan chain, so the chains keep their lengths and their 2% balance. A fix that puts
+a spare flip-flop into service leaves it outside the chains.
+
+Spares are not synthesized cells, so they do not count in the starting utilization, which stays at 56%.
+``make handoff`` writes the list of spares (spare_cells.txt) from the final database: name, kind, place,
+orientation and, for a flip-flop, its clock net.
+
 Power grid
 ----------
 

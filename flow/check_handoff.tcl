@@ -137,6 +137,33 @@ if {[dict size $chains] != $::env(SCAN_CHAIN_COUNT)} {
 }
 puts "scan_chains.txt: [dict size $chains] chains of [tcl::mathop::+ {*}[lmap registers [dict values $chain_registers] {llength $registers}]] registers"
 
+# spare list: every spare cell of the layout, with its kind and place
+set channel [open [file join $views spare_cells.txt]]
+set listed 0
+foreach line [split [read $channel] \n] {
+  if {[string match #* $line] || [string trim $line] eq ""} {
+    continue
+  }
+  lassign $line name kind x y
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    miss "spare_cells.txt lists $name, which the layout lacks"
+    continue
+  }
+  lassign [$inst getLocation] layout_x layout_y
+  if {[[$inst getMaster] getName] ne $kind || abs($layout_x - round($x * $microns)) > 1 || abs($layout_y - round($y * $microns)) > 1} {
+    miss "spare_cells.txt gives $name as $kind at $x $y, the layout as [[$inst getMaster] getName] at\
+      [expr {$layout_x / double($microns)}] [expr {$layout_y / double($microns)}]"
+  }
+  incr listed
+}
+close $channel
+set spares [llength [lsearch -all -inline -not [lsearch -all -inline [lmap inst [$block getInsts] {$inst getName}] spare_*] spare_*_tie_*]]
+if {$listed != $spares} {
+  miss "spare_cells.txt lists $listed spare cells, the layout holds $spares"
+}
+puts "spare_cells.txt: $listed spare cells"
+
 # timing views: each read back, at its corner's voltage, with the area and signal ports of the abstract
 proc nominal_voltage {path} {
   set channel [open $path]

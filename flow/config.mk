@@ -50,6 +50,8 @@ export SCAN_ENABLE_NET = scan_enable
 export SCAN_CLOCK_PORT = scan_clk
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/pre_floorplan.tcl
+export REVISION_CELLS = *u_revision_bit.u_*
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
@@ -71,7 +73,15 @@ export SCAN_GROUP_COUNT = 4
 export SCAN_CLOCK_MUX_PATTERNS = clock_mux_core_ clock_mux_apb_
 export SCAN_SYNC_FIRST_STAGE = *sync*stage_0*
 export SCAN_CHAINS_FILE = $(RESULTS_DIR)/scan_chains.txt
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
+# Spare cells for later fixes in the metal layers, 308 cells or about 1% of the logic cells, in 28 groups of the
+# kinds below. Half of the groups stand beside the registers that small fixes usually touch, the rest on a grid.
+export SPARE_CELL_KINDS = sg13g2_inv_1 sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 \
+                          sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_buf_1 sg13g2_dfrbp_1
+export SPARE_GROUPS_NEAR = u_config_regs 4 u_apb_bridge 2 u_drain_unit 4 u_fft_engine 2 u_elem_rx 2
+export SPARE_GROUPS_SPREAD = 14
+export SPARE_TIE_CELL = sg13g2_tielo L_LO
+export SPARE_TIE_FANOUT = 8
 
 # clock tree
 # The tree is built from the two root ports through the five clock multiplexers, so the four group clocks share the

@@ -7,6 +7,14 @@ read_sdc $::env(FLOW_SDC)
 # some of them out again (the scan outputs, where the last flip-flop of a chain sits near its pin), so each output
 # gets one of its own here, kept by dont_touch through the later repairs.
 set block [ord::get_db_block]
+
+# The spare flip-flops were left free for the tree builder, which now has them as sinks. They are kept from here on.
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+
 set buffer_master [[ord::get_db] findMaster $::env(PORT_BUFFER_CELL)]
 set added 0
 foreach bterm [$block getBTerms] {

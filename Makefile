@@ -373,6 +373,24 @@ ci:
 	$(MAKE) --no-print-directory $(RESULTS)/3_place.def
 	signoff run signoff/bfn.toml --early $(RESULTS)/3_place.def
 
+# The platform's own fill, decap cells included, on a copy of the routed database, then its DRC and a table of
+# the markers. A failing DRC (exit 1) still goes on to the table, and a sign-off error (exit 2) stops the target.
+.PHONY: platform-fill-trial
+TRIAL_VARIANT = platform_fill
+TRIAL_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(TRIAL_VARIANT)
+TRIAL_REPORTS = $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/$(TRIAL_VARIANT)
+TRIAL_SIGNOFF = $(BUILD)/signoff/$(TRIAL_VARIANT)
+platform-fill-trial: $(TRIAL_RESULTS)/6_final.gds
+	signoff run signoff/bfn.toml --only drc -D variant=$(TRIAL_VARIANT) -j $(NUM_CORES) --out $(TRIAL_SIGNOFF) || test $$? -eq 1
+	env MARKER_DB=$(TRIAL_RESULTS)/6_final.odb MARKER_DIR=$(TRIAL_SIGNOFF)/drc \
+	  MARKER_TABLE=$(TRIAL_REPORTS)/drc_markers.txt $(LAYOUT_COMMAND) flow/drc_markers.tcl
+
+$(TRIAL_RESULTS)/6_final.gds: $(RESULTS)/5_2_route.odb
+	@mkdir -p $(@D)
+	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_1_grt.sdc $(@D)/
+	$(ORFS) FLOW_VARIANT=$(TRIAL_VARIANT) FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_decap_4 sg13g2_decap_8" \
+	  do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
 # hand-off views of the final layout
 .PHONY: handoff check-handoff test-handoff test-handoff-views
 HANDOFF_DIR = $(BUILD)/handoff

@@ -120,5 +120,6 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_route.tcl
 # The flow drops the repair margins of earlier stages before routing, so the routed repair gets its own names.
 export ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export ROUTE_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
-# Decap cells break rule M1.b of the kit, so fill uses filler cells alone.
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+# Decoupling cells fill every gap of four sites or more, and filler cells the rest. Placed after detailed routing,
+# as the platform places them, they passed the sign-off DRC on the release 1.0 layout (the decap fill trial).
+export FILL_CELLS = sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1

@@ -3,10 +3,14 @@ name = "bfn-shift"
 design = "design.json"
 patience = 3
 
+[vars]
+build = "build"
+variant = "base"
+
 [files]
-synth = "build/synth/bfn.v"
-def = "build/layout/results/ihp-sg13g2/bfn/base/6_final.def"
-gds = "build/layout/results/ihp-sg13g2/bfn/base/6_final.gds"
+synth = "$build/synth/bfn.v"
+def = "$build/layout/results/ihp-sg13g2/bfn/$variant/6_final.def"
+gds = "$build/layout/results/ihp-sg13g2/bfn/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"

@@ -188,6 +188,13 @@ utilization:
 	done; \
 	exit $$misses
 
+# Decoupling cells of the final layout, with each cell's capacitance at 1.2 V from tests/power/decap_capacitance.sp
+DECAP_CAPACITANCE_FF = sg13g2_decap_4 17.92 sg13g2_decap_8 35.47
+.PHONY: decap-report
+decap-report:
+	env DECAP_DB=$(RESULTS)/$(LAYOUT_STAGE).odb DECAP_CAPACITANCE_FF="$(DECAP_CAPACITANCE_FF)" $(LAYOUT_COMMAND) flow/decap_report.tcl \
+	  | tee $(REPORTS)/$(LAYOUT_STAGE)_decap.rpt
+
 # each check must fail on a broken copy of a real layout
 test-skew:
 	@mkdir -p $(BUILD)/tests
@@ -447,22 +454,26 @@ $(VIEW_WORK)/$(DESIGN_NAME)_%_view.sdc: constraints/$(DESIGN_NAME)_%.sdc
 	sed '/^set_driving_cell/d' $< > $@
 	! grep -n 'set_driving_cell' $@
 
-# One session for each view, with its own corner alone: with several corners loaded, a fast view takes times of the
-# slow corner (the scan clock's minimum period here). The functional view of a corner extracts the parasitics and
-# keeps them as the corner's SPEF, and the scan shift and capture views of that corner read that file.
-$(HANDOFF_DIR)/$(DESIGN_NAME)_func_%.lib $(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef: $(RESULTS)/6_final.gds \
-    $(VIEW_WORK)/$(DESIGN_NAME)_func_view.sdc flow/write_timing_view.tcl flow/extract_corners.tcl flow/layer_rc.tcl
-	@mkdir -p $(@D) $(VIEW_WORK)
-	env $(VIEW_ENV) VIEW_MODE=func VIEW_CORNER=$* VIEW_LIB_FILES="$(LIB_FILES_$*)" VIEW_SDC=$(VIEW_WORK)/$(DESIGN_NAME)_func_view.sdc \
-	  $(LAYOUT_COMMAND) flow/write_timing_view.tcl 2>&1 | tee $(VIEW_WORK)/timing_view_func_$*.log
+# The hand-off carries sign-off's own parasitics of the final layout, one file a corner, which the sign-off run of
+# signoff/bfn.toml writes. The views are written from them too, so that they agree with sign-off timing.
+SIGNOFF_SPEF_DIR ?= $(BUILD)/signoff/bfn/parasitics
+SIGNOFF_SPEF_slow = $(SIGNOFF_SPEF_DIR)/slow_1p08V_125C.spef
+SIGNOFF_SPEF_typ = $(SIGNOFF_SPEF_DIR)/typ_1p20V_25C.spef
+SIGNOFF_SPEF_fast = $(SIGNOFF_SPEF_DIR)/fast_1p32V_m40C.spef
+$(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef: $(RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	@test -s $(SIGNOFF_SPEF_$*) || { echo "no sign-off parasitics $(SIGNOFF_SPEF_$*): run the sign-off of signoff/bfn.toml first"; exit 1; }
+	cp $(SIGNOFF_SPEF_$*) $@
 
-define scan_mode_view
+# One session for each view, with its own corner alone: with several corners loaded, a fast view takes times of the
+# slow corner (the scan clock's minimum period here).
+define mode_view
 $(HANDOFF_DIR)/$(DESIGN_NAME)_$(1)_%.lib: $(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef $(VIEW_WORK)/$(DESIGN_NAME)_$(1)_view.sdc flow/write_timing_view.tcl
 	@mkdir -p $$(@D) $(VIEW_WORK)
 	env $(VIEW_ENV) VIEW_MODE=$(1) VIEW_CORNER=$$* VIEW_LIB_FILES="$$(LIB_FILES_$$*)" VIEW_SDC=$(VIEW_WORK)/$(DESIGN_NAME)_$(1)_view.sdc \
 	  VIEW_SPEF=$$< $(LAYOUT_COMMAND) flow/write_timing_view.tcl 2>&1 | tee $(VIEW_WORK)/timing_view_$(1)_$$*.log
 endef
-$(foreach mode,$(SCAN_VIEW_MODES),$(eval $(call scan_mode_view,$(mode))))
+$(foreach mode,$(MODES),$(eval $(call mode_view,$(mode))))
 .SECONDARY: $(foreach mode,$(MODES),$(VIEW_WORK)/$(DESIGN_NAME)_$(mode)_view.sdc) \
             $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).spef)
 
@@ -476,6 +487,38 @@ check-handoff:
 	  VIEW_CORNERS="$(VIEW_CORNERS)" $(foreach corner,$(VIEW_CORNERS),LIB_FILES_$(corner)="$(LIB_FILES_$(corner))") \
 	  VIEW_CAPACITANCE_SCALES="$(VIEW_CAPACITANCE_SCALES)" TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) ADDITIONAL_LEFS="$(ADDITIONAL_LEFS)" \
 	  SCAN_CHAIN_COUNT=$(SCAN_CHAIN_COUNT) $(VIEW_CHECK_COMMAND) flow/check_handoff.tcl,$(VIEW_CHECK_LOG),HANDOFF CHECK PASS)
+
+# Each timing view against the final layout timed flat, in the view's mode and at the view's corner alone, with the
+# parasitics that sign-off extracts at that corner (make signoff writes them), in one session for each view.
+# The tolerance holds 5 ps for the views' load tables, which is all that the views differ by against their own
+# parasitics, and 20 ps, about 1% of the clock latency at the slow corner, for two extractions of one layout by the
+# same rules. A view that is off by more would take half of the 50 ps hold uncertainty at the chip.
+.PHONY: compare-views test-compare-views
+VIEW_COMPARE_VIEWS ?= $(HANDOFF_DIR)
+VIEW_COMPARE_DIR ?= $(BUILD)/compare_views
+VIEW_COMPARE_SPEF_slow ?= $(SIGNOFF_SPEF_slow)
+VIEW_COMPARE_SPEF_typ ?= $(SIGNOFF_SPEF_typ)
+VIEW_COMPARE_SPEF_fast ?= $(SIGNOFF_SPEF_fast)
+VIEW_COMPARE_TOLERANCE = 0.025
+VIEW_COMPARE_THREADS = 4
+VIEW_COMPARE_TABLES = $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_COMPARE_DIR)/flat_$(mode)_$(corner).tsv))
+
+# The constraints are the copies that make handoff wrote the views from, read as they stand. A session that
+# fails leaves no table, and the comparison then fails on that view.
+define compare_view_table
+$(VIEW_COMPARE_DIR)/flat_$(1)_$(2).tsv: FORCE
+	@mkdir -p $$(@D) && rm -f $$@
+	env COMPARE_THREADS=$(VIEW_COMPARE_THREADS) VIEW_DB=$(RESULTS)/6_final.odb VIEW_MODE=$(1) VIEW_CORNER=$(2) \
+	  VIEW_LIB_FILES="$(LIB_FILES_$(2))" VIEW_SDC=$(VIEW_WORK)/$(DESIGN_NAME)_$(1)_view.sdc \
+	  VIEW_SPEF="$(VIEW_COMPARE_SPEF_$(2))" COMPARE_TABLE=$$@ \
+	  $(LAYOUT_COMMAND) flow/compare_views.tcl > $$(@:.tsv=.log) 2>&1 || tail -3 $$(@:.tsv=.log)
+endef
+$(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call compare_view_table,$(mode),$(corner)))))
+
+compare-views: $(VIEW_COMPARE_TABLES)
+	$(call checked_run,compare-views,$(PYTHON) flow/compare_views.py --design $(DESIGN_NAME) --views $(VIEW_COMPARE_VIEWS) \
+	  --tables $(VIEW_COMPARE_DIR) --modes "$(MODES)" --corners "$(VIEW_CORNERS)" \
+	  --tolerance $(VIEW_COMPARE_TOLERANCE),$(VIEW_COMPARE_DIR)/compare_views.log,VIEW COMPARE PASS)
 
 # the check must fail on a copy of the views with one Liberty file empty, the scan description missing and one
 # SPEF file cut short
@@ -496,7 +539,7 @@ test-handoff:
 	grep '^MISS  $(DESIGN_NAME)_fast.spef' $(HANDOFF_TESTS)/handoff_short.log
 	@echo "test-handoff PASS: the check fails on an empty, a missing and a truncated view"
 
-# the read-back must fail on a copy of the views with one fault in each of six files (tests/handoff/README.rst),
+# the read-back must fail on a copy of the views with one fault in each of seven files (tests/handoff/README.rst),
 # each with its own miss and no other
 BROKEN_VIEWS = $(HANDOFF_TESTS)/broken_views
 test-handoff-views: $(VIEW_WORK)/$(DESIGN_NAME)_capture_view.sdc
@@ -515,6 +558,7 @@ test-handoff-views: $(VIEW_WORK)/$(DESIGN_NAME)_capture_view.sdc
 	sed '/pin("apb_pready")/,/direction/s/direction : output/direction : input/' $(HANDOFF_DIR)/$(DESIGN_NAME)_func_typ.lib \
 	  > $(BROKEN_VIEWS)/$(DESIGN_NAME)_func_typ.lib
 	sed '0,/^  [^ ]/s/^  [^ ].*/  u_missing_register/' $(HANDOFF_DIR)/scan_chains.txt > $(BROKEN_VIEWS)/scan_chains.txt
+	awk '!/^#/ && !moved { $$3 = "0.000"; moved = 1 } { print }' $(HANDOFF_DIR)/spare_cells.txt > $(BROKEN_VIEWS)/spare_cells.txt
 	! $(MAKE) --no-print-directory check-handoff VIEW_CHECK_DIR=$(BROKEN_VIEWS) VIEW_CHECK_LOG=$(BROKEN_VIEWS).log \
 	  > $(BROKEN_VIEWS).make.log 2>&1
 	grep '^MISS  $(DESIGN_NAME)_shift_fast.lib lacks 1 scan arcs .* scan_in\[5\] hold' $(BROKEN_VIEWS).log
@@ -523,8 +567,26 @@ test-handoff-views: $(VIEW_WORK)/$(DESIGN_NAME)_capture_view.sdc
 	grep '^MISS  $(DESIGN_NAME)_func_slow.lib gives an area of 1000' $(BROKEN_VIEWS).log
 	grep '^MISS  $(DESIGN_NAME)_func_typ.lib has 1 ports whose direction differs .*apb_pready input output' $(BROKEN_VIEWS).log
 	grep '^MISS  scan_chains.txt chain 0 lists 1 registers that the layout lacks, such as u_missing_register' $(BROKEN_VIEWS).log
-	test "$$(grep -c '^MISS' $(BROKEN_VIEWS).log)" = 6
+	grep '^MISS  spare_cells.txt gives spare_0_0_[a-z0-9_]* as sg13g2_[a-z0-9_]* at 0.000 ' $(BROKEN_VIEWS).log
+	test "$$(grep -c '^MISS' $(BROKEN_VIEWS).log)" = 7
 	@echo "test-handoff-views PASS: the read-back fails on each broken view and on nothing else"
+
+# The comparison must fail on a copy of the views in which one setup table of one input is 0.1 ns late, and on that
+# arc alone. It runs against the views' own parasitics, which every view follows within 5 ps.
+SHIFTED_VIEWS = $(HANDOFF_TESTS)/shifted_views
+test-compare-views:
+	@rm -rf $(SHIFTED_VIEWS) && mkdir -p $(SHIFTED_VIEWS)
+	cp $(addprefix $(HANDOFF_DIR)/,$(TIMING_VIEWS)) $(SHIFTED_VIEWS)/
+	$(PYTHON) tests/handoff/shift_arc.py $(HANDOFF_DIR)/$(DESIGN_NAME)_capture_typ.lib 'elem_tdata[7]' setup_rising rise_constraint 0.1 \
+	  > $(SHIFTED_VIEWS)/$(DESIGN_NAME)_capture_typ.lib
+	! $(MAKE) --no-print-directory compare-views VIEW_COMPARE_VIEWS=$(SHIFTED_VIEWS) VIEW_COMPARE_DIR=$(SHIFTED_VIEWS)/flat \
+	  $(foreach corner,$(VIEW_CORNERS),VIEW_COMPARE_SPEF_$(corner)=$(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).spef) \
+	  > $(SHIFTED_VIEWS).make.log 2>&1
+	grep -E '^MISS  $(DESIGN_NAME)_capture_typ.lib elem_tdata\[7\] scan_clk setup_rising rise: .* -0\.(09[5-9]|10[0-5]) ns$$' \
+	  $(SHIFTED_VIEWS)/flat/compare_views.log
+	test "$$(grep -c '^MISS' $(SHIFTED_VIEWS)/flat/compare_views.log)" = 1
+	test "$$(grep -c ' PASS$$' $(SHIFTED_VIEWS)/flat/compare_views.log)" = 8
+	@echo "test-compare-views PASS: the comparison fails on the shifted arc and on nothing else"
 
 # Sign-off from a clean checkout: the final layout of the one level, the sign-off command for each configuration one
 # after the other, then the project's own scripts on the final layout. An open sign-off, whose misses all stand in
@@ -533,7 +595,7 @@ test-handoff-views: $(VIEW_WORK)/$(DESIGN_NAME)_capture_view.sdc
 # and a run without them never ends signed off.
 .PHONY: signoff
 SIGNOFF_CONFIGS ?= signoff/bfn.toml signoff/bfn_shift.toml
-SIGNOFF_SCRIPTS = skew hold-buffers utilization check check-flow handoff check-chains sim-scan sim-mbist sim-xcheck \
+SIGNOFF_SCRIPTS = skew hold-buffers utilization check check-flow handoff compare-views check-chains sim-scan sim-mbist sim-xcheck \
                   shift-activity
 # the floorplan and flow checks read the final database, the chain check and the netlist simulations the
 # netlist and the scan description that the hand-off carries

@@ -461,8 +461,8 @@ Hand-off views
      - bfn.gds
      -
      -
-     - The flow's GDS merge of the final database, with the kit's SRAM layouts. It holds filler cells, no metal
-       density fill and nothing above TopMetal1.
+     - The flow's GDS merge of the final database, with the kit's SRAM layouts. It holds decoupling and filler
+       cells, the spare cells and the revision cells, no metal density fill and nothing above TopMetal1.
    * - Abstract
      - bfn.lef
      -
@@ -477,14 +477,14 @@ Hand-off views
      - bfn_MODE_CORNER.lib, one for each mode and corner (bfn_func_slow.lib, for example)
      - func, shift, capture
      - slow, typical, fast
-     - write_timing_model on the final database with the corner's extracted parasitics, one session a mode and
-       corner, from the mode's constraints without set_driving_cell
+     - write_timing_model on the final database with sign-off's parasitics of the corner, one session a mode
+       and corner, from the mode's constraints without set_driving_cell
    * - Parasitics
      - bfn_slow.spef, bfn_typ.spef, bfn_fast.spef
      - all
      - slow, typical, fast
-     - extract_parasitics with the platform's rules and the cut resistances of the technology LEF, the wire
-       capacitance scaled for the corner
+     - Sign-off's own extraction of the final layout at the corner, copied from the sign-off run of
+       signoff/bfn.toml
    * - Constraints
      - bfn_func.sdc, bfn_shift.sdc, bfn_capture.sdc
      - one each
@@ -496,6 +496,12 @@ Hand-off views
      -
      - The stitching script (flow/scan_stitch.tcl) after the first global placement, copied from the final
        layout.
+   * - Spare list
+     - spare_cells.txt
+     -
+     -
+     - flow/write_spares.tcl on the final database: each spare cell's name, kind, place, orientation and, for a
+       flip-flop, its clock net.
 
 .. list-table::
    :header-rows: 1
@@ -532,13 +538,21 @@ and exactly the layout's signal pins and directions, and requires every clock-to
 to fall from the slow to the typical to the fast corner. The shift and capture views must carry setup and hold
 checks on every chain's scan_in and a clock-to-output arc on its scan_out, against the rising edge of scan_clk.
 It reads each SPEF file with its corner's capacitance unit and every driver annotated, the netlist's top module,
-and each chain of the scan description, whose registers must all be instances of the final layout.
-``make test-handoff-views`` breaks six views one way each and passes only if each fault is reported alone.
+and each chain of the scan description, whose registers must all be instances of the final layout, and every
+row of the spare list against the layout. ``make test-handoff-views`` breaks seven views one way each and passes
+only if each fault is reported alone.
+
+``make compare-views`` times the final layout flat in each view's mode and at its corner alone, with sign-off's
+parasitics, and compares every port arc of the view with it: setup and hold of each input against each clock, and
+each clock-to-output delay. The tolerance is 25 ps, 5 ps for the interpolation of the views' tables and 20 ps for
+a second extraction of the same layout. ``make test-compare-views`` shifts one setup table by 0.1 ns and passes
+only if that arc alone fails.
 
 The following was not checked or rests on an estimate.
 
-- The timing models are not compared with sign-off timing. Sign-off timed the layout itself in every mode at
-  the slow, typical and fast corners, and the views are read back for their structure and corner order only.
+- The views are compared at the zero input slew and the 20 fF output load of the constraints, the first points
+  of their tables. Pulse-width and minimum-period checks on the clock pins and the output slew tables are not
+  compared.
 - The typical and fast parasitics differ from the slow ones in wire capacitance alone. Resistance is the same
   extraction at all three corners.
 - Power rests on the activity of two testbench runs: the sustained workload with every beam port ready (func)

@@ -346,6 +346,36 @@ foreach mode $::env(VIEW_MODES) {
   }
 }
 
+# Loads of a driver's net, by pin or port name; an unconnected pin has none, and a name that the layout lacks
+# counts as loaded.
+proc driver_loads {block name} {
+  set iterm [$block findITerm $name]
+  if {$iterm ne "NULL"} {
+    set net [$iterm getNet]
+  } else {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      return -1
+    }
+    set net [$bterm getNet]
+  }
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set loads 0
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal]} {
+      incr loads
+    }
+  }
+  foreach port [$net getBTerms] {
+    if {[$port getIoType] eq "OUTPUT"} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
 # parasitics: each corner's capacitance scale, read back with every driver annotated
 foreach corner $corners {
   set name ${design}_$corner.spef
@@ -361,14 +391,27 @@ foreach corner $corners {
     miss "$name is not read: $error"
     continue
   }
-  with_output_to_variable text [list report_parasitic_annotation -name $corner]
+  # Sign-off extracts no net without loads (the unread byte address bits), so only loaded drivers count.
+  with_output_to_variable text [list report_parasitic_annotation -name $corner -report_unannotated]
   if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated] ||
       ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
     miss "$name: no annotation count ($text)"
-  } elseif {$unannotated > 0 || $partial > 0} {
-    miss "$name leaves $unannotated drivers unannotated and $partial in part"
+    continue
+  }
+  set loaded {}
+  foreach line [split $text \n] {
+    if {![regexp {^\s+(\S+)$} $line -> driver]} {
+      continue
+    }
+    set loads [driver_loads [ord::get_db_block] $driver]
+    if {$loads != 0} {
+      lappend loaded $driver
+    }
+  }
+  if {$partial > 0 || [llength $loaded] > 0} {
+    miss "$name leaves [llength $loaded] loaded drivers unannotated, such as [lindex $loaded 0], and $partial in part"
   } else {
-    puts "$name: capacitance unit $scale PF, every driver annotated"
+    puts "$name: capacitance unit $scale PF, every loaded driver annotated ($unannotated without loads)"
   }
 }
 

@@ -12,14 +12,8 @@ read_db $::env(VIEW_DB)
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 
-# parasitics of this corner: the first view extracts them and keeps them as the corner's SPEF, the others read it
-if {[info exists ::env(VIEW_SPEF)]} {
-  read_spef -corner $corner $::env(VIEW_SPEF)
-} else {
-  set ::env(CORNER_CAPACITANCE_SCALES) [list $corner [dict get $::env(VIEW_CAPACITANCE_SCALES) $corner]]
-  set ::env(SPEF_DIR) $::env(VIEW_DIR)
-  source [file join [file dirname [info script]] extract_corners.tcl]
-}
+# sign-off's parasitics of this corner
+read_spef -corner $corner $::env(VIEW_SPEF)
 
 # timing view of this mode and corner
 set block [ord::get_db_block]

@@ -186,3 +186,71 @@ named, made for the purpose and not kept.
 The gate-level check ran on its own as well (``--only gatesim``): all eleven runs pass on the synthesized and the
 routed netlist, from three random starts and from all ones (22 of 22 items). The default draw's two missing
 catches stay on the pending list.
+
+Proof time of the survivors
+---------------------------
+
+A mutant that a proof shows to change no output is replaced by the next one drawn, and one whose proof is still
+undecided stays a survivor. In the default draw the proof log of each of the six survivors was empty. The check
+was therefore run once more on the same RTL and bench (commit 62f3cb4), with ``patience = 20`` in place of 3 in a
+copy of signoff/bfn.toml: ``signoff run ... --only mutants -j 4``. A factor of about seven over the configuration's
+3 was taken as a first, generous step, because the empty logs gave no measure of the time that the proofs need.
+The result was the same as at patience 3, in 367 s::
+
+   OPEN  mutants      1 of 2 items passed, 367 s
+           fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+
+The command files beside the proof logs (proofs/proofN.log.cmd) show why. Each proof runs under ``prlimit
+--cpu=20``, 20 s of CPU time, at patience 20 exactly as at patience 3, so patience does not reach the proofs'
+limit. Each survivor's proof was then run alone with the same command and no CPU limit, from the proof files of a
+run of the default draw, under a wall limit of one hour.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 20 28
+
+   * - Survivor
+     - Change
+     - CPU time
+     - Outcome
+   * - 0
+     - bist_clear decoded outside IDLE
+     - 414 s
+     - undecided, the prover gave up
+   * - 3
+     - fft_engine pipe_stage never reset
+     - 669 s
+     - undecided, the prover gave up
+   * - 9
+     - access_address loaded with the synchronized request inverted
+     - 408 s
+     - not equivalent, an output differs in cycle 8
+   * - 20
+     - drain_unit pipe_port never reset
+     - 1,748 s
+     - undecided, the prover gave up
+   * - 22
+     - BIST_EN of bank 9 stuck at 1
+     - 33 s
+     - not equivalent, an output differs in cycle 0
+   * - 23
+     - fft_engine count bit 2 inverted while idle
+     - 550 s
+     - equivalent
+   * - 91 (control)
+     - access_data loaded in every state while the synchronized request is high
+     - 55 s
+     - not equivalent, an output differs in cycle 5
+
+Only survivor 23 is proved equivalent, and only after 550 s, which the 20 s limit cannot give at any patience.
+Even with it replaced by a mutant that the bench catches, the default draw would read 25 of 30, so proofs alone
+cannot bring it to the bar of 26. The proof cuts the macros out and compares their inputs as outputs, so the
+counterexamples of 9, 22 and 91 need not show at a port. Changes that reach only a RAM's pins while idle are set
+aside by the check's own analysis, which on this design did not finish within its limit either. The
+counterexamples were not traced further. No proof was decided in the check itself, so no survivor was replaced.
+The one mutant proved equivalent in every run, default 24 (wait_count bit 2 stuck at 0), was replaced by 30,
+which the workload run catches. In control logic, 104 and 105 were set aside by rule and replaced by 106 and 107,
+which the scan and capture runs catch.
+
+The RTL of release 1.1 adds the revision cells. The default draw over it, in the function sign-off of that RTL
+(``--only design,bench,coverage,mutants``), is the same draw with the same six survivors and the same 24 of 30.

@@ -53,7 +53,7 @@ GRT_FILES = $(FASTROUTE_TCL)
 ROUTE_FILES = $(POST_DETAIL_ROUTE_TCL) $(FLOW_DIR)/route_repair.tcl $(FLOW_DIR)/extract_corners.tcl $(LAYER_PARASITICS_FILE)
 FINAL_FILES =
 
-.PHONY: all synth floorplan place cts grt route final eco picture-routed check test-floorplan-check picture timing clean FORCE
+.PHONY: all synth floorplan place cts grt route final eco picture-routed picture-spares check test-floorplan-check picture timing clean FORCE
 all: place
 
 # A stamp holds the hash of a stage's inputs and is rewritten only when that hash changes,
@@ -238,6 +238,13 @@ doc/images/bfn_routed.png: $(RESULTS)/6_final.def flow/save_routed_image.tcl
 	@mkdir -p $(@D)
 	env QT_QPA_PLATFORM=offscreen LEF_FILES="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" DEF_FILE=$< IMAGE_FILE=$(CURDIR)/$@ \
 	  $(PICTURE_COMMAND) flow/save_routed_image.tcl
+
+# picture of the final layout with the spare and revision cells marked, drawn from its GDS
+picture-spares: doc/images/bfn_spares.png
+
+doc/images/bfn_spares.png: $(RESULTS)/6_final.gds $(BUILD)/handoff/spare_cells.txt flow/spare_picture.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) flow/spare_picture.py $(RESULTS)/6_final.gds $(BUILD)/handoff/spare_cells.txt $(RESULTS)/6_final.def $@
 
 # picture of the placed design, drawn from a DEF
 picture: doc/images/bfn_placed.png
@@ -595,7 +602,7 @@ test-compare-views:
 # and a run without them never ends signed off.
 .PHONY: signoff
 SIGNOFF_CONFIGS ?= signoff/bfn.toml signoff/bfn_shift.toml
-SIGNOFF_SCRIPTS = skew hold-buffers utilization check check-flow handoff compare-views check-chains sim-scan sim-mbist sim-xcheck \
+SIGNOFF_SCRIPTS = skew hold-buffers utilization decap-report check check-flow handoff compare-views check-chains sim-scan sim-mbist sim-xcheck \
                   shift-activity
 # the floorplan and flow checks read the final database, the chain check and the netlist simulations the
 # netlist and the scan description that the hand-off carries

@@ -54,9 +54,12 @@ set_output_delay {*}$apb_outside -min 0.0 [get_ports {apb_prdata* apb_pready apb
 # resets
 # both are asynchronous and enter only their own two-stage synchronizers, so one period of their clock bounds them
 set_max_delay -ignore_clock_latency 7.518 -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency 20.0 -from [get_ports presetn]
-set_false_path -hold -from [get_ports presetn]
+
+# In capture the tester drives both resets past the synchronizers around the capture pulse, timed against group 0,
+# so their removal at every register is repaired here as well. Without it a layout read 14 ps of removal slack at
+# the APB reset synchronizer.
+set_input_delay {*}[at_mean_arrival group_clk0] -min 0.0 [get_ports {rst_n presetn}]
 
 # crossings between clk and pclk
 # request, acknowledge and the reset flag pass two-stage synchronizers, and address, data and read data are held stable

@@ -136,6 +136,27 @@ corner, hold at the fast corner, all three modes). Their decisions are recorded 
        with --release both SIGNOFF FAIL on mutants; every project script passes; layout identical to R3;
        runs/release_1.0.rst
 
+   * - R5 to R11
+     - 1554e7e to 0642d17
+     - timing only
+     - +0.209 to +0.421
+     - +0.014 to +0.139
+     - not read
+     - not run
+     - 1.0 repeated and routed with another seed, and the first 1.1 layouts: spares, revision cells, decap fill,
+       reset removal repaired in the flow, and three layouts that were not adopted (a slew miss at a weight macro
+       address pin); runs/layout_1.1.rst
+
+   * - R12
+     - 4fe9b42
+     - release 1.1
+     - +0.374
+     - +0.066
+     - 0 short
+     - 0
+     - make signoff from a clean checkout: both configurations SIGNOFF OPEN, mutants alone open (24 of 30);
+       with --release both SIGNOFF FAIL on mutants; every project script passes; runs/release_1.1.rst
+
 Overflow counts global-route edges short of real tracks; against the kit's adjusted capacity the global route
 ends about 1,700 tracks over in R1, beside weight_mem1, and 77 in R2, and detailed routing ends clean.
 
@@ -170,3 +191,13 @@ mutants.rst.
      - 26 of 30
      - 18 of 20
      - PASS
+   * - M4
+     - default, patience 20
+     - 24 of 30
+     - 19 of 20
+     - OPEN; the proofs' CPU limit stays at 20 s (mutants.rst)
+   * - M5
+     - default, RTL of release 1.1
+     - 24 of 30
+     - 19 of 20
+     - OPEN, the same draw and survivors as M1

@@ -558,19 +558,37 @@ The following was not checked or rests on an estimate.
 - Power rests on the activity of two testbench runs: the sustained workload with every beam port ready (func)
   and a run that shifts random scan data (shift). The drop is a static analysis with ideal supplies at the
   taps. Current density was not judged.
-- Sign-off runs the kit's main DRC deck. The extra rules were run once, on a layout identical to the release
-  layout, and found nothing (runs/drc_extra_rules.rst). Density was not checked, and the GDS holds no metal
-  density fill.
-- Release 1.0 is not signed off. Its sign-off is open on the mutant bar alone (24 of 30 caught against 26), as
+- Sign-off runs the kit's main DRC deck. The extra rules were run once, on the layout of release 1.0, and found
+  nothing (runs/drc_extra_rules.rst). They were not run on the layout of 1.1, whose decoupling and spare cells
+  are new. Density was not checked, and the GDS holds no metal density fill.
+- Release 1.1 is not signed off. Its sign-off is open on the mutant bar alone (24 of 30 caught against 26), as
   signoff/pending records. The layout checks all pass.
 - The scan shift through all 16 chains, the memory test and the four-state simulation ran on the hand-off
-  netlist in the release run of ``make signoff`` and passed (runs/release_1.0.rst).
+  netlist in the release run of ``make signoff`` and passed (runs/release_1.1.rst).
+
+Metal changes
+-------------
+
+A fix to a released layout can be made in the metal layers alone. The 308 spare cells of spare_cells.txt stand in
+28 groups, each with two INV_1, two NAND2_1, two NOR2_1, an A21OI_1, an O21AI_1, a MUX2_1, a BUF_1 and a DFRBP_1,
+their inputs tied low through the group's TIELO cells (spare_G_tie_N) and their outputs open. A fix disconnects
+a spare input from its tie net and wires it to the logic. Each spare flip-flop already hangs on the core clock of
+its neighbourhood, given in the list, and stays in reset until its RESET_B is rewired. No spare flip-flop is on a
+scan chain.
+
+The ID register's release byte comes from eight revision cells, u_config_regs.gen_revision[B].u_revision_bit,
+each a TIEHI (u_high) and a TIELO (u_low) side by side. Bit B is joined to one of them and the other's output is
+open, so moving that one connection sets the bit. Release 1.1 joins bits 0 and 4 to u_high and the others to
+u_low (0x11).
+
+The next release is to be checked against this one with the sign-off command's frozen check, base layers kept:
+the same cells in the same places, fill included.
 
 Sign-off figures
 ----------------
 
-The figures below come from the release run of release 1.0 (runs/release_1.0.rst): ``make signoff`` on a clean
-checkout of commit 008c941, with the whole sign-off runs of signoff/bfn.toml and signoff/bfn_shift.toml and the
+The figures below come from the release run of release 1.1 (runs/release_1.1.rst): ``make signoff`` on a clean
+checkout of commit 4fe9b42, with the whole sign-off runs of signoff/bfn.toml and signoff/bfn_shift.toml and the
 project's scripts on that layout. Figures marked derived are computed from the figures of the same run, at the
 1.2 V supply.
 
@@ -582,29 +600,35 @@ project's scripts on that layout. Figures marked derived are computed from the f
      - Value
      - Run
    * - Setup slack, slow corner
-     - +0.393 ns func, +3.60 ns shift, +4.20 ns capture
-     - release 1.0
+     - +0.374 ns func, +1.96 ns shift, +1.96 ns capture
+     - release 1.1
    * - Hold slack, fast corner
-     - +0.108 ns func, +0.089 ns shift and capture
-     - release 1.0
+     - +0.132 ns func, +0.066 ns shift and capture
+     - release 1.1
    * - Clock skew (``make skew``)
-     - 0.20 ns clk, at most 0.19 ns in each group
-     - release 1.0
+     - 0.26 ns clk, at most 0.22 ns in each group
+     - release 1.1
    * - Hold buffers (``make hold-buffers``)
-     - 2.55% of cell area
-     - release 1.0
+     - 2.76% of cell area
+     - release 1.1
    * - Power, func (workload)
-     - 104.3 mW
-     - release 1.0
+     - 106.0 mW
+     - release 1.1
    * - Power, shift (random scan data)
-     - 26.8 mW
-     - release 1.0
+     - 27.2 mW
+     - release 1.1
    * - Current of one rail (derived)
-     - 86.9 mA func, 22.3 mA shift
-     - release 1.0
+     - 88.3 mA func, 22.7 mA shift
+     - release 1.1
    * - Static drop inside the block, larger rail
-     - 7.79 mV (0.65%) func, 2.52 mV (0.21%) shift
-     - release 1.0
+     - 8.37 mV (0.70%) func, 2.29 mV (0.19%) shift
+     - release 1.1
    * - Share left for the chip's grid at each tap (derived)
-     - 11.4 mV (0.95%) func, 16.7 mV (1.39%) shift, at the powers above
-     - release 1.0
+     - 10.8 mV (0.90%) func, 16.9 mV (1.41%) shift, at the powers above
+     - release 1.1
+   * - Timing views against flat timing (``make compare-views``)
+     - every arc within 4 ps, tolerance 25 ps
+     - release 1.1
+   * - Decoupling (``make decap-report``)
+     - 2.84 nF, 95.7% of the filled area
+     - release 1.1

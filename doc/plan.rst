@@ -393,15 +393,17 @@ over the core, before scan replacement. The RTL was frozen after the first route
 574,209 um2 of standard cells and 1,254,176 um2 of macros, 1.828 mm2 together, which asks for a core of 3.265 mm2.
 A core of 2,090 by 1,562 um (4:3) gives 3.265 mm2 and a starting utilization of 56.0%, and a margin of 10 um on
 every side makes the die 2,110 by 1,582 um (3.338 mm2). Scan replacement adds about 0.106 mm2 of cells, and
-placement, the clock tree and repair bring the routed utilization to about 62%.
+placement, the clock tree and repair bring the routed utilization to about 62%. The RTL of release 1.1 adds the
+revision cells, and its synthesis gives 571,253 um2 of standard cells, a starting utilization of 55.9%. The
+spare cells are placed after synthesis, so they do not count in it.
 
 Spare cells
 ^^^^^^^^^^^
 
 A later release that changes only the metal layers needs cells already in the base layers. 28 groups of spare
 cells stand in the standard-cell area, each with two INV_1, two NAND2_1, two NOR2_1, one A21OI_1, one O21AI_1,
-one MUX2_1, one BUF_1 and one DFRBP_1, 308 spare cells in all (about 1% of the logic cells, 3,810 um2 or 0.5% of
-the cell area). Fourteen groups stand beside the registers that small fixes usually touch: four at the
+one MUX2_1, one BUF_1 and one DFRBP_1, 308 spare cells in all. That is 1.0% of the 30,887 logic cells of
+synthesis, and 3,810 um2 or 0.48% of the routed cell area, with 84 tie cells of 610 um2 beside them. Fourteen groups stand beside the registers that small fixes usually touch: four at the
 configuration registers and their read-back, two at the APB bridge, four at the drain and its port registers, two
 at the engine's control and two at the receiver's control. The other fourteen stand on an even grid over the spine
 and the channels. Each group is placed after global placement, beside the median of a slice of its module's
@@ -416,7 +418,7 @@ and RESET_B are tied low, so it stays in reset and draws only its clock pin's po
 plain flip-flops and join no scan chain, so the chains keep their lengths and their 2% balance. A fix that puts
 a spare flip-flop into service leaves it outside the chains.
 
-Spares are not synthesized cells, so they do not count in the starting utilization, which stays at 56%.
+Spares are not synthesized cells, so they do not count in the starting utilization (see Outline).
 ``make handoff`` writes the list of spares (spare_cells.txt) from the final database: name, kind, place,
 orientation and, for a flip-flop, its clock net.
 
@@ -443,7 +445,7 @@ Via4 and 5 on TopVia1, about 7.5 ohm. At the average cell density it carries abo
 followpins add well under 1 mV.
 
 Sign-off measured the drops below with its grid, power and ir checks, in the func and shift configurations, on the
-routed layout built from commit 428b41f.
+layout of release 1.1 (``make signoff`` on commit 4fe9b42).
 
 .. list-table::
    :header-rows: 1
@@ -454,23 +456,19 @@ routed layout built from commit 428b41f.
      - VSS drop
      - Limit
    * - func
-     - 105.7 mW
-     - 8.15 mV (0.68%)
-     - 8.36 mV (0.70%)
+     - 106.0 mW
+     - 8.37 mV (0.70%)
+     - 7.27 mV (0.61%)
      - 19.2 mV (1.6%)
    * - shift
      - 27.2 mW
-     - 2.24 mV (0.19%)
-     - 2.15 mV (0.18%)
+     - 2.29 mV (0.19%)
+     - 2.08 mV (0.17%)
      - 19.2 mV (1.6%)
 
-The layout of commit 6f0c446, with the weight macros in channel 1, reads 7.77 mV (0.65%) at 104.1 mW in func and
-2.51 mV (0.21%) at 26.6 mW in shift, the larger rail in each. The layout of commit 6c1bdef, with hold repaired
-after routing, reads 7.79 mV (0.65%) at 104.3 mW and 2.52 mV (0.21%) at 26.8 mW.
-
-The worst cells lie in the west half of the spine, among the butterfly units' registers. No Metal5 crosses the
-spine, so its straps reach the pinned ones only through the followpins. The largest current in a followpin is
-0.31 mA, beside the pinned strap over the spine at the south edge. That is 0.70 mA/um on the 0.44 um followpin,
+On the layout of commit 6c1bdef the worst cells lay in the west half of the spine, among the butterfly units'
+registers. No Metal5 crosses the spine, so its straps reach the pinned ones only through the followpins. The
+largest current in a followpin was 0.31 mA, beside the pinned strap over the spine at the south edge. That is 0.70 mA/um on the 0.44 um followpin,
 against the kit's limit of 1 mA/um for Metal1. Sign-off does not judge current density.
 
 The flow's final report reads about 2.8% on the same layout. Its analysis takes each layer's resistance from the
@@ -487,7 +485,7 @@ A shifting register toggles on about half its shifts, or 12.5 million transition
 workload the registers toggle on 0.19 of the clk cycles, about 25.7 million transitions a second. test_mode
 holds every macro's memory enables low, so in shift the 14 macros draw only their clock and input pins' power.
 
-The power runs of both sign-off configurations on the layout of commit 6c1bdef split as follows.
+The power runs of both sign-off configurations on the layout of release 1.1 split as follows.
 
 .. list-table::
    :header-rows: 1
@@ -501,20 +499,20 @@ The power runs of both sign-off configurations on the layout of commit 6c1bdef s
      - 2.4
      - 0.06
    * - Registers
-     - 36.8
-     - 15.3
-     - 0.42
+     - 36.7
+     - 15.2
+     - 0.41
    * - Clock tree
-     - 12.1
-     - 3.7
-     - 0.30
+     - 13.3
+     - 3.8
+     - 0.29
    * - Other logic
-     - 13.7
-     - 5.4
-     - 0.39
+     - 14.2
+     - 5.8
+     - 0.41
    * - Total
-     - 104.3
-     - 26.8
+     - 106.0
+     - 27.2
      - 0.26
 
 The shift window of bench run scan starts after 1,024 scan cycles, once every chain holds random data, and spans
@@ -522,8 +520,30 @@ The shift window of bench run scan starts after 1,024 scan cycles, once every ch
 window from the power run of the shift configuration. All 16 chains shift, their registers toggle on 0.47 to
 0.52 of their shifts (0.498 on average, no register without a toggle), no macro is enabled, and clk and pclk
 stand still. An aligned shift at the core clock would clock all 6,480 scan flip-flops together at 133 MHz, and
-the registers, clock tree and logic would then draw about five times their 24 mW in shift. The staggered shift
+the registers, clock tree and logic would then draw about five times their 25 mW in shift. The staggered shift
 is what keeps the test mode below the functional power.
+
+Decoupling
+^^^^^^^^^^
+
+After detailed routing every gap of four sites or more is filled with sg13g2_decap_8 and sg13g2_decap_4 cells, and
+the rest with sg13g2_fill_2 and sg13g2_fill_1. The platform fills the same way. The kit's decap cells keep their
+own Metal1 at least 0.13 um inside their side edges, and the router draws Metal1 only under its Via1 on cell
+pins, so no decap cell comes within the 0.18 um of rule M1.b of a neighbour (decap fill trial in runs/).
+
+The layout of release 1.1 holds 76,743 sg13g2_decap_8 and 6,530 sg13g2_decap_4 cells, 1,022,090 um2 or 95.7% of
+the 1,068,326 um2 that fill covers, beside 8,166 sg13g2_fill_2 and 9,151 sg13g2_fill_1 (``make decap-report``).
+The decap cells hold 2.84 nF in all, 2.47 fF/um2 (sg13g2_decap_4, 17.92 fF) and 2.79 fF/um2
+(sg13g2_decap_8, 35.47 fF) at 1.2 V, measured in ngspice on the kit's cell netlists with its typical models
+(tests/power). Their drawn gate area gives 24.0 and 48.0 fF with the full oxide capacitance, of which the
+measured figures are 75%.
+
+The functional workload draws 106.0 mW, so the core takes 0.66 nC from the supply in each clk cycle (P / (V f),
+at 1.2 V and 133 MHz). If the decap cells alone gave that charge, the supply would droop by Q / C = 0.66 nC /
+2.84 nF, or 234 mV (19.5% of the supply). In shift each group clock pulses in a slot of its own, four slots in the
+40 ns scan cycle, and the 27.2 mW of shift come to 0.23 nC a slot, a droop of 80 mV (6.7%). These are upper
+bounds. The gate and junction capacitance of the other cells and the chip's grid and package supply part of the
+charge, and no target of the specification bounds dynamic droop.
 
 Margins
 -------

@@ -155,7 +155,7 @@ corner, hold at the fast corner, all three modes). Their decisions are recorded 
      - 0 short
      - 0
      - make signoff from a clean checkout: both configurations SIGNOFF OPEN, 29 passed, mutants alone open (24 of
-       30); every project script passes; the --release runs had not ended; runs/release_1.1.rst
+       30); with --release both SIGNOFF FAIL on mutants alone; every project script passes; runs/release_1.1.rst
 
 Overflow counts global-route edges short of real tracks; against the kit's adjusted capacity the global route
 ends about 1,700 tracks over in R1, beside weight_mem1, and 77 in R2, and detailed routing ends clean.

@@ -14,8 +14,9 @@ of commit 0642d17 had stopped at the record check of signoff/bfn.toml, which com
 of 1.0 (cell area 787,903 against 770,906 um2, and 222 excepted endpoints against 214), and passed every other
 check. The layout of both builds is the same, to the picosecond of every slack.
 
-Release 1.1 is not signed off. Both configurations end open on the mutants check alone, with 29 checks passed,
-and a release run allows nothing open. The release leaves out the
+Release 1.1 is not signed off. Both configurations end open on the mutants check alone, with 29 checks passed.
+A release run allows nothing open, so both release runs end SIGNOFF FAIL on that check and pass the other 29,
+the lock and the record of figures included. The release leaves out the
 kit's extra DRC rules, as it does for blocks of over 10,000 cells.
 
 Verdicts
@@ -43,9 +44,24 @@ Verdicts
    SIGNOFF OPEN bfn (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF OPEN bfn-shift (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults
 
-``signoff run signoff/bfn.toml --release`` and ``signoff run signoff/bfn_shift.toml --release`` were started on the
-same build while ``make signoff`` ran, and had not ended when this record was written. Their lock and drc checks
-had passed (lock 2 of 2 and 1 of 1 items, drc 3 of 3 items in each).
+``signoff run signoff/bfn.toml --release`` and ``signoff run signoff/bfn_shift.toml --release``, started on the same
+build while ``make signoff`` ran::
+
+   bfn.toml --release
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 4744 s
+   FAIL  mutants      1 of 2 items passed, 5575 s
+           fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF FAIL bfn (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+   bfn_shift.toml --release
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 3294 s
+   FAIL  mutants      1 of 2 items passed, 5657 s
+           fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF FAIL bfn-shift (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
 
 Figures
 -------

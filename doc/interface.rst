@@ -211,8 +211,8 @@ RW, WO (write only, reads return 0) and W1C (write 1 to clear).
    * - 0x000
      - ID
      - RO
-     - 0x4246_4E11. Bits 31 to 8 hold the design code 0x42464E, bits 7 to 4 the major release and bits 3 to 0
-       the minor release (1.1).
+     - 0x4246_4E12. Bits 31 to 8 hold the design code 0x42464E, bits 7 to 4 the major release and bits 3 to 0
+       the minor release (1.2; release 1.1 read 0x4246_4E11).
    * - 0x004
      - STATUS
      - RO, W1C
@@ -303,6 +303,11 @@ STATUS fields:
      - FRAME_DROPPED
      - W1C
      - A frame was malformed or refused, or the drain dropped a sub-channel.
+   * - 12
+     - DRAIN_DROPPED
+     - W1C
+     - The drain dropped a sub-channel: the event that DRAIN_DROP_COUNT counts. FRAME_DROPPED is set by it too.
+       From release 1.2.
 
 STATUS bit 8 is reserved and reads 0. A weighted sample fits in 14 bits, so the weighting never saturates.
 

@@ -41,7 +41,7 @@ module config_regs (
 
   // major release in bits 7 to 4, minor in bits 3 to 0
   localparam logic [23:0] DESIGN_CODE = 24'h4246_4E;
-  localparam logic [7:0] REVISION = 8'h11;
+  localparam logic [7:0] REVISION = 8'h12;
 
   // word addresses
   localparam logic [9:0] ID_ADDRESS = 10'h000;
@@ -81,6 +81,7 @@ module config_regs (
   logic [15:0]        refused_count;
   logic [15:0]        drain_drop_count;
   logic [2:0]         sticky;
+  logic               drain_dropped;
 
   logic       hit_id;
   logic       hit_status;
@@ -212,7 +213,7 @@ module config_regs (
       if (hit_id) begin
         register_value = {DESIGN_CODE, revision};
       end else if (hit_status) begin
-        register_value = {20'd0, sticky, 6'd0, config_valid, active_weights, commit_pending};
+        register_value = {19'd0, drain_dropped, sticky, 6'd0, config_valid, active_weights, commit_pending};
       end else if (hit_mbist) begin
         register_value = {29'd0, mbist_fail, mbist_done, mbist_running};
       end else if (hit_mbist_fail) begin
@@ -481,6 +482,7 @@ module config_regs (
       refused_count <= '0;
       drain_drop_count <= '0;
       sticky <= '0;
+      drain_dropped <= 1'b0;
     end else begin
       // a frame counts as accepted when it completes
       if (frame_complete) begin
@@ -509,6 +511,13 @@ module config_regs (
       end
       if (frame_malformed || frame_refused || subchannel_dropped) begin
         sticky[2] <= 1'b1;
+      end
+      // DRAIN_DROPPED: the drop that DRAIN_DROP_COUNT counts, with the same clear rule
+      if (status_clear && access_data[12]) begin
+        drain_dropped <= 1'b0;
+      end
+      if (subchannel_dropped) begin
+        drain_dropped <= 1'b1;
       end
     end
   end

@@ -19,6 +19,9 @@ RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 REPORTS = $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 LOGS = $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 STAMPS = $(BUILD)/stamps
+
+# the layout that is signed off and handed off: release 1.2, the change of the metal layers on the base of 1.1
+FINAL_RESULTS = $(METAL_RESULTS)
 SYNTH_DIR = $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/bfn.v
 SYNTH_SDC = $(SYNTH_DIR)/bfn.sdc
@@ -142,10 +145,10 @@ test-floorplan-check: $(RESULTS)/3_place.odb
 # they read what is built and rebuild nothing
 .PHONY: skew hold-buffers utilization test-skew test-hold-buffers test-utilization
 LAYOUT_STAGE ?= 6_final
-SKEW_DB ?= $(RESULTS)/$(LAYOUT_STAGE).odb
+SKEW_DB ?= $(FINAL_RESULTS)/$(LAYOUT_STAGE).odb
 SKEW_SDC ?= $(SKEW_DB:.odb=.sdc)
-HOLD_DB ?= $(RESULTS)/$(LAYOUT_STAGE).odb
-UTILIZATION_DIR ?= $(RESULTS)
+HOLD_DB ?= $(FINAL_RESULTS)/$(LAYOUT_STAGE).odb
+UTILIZATION_DIR ?= $(FINAL_RESULTS)
 UTILIZATION_STAGES = 1_synth 2_floorplan 3_place 4_cts 5_1_grt 5_route 6_final
 
 skew:
@@ -162,7 +165,7 @@ hold-buffers:
 # Activity of the shift power window, from the power run of the shift configuration: every chain shifting,
 # each register toggling on about half its shifts, and no macro enabled.
 SHIFT_ACTIVITY ?= $(BUILD)/signoff/bfn-shift/activity/activity.tcl
-SHIFT_DESCRIPTION ?= $(RESULTS)/scan_chains.txt
+SHIFT_DESCRIPTION ?= $(FINAL_RESULTS)/scan_chains.txt
 shift-activity:
 	python3 tests/power/shift_activity.py $(SHIFT_ACTIVITY) $(SHIFT_DESCRIPTION)
 
@@ -192,27 +195,27 @@ utilization:
 DECAP_CAPACITANCE_FF = sg13g2_decap_4 17.92 sg13g2_decap_8 35.47
 .PHONY: decap-report
 decap-report:
-	env DECAP_DB=$(RESULTS)/$(LAYOUT_STAGE).odb DECAP_CAPACITANCE_FF="$(DECAP_CAPACITANCE_FF)" $(LAYOUT_COMMAND) flow/decap_report.tcl \
+	env DECAP_DB=$(FINAL_RESULTS)/$(LAYOUT_STAGE).odb DECAP_CAPACITANCE_FF="$(DECAP_CAPACITANCE_FF)" $(LAYOUT_COMMAND) flow/decap_report.tcl \
 	  | tee $(REPORTS)/$(LAYOUT_STAGE)_decap.rpt
 
 # each check must fail on a broken copy of a real layout
 test-skew:
 	@mkdir -p $(BUILD)/tests
-	env SOURCE_DB=$(RESULTS)/4_cts.odb BROKEN_DB=$(CURDIR)/$(BUILD)/tests/late_clock.odb REGISTER_FILE=$(CURDIR)/$(BUILD)/tests/late_clock.txt \
+	env SOURCE_DB=$(FINAL_RESULTS)/4_cts.odb BROKEN_DB=$(CURDIR)/$(BUILD)/tests/late_clock.odb REGISTER_FILE=$(CURDIR)/$(BUILD)/tests/late_clock.txt \
 	  $(LAYOUT_COMMAND) tests/clock_skew/delay_clock.tcl
-	! $(MAKE) --no-print-directory skew SKEW_DB=$(CURDIR)/$(BUILD)/tests/late_clock.odb SKEW_SDC=$(RESULTS)/4_cts.sdc \
+	! $(MAKE) --no-print-directory skew SKEW_DB=$(CURDIR)/$(BUILD)/tests/late_clock.odb SKEW_SDC=$(FINAL_RESULTS)/4_cts.sdc \
 	  > $(BUILD)/tests/late_clock.log 2>&1
 	grep -A2 '^MISS  clk ' $(BUILD)/tests/late_clock.log | grep -F "latest   $$(cat $(BUILD)/tests/late_clock.txt)"
 
 test-hold-buffers:
 	@mkdir -p $(BUILD)/tests
-	env SOURCE_DB=$(RESULTS)/4_cts.odb BROKEN_DB=$(CURDIR)/$(BUILD)/tests/hold_heavy.odb $(LAYOUT_COMMAND) tests/hold_buffers/add_hold_buffers.tcl
+	env SOURCE_DB=$(FINAL_RESULTS)/4_cts.odb BROKEN_DB=$(CURDIR)/$(BUILD)/tests/hold_heavy.odb $(LAYOUT_COMMAND) tests/hold_buffers/add_hold_buffers.tcl
 	! $(MAKE) --no-print-directory hold-buffers HOLD_DB=$(CURDIR)/$(BUILD)/tests/hold_heavy.odb > $(BUILD)/tests/hold_heavy.log 2>&1
 	grep '^MISS  hold buffer area' $(BUILD)/tests/hold_heavy.log
 
 test-utilization:
 	@mkdir -p $(BUILD)/tests/grown
-	env SOURCE_DB=$(RESULTS)/1_synth.odb BROKEN_DB=$(CURDIR)/$(BUILD)/tests/grown/1_synth.odb CORE_AREA="$(CORE_AREA)" \
+	env SOURCE_DB=$(FINAL_RESULTS)/1_synth.odb BROKEN_DB=$(CURDIR)/$(BUILD)/tests/grown/1_synth.odb CORE_AREA="$(CORE_AREA)" \
 	  $(LAYOUT_COMMAND) tests/utilization/grow_netlist.tcl
 	! $(MAKE) --no-print-directory utilization UTILIZATION_DIR=$(CURDIR)/$(BUILD)/tests/grown REPORTS=$(CURDIR)/$(BUILD)/tests/grown > $(BUILD)/tests/grown.log 2>&1
 	grep '^MISS  1_synth .*not within' $(BUILD)/tests/grown.log
@@ -234,7 +237,7 @@ eco:
 # picture of the routed design
 picture-routed: doc/images/bfn_routed.png
 
-doc/images/bfn_routed.png: $(RESULTS)/6_final.def flow/save_routed_image.tcl
+doc/images/bfn_routed.png: $(FINAL_RESULTS)/6_final.def flow/save_routed_image.tcl
 	@mkdir -p $(@D)
 	env QT_QPA_PLATFORM=offscreen LEF_FILES="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" DEF_FILE=$< IMAGE_FILE=$(CURDIR)/$@ \
 	  $(PICTURE_COMMAND) flow/save_routed_image.tcl
@@ -242,9 +245,9 @@ doc/images/bfn_routed.png: $(RESULTS)/6_final.def flow/save_routed_image.tcl
 # picture of the final layout with the spare and revision cells marked, drawn from its GDS
 picture-spares: doc/images/bfn_spares.png
 
-doc/images/bfn_spares.png: $(RESULTS)/6_final.gds $(BUILD)/handoff/spare_cells.txt flow/spare_picture.py
+doc/images/bfn_spares.png: $(FINAL_RESULTS)/6_final.gds $(BUILD)/handoff/spare_cells.txt flow/spare_picture.py
 	@mkdir -p $(@D)
-	$(PYTHON_EXE) flow/spare_picture.py $(RESULTS)/6_final.gds $(BUILD)/handoff/spare_cells.txt $(RESULTS)/6_final.def $@
+	$(PYTHON_EXE) flow/spare_picture.py $(FINAL_RESULTS)/6_final.gds $(BUILD)/handoff/spare_cells.txt $(FINAL_RESULTS)/6_final.def $@
 
 # picture of the placed design, drawn from a DEF
 picture: doc/images/bfn_placed.png
@@ -369,9 +372,9 @@ test-scan-clock:
 # the scan description of the final layout, a hand-off view kept in the repository
 scan-description: doc/scan_chains.txt
 
-doc/scan_chains.txt: $(RESULTS)/6_final.odb
+doc/scan_chains.txt: $(FINAL_RESULTS)/6_final.odb
 	{ echo '# generated by flow/scan_stitch.tcl during make final, copied by make scan-description'; \
-	  cat $(RESULTS)/scan_chains.txt; } > $@
+	  cat $(FINAL_RESULTS)/scan_chains.txt; } > $@
 
 # continuous integration: function sign-off, the flow through placement with its checks, the netlist
 # simulations, equivalence and the early sign-off of the placed design
@@ -422,34 +425,34 @@ TIMING_VIEWS = $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(DESIGN
 HANDOFF_VIEWS = $(DESIGN_NAME).gds $(DESIGN_NAME).lef $(DESIGN_NAME).v scan_chains.txt spare_cells.txt $(TIMING_VIEWS) \
                 $(foreach corner,$(VIEW_CORNERS),$(DESIGN_NAME)_$(corner).spef) \
                 $(foreach mode,$(MODES),$(DESIGN_NAME)_$(mode).sdc)
-VIEW_ENV = VIEW_DB=$(RESULTS)/6_final.odb VIEW_DIR=$(HANDOFF_DIR) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) \
+VIEW_ENV = VIEW_DB=$(FINAL_RESULTS)/6_final.odb VIEW_DIR=$(HANDOFF_DIR) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) \
            RCX_RULES=$(RCX_RULES) VIEW_CAPACITANCE_SCALES="$(VIEW_CAPACITANCE_SCALES)" NUM_CORES=$(NUM_CORES)
 
 handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
 	$(MAKE) --no-print-directory check-handoff
 
-$(HANDOFF_DIR)/$(DESIGN_NAME).gds: $(RESULTS)/6_final.gds
+$(HANDOFF_DIR)/$(DESIGN_NAME).gds: $(FINAL_RESULTS)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
 # the flow writes the final netlist with the database, without fill and tap cells
-$(HANDOFF_DIR)/$(DESIGN_NAME).v: $(RESULTS)/6_final.gds
+$(HANDOFF_DIR)/$(DESIGN_NAME).v: $(FINAL_RESULTS)/6_final.gds
 	@mkdir -p $(@D)
-	cp $(RESULTS)/6_final.v $@
+	cp $(FINAL_RESULTS)/6_final.v $@
 
-$(HANDOFF_DIR)/scan_chains.txt: $(RESULTS)/6_final.gds
+$(HANDOFF_DIR)/scan_chains.txt: $(FINAL_RESULTS)/6_final.gds
 	@mkdir -p $(@D)
-	cp $(RESULTS)/scan_chains.txt $@
+	cp $(FINAL_RESULTS)/scan_chains.txt $@
 
-$(HANDOFF_DIR)/spare_cells.txt: $(RESULTS)/6_final.gds flow/write_spares.tcl
+$(HANDOFF_DIR)/spare_cells.txt: $(FINAL_RESULTS)/6_final.gds flow/write_spares.tcl
 	@mkdir -p $(@D)
-	env VIEW_DB=$(RESULTS)/6_final.odb SPARE_LIST=$@ $(LAYOUT_COMMAND) flow/write_spares.tcl
+	env VIEW_DB=$(FINAL_RESULTS)/6_final.odb SPARE_LIST=$@ $(LAYOUT_COMMAND) flow/write_spares.tcl
 
 $(HANDOFF_DIR)/$(DESIGN_NAME)_%.sdc: constraints/$(DESIGN_NAME)_%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(DESIGN_NAME).lef: $(RESULTS)/6_final.gds flow/write_abstract.tcl
+$(HANDOFF_DIR)/$(DESIGN_NAME).lef: $(FINAL_RESULTS)/6_final.gds flow/write_abstract.tcl
 	@mkdir -p $(@D) $(VIEW_WORK)
 	env $(VIEW_ENV) $(LAYOUT_COMMAND) flow/write_abstract.tcl 2>&1 | tee $(VIEW_WORK)/abstract.log
 
@@ -467,7 +470,7 @@ SIGNOFF_SPEF_DIR ?= $(BUILD)/signoff/bfn/parasitics
 SIGNOFF_SPEF_slow = $(SIGNOFF_SPEF_DIR)/slow_1p08V_125C.spef
 SIGNOFF_SPEF_typ = $(SIGNOFF_SPEF_DIR)/typ_1p20V_25C.spef
 SIGNOFF_SPEF_fast = $(SIGNOFF_SPEF_DIR)/fast_1p32V_m40C.spef
-$(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef: $(RESULTS)/6_final.gds
+$(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef: $(FINAL_RESULTS)/6_final.gds
 	@mkdir -p $(@D)
 	@test -s $(SIGNOFF_SPEF_$*) || { echo "no sign-off parasitics $(SIGNOFF_SPEF_$*): run the sign-off of signoff/bfn.toml first"; exit 1; }
 	cp $(SIGNOFF_SPEF_$*) $@
@@ -489,7 +492,7 @@ $(foreach mode,$(MODES),$(eval $(call mode_view,$(mode))))
 VIEW_CHECK_DIR ?= $(HANDOFF_DIR)
 VIEW_CHECK_LOG ?= $(VIEW_WORK)/check_handoff.log
 check-handoff:
-	$(call checked_run,check-handoff,env HANDOFF_DIR=$(VIEW_CHECK_DIR) HANDOFF_VIEWS="$(HANDOFF_VIEWS)" HANDOFF_DEF=$(RESULTS)/6_final.def \
+	$(call checked_run,check-handoff,env HANDOFF_DIR=$(VIEW_CHECK_DIR) HANDOFF_VIEWS="$(HANDOFF_VIEWS)" HANDOFF_DEF=$(FINAL_RESULTS)/6_final.def \
 	  VIEW_MODES="$(MODES)" SCAN_VIEW_MODES="$(SCAN_VIEW_MODES)" SCAN_CLOCK_PORT=$(SCAN_CLOCK_PORT) \
 	  VIEW_CORNERS="$(VIEW_CORNERS)" $(foreach corner,$(VIEW_CORNERS),LIB_FILES_$(corner)="$(LIB_FILES_$(corner))") \
 	  VIEW_CAPACITANCE_SCALES="$(VIEW_CAPACITANCE_SCALES)" TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) ADDITIONAL_LEFS="$(ADDITIONAL_LEFS)" \
@@ -515,7 +518,7 @@ VIEW_COMPARE_TABLES = $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$
 define compare_view_table
 $(VIEW_COMPARE_DIR)/flat_$(1)_$(2).tsv: FORCE
 	@mkdir -p $$(@D) && rm -f $$@
-	env COMPARE_THREADS=$(VIEW_COMPARE_THREADS) VIEW_DB=$(RESULTS)/6_final.odb VIEW_MODE=$(1) VIEW_CORNER=$(2) \
+	env COMPARE_THREADS=$(VIEW_COMPARE_THREADS) VIEW_DB=$(FINAL_RESULTS)/6_final.odb VIEW_MODE=$(1) VIEW_CORNER=$(2) \
 	  VIEW_LIB_FILES="$(LIB_FILES_$(2))" VIEW_SDC=$(VIEW_WORK)/$(DESIGN_NAME)_$(1)_view.sdc \
 	  VIEW_SPEF="$(VIEW_COMPARE_SPEF_$(2))" COMPARE_TABLE=$$@ \
 	  $(LAYOUT_COMMAND) flow/compare_views.tcl > $$(@:.tsv=.log) 2>&1 || tail -3 $$(@:.tsv=.log)
@@ -546,7 +549,7 @@ test-handoff:
 	grep '^MISS  $(DESIGN_NAME)_fast.spef' $(HANDOFF_TESTS)/handoff_short.log
 	@echo "test-handoff PASS: the check fails on an empty, a missing and a truncated view"
 
-# the read-back must fail on a copy of the views with one fault in each of seven files (tests/handoff/README.rst),
+# the read-back must fail on a copy of the views with a fault in each of seven files (tests/handoff/README.rst),
 # each with its own miss and no other
 BROKEN_VIEWS = $(HANDOFF_TESTS)/broken_views
 test-handoff-views: $(VIEW_WORK)/$(DESIGN_NAME)_capture_view.sdc
@@ -557,7 +560,7 @@ test-handoff-views: $(VIEW_WORK)/$(DESIGN_NAME)_capture_view.sdc
 	tclsh tests/handoff/drop_arc.tcl $(HANDOFF_DIR)/$(DESIGN_NAME)_capture_slow.lib 'scan_out[9]' rising_edge \
 	  > $(BROKEN_VIEWS)/$(DESIGN_NAME)_capture_slow.lib
 	env VIEW_CORNERS="slow fast" LIB_FILES_slow="$(LIB_FILES_slow)" LIB_FILES_fast="$(LIB_FILES_fast)" \
-	  SPEF_slow=$(HANDOFF_DIR)/$(DESIGN_NAME)_slow.spef SPEF_fast=$(HANDOFF_DIR)/$(DESIGN_NAME)_fast.spef VIEW_DB=$(RESULTS)/6_final.odb \
+	  SPEF_slow=$(HANDOFF_DIR)/$(DESIGN_NAME)_slow.spef SPEF_fast=$(HANDOFF_DIR)/$(DESIGN_NAME)_fast.spef VIEW_DB=$(FINAL_RESULTS)/6_final.odb \
 	  VIEW_SDC=$< VIEW_MODE=capture VIEW_FILE=$(BROKEN_VIEWS)/$(DESIGN_NAME)_capture_fast.lib \
 	  $(LAYOUT_COMMAND) tests/handoff/write_mixed_view.tcl > $(BROKEN_VIEWS).mixed.log 2>&1
 	sed -i "s/^ *area *:.*/$$(grep -m1 '^ *area *:' $(HANDOFF_DIR)/$(DESIGN_NAME)_capture_fast.lib)/" $(BROKEN_VIEWS)/$(DESIGN_NAME)_capture_fast.lib
@@ -565,7 +568,8 @@ test-handoff-views: $(VIEW_WORK)/$(DESIGN_NAME)_capture_view.sdc
 	sed '/pin("apb_pready")/,/direction/s/direction : output/direction : input/' $(HANDOFF_DIR)/$(DESIGN_NAME)_func_typ.lib \
 	  > $(BROKEN_VIEWS)/$(DESIGN_NAME)_func_typ.lib
 	sed '0,/^  [^ ]/s/^  [^ ].*/  u_missing_register/' $(HANDOFF_DIR)/scan_chains.txt > $(BROKEN_VIEWS)/scan_chains.txt
-	awk '!/^#/ && !moved { $$3 = "0.000"; moved = 1 } { print }' $(HANDOFF_DIR)/spare_cells.txt > $(BROKEN_VIEWS)/spare_cells.txt
+	awk '!/^#/ && !moved { $$3 = "0.000"; moved = 1 } $$1 == "spare_0_10_dfrbp_1" { $$NF = "free" } { print }' \
+	  $(HANDOFF_DIR)/spare_cells.txt > $(BROKEN_VIEWS)/spare_cells.txt
 	! $(MAKE) --no-print-directory check-handoff VIEW_CHECK_DIR=$(BROKEN_VIEWS) VIEW_CHECK_LOG=$(BROKEN_VIEWS).log \
 	  > $(BROKEN_VIEWS).make.log 2>&1
 	grep '^MISS  $(DESIGN_NAME)_shift_fast.lib lacks 1 scan arcs .* scan_in\[5\] hold' $(BROKEN_VIEWS).log
@@ -575,7 +579,8 @@ test-handoff-views: $(VIEW_WORK)/$(DESIGN_NAME)_capture_view.sdc
 	grep '^MISS  $(DESIGN_NAME)_func_typ.lib has 1 ports whose direction differs .*apb_pready input output' $(BROKEN_VIEWS).log
 	grep '^MISS  scan_chains.txt chain 0 lists 1 registers that the layout lacks, such as u_missing_register' $(BROKEN_VIEWS).log
 	grep '^MISS  spare_cells.txt gives spare_0_0_[a-z0-9_]* as sg13g2_[a-z0-9_]* at 0.000 ' $(BROKEN_VIEWS).log
-	test "$$(grep -c '^MISS' $(BROKEN_VIEWS).log)" = 7
+	grep '^MISS  spare_cells.txt gives spare_0_10_dfrbp_1 as free, the layout has it used' $(BROKEN_VIEWS).log
+	test "$$(grep -c '^MISS' $(BROKEN_VIEWS).log)" = 8
 	@echo "test-handoff-views PASS: the read-back fails on each broken view and on nothing else"
 
 # The comparison must fail on a copy of the views in which one setup table of one input is 0.1 ns late, and on that
@@ -595,7 +600,7 @@ test-compare-views:
 	test "$$(grep -c ' PASS$$' $(SHIFTED_VIEWS)/flat/compare_views.log)" = 8
 	@echo "test-compare-views PASS: the comparison fails on the shifted arc and on nothing else"
 
-# Sign-off from a clean checkout: the final layout of the one level, the sign-off command for each configuration one
+# Sign-off from a clean checkout: the layout of release 1.2 (the base and its patch), the sign-off command for each configuration one
 # after the other, then the project's own scripts on the final layout. An open sign-off, whose misses all stand in
 # signoff/pending, exits 0, so the scripts still run. The first step that fails ends the target with the summary of the
 # steps run so far. The configurations read build/, so another BUILD is refused unless SIGNOFF_CONFIGS is emptied,
@@ -606,7 +611,7 @@ SIGNOFF_SCRIPTS = skew hold-buffers utilization decap-report check check-flow ha
                   shift-activity
 # the floorplan and flow checks read the final database, the chain check and the netlist simulations the
 # netlist and the scan description that the hand-off carries
-SIGNOFF_SCRIPT_VARS = CHECK_DB=$(RESULTS)/6_final.odb SIM_DB=$(RESULTS)/6_final.odb \
+SIGNOFF_SCRIPT_VARS = CHECK_DB=$(FINAL_RESULTS)/6_final.odb SIM_DB=$(FINAL_RESULTS)/6_final.odb \
                       SIM_NETLIST=$(HANDOFF_DIR)/$(DESIGN_NAME).v SCAN_DESCRIPTION=$(HANDOFF_DIR)/scan_chains.txt
 SIGNOFF_STEPS = $(BUILD)/signoff_steps
 SIGNOFF_SUMMARY = $(SIGNOFF_STEPS)/summary.txt
@@ -624,7 +629,7 @@ signoff_step = step() { \
 signoff:
 	@if [ -n "$(SIGNOFF_CONFIGS)" ] && [ "$(BUILD)" != build ]; then echo "the sign-off configurations read build/, not $(BUILD)"; exit 1; fi
 	@rm -rf $(SIGNOFF_STEPS)
-	@$(signoff_step) final $(MAKE) --no-print-directory final
+	@$(signoff_step) layout $(MAKE) --no-print-directory synth layout-1.2
 	@for config in $(SIGNOFF_CONFIGS); do \
 	  $(signoff_step) $$(basename $$config .toml) signoff run -j $(NUM_CORES) $$config || exit 1; \
 	done
@@ -644,3 +649,58 @@ clean:
 
 # equivalence of the placed netlist
 include tools/equivalence.mk
+
+# Release 1.2 changes the metal layers of release 1.1 alone. Its base is the final layout of release 1.1, built
+# from that release's own commit in a tree of its own, so that later changes to the RTL, the flow or the
+# constraints cannot reach it. The base must equal the layout that the release 1.1 sign-off read: the checksum
+# of its DEF is that run's.
+.PHONY: base layout-1.2
+BASE_COMMIT = 4fe9b426d24d9beb2eba8ec3064bae7e2743fa50
+BASE_DEF_SHA256 = 2aba2c9e129575ae56c3a2ac645a45164ae7701eb6e029e667ab9f16039bafd7
+BASE_NUM_CORES = 8
+BASE_DIR = $(BUILD)/base_1.1
+BASE_RESULTS = $(BASE_DIR)/build/layout/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+
+$(BASE_DIR)/commit: FORCE
+	@git cat-file -e $(BASE_COMMIT)^{commit} 2>/dev/null || { echo "the base needs commit $(BASE_COMMIT) of main's history: git fetch --unshallow"; exit 1; }
+	@mkdir -p $(@D)
+	@echo $(BASE_COMMIT) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else \
+	  find $(BASE_DIR) -mindepth 1 -maxdepth 1 ! -name 'commit*' -exec rm -rf {} + && \
+	  git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR) && mv -f $@.new $@ && echo "base sources of $(BASE_COMMIT) extracted"; fi
+
+# the base tree runs its own make, which rebuilds what its stamps call for, with nothing of this one's command line
+base: $(BASE_DIR)/commit
+	env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) -C $(BASE_DIR) --no-print-directory final NUM_CORES=$(BASE_NUM_CORES)
+	@sum=$$(sha256sum $(BASE_RESULTS)/6_final.def | cut -d' ' -f1); \
+	if [ "$$sum" = $(BASE_DEF_SHA256) ]; then echo "BASE PASS: the DEF of the base is release 1.1's ($$sum)"; \
+	else echo "BASE FAIL: the DEF of the base reads $$sum, release 1.1's read $(BASE_DEF_SHA256)"; exit 1; fi
+
+# the patch on the base's final database, then the flow's final report and GDS in a variant of their own
+METAL_VARIANT = eco_1_2
+METAL_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(METAL_VARIANT)
+METAL_REPORTS = $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/$(METAL_VARIANT)
+METAL_REVISION = 0x12
+METAL_ROUTING_LAYERS = Metal2-TopMetal1
+METAL_VARS = METAL_REVISION METAL_ROUTING_LAYERS BASE_DEF_SHA256 CORNER_CAPACITANCE_SCALES
+METAL_FILES = flow/metal_eco.tcl flow/extract_corners.tcl flow/layer_rc.tcl
+
+$(STAMPS)/metal.hash: FORCE
+	$(call write_stamp,$(METAL_FILES),$(METAL_VARS))
+
+layout-1.2: $(METAL_RESULTS)/6_final.gds
+
+$(METAL_RESULTS)/6_final.gds: $(STAMPS)/metal.hash
+	$(MAKE) --no-print-directory base
+	rm -rf $(METAL_RESULTS) $(METAL_REPORTS) && mkdir -p $(METAL_RESULTS) $(METAL_REPORTS)
+	cp $(BASE_RESULTS)/1_* $(BASE_RESULTS)/2_* $(BASE_RESULTS)/3_* $(BASE_RESULTS)/4_* $(BASE_RESULTS)/5_* \
+	  $(BASE_RESULTS)/scan_chains.txt $(METAL_RESULTS)/
+	env ECO_BASE_DB=$(BASE_RESULTS)/6_final.odb ECO_BASE_SDC=$(BASE_RESULTS)/6_final.sdc \
+	  ECO_OUTPUT_DB=$(METAL_RESULTS)/6_1_fill.odb ECO_OUTPUT_SDC=$(METAL_RESULTS)/6_1_fill.sdc ECO_REPORTS=$(METAL_REPORTS) \
+	  ECO_REVISION=$(METAL_REVISION) ECO_ROUTING_LAYERS=$(METAL_ROUTING_LAYERS) \
+	  SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(RCX_RULES) \
+	  TECH_LEF=$(TECH_LEF) CORNER_CAPACITANCE_SCALES="$(CORNER_CAPACITANCE_SCALES)" NUM_CORES=$(NUM_CORES) \
+	  $(LAYOUT_COMMAND) flow/metal_eco.tcl 2>&1 | tee $(METAL_REPORTS)/metal_eco.log
+	$(ORFS) FLOW_VARIANT=$(METAL_VARIANT) do-6_report do-gds
+
+$(METAL_RESULTS)/6_final.def: $(METAL_RESULTS)/6_final.gds

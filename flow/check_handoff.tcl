@@ -140,11 +140,12 @@ puts "scan_chains.txt: [dict size $chains] chains of [tcl::mathop::+ {*}[lmap re
 # spare list: every spare cell of the layout, with its kind and place
 set channel [open [file join $views spare_cells.txt]]
 set listed 0
+set used 0
 foreach line [split [read $channel] \n] {
   if {[string match #* $line] || [string trim $line] eq ""} {
     continue
   }
-  lassign $line name kind x y
+  lassign $line name kind x y orient clock state
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     miss "spare_cells.txt lists $name, which the layout lacks"
@@ -155,6 +156,18 @@ foreach line [split [read $channel] \n] {
     miss "spare_cells.txt gives $name as $kind at $x $y, the layout as [[$inst getMaster] getName] at\
       [expr {$layout_x / double($microns)}] [expr {$layout_y / double($microns)}]"
   }
+  set layout_state free
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set layout_state used
+    }
+  }
+  if {$state ne $layout_state} {
+    miss "spare_cells.txt gives $name as $state, the layout has it $layout_state"
+  }
+  if {$layout_state eq "used"} {
+    incr used
+  }
   incr listed
 }
 close $channel
@@ -162,7 +175,7 @@ set spares [llength [lsearch -all -inline -not [lsearch -all -inline [lmap inst 
 if {$listed != $spares} {
   miss "spare_cells.txt lists $listed spare cells, the layout holds $spares"
 }
-puts "spare_cells.txt: $listed spare cells"
+puts "spare_cells.txt: $listed spare cells, $used of them used"
 
 # timing views: each read back, at its corner's voltage, with the area and signal ports of the abstract
 proc nominal_voltage {path} {

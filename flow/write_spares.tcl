@@ -1,10 +1,11 @@
-# spare cell list of the final layout: name, kind, lower-left corner in um, orientation, clock net of a flip-flop
+# spare cell list of the final layout: name, kind, lower-left corner in um, orientation, clock net of a flip-flop,
+# and whether a fix has put it into service
 read_db $::env(VIEW_DB)
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set channel [open $::env(SPARE_LIST) w]
 puts $channel "# spare cells of the final layout, written by flow/write_spares.tcl"
-puts $channel "# name kind x_um y_um orientation clock"
+puts $channel "# name kind x_um y_um orientation clock state"
 set count 0
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
   if {![string match spare_* [$inst getName]] || [string match spare_*_tie_* [$inst getName]]} {
@@ -16,8 +17,14 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
     set clock [[$clock_pin getNet] getName]
   }
-  puts $channel [format "%-24s %-16s %9.3f %9.3f %-3s %s" [$inst getName] [[$inst getMaster] getName] \
-    [expr {double($x) / $units}] [expr {double($y) / $units}] [$inst getOrient] $clock]
+  set state free
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set state used
+    }
+  }
+  puts $channel [format "%-24s %-16s %9.3f %9.3f %-4s %-24s %s" [$inst getName] [[$inst getMaster] getName] \
+    [expr {double($x) / $units}] [expr {double($y) / $units}] [$inst getOrient] $clock $state]
   incr count
 }
 close $channel

@@ -46,7 +46,8 @@
       "+test=saturation",
       "+test=mbist",
       "+test=scan",
-      "+test=capture"
+      "+test=capture",
+      "+test=drain_status"
     ],
     "timescale": "1ns/1ps"
   },

@@ -254,3 +254,80 @@ which the scan and capture runs catch.
 
 The RTL of release 1.1 adds the revision cells. The default draw over it, in the function sign-off of that RTL
 (``--only design,bench,coverage,mutants``), is the same draw with the same six survivors and the same 24 of 30.
+
+Release 1.2 RTL
+---------------
+
+Release 1.2 adds STATUS bit 12 (DRAIN_DROPPED) to config_regs, and the testbench adds the drain_status run and
+expects bit 12 in every STATUS read. The mutants check ran alone on that RTL and testbench, once for each draw::
+
+   signoff run signoff/bfn.toml --only mutants -j 4
+   signoff run signoff/bfn.toml --only mutants --seed 1 -j 4
+   signoff run signoff/bfn.toml --only mutants --seed 2 -j 4
+
+The function sign-off of the same RTL and testbench (``--only lock,design,bench,coverage``) passed, with all twelve
+runs and line and branch coverage of 98.5% and 97.6%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All modules
+     - Control logic
+     - Verdict
+   * - default
+     - 24 of 30 (1 proved equivalent)
+     - 19 of 20 (2 set aside)
+     - OPEN, bar 26 of 30
+   * - seed 1
+     - 26 of 30 (2 proved equivalent)
+     - 18 of 20
+     - PASS
+   * - seed 2
+     - 26 of 30 (2 proved equivalent)
+     - 18 of 20 (2 proved equivalent, 1 set aside)
+     - PASS
+
+Each draw is the draw of release 1.1 with the same survivors, so the table of survivors above still holds. No mutant
+of any of the three draws lies in the logic of the new bit. The report of the default draw reads::
+
+   OPEN  mutants      1 of 2 items passed, 352 s
+           fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+
+Each new check was seen to fail on a copy of config_regs.sv (of bfn.sv for presetn) with the fault named, made for
+the purpose and not kept. The faulty copies were run in the simulator, in the drain_status run unless another is
+named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - Check
+     - Faulty design, run
+     - Message
+   * - set by a drop
+     - bit 12 never set
+     - read of 004 returned 00000806, expected 00001806
+   * - cleared by a write of one
+     - bit 12 never cleared
+     - read of 004 returned 00001806, expected 00000806
+   * - kept by a write with bit 12 clear
+     - bit 12 cleared by bit 11 of the write
+     - read of 004 returned 00000006, expected 00001006
+   * - kept by a write in the cycle of the drop
+     - the clear taking precedence over the drop in one cycle
+     - W1C write of bits 12 and 11 reaching the registers in the cycle of the drop: STATUS 00000806, expected
+       00001806
+   * - cleared by rst_n, first read after it
+     - bit 12 without reset
+     - first STATUS read taken after rst_n: PSLVERR 0 data 00001000, expected 00000000
+   * - kept by presetn, first read after it
+     - config_regs reset by presetn as well
+     - read of 004 ended with PSLVERR, then read of 004 returned 00000000, expected 00000006
+   * - set only by a drain drop
+     - bit 12 also set by malformed and refused frames, malformed and rstn
+     - read of 004 returned 00001806, expected 00000806
+
+The drain_status run finds the collision cycle from the ports alone. The three writes around it were checked
+against the design's own drop and decode cycles once, in a copy of the testbench that printed them, and met the
+drop one cycle late, in the same cycle and one cycle early as intended.

@@ -16,7 +16,7 @@ module bfn_tb;
   localparam logic [11:0] ADDR_MAP = 12'h044;
   localparam logic [11:0] ADDR_LEVEL = 12'h080;
   localparam logic [11:0] ADDR_WEIGHT = 12'h400;
-  localparam logic [31:0] ID_VALUE = 32'h4246_4E11;
+  localparam logic [31:0] ID_VALUE = 32'h4246_4E12;
 
   // case data sizes
   localparam int MAX_FRAMES = 16;
@@ -39,6 +39,7 @@ module bfn_tb;
   localparam int STREAM_PARTIAL = 4;
   localparam int STREAM_TUSER_TLAST = 5;
   localparam int STREAM_IDLE = 6;
+  localparam int STREAM_STEPPED = 7;
 
   // receiver states of the bench's model
   localparam int RX_WAITING = 0;
@@ -63,6 +64,7 @@ module bfn_tb;
 
   // clocks
   real clk_period_ns = 7.518;
+  real pclk_half_ns = 10.0;
   logic clk = 1'b0;
   logic pclk = 1'b0;
   logic scan_clk = 1'b0;
@@ -70,6 +72,7 @@ module bfn_tb;
   bit pclk_enable = 1'b1;
   bit scan_clk_enable = 1'b0;
   longint cycle = 0;
+  longint pclk_count = 0;
 
   // design inputs
   logic rst_n = 1'b0;
@@ -171,7 +174,8 @@ module bfn_tb;
   bit mbist_done = 1'b0;
   bit core_in_reset = 1'b1;
   bit core_release_window = 1'b0;
-  bit [3:0] sticky = '0;
+  // STATUS bits 12 to 8
+  bit [4:0] sticky = '0;
   int model_frames = 0;
   int model_starts = 0;
   int model_malformed = 0;
@@ -201,6 +205,7 @@ module bfn_tb;
   stream_command_t stream_queue [$];
   bit stream_busy = 1'b0;
   bit stream_abort = 1'b0;
+  int stream_steps = 0;
 
   // ready drivers
   int ready_mode [0:7];
@@ -291,7 +296,7 @@ module bfn_tb;
   initial begin
     #4.321;
     forever begin
-      #10.0;
+      #(pclk_half_ns);
       pclk = pclk_enable ? ~pclk : 1'b0;
     end
   end
@@ -306,6 +311,9 @@ module bfn_tb;
 
   always @(posedge clk)
     cycle <= cycle + 1;
+
+  always @(posedge pclk)
+    pclk_count <= pclk_count + 1;
 
   // input drive
   always @(posedge clk) begin
@@ -476,7 +484,7 @@ module bfn_tb;
     known = 1'b1;
     case (word)
       ADDR_ID: return ID_VALUE;
-      ADDR_STATUS: return {20'b0, sticky, 5'b0, config_valid, active_macro, commit_pending};
+      ADDR_STATUS: return {19'b0, sticky, 5'b0, config_valid, active_macro, commit_pending};
       ADDR_COMMIT: return '0;
       ADDR_MBIST: return {29'b0, 1'b0, mbist_done, mbist_running};
       ADDR_MBIST_FAIL: return '0;
@@ -531,7 +539,7 @@ module bfn_tb;
   function automatic void apply_write(input logic [11:0] address, input logic [31:0] data);
     logic [11:0] word = {address[11:2], 2'b00};
     if (word == ADDR_STATUS)
-      sticky = sticky & ~data[11:8];
+      sticky = sticky & ~data[12:8];
     else if (word == ADDR_COMMIT) begin
       commit_pending = 1'b1;
       pending_swap = data[0];
@@ -672,7 +680,8 @@ module bfn_tb;
     for (int n = 0; n < length; n++) begin
       bit tuser = (n == 0) && (command.kind != STREAM_NO_TUSER);
       bit tlast = (n == length - 1) && (command.kind == STREAM_GOOD || command.kind == STREAM_EARLY_TLAST
-                                        || command.kind == STREAM_NO_TUSER || command.kind == STREAM_TUSER_TLAST);
+                                        || command.kind == STREAM_NO_TUSER || command.kind == STREAM_TUSER_TLAST
+                                        || command.kind == STREAM_STEPPED);
       if (n == command.pause_at) begin
         for (int i = 0; i < command.pause_length; i++) begin
           if (!first)
@@ -692,11 +701,19 @@ module bfn_tb;
       if (!first)
         @(posedge clk);
       first = 1'b0;
+
+      // a stepped frame sends only the beats that the run has released
+      while (command.kind == STREAM_STEPPED && stream_steps == 0 && !stream_abort) begin
+        drive_idle();
+        @(posedge clk);
+      end
       if (stream_abort) begin
         drive_idle();
         return;
       end
       drive_beat(command.frame, n, tuser, tlast);
+      if (command.kind == STREAM_STEPPED)
+        stream_steps--;
     end
   endtask
 
@@ -1413,7 +1430,7 @@ module bfn_tb;
     close_drop_frames(dropped);
     model_drops += dropped;
     if (dropped > 0)
-      sticky[3] = 1'b1;
+      sticky[4:3] = 2'b11;
     $display("%0d sub-channels dropped while port 3 stalled", dropped);
     if (dropped == 0)
       fail("the stalled port caused no drop");
@@ -2234,6 +2251,235 @@ module bfn_tb;
     check_registers();
   endtask
 
+  // Frame 0 drains with port 7 never ready, so the drain waits at its sub-channel 1. Frame 3 fills the same
+  // buffer and is released 16 beats at a time, from the middle of one sub-channel to the middle of the next,
+  // so each release after the first takes the fill into the sub-channel that the drain waits on, which is
+  // dropped.
+  localparam logic [31:0] DROP_BITS = 32'h0000_1800;
+
+  // pclk edges from a reference edge to the setup phase of a timed access, and the span of release delays
+  localparam int LAUNCH_EDGES = 24;
+  localparam int SWEEP_CYCLES = 128;
+
+  task automatic release_beats(input int count, input bit drop);
+    @(negedge clk);
+    if (stream_steps != 0)
+      fail("bench schedule: the beats released before are not sent yet");
+    stream_steps = count;
+    repeat (64)
+      @(posedge clk);
+    if (drop) begin
+      model_drops++;
+      sticky[4:3] = 2'b11;
+    end
+  endtask
+
+  task automatic clear_drop_bits();
+    write(ADDR_STATUS, DROP_BITS);
+    read(ADDR_STATUS);
+  endtask
+
+  // In this run pclk is 8/3 of clk, so every third pclk edge has the same phase to clk, and a STATUS access
+  // set up a fixed number of pclk edges later reaches the registers a fixed number of clk cycles after it.
+  // Each cycle of delay moves the drop one clk cycle later. Reads and writes take the same path to the
+  // registers, so the write with the delay of the read that meets the drop meets it too.
+  task automatic timed_drop(input int delay, input bit write_access, output logic [31:0] value);
+    bit error;
+    bit aborted;
+    int waits;
+    do
+      @(posedge pclk);
+    while (pclk_count % 3 != 0);
+    fork
+      begin
+        repeat (LAUNCH_EDGES - 1)
+          @(posedge pclk);
+        @(negedge pclk);
+        apb_transfer(write_access, ADDR_STATUS, DROP_BITS, value, error, aborted, waits);
+        if (error || aborted)
+          fail($sformatf("timed STATUS %s ended with PSLVERR %0b, aborted %0b", write_access ? "write" : "read", error,
+                         aborted));
+      end
+      begin
+        repeat (delay)
+          @(posedge clk);
+        @(negedge clk);
+        if (stream_steps != 0)
+          fail("bench schedule: the beats released before are not sent yet");
+        stream_steps = 16;
+      end
+    join
+    repeat (64)
+      @(posedge clk);
+    model_drops++;
+    sticky[4:3] = 2'b11;
+  endtask
+
+  // seen: the drop came before the read reached the registers
+  task automatic sweep_read(input int delay, output bit seen);
+    logic [31:0] value;
+    logic [31:0] clear_value;
+    bit known;
+    clear_value = expected_read_data(ADDR_STATUS, known);
+    timed_drop(delay, 1'b0, value);
+    seen = value[12];
+    if (value !== clear_value && value !== (clear_value | DROP_BITS))
+      fail($sformatf("timed STATUS read with release delay %0d returned %08h, expected %08h before the drop or %08h after it",
+                     delay, value, clear_value, clear_value | DROP_BITS));
+    if (seen)
+      $display("release delay %0d: the timed read follows the drop", delay);
+    else
+      $display("release delay %0d: the timed read meets or precedes the drop", delay);
+    read(ADDR_STATUS);
+    read(ADDR_DRAIN_DROP_COUNT);
+    clear_drop_bits();
+  endtask
+
+  task automatic sweep_write(input int delay, input bit kept, input string when);
+    logic [31:0] value;
+    logic [31:0] expected;
+    bit error;
+    bit known;
+    timed_drop(delay, 1'b1, value);
+    sticky[4:3] = {kept, kept};
+    expected = expected_read_data(ADDR_STATUS, known);
+    raw_read(ADDR_STATUS, value, error);
+    if (error || value !== expected)
+      fail($sformatf("W1C write of bits 12 and 11 reaching the registers %s: STATUS %08h, expected %08h", when, value,
+                     expected));
+    $display("release delay %0d: W1C write %s leaves STATUS %08h", delay, when, value);
+    read(ADDR_DRAIN_DROP_COUNT);
+    clear_drop_bits();
+  endtask
+
+  task automatic presetn_pulse();
+    @(negedge pclk);
+    presetn = 1'b0;
+    repeat (4)
+      @(posedge pclk);
+    @(negedge pclk);
+    presetn = 1'b1;
+  endtask
+
+  task automatic run_drain_status();
+    logic [31:0] value;
+    bit error;
+    bit seen;
+    int early;
+    int late;
+    int middle;
+    int dropped;
+    int refused;
+    deadline_ns = 0.6e6;
+    pclk_half_ns = clk_period_ns * 4.0 / 3.0;
+    ready_mode[7] = READY_NEVER;
+    sb_mode_next = SB_DROPS;
+    start_up(0, 1);
+    for (int f = 0; f < 3; f++)
+      send(STREAM_GOOD, f);
+    send(STREAM_STEPPED, 3);
+    while (beats_driven < 3 * 1024 || port_sub[6] < 2)
+      @(posedge clk);
+    repeat (20)
+      @(posedge clk);
+
+    // the first half of sub-channel 0 of frame 3 overwrites none that the drain still holds
+    release_beats(8, 1'b0);
+    read(ADDR_STATUS);
+    read(ADDR_DRAIN_DROP_COUNT);
+
+    // set by a drop together with FRAME_DROPPED, and counted
+    release_beats(16, 1'b1);
+    read(ADDR_STATUS);
+    read(ADDR_DRAIN_DROP_COUNT);
+
+    // cleared by a write of one to bit 12 alone
+    write(ADDR_STATUS, 32'h0000_1000);
+    read(ADDR_STATUS);
+
+    // kept by a write that clears every other bit
+    release_beats(16, 1'b1);
+    read(ADDR_STATUS);
+    write(ADDR_STATUS, 32'hFFFF_EFFF);
+    read(ADDR_STATUS);
+    clear_drop_bits();
+    check_registers();
+
+    // The timed read that meets the drop is found by halving the span of delays. The write with that delay
+    // meets it too and must leave both bits set, while the write one cycle after the drop clears them.
+    early = 0;
+    late = SWEEP_CYCLES - 1;
+    sweep_read(early, seen);
+    if (!seen)
+      fail($sformatf("the timed read precedes a drop released %0d cycles after its reference edge", early));
+    else begin
+      sweep_read(late, seen);
+      if (seen)
+        fail($sformatf("the timed read follows a drop released %0d cycles after its reference edge", late));
+      else begin
+        while (late - early > 1) begin
+          middle = (early + late) / 2;
+          sweep_read(middle, seen);
+          if (seen)
+            early = middle;
+          else
+            late = middle;
+        end
+        sweep_write(early, 1'b0, "one cycle after the drop");
+        sweep_write(late, 1'b1, "in the cycle of the drop");
+        sweep_write(late + 1, 1'b1, "one cycle before the drop");
+
+        // the timing has not moved
+        sweep_read(early, seen);
+        if (!seen)
+          fail($sformatf("the timed read with release delay %0d no longer follows the drop", early));
+        sweep_read(late, seen);
+        if (seen)
+          fail($sformatf("the timed read with release delay %0d no longer meets the drop", late));
+      end
+    end
+
+    // presetn alone keeps the bit, set or clear; the reads have their setup phase in the last cycle of the
+    // reset and their access phase in the first cycle after it
+    release_beats(16, 1'b1);
+    read(ADDR_STATUS);
+    presetn_pulse();
+    read(ADDR_STATUS);
+    clear_drop_bits();
+    presetn_pulse();
+    read(ADDR_STATUS);
+    read(ADDR_DRAIN_DROP_COUNT);
+
+    // rst_n while the rest of frame 3 drops one sub-channel after another
+    @(negedge clk);
+    stream_steps = 1024;
+    repeat (40)
+      @(posedge clk);
+    sticky[4:3] = 2'b11;
+    read(ADDR_STATUS);
+    assert_core_reset();
+    repeat (10)
+      @(posedge clk);
+    close_drop_frames(dropped);
+    stream_steps = 0;
+
+    // reads from the first pclk cycle after the reset ends, until one is taken
+    release_core_reset();
+    repeat (2)
+      @(posedge clk);
+    refused = 0;
+    do begin
+      raw_read(ADDR_STATUS, value, error);
+      if (error)
+        refused++;
+    end while (error && refused < 10);
+    if (error || value !== 32'h0)
+      fail($sformatf("first STATUS read taken after rst_n: PSLVERR %0b data %08h, expected 00000000", error, value));
+    $display("%0d STATUS reads refused before the first one taken after rst_n", refused);
+    settle_core_release();
+    check_registers();
+  endtask
+
   // main
 
   initial begin
@@ -2291,6 +2537,7 @@ module bfn_tb;
       "mbist": run_mbist();
       "scan": run_scan();
       "capture": run_capture();
+      "drain_status": run_drain_status();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (20) @(posedge clk);

@@ -5,7 +5,7 @@ module mbist_tb;
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_MBIST = 12'h00C;
   localparam logic [11:0] ADDR_MBIST_FAIL = 12'h010;
-  localparam logic [31:0] ID_VALUE = 32'h4246_4E11;
+  localparam logic [31:0] ID_VALUE = 32'h4246_4E12;
   localparam real CLK_PERIOD_NS = 7.518;
   localparam real PCLK_PERIOD_NS = 20.0;
   localparam int DONE_LIMIT_CYCLES = 20_000;

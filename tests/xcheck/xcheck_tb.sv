@@ -8,7 +8,7 @@ module xcheck_tb;
   localparam logic [11:0] ADDR_MAP = 12'h044;
   localparam logic [11:0] ADDR_LEVEL = 12'h080;
   localparam logic [11:0] ADDR_WEIGHT = 12'h400;
-  localparam logic [31:0] ID_VALUE = 32'h4246_4E11;
+  localparam logic [31:0] ID_VALUE = 32'h4246_4E12;
   localparam real CLK_PERIOD_NS = 7.518;
   localparam real PCLK_PERIOD_NS = 20.0;
   localparam int FRAME_SAMPLES = 1024;

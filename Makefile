@@ -607,7 +607,7 @@ test-compare-views:
 # and a run without them never ends signed off.
 .PHONY: signoff
 SIGNOFF_CONFIGS ?= signoff/bfn.toml signoff/bfn_shift.toml
-SIGNOFF_SCRIPTS = skew hold-buffers utilization decap-report check check-flow handoff compare-views check-chains sim-scan sim-mbist sim-xcheck \
+SIGNOFF_SCRIPTS = skew hold-buffers utilization decap-report check check-flow handoff compare-views compare-masks check-chains sim-scan sim-mbist sim-xcheck \
                   shift-activity
 # the floorplan and flow checks read the final database, the chain check and the netlist simulations the
 # netlist and the scan description that the hand-off carries
@@ -693,14 +693,33 @@ layout-1.2: $(METAL_RESULTS)/6_final.gds
 $(METAL_RESULTS)/6_final.gds: $(STAMPS)/metal.hash
 	$(MAKE) --no-print-directory base
 	rm -rf $(METAL_RESULTS) $(METAL_REPORTS) && mkdir -p $(METAL_RESULTS) $(METAL_REPORTS)
-	cp $(BASE_RESULTS)/1_* $(BASE_RESULTS)/2_* $(BASE_RESULTS)/3_* $(BASE_RESULTS)/4_* $(BASE_RESULTS)/5_* \
-	  $(BASE_RESULTS)/scan_chains.txt $(METAL_RESULTS)/
+	cp $(BASE_RESULTS)/1_* $(BASE_RESULTS)/2_* $(BASE_RESULTS)/3_* $(BASE_RESULTS)/4_* $(BASE_RESULTS)/5_* $(METAL_RESULTS)/
 	env ECO_BASE_DB=$(BASE_RESULTS)/6_final.odb ECO_BASE_SDC=$(BASE_RESULTS)/6_final.sdc \
 	  ECO_OUTPUT_DB=$(METAL_RESULTS)/6_1_fill.odb ECO_OUTPUT_SDC=$(METAL_RESULTS)/6_1_fill.sdc ECO_REPORTS=$(METAL_REPORTS) \
 	  ECO_REVISION=$(METAL_REVISION) ECO_ROUTING_LAYERS=$(METAL_ROUTING_LAYERS) \
 	  SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(RCX_RULES) \
 	  TECH_LEF=$(TECH_LEF) CORNER_CAPACITANCE_SCALES="$(CORNER_CAPACITANCE_SCALES)" NUM_CORES=$(NUM_CORES) \
 	  $(LAYOUT_COMMAND) flow/metal_eco.tcl 2>&1 | tee $(METAL_REPORTS)/metal_eco.log
+	cat $(BASE_RESULTS)/scan_chains.txt $(METAL_REPORTS)/scan_note.txt > $(METAL_RESULTS)/scan_chains.txt
 	$(ORFS) FLOW_VARIANT=$(METAL_VARIANT) do-6_report do-gds
+	cp $(METAL_RESULTS)/6_1_fill.sdc $(METAL_RESULTS)/6_final.sdc
 
 $(METAL_RESULTS)/6_final.def: $(METAL_RESULTS)/6_final.gds
+
+# The GDS of release 1.2 against its base, mask by mask: cells and their places alike, and the shapes and vias of
+# the top differing only on the layers that the patch may change
+.PHONY: compare-masks test-compare-masks
+MASK_CHANGING_LAYERS = Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5
+MASK_COMPARE_DIR = $(BUILD)/compare_masks
+compare-masks:
+	$(call checked_run,compare-masks,$(PYTHON_EXE) flow/compare_masks.py $(BASE_RESULTS)/6_final.gds $(FINAL_RESULTS)/6_final.gds \
+	  --changing $(MASK_CHANGING_LAYERS),$(MASK_COMPARE_DIR)/compare_masks.log,MASK COMPARE PASS)
+
+# the comparison must fail when Metal5, which the patch changes, is not given as changing
+test-compare-masks:
+	@mkdir -p $(MASK_COMPARE_DIR)
+	! $(PYTHON_EXE) flow/compare_masks.py $(BASE_RESULTS)/6_final.gds $(FINAL_RESULTS)/6_final.gds \
+	  --changing $(filter-out Metal5,$(MASK_CHANGING_LAYERS)) > $(MASK_COMPARE_DIR)/no_metal5.log
+	grep '^MISS  Metal5 changed ([0-9]* shapes) but is not a changing layer$$' $(MASK_COMPARE_DIR)/no_metal5.log
+	test "$$(grep -c '^MISS' $(MASK_COMPARE_DIR)/no_metal5.log)" = 1
+	@echo "test-compare-masks PASS: the comparison fails on Metal5 alone when Metal5 may not change"

@@ -280,6 +280,9 @@ set read_value [new_net eco_read_data_12_value]
 set read_value_n_new [new_net eco_read_data_12_value_n]
 
 join_spare $register register [list D $next_state RESET_B $reset_net Q $drain_dropped]
+set note [open $::env(ECO_REPORTS)/scan_note.txt w]
+puts $note "# on no chain: [$register getName] (u_config_regs.drain_dropped), a spare flip-flop that release 1.2 puts into service"
+close $note
 puts $report "# register clock [[[$register findITerm CLK] getNet] getName] from [clock_root $register], as the STATUS registers;\
  reset [$reset_net getName] from [[[driver_of $reset_net] getInst] getName]"
 

@@ -114,7 +114,7 @@ CHECK_VARS = DIE_AREA MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_HALO UTILIZATION
              SCAN_CHAIN_COUNT SCAN_GROUP_COUNT SCAN_CLOCK_MUX_PATTERNS SCAN_SYNC_FIRST_STAGE
 check: $(CHECK_DB)
 	env CHECK_DB=$(CHECK_DB) $(foreach v,$(CHECK_VARS),$(v)="$($(v))") $(LAYOUT_COMMAND) flow/check_floorplan.tcl
-	$(MAKE) --no-print-directory utilization
+	$(MAKE) --no-print-directory utilization UTILIZATION_DIR=$(abspath $(dir $(CHECK_DB)))
 
 # constraints, placement and supplies of the placed design: the flow stops on what reading them would only warn about
 check-flow: $(CHECK_DB)

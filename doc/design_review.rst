@@ -112,3 +112,90 @@ that the specification carries, and the test or run that covers it. Bench runs a
      - medium
      - While the test runs, weight accesses, shadow writes, commits and a second start are refused with PSLVERR.
      - Bench run ``test=mbist``.
+
+Release 1.2
+-----------
+
+The plan of the release 1.2 change (specification, section Release 1.2 in the metal layers) was reviewed before
+the patch was made, by one reviewer who read only the specification change and that plan and worked each case
+below through it. Rows E1 to E7 are cases that the plan handles, each with the check that shows it. Rows E8 to E12
+changed the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Case
+     - Severity
+     - Outcome
+     - Covered by
+   * - E1
+     - The three nets of the clear must equal the RTL's status_clear, and the gate network must give
+       next = drop | (drain_dropped & !clear).
+     - high
+     - The nets are those of LEVEL_SATURATED's clear in the base, and the script checks each driver before it edits.
+     - Sign-off equiv (against the resynthesized 1.2 RTL) and rtl, register u_config_regs.drain_dropped by its output
+       net.
+   * - E2
+     - A W1C write of bit 12 reaching the core in the cycle of a drop must leave the bit set. A write with bit 12
+       clear must keep it.
+     - high
+     - The drop enters next_n on B1, past the clear.
+     - Bench run ``test=drain_status`` (collision, clear and keep), on the RTL and, through sign-off gatesim, on the
+       patched netlist.
+   * - E3
+     - The read path must add exactly DECODE, a read, hit_status, not hit_id and drain_dropped to bit 12, also with
+       hit_id and hit_status both high, where ID bit 12 is 0.
+     - high
+     - read_n takes hit_status and not hit_id, read_value the DECODE term, and _03590_ keeps no other load.
+     - Sign-off equiv and rtl; patch report (_03590_ 2 pins before and after).
+   * - E4
+     - rst_n asserted mid-traffic must clear the bit, and the first STATUS read after the reset must read 0.
+     - medium
+     - RESET_B joins net6762 of the synchronized core reset.
+     - Bench run ``test=drain_status``; sign-off slack (recovery and removal) in func and capture.
+   * - E5
+     - The revision moves must turn 0x11 into 0x12: bit 0 from TIEHI to TIELO, bit 1 from TIELO to TIEHI.
+     - medium
+     - The script moves each load of the bit to the tie cell of its new value.
+     - Every bench run reads ID 0x4246_4E12; the memory-test and X-check simulations on the patched netlist.
+   * - E6
+     - Nets that gain loads could break the fanout limit of 8, slew or capacitance, and long new wires could break
+       the antenna rule, with no diode to add.
+     - medium
+     - net6762 and _01149_ end at 7 and 8 loads, the others lower (patch report).
+     - Sign-off electrical and antenna, both configurations.
+   * - E7
+     - Only Metal1 to Metal5 and Via1 to Via4 may change, and every cell must keep its place.
+     - high
+     - The router routes the 27 touched nets with every other net held.
+     - Sign-off frozen (base layers, pins, outline, TopVia1 to TopMetal2); ``make compare-masks`` on the GDS.
+   * - E8
+     - In capture, the register's state reaches read_data[12] through the read path, so the plan's claim that
+       nothing observes it was wrong.
+     - medium
+     - The plan now says that test patterns must treat the register as an unknown source, and that scan tests
+       neither it nor its six next-state gates.
+     - Not covered: the project has no pattern generator. Listed as open in the README.
+   * - E9
+     - The plan called the register's clock pin a new connection and a tie input at once.
+     - low
+     - The spare flip-flop has hung on its leaf since 1.1, and the query looks at data and reset inputs only.
+     - Patch report (no clock net among the 27); sign-off clocks and ``make skew``.
+   * - E10
+     - Metal fill on the changed layers would have to be drawn again.
+     - low
+     - The block has no metal fill. Filler and decoupling cells are base layers and do not change.
+     - Sign-off drc and frozen (base layers).
+   * - E11
+     - The plan named no repair should hold fail on the path from subchannel_dropped, which the base never
+       repaired.
+     - medium
+     - The free BUF_1 of group 0 is the repair, and a miss that it cannot close is written down.
+     - Sign-off slack, hold at the fast corner in every mode.
+   * - E12
+     - Setup on read_data[12] gains two gates and about 200 um of wire.
+     - low
+     - None needed unless sign-off shows a miss.
+     - Sign-off slack, setup at the slow corner in every mode.

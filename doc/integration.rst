@@ -500,8 +500,8 @@ Hand-off views
      - spare_cells.txt
      -
      -
-     - flow/write_spares.tcl on the final database: each spare cell's name, kind, place, orientation and, for a
-       flip-flop, its clock net.
+     - flow/write_spares.tcl on the final database: each spare cell's name, kind, place, orientation, for a
+       flip-flop its clock net, and whether it is used or free.
 
 .. list-table::
    :header-rows: 1
@@ -539,7 +539,7 @@ to fall from the slow to the typical to the fast corner. The shift and capture v
 checks on every chain's scan_in and a clock-to-output arc on its scan_out, against the rising edge of scan_clk.
 It reads each SPEF file with its corner's capacitance unit and every driver annotated, the netlist's top module,
 and each chain of the scan description, whose registers must all be instances of the final layout, and every
-row of the spare list against the layout. ``make test-handoff-views`` breaks seven views one way each and passes
+row of the spare list against the layout, with its state. ``make test-handoff-views`` breaks seven views and passes
 only if each fault is reported alone.
 
 ``make compare-views`` times the final layout flat in each view's mode and at its corner alone, with sign-off's
@@ -574,15 +574,88 @@ A fix to a released layout can be made in the metal layers alone. The 308 spare 
 their inputs tied low through the group's TIELO cells (spare_G_tie_N) and their outputs open. A fix disconnects
 a spare input from its tie net and wires it to the logic. Each spare flip-flop already hangs on the core clock of
 its neighbourhood, given in the list, and stays in reset until its RESET_B is rewired. No spare flip-flop is on a
-scan chain.
+scan chain. The list marks each spare used or free.
 
 The ID register's release byte comes from eight revision cells, u_config_regs.gen_revision[B].u_revision_bit,
 each a TIEHI (u_high) and a TIELO (u_low) side by side. Bit B is joined to one of them and the other's output is
-open, so moving that one connection sets the bit. Release 1.1 joins bits 0 and 4 to u_high and the others to
-u_low (0x11).
+open, so moving that one connection sets the bit. Release 1.2 joins bits 1 and 4 to u_high and the others to
+u_low (0x12). Release 1.1 joined bits 0 and 4 (0x11).
 
-The next release is to be checked against this one with the sign-off command's frozen check, base layers kept:
-the same cells in the same places, fill included.
+Release 1.2
+^^^^^^^^^^^
+
+Release 1.2 is such a fix. It adds STATUS bit 12 (DRAIN_DROPPED) on the layout of release 1.1, whose cells,
+places, orientations and filler and decoupling cells it keeps. The sign-off's frozen check holds the base layers,
+pins and outline against the 1.1 layout, and ``make compare-masks`` compares the two GDS files mask by mask.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - Release 1.2 against 1.1
+   * - Layers changed
+     - Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5
+   * - Layers unchanged
+     - every base layer up to Cont, TopVia1, TopMetal1, TopVia2, TopMetal2, and the power grid
+   * - Cells added, removed, resized, moved
+     - 0, 0, 0, 0
+   * - Nets routed again
+     - 27 whose pins changed, with every other net held
+   * - Spare cells used
+     - 10 of 308: 7 in group 0 (beside the configuration registers), 3 in group 13
+   * - Ports, pins, outline, abstract
+     - unchanged
+
+The patch report of ``make layout-1.2`` (patch.txt beside the patch log) lists each spare with its pins and each
+net with its pin count before and after. In short:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Spare cell
+     - Kind
+     - Joined to
+   * - spare_0_10_dfrbp_1
+     - DFRBP_1
+     - the new register u_config_regs.drain_dropped: D from spare_0_0_inv_1, RESET_B on net6762 of the core reset,
+       clock unchanged on clknet_leaf_28__00839_
+   * - spare_0_3_nand2_1
+     - NAND2_1
+     - net8379 (DECODE and a write) and _02773_ (hit_status and not hit_id)
+   * - spare_0_2_nand2_1
+     - NAND2_1
+     - _01149_ (neither hit_counter nor hit_mbist_fail) and access_data[12]
+   * - spare_0_5_nor2_1
+     - NOR2_1
+     - the two NAND2 above, giving the clear of bit 12
+   * - spare_0_1_inv_1
+     - INV_1
+     - the clear, inverted
+   * - spare_0_6_a21oi_1
+     - A21OI_1
+     - drain_dropped and the inverted clear, with subchannel_dropped
+   * - spare_0_0_inv_1
+     - INV_1
+     - the next state, to D
+   * - spare_13_3_nand2_1
+     - NAND2_1
+     - _02773_ and drain_dropped
+   * - spare_13_7_o21ai_1
+     - O21AI_1
+     - _02630_ (not DECODE and a read), the NAND2 above, and _03590_ (the inverted read value of bit 12)
+   * - spare_13_1_inv_1
+     - INV_1
+     - the new read value, inverted, to _29748_/A2
+
+The nets cut are _29748_/A2 from _03590_, the loads of revision bits 0 and 1 from their old tie cells, and the
+used spares' inputs from their tie nets. The nets joined are net8379, _02773_, _01149_, _02630_, access_data[12],
+subchannel_dropped and net6762, which gain loads, the revision tie nets _26920_ and _26915_, and ten new nets.
+
+The new register is a plain flip-flop on no scan chain, and the scan description says so in a comment. The chains,
+their lengths and their order are those of 1.1. In capture its state can reach read_data[12] through the read
+path while the access registers hold a STATUS read, so test patterns must treat the register as an unknown source.
 
 Sign-off figures
 ----------------

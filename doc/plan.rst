@@ -230,7 +230,7 @@ request and acknowledge handshake, and the APB transfer waits with PREADY low un
 or an error. Commit, refusal while pending, and the tags are described in the interface chapter.
 
 The ID register reads the design code 0x42464E in bits 31 to 8 and the release in bits 7 to 0, the major release
-in bits 7 to 4 and the minor in bits 3 to 0. Release 1.1 reads 0x4246_4E11. Each release bit comes from a revision
+in bits 7 to 4 and the minor in bits 3 to 0. Release 1.2 reads 0x4246_4E12 (release 1.1 read 0x4246_4E11). Each release bit comes from a revision
 cell of its own (revision_bit), which holds a TIEHI and a TIELO cell side by side and joins the bit to one of them.
 Synthesis and layout keep both cells in place, so a later release that changes only the metal layers can set each
 bit by moving one connection.
@@ -421,6 +421,149 @@ a spare flip-flop into service leaves it outside the chains.
 Spares are not synthesized cells, so they do not count in the starting utilization (see Outline).
 ``make handoff`` writes the list of spares (spare_cells.txt) from the final database: name, kind, place,
 orientation and, for a flip-flop, its clock net.
+
+Release 1.2 in the metal layers
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.2 adds STATUS bit 12, DRAIN_DROPPED, and reads ID 0x4246_4E12. The bit is set by the event that
+DRAIN_DROP_COUNT counts (subchannel_dropped from the drain) and clears like the other W1C bits, so software can
+tell a drop at the demodulator ports from a fault on the element stream without reading the counters. In the RTL
+it is one register beside the other sticky bits of config_regs:
+
+.. code-block:: text
+
+   next = subchannel_dropped | (drain_dropped & !(status_clear & access_data[12]))
+
+A drop in the cycle of a clear therefore leaves the bit set, as for bits 9 to 11. FRAME_DROPPED keeps its
+three causes. Apart from this register and the ID's revision parameter, nothing in the RTL changes.
+
+The base layers of 1.2, every cell with its place and orientation and the filler and decoupling cells, are those
+of release 1.1. The block has no metal fill. Only wires and vias change, so 1.2 is built as a patch on the final database of 1.1 (``make layout-1.2``):
+
+- ``make base`` extracts the tree of commit 4fe9b42, the release 1.1 commit, into build/base_1.1 with
+  ``git archive`` and runs its own ``make final`` there, at the release's eight threads. The layout then comes from
+  that commit's own RTL, flow and constraints, however main moves on, and the target fails unless the SHA-256 of the
+  base's DEF equals that of the DEF that the release 1.1 sign-off read. A copy of the 1.1 sources inside the tree was
+  the other choice. It would have to be kept in step with every file that the flow reads, and a slip there would
+  only show in the checksum. The price of the archive is that a clone needs main's history back to 4fe9b42.
+- flow/metal_eco.tcl reads the base, joins spare cells, moves two revision connections, removes the wires of the
+  nets whose pins changed and routes those nets again, with every other net held. It adds, removes, moves and
+  resizes no cell.
+
+Spare cells used
+~~~~~~~~~~~~~~~~
+
+The script finds each spare by query: a cell of the wanted kind whose data and reset inputs are all on a spare
+tie net and whose output is open, nearest to the pins that it joins. A spare flip-flop's clock pin is already on
+the clock tree, and the register must share the clock multiplexer of the STATUS registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 12 50
+
+   * - Function
+     - Spare cell
+     - Kind
+     - Inputs and output
+   * - register
+     - spare_0_10_dfrbp_1
+     - DFRBP_1
+     - D from next, RESET_B on the core reset branch net6762, Q is u_config_regs.drain_dropped
+   * - clear_a
+     - spare_0_3_nand2_1
+     - NAND2_1
+     - DECODE and a write (net8379), hit_status and not hit_id (_02773_)
+   * - clear_b
+     - spare_0_2_nand2_1
+     - NAND2_1
+     - neither hit_counter nor hit_mbist_fail (_01149_), access_data[12]
+   * - clear
+     - spare_0_5_nor2_1
+     - NOR2_1
+     - clear_a and clear_b, high for a STATUS write with bit 12 set
+   * - keep
+     - spare_0_1_inv_1
+     - INV_1
+     - clear
+   * - next_n
+     - spare_0_6_a21oi_1
+     - A21OI_1
+     - A1 drain_dropped, A2 keep, B1 subchannel_dropped
+   * - next
+     - spare_0_0_inv_1
+     - INV_1
+     - next_n, drives D
+   * - read_n
+     - spare_13_3_nand2_1
+     - NAND2_1
+     - hit_status and not hit_id (_02773_), drain_dropped
+   * - read_value
+     - spare_13_7_o21ai_1
+     - O21AI_1
+     - A1 not DECODE-and-read (_02630_), A2 read_n, B1 the base's inverted read value of bit 12 (_03590_)
+   * - read_value_n
+     - spare_13_1_inv_1
+     - INV_1
+     - read_value, drives _29748_/A2 in place of _03590_
+
+Group 0 stands beside the configuration registers, group 13 on the grid 90 um south of the read-back registers.
+Seven of the eleven spares of group 0 and three of group 13 are used. Group 0 keeps a NOR2_1, the O21AI_1,
+the MUX2_1 and the BUF_1 free. The three terms of the clear are the nets
+that the clear of LEVEL_SATURATED multiplies with access_data[10] in the base, so bit 12 clears on exactly the
+writes that clear bits 9 to 11. The script checks each joined net's driver against the base before it edits.
+
+Clock, reset and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+The register hangs on clknet_leaf_28__00839_, a leaf of the tree below clock_mux_core_0, the group 0 clock
+multiplexer that clocks the STATUS registers. It takes clk in func and group_clk0 in shift and capture, as they
+do. It has been a sink of that leaf since release 1.1, so the clock net is not touched and the tree's balance
+already counts it. RESET_B joins net6762, a branch of the synchronized core reset that also
+resets STATUS registers. The branch reaches 7 loads against the fanout limit of 8. In the scan modes the reset
+synchronizer is bypassed for the register as for every other register of the domain.
+
+The register is a plain flip-flop and joins no scan chain, so the chains keep their lengths (402 to 410) and their
+2% balance. A scan spare stitched into chain 0 would have made it 411 long, 2.2% above the shortest. In shift the
+register loads its next state from whatever the chains hold. In capture its state reaches read_data[12] through
+read_n when the access registers hold a STATUS read in DECODE, so test patterns must treat it as an unknown
+source. Scan cannot test the register or its six next-state gates, and tests the three read gates only through
+_03590_. The bench and the equivalence checks cover the function, which is no manufacturing test.
+
+Nets cut and joined
+~~~~~~~~~~~~~~~~~~~
+
+- _29748_/A2, the inverted read value of read_data[12], is cut from _03590_ and joined to read_value_n. _03590_
+  then drives read_value instead.
+- Revision bit 0 moves its load _28793_/B1 from its TIEHI to its TIELO, and bit 1 its load _28930_/A2 from its
+  TIELO to its TIEHI.
+- net8379, _02773_ (two loads), _01149_, _02630_, access_data[12], subchannel_dropped and net6762 each gain
+  loads.
+- The used spares' inputs leave their tie nets spare_0_low_0 to spare_0_low_2, spare_13_low_0 and spare_13_low_1.
+- Ten nets are new: u_config_regs.drain_dropped and the nine between the new gates.
+
+The patch report (patch.txt beside the patch log) lists each net with its pin count before and after.
+
+Layers
+~~~~~~
+
+The router routes the 27 nets whose pins changed, from an incremental global route, with every other net held, so
+that only their wires change. TopMetal1, TopMetal2, their vias and the power grid stay those of the base, and the
+sign-off's frozen check holds them. The new wires use Metal1 to Metal5 and Via1 to Via4. Attempts to keep them
+below Metal4 failed. A global route held to Metal2 and Metal3, whose guides stayed there, still gave detailed
+wires on Metal4 and Metal5. The detailed router with its top layer lowered routes every net with wire above it
+anew (12,279 nets) and then finds no access to the upper-layer pins. Blockages on Metal4 and Metal5 over the
+patched area left thousands of violations. Release 1.2 therefore changes nine masks, Metal1 to Metal5 and Via1 to
+Via4.
+
+Timing
+~~~~~~
+
+The new paths start at registers of the clk domain and end at the new register or at read_data[12], within the
+core's 7.518 ns period. The read path gains two gates and about 200 um of wire. Hold from subchannel_dropped, a
+drain register under another clock multiplexer, rests on the balance of the two trees, which the base did not
+repair for this path. Should it miss, the free BUF_1 of group 0 goes in series ahead of next_n's B1 input, and a
+miss that one spare buffer cannot close is written down, not closed with a new cell. Sign-off times every new
+path in every mode at every corner.
 
 Power grid
 ----------

@@ -1,4 +1,4 @@
-"""Picture of the final layout with the spare cells and the revision cells marked.
+"""Picture of the final layout with the spare cells, free and used, and the revision cells marked.
 
 usage: spare_picture.py GDS SPARE_LIST DEF IMAGE
 """
@@ -17,6 +17,7 @@ OUTLINE_LAYER = (1002, 0)
 MACRO_LAYER = (1003, 0)
 SPARE_LAYER = (1000, 0)
 REVISION_LAYER = (1001, 0)
+USED_LAYER = (1004, 0)
 MARK_UM = 16.0
 
 
@@ -42,12 +43,14 @@ def main():
     top = layout.top_cell()
 
     spares = []
+    used = []
     with open(spare_path) as stream:
         for line in stream:
             if line.startswith("#") or not line.strip():
                 continue
             fields = line.split()
-            spares.append((float(fields[2]), float(fields[3])))
+            place = (float(fields[2]), float(fields[3]))
+            (used if fields[-1] == "used" else spares).append(place)
     revisions = revision_cells(def_path)
     if not spares or len(revisions) != 16:
         sys.exit(f"found {len(spares)} spare cells and {len(revisions)} revision cells")
@@ -59,7 +62,7 @@ def main():
         if instance.cell.name.startswith("RM_IHPSG13"):
             top.shapes(macros).insert(instance.dbbox())
 
-    for layer, places in ((SPARE_LAYER, spares), (REVISION_LAYER, revisions)):
+    for layer, places in ((SPARE_LAYER, spares), (REVISION_LAYER, revisions), (USED_LAYER, used)):
         index = layout.layer(*layer)
         for x, y in places:
             half = MARK_UM / 2
@@ -79,6 +82,7 @@ def main():
     entries[MACRO_LAYER] = ("macros", 0x9fd89f)
     entries[SPARE_LAYER] = ("spare cells", 0xd01010)
     entries[REVISION_LAYER] = ("revision cells", 0x1040e0)
+    entries[USED_LAYER] = ("used spare cells", 0x101010)
     for info in layout.layer_infos():
         key = (info.layer, info.datatype)
         if key not in entries:

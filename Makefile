@@ -723,3 +723,20 @@ test-compare-masks:
 	grep '^MISS  Metal5 changed ([0-9]* shapes) but is not a changing layer$$' $(MASK_COMPARE_DIR)/no_metal5.log
 	test "$$(grep -c '^MISS' $(MASK_COMPARE_DIR)/no_metal5.log)" = 1
 	@echo "test-compare-masks PASS: the comparison fails on Metal5 alone when Metal5 may not change"
+
+# Setup at the slow corner and hold at the fast one on the paths that the release 1.2 patch made, in every mode, with
+# sign-off's parasitics: into the new register's D and RESET_B and into read_data[12], and out of the new register
+NEW_PATH_ENDPOINTS = spare_0_10_dfrbp_1/D spare_0_10_dfrbp_1/RESET_B u_config_regs.read_data\[12\]$$_DFFE_PP0P_/D
+NEW_PATH_STARTPOINTS = spare_0_10_dfrbp_1/CLK
+NEW_PATH_DIR = $(BUILD)/new_paths
+NEW_PATH_CHECKS = slow:max fast:min
+new_path_run = env NUM_CORES=$(NUM_CORES) PATH_LIB_FILES="$(LIB_FILES_$(2))" PATH_DB=$(FINAL_RESULTS)/6_final.odb \
+  PATH_SDC=constraints/$(DESIGN_NAME)_$(1).sdc PATH_SPEF=$(SIGNOFF_SPEF_$(2)) PATH_DELAY=$(3) \
+  PATH_ENDPOINTS='$(NEW_PATH_ENDPOINTS)' PATH_STARTPOINTS='$(NEW_PATH_STARTPOINTS)' \
+  $(LAYOUT_COMMAND) flow/report_paths.tcl > $(NEW_PATH_DIR)/$(1)_$(2).log 2>&1 && \
+  { grep -E '^(spare|u_config)' $(NEW_PATH_DIR)/$(1)_$(2).log | sed 's/^/$(1) $(2) $(3)  /' || \
+    { echo 'no path reported in $(NEW_PATH_DIR)/$(1)_$(2).log'; false; }; }
+.PHONY: new-paths
+new-paths:
+	@mkdir -p $(NEW_PATH_DIR)
+	@$(foreach mode,$(MODES),$(foreach check,$(NEW_PATH_CHECKS),$(call new_path_run,$(mode),$(word 1,$(subst :, ,$(check))),$(word 2,$(subst :, ,$(check)))) && )) true

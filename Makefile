@@ -21,6 +21,8 @@ LOGS = $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 STAMPS = $(BUILD)/stamps
 
 # the layout that is signed off and handed off: release 1.2, the change of the metal layers on the base of 1.1
+METAL_VARIANT = eco_1_2
+METAL_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(METAL_VARIANT)
 FINAL_RESULTS = $(METAL_RESULTS)
 SYNTH_DIR = $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/bfn.v
@@ -677,8 +679,6 @@ base: $(BASE_DIR)/commit
 	else echo "BASE FAIL: the DEF of the base reads $$sum, release 1.1's read $(BASE_DEF_SHA256)"; exit 1; fi
 
 # the patch on the base's final database, then the flow's final report and GDS in a variant of their own
-METAL_VARIANT = eco_1_2
-METAL_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(METAL_VARIANT)
 METAL_REPORTS = $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/$(METAL_VARIANT)
 METAL_REVISION = 0x12
 METAL_ROUTING_LAYERS = Metal2-TopMetal1

@@ -217,3 +217,22 @@ extra5.lyrdb of the run), and each holds no item. A GDS carries the time at whic
 layout is compared with this one shape by shape (KLayout's LayoutDiff), not by its hash. The release layout of
 commit 008c941, built from a clean checkout, is identical to it in every cell and shape, and so is its DEF, so
 the result holds for the release.
+
+Release 1.2
+-----------
+
+The extra rules were run again on the GDS of release 1.2, whose base layers carry the decoupling fill and the
+spare and revision cells of 1.1 and whose metal carries the 1.2 patch. The layout was built in the working tree
+from the same inputs as the release commit, and its DEF has the release's SHA-256 (6393c572...). The check was the
+same: ``signoff run CONFIG --only drc -j 3``, with a copy of signoff/bfn.toml in which ``extra_rules = true``.
+It took 3,950 s on three cores, beside other runs.
+
+The check passed with no marker in any of the 862 rules: the main deck's 41 front-end, 540 back-end and 9 well
+rules, and the 272 extra rules in their six parts, the same rules as above. The GDS holds every shape of the
+database. The macros stayed black boxes, and density was not checked, since the block still has no metal fill.
+
+::
+
+   PASS  drc          3 of 3 items passed, 3950 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked

@@ -169,7 +169,8 @@ changed the plan.
    * - E7
      - Only Metal1 to Metal5 and Via1 to Via4 may change, and every cell must keep its place.
      - high
-     - The router routes the 27 touched nets with every other net held.
+     - The router routes the 27 touched nets with every other net held. It moved two held neighbours too, on the
+       changed layers.
      - Sign-off frozen (base layers, pins, outline, TopVia1 to TopMetal2); ``make compare-masks`` on the GDS.
    * - E8
      - In capture, the register's state reaches read_data[12] through the read path, so the plan's claim that

@@ -558,13 +558,14 @@ The following was not checked or rests on an estimate.
 - Power rests on the activity of two testbench runs: the sustained workload with every beam port ready (func)
   and a run that shifts random scan data (shift). The drop is a static analysis with ideal supplies at the
   taps. Current density was not judged.
-- Sign-off runs the kit's main DRC deck. The extra rules were run once, on the layout of release 1.0, and found
-  nothing (runs/drc_extra_rules.rst). They were not run on the layout of 1.1, whose decoupling and spare cells
-  are new. Density was not checked, and the GDS holds no metal density fill.
-- Release 1.1 is not signed off. Its sign-off is open on the mutant bar alone (24 of 30 caught against 26), as
+- Sign-off runs the kit's main DRC deck. The extra rules were run on the layouts of release 1.0 and release 1.2
+  and found nothing (runs/drc_extra_rules.rst). They were not run on the layout of 1.1, whose base layers 1.2
+  keeps. Density was not checked, and the GDS holds no metal density fill.
+- Release 1.2 is not signed off. Its sign-off is open on the mutant bar alone (24 of 30 caught against 26), as
   signoff/pending records. The layout checks all pass.
 - The scan shift through all 16 chains, the memory test and the four-state simulation ran on the hand-off
-  netlist in the release run of ``make signoff`` and passed (runs/release_1.1.rst).
+  netlist in the release run of ``make signoff`` and passed (runs/release_1.2.rst). No test pattern generator
+  was run, so the coverage of manufacturing faults, and the loss from the new register of 1.2, is not known.
 
 Metal changes
 -------------
@@ -601,7 +602,7 @@ pins and outline against the 1.1 layout, and ``make compare-masks`` compares the
    * - Cells added, removed, resized, moved
      - 0, 0, 0, 0
    * - Nets routed again
-     - 27 whose pins changed, with every other net held
+     - 29: the 27 whose pins changed and two neighbours (_02917_, net4612) that the router moved although held
    * - Spare cells used
      - 10 of 308: 7 in group 0 (beside the configuration registers), 3 in group 13
    * - Ports, pins, outline, abstract

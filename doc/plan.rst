@@ -546,13 +546,15 @@ The patch report (patch.txt beside the patch log) lists each net with its pin co
 Layers
 ~~~~~~
 
-The router routes the 27 nets whose pins changed, from an incremental global route, with every other net held, so
-that only their wires change. TopMetal1, TopMetal2, their vias and the power grid stay those of the base, and the
+The router routes the 27 nets whose pins changed, from an incremental global route, with every other net held
+(dont_touch). It still moved the wires of two neighbouring nets, _02917_ and net4612, whose pins are unchanged, so
+29 nets have new wires. TopMetal1, TopMetal2, their vias and the power grid stay those of the base, and the
 sign-off's frozen check holds them. The new wires use Metal1 to Metal5 and Via1 to Via4. Attempts to keep them
-below Metal4 failed. A global route held to Metal2 and Metal3, whose guides stayed there, still gave detailed
-wires on Metal4 and Metal5. The detailed router with its top layer lowered routes every net with wire above it
-anew (12,279 nets) and then finds no access to the upper-layer pins. Blockages on Metal4 and Metal5 over the
-patched area left thousands of violations. Release 1.2 therefore changes nine masks, Metal1 to Metal5 and Via1 to
+below Metal4 failed. With the global routing capacity of Metal5 and TopMetal1 cut, or the global route held to
+Metal2 and Metal3 (its guides stayed there) or to Metal2 to Metal4, and with the patch nets routed first without
+timing, the detailed router still put wires on Metal4 and Metal5. With its top layer lowered it routes every net
+with wire above it anew (12,279 nets) and then finds no access to the upper-layer pins. Blockages on Metal4 and
+Metal5 over the patched area left thousands of violations. Release 1.2 therefore changes nine masks, Metal1 to Metal5 and Via1 to
 Via4.
 
 Timing

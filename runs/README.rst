@@ -157,6 +157,28 @@ corner, hold at the fast corner, all three modes). Their decisions are recorded 
      - make signoff from a clean checkout: both configurations SIGNOFF OPEN, 29 passed, mutants alone open (24 of
        30); with --release both SIGNOFF FAIL on mutants alone; every project script passes; runs/release_1.1.rst
 
+   * - R13
+     - cfc9244 to 1a24fea
+     - metal patch
+     - +0.374
+     - +0.066
+     - not read
+     - 0
+     - the 1.2 patch on the base rebuilt from 4fe9b42 (DEF checksum equal to 1.1's), routed seven ways: plain;
+       Metal5 and TopMetal1 capacity cut; global route held to Metal2-Metal3 or Metal2-Metal4; patch nets first
+       without timing; top layer lowered (stopped, no pin access); blockages over the patch (thousands of
+       violations); every other net held, adopted. All that routed used Metal4 and Metal5; doc/plan.rst, Layers
+
+   * - R14
+     - 1a24fea
+     - release 1.2
+     - +0.374
+     - +0.066
+     - not read
+     - 0
+     - make signoff from a clean checkout: both configurations SIGNOFF OPEN, mutants alone open (24 of 30); with
+       --release both SIGNOFF FAIL on mutants alone; every project script passes; runs/release_1.2.rst
+
 Overflow counts global-route edges short of real tracks; against the kit's adjusted capacity the global route
 ends about 1,700 tracks over in R1, beside weight_mem1, and 77 in R2, and detailed routing ends clean.
 
@@ -201,3 +223,8 @@ mutants.rst.
      - 24 of 30
      - 19 of 20
      - OPEN, the same draw and survivors as M1
+   * - M6
+     - default, seed 1 and seed 2, RTL and testbench of release 1.2
+     - 24, 26 and 26 of 30
+     - 19, 18 and 18 of 20
+     - OPEN, PASS, PASS, the same draws and survivors as M1 to M3 (mutants.rst, Release 1.2 RTL)

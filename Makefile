@@ -656,7 +656,7 @@ include tools/equivalence.mk
 # from that release's own commit in a tree of its own, so that later changes to the RTL, the flow or the
 # constraints cannot reach it. The base must equal the layout that the release 1.1 sign-off read: the checksum
 # of its DEF is that run's.
-.PHONY: base layout-1.2
+.PHONY: base test-base layout-1.2
 BASE_COMMIT = 4fe9b426d24d9beb2eba8ec3064bae7e2743fa50
 BASE_DEF_SHA256 = 2aba2c9e129575ae56c3a2ac645a45164ae7701eb6e029e667ab9f16039bafd7
 BASE_NUM_CORES = 8
@@ -677,6 +677,13 @@ base: $(BASE_DIR)/commit
 	@sum=$$(sha256sum $(BASE_RESULTS)/6_final.def | cut -d' ' -f1); \
 	if [ "$$sum" = $(BASE_DEF_SHA256) ]; then echo "BASE PASS: the DEF of the base is release 1.1's ($$sum)"; \
 	else echo "BASE FAIL: the DEF of the base reads $$sum, release 1.1's read $(BASE_DEF_SHA256)"; exit 1; fi
+
+# the check of the base must fail against another checksum
+test-base:
+	@mkdir -p $(BUILD)/tests
+	! $(MAKE) --no-print-directory base BASE_DEF_SHA256=$(shell printf '%064d' 0) > $(BUILD)/tests/base_checksum.log 2>&1
+	grep '^BASE FAIL: the DEF of the base reads $(BASE_DEF_SHA256), release 1.1.s read 0\{64\}$$' $(BUILD)/tests/base_checksum.log
+	@echo "test-base PASS: the base check fails against another checksum"
 
 # the patch on the base's final database, then the flow's final report and GDS in a variant of their own
 METAL_REPORTS = $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/$(METAL_VARIANT)

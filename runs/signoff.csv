@@ -11,15 +11,15 @@ bfn,core_area_um2,3.25476e+06
 bfn,die_area_um2,3.33802e+06
 bfn,excepted_endpoints,222
 bfn,exceptions,17
-bfn,hold_slack_ns,0.066018
+bfn,hold_slack_ns,0.066052
 bfn,max_delays_ns,27.518
 bfn,multicycles,7
 bfn,period_ns,7.518
-bfn,power_mw,105.968
-bfn,setup_slack_ns,0.374294
-bfn,synth_cells,32714
-bfn,timed_endpoints,68269
-bfn,wire_length_um,3.31226e+06
+bfn,power_mw,105.969
+bfn,setup_slack_ns,0.373538
+bfn,synth_cells,32789
+bfn,timed_endpoints,68274
+bfn,wire_length_um,3.31376e+06
 bfn-shift,bench_latency_cycles,1568
 bfn-shift,bench_power_end_ns,129253
 bfn-shift,bench_power_start_ns,75357
@@ -32,12 +32,12 @@ bfn-shift,core_area_um2,3.25476e+06
 bfn-shift,die_area_um2,3.33802e+06
 bfn-shift,excepted_endpoints,222
 bfn-shift,exceptions,17
-bfn-shift,hold_slack_ns,0.066018
+bfn-shift,hold_slack_ns,0.066052
 bfn-shift,max_delays_ns,27.518
 bfn-shift,multicycles,7
 bfn-shift,period_ns,10
-bfn-shift,power_mw,27.2106
-bfn-shift,setup_slack_ns,0.374294
-bfn-shift,synth_cells,32714
-bfn-shift,timed_endpoints,68269
-bfn-shift,wire_length_um,3.31226e+06
+bfn-shift,power_mw,27.2125
+bfn-shift,setup_slack_ns,0.373538
+bfn-shift,synth_cells,32789
+bfn-shift,timed_endpoints,68274
+bfn-shift,wire_length_um,3.31376e+06

@@ -661,8 +661,8 @@ path while the access registers hold a STATUS read, so test patterns must treat 
 Sign-off figures
 ----------------
 
-The figures below come from the release run of release 1.1 (runs/release_1.1.rst): ``make signoff`` on a clean
-checkout of commit 4fe9b42, with the whole sign-off runs of signoff/bfn.toml and signoff/bfn_shift.toml and the
+The figures below come from the release run of release 1.2 (runs/release_1.2.rst): ``make signoff`` on a clean
+checkout of commit 1a24fea, with the whole sign-off runs of signoff/bfn.toml and signoff/bfn_shift.toml and the
 project's scripts on that layout. Figures marked derived are computed from the figures of the same run, at the
 1.2 V supply.
 
@@ -675,34 +675,34 @@ project's scripts on that layout. Figures marked derived are computed from the f
      - Run
    * - Setup slack, slow corner
      - +0.374 ns func, +1.96 ns shift, +1.96 ns capture
-     - release 1.1
+     - release 1.2
    * - Hold slack, fast corner
      - +0.132 ns func, +0.066 ns shift and capture
-     - release 1.1
+     - release 1.2
    * - Clock skew (``make skew``)
      - 0.26 ns clk, at most 0.22 ns in each group
-     - release 1.1
+     - release 1.2
    * - Hold buffers (``make hold-buffers``)
      - 2.76% of cell area
-     - release 1.1
+     - release 1.2
    * - Power, func (workload)
      - 106.0 mW
-     - release 1.1
+     - release 1.2
    * - Power, shift (random scan data)
      - 27.2 mW
-     - release 1.1
+     - release 1.2
    * - Current of one rail (derived)
      - 88.3 mA func, 22.7 mA shift
-     - release 1.1
+     - release 1.2
    * - Static drop inside the block, larger rail
      - 8.37 mV (0.70%) func, 2.29 mV (0.19%) shift
-     - release 1.1
+     - release 1.2
    * - Share left for the chip's grid at each tap (derived)
      - 10.8 mV (0.90%) func, 16.9 mV (1.41%) shift, at the powers above
-     - release 1.1
+     - release 1.2
    * - Timing views against flat timing (``make compare-views``)
      - every arc within 4 ps, tolerance 25 ps
-     - release 1.1
+     - release 1.2
    * - Decoupling (``make decap-report``)
      - 2.84 nF, 95.7% of the filled area
-     - release 1.1
+     - release 1.2

@@ -30,26 +30,17 @@ module bank_port #(
 
   output logic [31:0]     read_data,
 
-  input  logic            bist_enable,
-  input  logic            bist_port_b,
-  input  logic            bist_read,
-  input  logic            bist_write,
-  input  logic [7:0]      bist_address,
-  input  logic            bist_write_ones,
   input  logic            bist_clear,
   input  logic            bist_check,
   input  logic            bist_check_port_b,
   input  logic            bist_expected_ones,
   output logic            bist_fail,
 
-  output logic            macro_bist_enable,
   output logic            macro_a_enable,
-  output logic            macro_a_write,
   output logic            macro_a_read,
   output logic [7:0]      macro_a_address,
   output logic            macro_b_enable,
   output logic            macro_b_write,
-  output logic            macro_b_read,
   output logic [7:0]      macro_b_address,
   output logic [31:0]     macro_write_data,
   input  logic [31:0]     macro_a_read_data,
@@ -67,82 +58,55 @@ module bank_port #(
   assign engine_write_hit = engine_write_valid && (engine_write_buffer == BUFFER) && engine_write_enable[BANK];
   assign fill_hit = fill_valid && (fill_buffer == BUFFER) && (fill_bank == BANK);
 
-  // port A: transform and drain reads, memory test on the port A pass
+  // port A: transform and drain reads
+  // The read strobe of port A and the write strobe of port B now equal the
+  // enables, but each macro pin keeps its own register as before. Without them
+  // the scan groups come out 2.2% apart.
   logic       a_enable_next;
-  logic       a_write_next;
   logic [7:0] a_address_next;
 
-  always_comb begin
-    if (bist_enable) begin
-      a_enable_next = !bist_port_b && (bist_read || bist_write);
-      a_write_next = !bist_port_b && bist_write;
-      a_address_next = bist_address;
-    end else begin
-      a_enable_next = engine_read_hit || drain_read_hit;
-      a_write_next = 1'b0;
-      a_address_next = engine_read_hit ? engine_read_address[BANK] : drain_read_address;
-    end
-  end
+  assign a_enable_next = engine_read_hit || drain_read_hit;
+  assign a_address_next = engine_read_hit ? engine_read_address[BANK] : drain_read_address;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      macro_bist_enable <= 1'b0;
       macro_a_enable <= 1'b0;
-      macro_a_write <= 1'b0;
       macro_a_read <= 1'b0;
       macro_a_address <= '0;
     end else begin
-      macro_bist_enable <= bist_enable;
       macro_a_enable <= a_enable_next;
-      macro_a_write <= a_write_next;
-      macro_a_read <= a_enable_next && !a_write_next;
+      macro_a_read <= a_enable_next;
       if (a_enable_next) begin
         macro_a_address <= a_address_next;
       end
     end
   end
 
-  // port B: fill and transform write-back, memory test on the port B pass
+  // port B: fill and transform write-back
   logic        b_enable_next;
-  logic        b_write_next;
   logic [7:0]  b_address_next;
   logic [31:0] write_data_next;
-  logic        write_data_load;
 
-  always_comb begin
-    if (bist_enable) begin
-      b_enable_next = bist_port_b && (bist_read || bist_write);
-      b_write_next = bist_port_b && bist_write;
-      b_address_next = bist_address;
-      write_data_next = {32{bist_write_ones}};
-      write_data_load = bist_write;
-    end else begin
-      b_enable_next = engine_write_hit || fill_hit;
-      b_write_next = engine_write_hit || fill_hit;
-      b_address_next = engine_write_hit ? engine_write_address[BANK] : fill_address;
-      write_data_next = engine_write_hit ? engine_write_data[BANK] : fill_data;
-      write_data_load = engine_write_hit || fill_hit;
-    end
-  end
+  assign b_enable_next = engine_write_hit || fill_hit;
+  assign b_address_next = engine_write_hit ? engine_write_address[BANK] : fill_address;
+  assign write_data_next = engine_write_hit ? engine_write_data[BANK] : fill_data;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       macro_b_enable <= 1'b0;
       macro_b_write <= 1'b0;
-      macro_b_read <= 1'b0;
     end else begin
       macro_b_enable <= b_enable_next;
-      macro_b_write <= b_write_next;
-      macro_b_read <= b_enable_next && !b_write_next;
+      macro_b_write <= b_enable_next;
     end
   end
 
-  // port B address and write data load on a write or a test access alone
+  // port B address and write data load on a write alone
   logic write_clock;
 
   clock_gate u_write_gate (
     .clock       (clock),
-    .enable      (write_data_load || b_enable_next),
+    .enable      (b_enable_next),
     .test_enable (test_enable),
     .gated_clock (write_clock)
   );

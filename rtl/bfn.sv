@@ -33,8 +33,8 @@ module bfn #(
   output logic [15:0]  scan_out
 );
 
-  // Scan chain group of every unit. The split gives the four groups 1,609 to
-  // 1,622 registers each at synthesis with two butterfly units, and the APB
+  // Scan chain group of every unit. The split gives the four groups 1,612 to
+  // 1,638 registers each at synthesis with two butterfly units, and the APB
   // bridge's registers join group 3 through their own multiplexer.
   localparam logic [1:0] CONFIG_GROUP = 2'd0;
   localparam logic [1:0] BUFFER_CTRL_GROUP = 2'd1;
@@ -44,6 +44,7 @@ module bfn #(
   localparam logic [1:0] WEIGHT_GROUP = 2'd2;
   localparam logic [1:0] CORE_RESET_GROUP = 2'd3;
   localparam logic [1:0] MBIST_GROUP = 2'd3;
+  localparam logic [1:0] TEST_BUS_GROUP = 2'd3;
   localparam logic [1:0][1:0] BUTTERFLY_GROUP = {2'd2, 2'd3};
   localparam logic [11:0][1:0] BANK_GROUP = {
     2'd3, 2'd3, 2'd3, 2'd3,
@@ -276,6 +277,69 @@ module bfn #(
     end
   end
 
+  // Each macro column takes a registered copy of the test bus, which drives the
+  // test pins of its macros alone. That copy is the one stage between the
+  // controller and the macros, which the three-cycle read latency above counts on.
+  typedef struct packed {
+    logic       enable;
+    logic       a_access;
+    logic       b_access;
+    logic       write;
+    logic       read;
+    logic [7:0] address;
+    logic       write_ones;
+  } test_bus_t;
+
+  test_bus_t test_request;
+  test_bus_t west_test;
+  test_bus_t east_test;
+
+  assign test_request = '{
+    enable:     bist_enable,
+    a_access:   !bist_port_b && (bist_read || bist_write),
+    b_access:   bist_port_b && (bist_read || bist_write),
+    write:      bist_write,
+    read:       bist_read,
+    address:    bist_address,
+    write_ones: bist_write_ones
+  };
+
+  always_ff @(posedge core_clock[TEST_BUS_GROUP] or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      west_test <= '0;
+      east_test <= '0;
+    end else begin
+      west_test <= test_request;
+      east_test <= test_request;
+    end
+  end
+
+  // weight macros: single port, tested on the port A pass
+  logic       weight_test_enable;
+  logic       weight_test_access;
+  logic       weight_test_write;
+  logic       weight_test_read;
+  logic [7:0] weight_test_address;
+  logic       weight_test_write_ones;
+
+  always_ff @(posedge core_clock[WEIGHT_GROUP] or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      weight_test_enable <= 1'b0;
+      weight_test_access <= 1'b0;
+      weight_test_write <= 1'b0;
+      weight_test_read <= 1'b0;
+      weight_test_address <= '0;
+      weight_test_write_ones <= 1'b0;
+    end else begin
+      weight_test_enable <= test_request.enable;
+      weight_test_access <= test_request.a_access;
+      weight_test_write <= test_request.write;
+      weight_test_read <= test_request.read;
+      weight_test_address <= test_request.address;
+      weight_test_write_ones <= test_request.write_ones;
+    end
+  end
+
   // element receiver and weighting
   logic        sample_valid;
   logic [23:0] sample_data;
@@ -316,7 +380,6 @@ module bfn #(
   logic [7:0]       fill_address;
   logic [31:0]      fill_data;
   logic             fill_last;
-  logic             weight_macro_bist_enable;
   logic [1:0]       weight_macro_enable;
   logic [1:0]       weight_macro_write;
   logic [1:0]       weight_macro_read;
@@ -349,17 +412,11 @@ module bfn #(
     .fill_last          (fill_last),
     .busy               (weight_busy),
     .bist_enable        (bist_enable),
-    .bist_port_b        (bist_port_b),
-    .bist_read          (bist_read),
-    .bist_write         (bist_write),
-    .bist_address       (bist_address),
-    .bist_write_ones    (bist_write_ones),
     .bist_clear         (bist_clear),
     .bist_check         (bist_check_pipe[1]),
     .bist_check_port_b  (bist_port_b_pipe[1]),
     .bist_expected_ones (bist_expected_pipe[1]),
     .bist_fail          (bist_fail[1:0]),
-    .macro_bist_enable  (weight_macro_bist_enable),
     .macro_enable       (weight_macro_enable),
     .macro_write        (weight_macro_write),
     .macro_read         (weight_macro_read),
@@ -369,27 +426,37 @@ module bfn #(
   );
 
   sram_1p weight_mem0 (
-    .clock          (core_clock[WEIGHT_GROUP]),
-    .disable_access (test_mode),
-    .bist_enable    (weight_macro_bist_enable),
-    .enable         (weight_macro_enable[0]),
-    .write          (weight_macro_write[0]),
-    .read           (weight_macro_read[0]),
-    .address        (weight_macro_address[0]),
-    .write_data     (weight_macro_write_data),
-    .read_data      (weight_macro_read_data[0])
+    .clock           (core_clock[WEIGHT_GROUP]),
+    .disable_access  (test_mode),
+    .enable          (weight_macro_enable[0]),
+    .write           (weight_macro_write[0]),
+    .read            (weight_macro_read[0]),
+    .address         (weight_macro_address[0]),
+    .write_data      (weight_macro_write_data),
+    .read_data       (weight_macro_read_data[0]),
+    .bist_enable     (weight_test_enable),
+    .bist_access     (weight_test_access),
+    .bist_write      (weight_test_write),
+    .bist_read       (weight_test_read),
+    .bist_address    (weight_test_address),
+    .bist_write_ones (weight_test_write_ones)
   );
 
   sram_1p weight_mem1 (
-    .clock          (core_clock[WEIGHT_GROUP]),
-    .disable_access (test_mode),
-    .bist_enable    (weight_macro_bist_enable),
-    .enable         (weight_macro_enable[1]),
-    .write          (weight_macro_write[1]),
-    .read           (weight_macro_read[1]),
-    .address        (weight_macro_address[1]),
-    .write_data     (weight_macro_write_data),
-    .read_data      (weight_macro_read_data[1])
+    .clock           (core_clock[WEIGHT_GROUP]),
+    .disable_access  (test_mode),
+    .enable          (weight_macro_enable[1]),
+    .write           (weight_macro_write[1]),
+    .read            (weight_macro_read[1]),
+    .address         (weight_macro_address[1]),
+    .write_data      (weight_macro_write_data),
+    .read_data       (weight_macro_read_data[1]),
+    .bist_enable     (weight_test_enable),
+    .bist_access     (weight_test_access),
+    .bist_write      (weight_test_write),
+    .bist_read       (weight_test_read),
+    .bist_address    (weight_test_address),
+    .bist_write_ones (weight_test_write_ones)
   );
 
   // frame schedule
@@ -533,14 +600,11 @@ module bfn #(
   assign datapath_idle = !weight_busy && !engine_busy && !drain_busy;
 
   // bank ports and frame buffers
-  logic [11:0]       bank_macro_bist_enable;
   logic [11:0]       bank_macro_a_enable;
-  logic [11:0]       bank_macro_a_write;
   logic [11:0]       bank_macro_a_read;
   logic [11:0][7:0]  bank_macro_a_address;
   logic [11:0]       bank_macro_b_enable;
   logic [11:0]       bank_macro_b_write;
-  logic [11:0]       bank_macro_b_read;
   logic [11:0][7:0]  bank_macro_b_address;
   logic [11:0][31:0] bank_macro_write_data;
   logic [11:0][31:0] bank_macro_a_read_data;
@@ -573,25 +637,16 @@ module bfn #(
       .engine_write_address (engine_write_address),
       .engine_write_data    (engine_write_data),
       .read_data            (bank_read_data[i]),
-      .bist_enable          (bist_enable),
-      .bist_port_b          (bist_port_b),
-      .bist_read            (bist_read),
-      .bist_write           (bist_write),
-      .bist_address         (bist_address),
-      .bist_write_ones      (bist_write_ones),
       .bist_clear           (bist_clear),
       .bist_check           (bist_check_pipe[1]),
       .bist_check_port_b    (bist_port_b_pipe[1]),
       .bist_expected_ones   (bist_expected_pipe[1]),
       .bist_fail            (bist_fail[2 + i]),
-      .macro_bist_enable    (bank_macro_bist_enable[i]),
       .macro_a_enable       (bank_macro_a_enable[i]),
-      .macro_a_write        (bank_macro_a_write[i]),
       .macro_a_read         (bank_macro_a_read[i]),
       .macro_a_address      (bank_macro_a_address[i]),
       .macro_b_enable       (bank_macro_b_enable[i]),
       .macro_b_write        (bank_macro_b_write[i]),
-      .macro_b_read         (bank_macro_b_read[i]),
       .macro_b_address      (bank_macro_b_address[i]),
       .macro_write_data     (bank_macro_write_data[i]),
       .macro_a_read_data    (bank_macro_a_read_data[i]),
@@ -600,207 +655,255 @@ module bfn #(
   end
 
   sram_2p buffer0_bank0 (
-    .clock          (core_clock[BANK_GROUP[0]]),
-    .disable_access (test_mode),
-    .bist_enable    (bank_macro_bist_enable[0]),
-    .a_enable       (bank_macro_a_enable[0]),
-    .a_write        (bank_macro_a_write[0]),
-    .a_read         (bank_macro_a_read[0]),
-    .a_address      (bank_macro_a_address[0]),
-    .b_enable       (bank_macro_b_enable[0]),
-    .b_write        (bank_macro_b_write[0]),
-    .b_read         (bank_macro_b_read[0]),
-    .b_address      (bank_macro_b_address[0]),
-    .write_data     (bank_macro_write_data[0]),
-    .a_read_data    (bank_macro_a_read_data[0]),
-    .b_read_data    (bank_macro_b_read_data[0])
+    .clock           (core_clock[BANK_GROUP[0]]),
+    .disable_access  (test_mode),
+    .a_enable        (bank_macro_a_enable[0]),
+    .a_read          (bank_macro_a_read[0]),
+    .a_address       (bank_macro_a_address[0]),
+    .b_enable        (bank_macro_b_enable[0]),
+    .b_write         (bank_macro_b_write[0]),
+    .b_address       (bank_macro_b_address[0]),
+    .write_data      (bank_macro_write_data[0]),
+    .a_read_data     (bank_macro_a_read_data[0]),
+    .b_read_data     (bank_macro_b_read_data[0]),
+    .bist_enable     (west_test.enable),
+    .bist_a_access   (west_test.a_access),
+    .bist_b_access   (west_test.b_access),
+    .bist_write      (west_test.write),
+    .bist_read       (west_test.read),
+    .bist_address    (west_test.address),
+    .bist_write_ones (west_test.write_ones)
   );
 
   sram_2p buffer0_bank1 (
-    .clock          (core_clock[BANK_GROUP[1]]),
-    .disable_access (test_mode),
-    .bist_enable    (bank_macro_bist_enable[1]),
-    .a_enable       (bank_macro_a_enable[1]),
-    .a_write        (bank_macro_a_write[1]),
-    .a_read         (bank_macro_a_read[1]),
-    .a_address      (bank_macro_a_address[1]),
-    .b_enable       (bank_macro_b_enable[1]),
-    .b_write        (bank_macro_b_write[1]),
-    .b_read         (bank_macro_b_read[1]),
-    .b_address      (bank_macro_b_address[1]),
-    .write_data     (bank_macro_write_data[1]),
-    .a_read_data    (bank_macro_a_read_data[1]),
-    .b_read_data    (bank_macro_b_read_data[1])
+    .clock           (core_clock[BANK_GROUP[1]]),
+    .disable_access  (test_mode),
+    .a_enable        (bank_macro_a_enable[1]),
+    .a_read          (bank_macro_a_read[1]),
+    .a_address       (bank_macro_a_address[1]),
+    .b_enable        (bank_macro_b_enable[1]),
+    .b_write         (bank_macro_b_write[1]),
+    .b_address       (bank_macro_b_address[1]),
+    .write_data      (bank_macro_write_data[1]),
+    .a_read_data     (bank_macro_a_read_data[1]),
+    .b_read_data     (bank_macro_b_read_data[1]),
+    .bist_enable     (west_test.enable),
+    .bist_a_access   (west_test.a_access),
+    .bist_b_access   (west_test.b_access),
+    .bist_write      (west_test.write),
+    .bist_read       (west_test.read),
+    .bist_address    (west_test.address),
+    .bist_write_ones (west_test.write_ones)
   );
 
   sram_2p buffer0_bank2 (
-    .clock          (core_clock[BANK_GROUP[2]]),
-    .disable_access (test_mode),
-    .bist_enable    (bank_macro_bist_enable[2]),
-    .a_enable       (bank_macro_a_enable[2]),
-    .a_write        (bank_macro_a_write[2]),
-    .a_read         (bank_macro_a_read[2]),
-    .a_address      (bank_macro_a_address[2]),
-    .b_enable       (bank_macro_b_enable[2]),
-    .b_write        (bank_macro_b_write[2]),
-    .b_read         (bank_macro_b_read[2]),
-    .b_address      (bank_macro_b_address[2]),
-    .write_data     (bank_macro_write_data[2]),
-    .a_read_data    (bank_macro_a_read_data[2]),
-    .b_read_data    (bank_macro_b_read_data[2])
+    .clock           (core_clock[BANK_GROUP[2]]),
+    .disable_access  (test_mode),
+    .a_enable        (bank_macro_a_enable[2]),
+    .a_read          (bank_macro_a_read[2]),
+    .a_address       (bank_macro_a_address[2]),
+    .b_enable        (bank_macro_b_enable[2]),
+    .b_write         (bank_macro_b_write[2]),
+    .b_address       (bank_macro_b_address[2]),
+    .write_data      (bank_macro_write_data[2]),
+    .a_read_data     (bank_macro_a_read_data[2]),
+    .b_read_data     (bank_macro_b_read_data[2]),
+    .bist_enable     (east_test.enable),
+    .bist_a_access   (east_test.a_access),
+    .bist_b_access   (east_test.b_access),
+    .bist_write      (east_test.write),
+    .bist_read       (east_test.read),
+    .bist_address    (east_test.address),
+    .bist_write_ones (east_test.write_ones)
   );
 
   sram_2p buffer0_bank3 (
-    .clock          (core_clock[BANK_GROUP[3]]),
-    .disable_access (test_mode),
-    .bist_enable    (bank_macro_bist_enable[3]),
-    .a_enable       (bank_macro_a_enable[3]),
-    .a_write        (bank_macro_a_write[3]),
-    .a_read         (bank_macro_a_read[3]),
-    .a_address      (bank_macro_a_address[3]),
-    .b_enable       (bank_macro_b_enable[3]),
-    .b_write        (bank_macro_b_write[3]),
-    .b_read         (bank_macro_b_read[3]),
-    .b_address      (bank_macro_b_address[3]),
-    .write_data     (bank_macro_write_data[3]),
-    .a_read_data    (bank_macro_a_read_data[3]),
-    .b_read_data    (bank_macro_b_read_data[3])
+    .clock           (core_clock[BANK_GROUP[3]]),
+    .disable_access  (test_mode),
+    .a_enable        (bank_macro_a_enable[3]),
+    .a_read          (bank_macro_a_read[3]),
+    .a_address       (bank_macro_a_address[3]),
+    .b_enable        (bank_macro_b_enable[3]),
+    .b_write         (bank_macro_b_write[3]),
+    .b_address       (bank_macro_b_address[3]),
+    .write_data      (bank_macro_write_data[3]),
+    .a_read_data     (bank_macro_a_read_data[3]),
+    .b_read_data     (bank_macro_b_read_data[3]),
+    .bist_enable     (east_test.enable),
+    .bist_a_access   (east_test.a_access),
+    .bist_b_access   (east_test.b_access),
+    .bist_write      (east_test.write),
+    .bist_read       (east_test.read),
+    .bist_address    (east_test.address),
+    .bist_write_ones (east_test.write_ones)
   );
 
   sram_2p buffer1_bank0 (
-    .clock          (core_clock[BANK_GROUP[4]]),
-    .disable_access (test_mode),
-    .bist_enable    (bank_macro_bist_enable[4]),
-    .a_enable       (bank_macro_a_enable[4]),
-    .a_write        (bank_macro_a_write[4]),
-    .a_read         (bank_macro_a_read[4]),
-    .a_address      (bank_macro_a_address[4]),
-    .b_enable       (bank_macro_b_enable[4]),
-    .b_write        (bank_macro_b_write[4]),
-    .b_read         (bank_macro_b_read[4]),
-    .b_address      (bank_macro_b_address[4]),
-    .write_data     (bank_macro_write_data[4]),
-    .a_read_data    (bank_macro_a_read_data[4]),
-    .b_read_data    (bank_macro_b_read_data[4])
+    .clock           (core_clock[BANK_GROUP[4]]),
+    .disable_access  (test_mode),
+    .a_enable        (bank_macro_a_enable[4]),
+    .a_read          (bank_macro_a_read[4]),
+    .a_address       (bank_macro_a_address[4]),
+    .b_enable        (bank_macro_b_enable[4]),
+    .b_write         (bank_macro_b_write[4]),
+    .b_address       (bank_macro_b_address[4]),
+    .write_data      (bank_macro_write_data[4]),
+    .a_read_data     (bank_macro_a_read_data[4]),
+    .b_read_data     (bank_macro_b_read_data[4]),
+    .bist_enable     (west_test.enable),
+    .bist_a_access   (west_test.a_access),
+    .bist_b_access   (west_test.b_access),
+    .bist_write      (west_test.write),
+    .bist_read       (west_test.read),
+    .bist_address    (west_test.address),
+    .bist_write_ones (west_test.write_ones)
   );
 
   sram_2p buffer1_bank1 (
-    .clock          (core_clock[BANK_GROUP[5]]),
-    .disable_access (test_mode),
-    .bist_enable    (bank_macro_bist_enable[5]),
-    .a_enable       (bank_macro_a_enable[5]),
-    .a_write        (bank_macro_a_write[5]),
-    .a_read         (bank_macro_a_read[5]),
-    .a_address      (bank_macro_a_address[5]),
-    .b_enable       (bank_macro_b_enable[5]),
-    .b_write        (bank_macro_b_write[5]),
-    .b_read         (bank_macro_b_read[5]),
-    .b_address      (bank_macro_b_address[5]),
-    .write_data     (bank_macro_write_data[5]),
-    .a_read_data    (bank_macro_a_read_data[5]),
-    .b_read_data    (bank_macro_b_read_data[5])
+    .clock           (core_clock[BANK_GROUP[5]]),
+    .disable_access  (test_mode),
+    .a_enable        (bank_macro_a_enable[5]),
+    .a_read          (bank_macro_a_read[5]),
+    .a_address       (bank_macro_a_address[5]),
+    .b_enable        (bank_macro_b_enable[5]),
+    .b_write         (bank_macro_b_write[5]),
+    .b_address       (bank_macro_b_address[5]),
+    .write_data      (bank_macro_write_data[5]),
+    .a_read_data     (bank_macro_a_read_data[5]),
+    .b_read_data     (bank_macro_b_read_data[5]),
+    .bist_enable     (west_test.enable),
+    .bist_a_access   (west_test.a_access),
+    .bist_b_access   (west_test.b_access),
+    .bist_write      (west_test.write),
+    .bist_read       (west_test.read),
+    .bist_address    (west_test.address),
+    .bist_write_ones (west_test.write_ones)
   );
 
   sram_2p buffer1_bank2 (
-    .clock          (core_clock[BANK_GROUP[6]]),
-    .disable_access (test_mode),
-    .bist_enable    (bank_macro_bist_enable[6]),
-    .a_enable       (bank_macro_a_enable[6]),
-    .a_write        (bank_macro_a_write[6]),
-    .a_read         (bank_macro_a_read[6]),
-    .a_address      (bank_macro_a_address[6]),
-    .b_enable       (bank_macro_b_enable[6]),
-    .b_write        (bank_macro_b_write[6]),
-    .b_read         (bank_macro_b_read[6]),
-    .b_address      (bank_macro_b_address[6]),
-    .write_data     (bank_macro_write_data[6]),
-    .a_read_data    (bank_macro_a_read_data[6]),
-    .b_read_data    (bank_macro_b_read_data[6])
+    .clock           (core_clock[BANK_GROUP[6]]),
+    .disable_access  (test_mode),
+    .a_enable        (bank_macro_a_enable[6]),
+    .a_read          (bank_macro_a_read[6]),
+    .a_address       (bank_macro_a_address[6]),
+    .b_enable        (bank_macro_b_enable[6]),
+    .b_write         (bank_macro_b_write[6]),
+    .b_address       (bank_macro_b_address[6]),
+    .write_data      (bank_macro_write_data[6]),
+    .a_read_data     (bank_macro_a_read_data[6]),
+    .b_read_data     (bank_macro_b_read_data[6]),
+    .bist_enable     (east_test.enable),
+    .bist_a_access   (east_test.a_access),
+    .bist_b_access   (east_test.b_access),
+    .bist_write      (east_test.write),
+    .bist_read       (east_test.read),
+    .bist_address    (east_test.address),
+    .bist_write_ones (east_test.write_ones)
   );
 
   sram_2p buffer1_bank3 (
-    .clock          (core_clock[BANK_GROUP[7]]),
-    .disable_access (test_mode),
-    .bist_enable    (bank_macro_bist_enable[7]),
-    .a_enable       (bank_macro_a_enable[7]),
-    .a_write        (bank_macro_a_write[7]),
-    .a_read         (bank_macro_a_read[7]),
-    .a_address      (bank_macro_a_address[7]),
-    .b_enable       (bank_macro_b_enable[7]),
-    .b_write        (bank_macro_b_write[7]),
-    .b_read         (bank_macro_b_read[7]),
-    .b_address      (bank_macro_b_address[7]),
-    .write_data     (bank_macro_write_data[7]),
-    .a_read_data    (bank_macro_a_read_data[7]),
-    .b_read_data    (bank_macro_b_read_data[7])
+    .clock           (core_clock[BANK_GROUP[7]]),
+    .disable_access  (test_mode),
+    .a_enable        (bank_macro_a_enable[7]),
+    .a_read          (bank_macro_a_read[7]),
+    .a_address       (bank_macro_a_address[7]),
+    .b_enable        (bank_macro_b_enable[7]),
+    .b_write         (bank_macro_b_write[7]),
+    .b_address       (bank_macro_b_address[7]),
+    .write_data      (bank_macro_write_data[7]),
+    .a_read_data     (bank_macro_a_read_data[7]),
+    .b_read_data     (bank_macro_b_read_data[7]),
+    .bist_enable     (east_test.enable),
+    .bist_a_access   (east_test.a_access),
+    .bist_b_access   (east_test.b_access),
+    .bist_write      (east_test.write),
+    .bist_read       (east_test.read),
+    .bist_address    (east_test.address),
+    .bist_write_ones (east_test.write_ones)
   );
 
   sram_2p buffer2_bank0 (
-    .clock          (core_clock[BANK_GROUP[8]]),
-    .disable_access (test_mode),
-    .bist_enable    (bank_macro_bist_enable[8]),
-    .a_enable       (bank_macro_a_enable[8]),
-    .a_write        (bank_macro_a_write[8]),
-    .a_read         (bank_macro_a_read[8]),
-    .a_address      (bank_macro_a_address[8]),
-    .b_enable       (bank_macro_b_enable[8]),
-    .b_write        (bank_macro_b_write[8]),
-    .b_read         (bank_macro_b_read[8]),
-    .b_address      (bank_macro_b_address[8]),
-    .write_data     (bank_macro_write_data[8]),
-    .a_read_data    (bank_macro_a_read_data[8]),
-    .b_read_data    (bank_macro_b_read_data[8])
+    .clock           (core_clock[BANK_GROUP[8]]),
+    .disable_access  (test_mode),
+    .a_enable        (bank_macro_a_enable[8]),
+    .a_read          (bank_macro_a_read[8]),
+    .a_address       (bank_macro_a_address[8]),
+    .b_enable        (bank_macro_b_enable[8]),
+    .b_write         (bank_macro_b_write[8]),
+    .b_address       (bank_macro_b_address[8]),
+    .write_data      (bank_macro_write_data[8]),
+    .a_read_data     (bank_macro_a_read_data[8]),
+    .b_read_data     (bank_macro_b_read_data[8]),
+    .bist_enable     (west_test.enable),
+    .bist_a_access   (west_test.a_access),
+    .bist_b_access   (west_test.b_access),
+    .bist_write      (west_test.write),
+    .bist_read       (west_test.read),
+    .bist_address    (west_test.address),
+    .bist_write_ones (west_test.write_ones)
   );
 
   sram_2p buffer2_bank1 (
-    .clock          (core_clock[BANK_GROUP[9]]),
-    .disable_access (test_mode),
-    .bist_enable    (bank_macro_bist_enable[9]),
-    .a_enable       (bank_macro_a_enable[9]),
-    .a_write        (bank_macro_a_write[9]),
-    .a_read         (bank_macro_a_read[9]),
-    .a_address      (bank_macro_a_address[9]),
-    .b_enable       (bank_macro_b_enable[9]),
-    .b_write        (bank_macro_b_write[9]),
-    .b_read         (bank_macro_b_read[9]),
-    .b_address      (bank_macro_b_address[9]),
-    .write_data     (bank_macro_write_data[9]),
-    .a_read_data    (bank_macro_a_read_data[9]),
-    .b_read_data    (bank_macro_b_read_data[9])
+    .clock           (core_clock[BANK_GROUP[9]]),
+    .disable_access  (test_mode),
+    .a_enable        (bank_macro_a_enable[9]),
+    .a_read          (bank_macro_a_read[9]),
+    .a_address       (bank_macro_a_address[9]),
+    .b_enable        (bank_macro_b_enable[9]),
+    .b_write         (bank_macro_b_write[9]),
+    .b_address       (bank_macro_b_address[9]),
+    .write_data      (bank_macro_write_data[9]),
+    .a_read_data     (bank_macro_a_read_data[9]),
+    .b_read_data     (bank_macro_b_read_data[9]),
+    .bist_enable     (west_test.enable),
+    .bist_a_access   (west_test.a_access),
+    .bist_b_access   (west_test.b_access),
+    .bist_write      (west_test.write),
+    .bist_read       (west_test.read),
+    .bist_address    (west_test.address),
+    .bist_write_ones (west_test.write_ones)
   );
 
   sram_2p buffer2_bank2 (
-    .clock          (core_clock[BANK_GROUP[10]]),
-    .disable_access (test_mode),
-    .bist_enable    (bank_macro_bist_enable[10]),
-    .a_enable       (bank_macro_a_enable[10]),
-    .a_write        (bank_macro_a_write[10]),
-    .a_read         (bank_macro_a_read[10]),
-    .a_address      (bank_macro_a_address[10]),
-    .b_enable       (bank_macro_b_enable[10]),
-    .b_write        (bank_macro_b_write[10]),
-    .b_read         (bank_macro_b_read[10]),
-    .b_address      (bank_macro_b_address[10]),
-    .write_data     (bank_macro_write_data[10]),
-    .a_read_data    (bank_macro_a_read_data[10]),
-    .b_read_data    (bank_macro_b_read_data[10])
+    .clock           (core_clock[BANK_GROUP[10]]),
+    .disable_access  (test_mode),
+    .a_enable        (bank_macro_a_enable[10]),
+    .a_read          (bank_macro_a_read[10]),
+    .a_address       (bank_macro_a_address[10]),
+    .b_enable        (bank_macro_b_enable[10]),
+    .b_write         (bank_macro_b_write[10]),
+    .b_address       (bank_macro_b_address[10]),
+    .write_data      (bank_macro_write_data[10]),
+    .a_read_data     (bank_macro_a_read_data[10]),
+    .b_read_data     (bank_macro_b_read_data[10]),
+    .bist_enable     (east_test.enable),
+    .bist_a_access   (east_test.a_access),
+    .bist_b_access   (east_test.b_access),
+    .bist_write      (east_test.write),
+    .bist_read       (east_test.read),
+    .bist_address    (east_test.address),
+    .bist_write_ones (east_test.write_ones)
   );
 
   sram_2p buffer2_bank3 (
-    .clock          (core_clock[BANK_GROUP[11]]),
-    .disable_access (test_mode),
-    .bist_enable    (bank_macro_bist_enable[11]),
-    .a_enable       (bank_macro_a_enable[11]),
-    .a_write        (bank_macro_a_write[11]),
-    .a_read         (bank_macro_a_read[11]),
-    .a_address      (bank_macro_a_address[11]),
-    .b_enable       (bank_macro_b_enable[11]),
-    .b_write        (bank_macro_b_write[11]),
-    .b_read         (bank_macro_b_read[11]),
-    .b_address      (bank_macro_b_address[11]),
-    .write_data     (bank_macro_write_data[11]),
-    .a_read_data    (bank_macro_a_read_data[11]),
-    .b_read_data    (bank_macro_b_read_data[11])
+    .clock           (core_clock[BANK_GROUP[11]]),
+    .disable_access  (test_mode),
+    .a_enable        (bank_macro_a_enable[11]),
+    .a_read          (bank_macro_a_read[11]),
+    .a_address       (bank_macro_a_address[11]),
+    .b_enable        (bank_macro_b_enable[11]),
+    .b_write         (bank_macro_b_write[11]),
+    .b_address       (bank_macro_b_address[11]),
+    .write_data      (bank_macro_write_data[11]),
+    .a_read_data     (bank_macro_a_read_data[11]),
+    .b_read_data     (bank_macro_b_read_data[11]),
+    .bist_enable     (east_test.enable),
+    .bist_a_access   (east_test.a_access),
+    .bist_b_access   (east_test.b_access),
+    .bist_write      (east_test.write),
+    .bist_read       (east_test.read),
+    .bist_address    (east_test.address),
+    .bist_write_ones (east_test.write_ones)
   );
 
 endmodule

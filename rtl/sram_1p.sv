@@ -1,20 +1,26 @@
 module sram_1p (
   input  logic        clock,
   input  logic        disable_access,
-  input  logic        bist_enable,
   input  logic        enable,
   input  logic        write,
   input  logic        read,
   input  logic [7:0]  address,
   input  logic [31:0] write_data,
-  output logic [31:0] read_data
+  output logic [31:0] read_data,
+  input  logic        bist_enable,
+  input  logic        bist_access,
+  input  logic        bist_write,
+  input  logic        bist_read,
+  input  logic [7:0]  bist_address,
+  input  logic        bist_write_ones
 );
 
-  // the same registers drive the functional and the test pins, and the macro
-  // takes whichever set bist_enable selects
+  // the memory test drives the test pins alone, and bist_enable selects them
   logic access;
+  logic bist_access_allowed;
 
   assign access = enable && !disable_access;
+  assign bist_access_allowed = bist_access && !disable_access;
 
   RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
     .A_CLK       (clock),
@@ -28,11 +34,11 @@ module sram_1p (
     .A_BM        ({32{1'b1}}),
     .A_BIST_CLK  (clock),
     .A_BIST_EN   (bist_enable),
-    .A_BIST_MEN  (access),
-    .A_BIST_WEN  (write),
-    .A_BIST_REN  (read),
-    .A_BIST_ADDR (address),
-    .A_BIST_DIN  (write_data),
+    .A_BIST_MEN  (bist_access_allowed),
+    .A_BIST_WEN  (bist_write),
+    .A_BIST_REN  (bist_read),
+    .A_BIST_ADDR (bist_address),
+    .A_BIST_DIN  ({32{bist_write_ones}}),
     .A_BIST_BM   ({32{1'b1}})
   );
 

@@ -1,32 +1,40 @@
 module sram_2p (
   input  logic        clock,
   input  logic        disable_access,
-  input  logic        bist_enable,
   input  logic        a_enable,
-  input  logic        a_write,
   input  logic        a_read,
   input  logic [7:0]  a_address,
   input  logic        b_enable,
   input  logic        b_write,
-  input  logic        b_read,
   input  logic [7:0]  b_address,
   input  logic [31:0] write_data,
   output logic [31:0] a_read_data,
-  output logic [31:0] b_read_data
+  output logic [31:0] b_read_data,
+  input  logic        bist_enable,
+  input  logic        bist_a_access,
+  input  logic        bist_b_access,
+  input  logic        bist_write,
+  input  logic        bist_read,
+  input  logic [7:0]  bist_address,
+  input  logic        bist_write_ones
 );
 
-  // the same registers drive the functional and the test pins, and the macro
-  // takes whichever set bist_enable selects
+  // port A only reads and port B only writes in function, and the memory test
+  // takes both ports through the test pins, which bist_enable selects
   logic a_access;
   logic b_access;
+  logic bist_a_access_allowed;
+  logic bist_b_access_allowed;
 
   assign a_access = a_enable && !disable_access;
   assign b_access = b_enable && !disable_access;
+  assign bist_a_access_allowed = bist_a_access && !disable_access;
+  assign bist_b_access_allowed = bist_b_access && !disable_access;
 
   RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
     .A_CLK       (clock),
     .A_MEN       (a_access),
-    .A_WEN       (a_write),
+    .A_WEN       (1'b0),
     .A_REN       (a_read),
     .A_ADDR      (a_address),
     .A_DIN       (write_data),
@@ -35,16 +43,16 @@ module sram_2p (
     .A_BM        ({32{1'b1}}),
     .A_BIST_CLK  (clock),
     .A_BIST_EN   (bist_enable),
-    .A_BIST_MEN  (a_access),
-    .A_BIST_WEN  (a_write),
-    .A_BIST_REN  (a_read),
-    .A_BIST_ADDR (a_address),
-    .A_BIST_DIN  (write_data),
+    .A_BIST_MEN  (bist_a_access_allowed),
+    .A_BIST_WEN  (bist_write),
+    .A_BIST_REN  (bist_read),
+    .A_BIST_ADDR (bist_address),
+    .A_BIST_DIN  ({32{bist_write_ones}}),
     .A_BIST_BM   ({32{1'b1}}),
     .B_CLK       (clock),
     .B_MEN       (b_access),
     .B_WEN       (b_write),
-    .B_REN       (b_read),
+    .B_REN       (1'b0),
     .B_ADDR      (b_address),
     .B_DIN       (write_data),
     .B_DLY       (1'b1),
@@ -52,11 +60,11 @@ module sram_2p (
     .B_BM        ({32{1'b1}}),
     .B_BIST_CLK  (clock),
     .B_BIST_EN   (bist_enable),
-    .B_BIST_MEN  (b_access),
-    .B_BIST_WEN  (b_write),
-    .B_BIST_REN  (b_read),
-    .B_BIST_ADDR (b_address),
-    .B_BIST_DIN  (write_data),
+    .B_BIST_MEN  (bist_b_access_allowed),
+    .B_BIST_WEN  (bist_write),
+    .B_BIST_REN  (bist_read),
+    .B_BIST_ADDR (bist_address),
+    .B_BIST_DIN  ({32{bist_write_ones}}),
     .B_BIST_BM   ({32{1'b1}})
   );
 

@@ -27,18 +27,12 @@ module weight_unit (
   output logic            busy,
 
   input  logic            bist_enable,
-  input  logic            bist_port_b,
-  input  logic            bist_read,
-  input  logic            bist_write,
-  input  logic [7:0]      bist_address,
-  input  logic            bist_write_ones,
   input  logic            bist_clear,
   input  logic            bist_check,
   input  logic            bist_check_port_b,
   input  logic            bist_expected_ones,
   output logic [1:0]      bist_fail,
 
-  output logic            macro_bist_enable,
   output logic [1:0]      macro_enable,
   output logic [1:0]      macro_write,
   output logic [1:0]      macro_read,
@@ -99,11 +93,7 @@ module weight_unit (
 
   always_comb begin
     for (int m = 0; m < 2; m++) begin
-      if (bist_enable) begin
-        enable_next[m] = !bist_port_b && (bist_read || bist_write);
-        write_next[m] = !bist_port_b && bist_write;
-        address_next[m] = bist_address;
-      end else if (valid_0 && (active_weights == m[0])) begin
+      if (valid_0 && (active_weights == m[0])) begin
         enable_next[m] = 1'b1;
         write_next[m] = 1'b0;
         address_next[m] = {subchannel_0[5:2], element_0};
@@ -113,24 +103,17 @@ module weight_unit (
         address_next[m] = weight_address;
       end
     end
-    if (bist_enable) begin
-      write_data_load = bist_write;
-      write_data_next = {32{bist_write_ones}};
-    end else begin
-      write_data_load = access_issue && weight_write;
-      write_data_next = weight_write_data;
-    end
+    write_data_load = access_issue && weight_write;
+    write_data_next = weight_write_data;
   end
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      macro_bist_enable <= 1'b0;
       macro_enable <= '0;
       macro_write <= '0;
       macro_read <= '0;
       macro_address <= '0;
     end else begin
-      macro_bist_enable <= bist_enable;
       macro_enable <= enable_next;
       macro_write <= write_next;
       macro_read <= enable_next & ~write_next;

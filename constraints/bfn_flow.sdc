@@ -1,10 +1,21 @@
 source /opt/signoff/sdc.tcl
 
+# Core clock period in ns: the specification's 7.518 (133 MHz), unless CORE_PERIOD gives another, such as the
+# 6.667 of the 150 MHz grade. The sign-off configuration of that grade sets it as a mode variable, and the flow from
+# flow/config.mk.
+if {[info exists ::CORE_PERIOD]} {
+    set core_period $::CORE_PERIOD
+} elseif {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+} else {
+    set core_period 7.518
+}
+
 # The flow times functional and shift clocks together, with test_mode and scan_en free, so that one pass of repair
 # serves both: shift hold on the short chain hops and the scan enable tree. Sign-off times each mode on its own.
 
 # functional clocks
-create_clock -name clk -period 7.518 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name pclk -period 20.0 [get_ports pclk]
 
 # scan clocks, staggered as in shift
@@ -53,7 +64,7 @@ set_output_delay {*}$apb_outside -min 0.0 [get_ports {apb_prdata* apb_pready apb
 
 # resets
 # both are asynchronous and enter only their own two-stage synchronizers, so one period of their clock bounds them
-set_max_delay -ignore_clock_latency 7.518 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency 20.0 -from [get_ports presetn]
 
 # In capture the tester drives both resets past the synchronizers around the capture pulse, timed against group 0,
@@ -64,26 +75,30 @@ set_input_delay {*}[at_mean_arrival group_clk0] -min 0.0 [get_ports {rst_n prese
 # crossings between clk and pclk
 # request, acknowledge and the reset flag pass two-stage synchronizers, and address, data and read data are held stable
 # for two destination cycles before they are sampled, so one destination period bounds every path
-set_max_delay -ignore_clock_latency 7.518 -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency 20.0 -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
 # scan enable and test mode
 # scan_en is loaded once in four scan_clk cycles, at slot 3
-set_input_delay -clock scan_clk -max 16.0 [get_ports scan_en]
-set_input_delay -clock scan_clk -min 0.0 [get_ports scan_en]
+set enable_outside [at_mean_arrival scan_clk]
+set_input_delay {*}$enable_outside -max 16.0 [get_ports scan_en]
+set_input_delay {*}$enable_outside -min 0.0 [get_ports scan_en]
 set_multicycle_path -setup 4 -from [get_ports scan_en]
 set_multicycle_path -hold 3 -from [get_ports scan_en]
 set_false_path -from [get_ports test_mode]
 
 # scan chains
+# Counted from the mean arrival of the group clock, as in the shift and capture modes. Counted from the ideal edge,
+# hold repair put five to eight delay cells on each scan input, which then missed the functional budget below.
 foreach group {0 1 2 3} {
+    set group_outside [at_mean_arrival group_clk$group]
     foreach chain [list [expr {4 * $group}] [expr {4 * $group + 1}] [expr {4 * $group + 2}] [expr {4 * $group + 3}]] {
-        set_input_delay -clock group_clk$group -max 16.0 [get_ports "scan_in\[$chain\]"]
-        set_input_delay -clock group_clk$group -min 0.0 [get_ports "scan_in\[$chain\]"]
-        set_output_delay -clock group_clk$group -max 16.0 [get_ports "scan_out\[$chain\]"]
-        set_output_delay -clock group_clk$group -min 0.0 [get_ports "scan_out\[$chain\]"]
+        set_input_delay {*}$group_outside -max 16.0 [get_ports "scan_in\[$chain\]"]
+        set_input_delay {*}$group_outside -min 0.0 [get_ports "scan_in\[$chain\]"]
+        set_output_delay {*}$group_outside -max 16.0 [get_ports "scan_out\[$chain\]"]
+        set_output_delay {*}$group_outside -min 0.0 [get_ports "scan_out\[$chain\]"]
     }
 }
 

@@ -1,7 +1,18 @@
 source /opt/signoff/sdc.tcl
 
+# Core clock period in ns: the specification's 7.518 (133 MHz), unless CORE_PERIOD gives another, such as the
+# 6.667 of the 150 MHz grade. The sign-off configuration of that grade sets it as a mode variable, and the flow from
+# flow/config.mk.
+if {[info exists ::CORE_PERIOD]} {
+    set core_period $::CORE_PERIOD
+} elseif {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+} else {
+    set core_period 7.518
+}
+
 # clocks
-create_clock -name clk -period 7.518 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name pclk -period 20.0 [get_ports pclk]
 
 # the scan clock generator stays held while test_mode is low, but its registers still need a clock
@@ -47,7 +58,7 @@ set_output_delay {*}$apb_outside -min 0.0 [get_ports {apb_prdata* apb_pready apb
 
 # resets
 # both are asynchronous and enter only their own two-stage synchronizers, so one period of their clock bounds them
-set_max_delay -ignore_clock_latency 7.518 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency 20.0 -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
@@ -55,7 +66,7 @@ set_false_path -hold -from [get_ports presetn]
 # crossings between clk and pclk
 # request, acknowledge and the reset flag pass two-stage synchronizers, and address, data and read data are held stable
 # for two destination cycles before they are sampled, so one destination period bounds every path
-set_max_delay -ignore_clock_latency 7.518 -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency 20.0 -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

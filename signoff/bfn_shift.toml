@@ -5,20 +5,12 @@ patience = 3
 
 [vars]
 build = "build"
-variant = "eco_1_2"
+variant = "base"
 
 [files]
 synth = "$build/synth/bfn.v"
 def = "$build/layout/results/ihp-sg13g2/bfn/$variant/6_final.def"
 gds = "$build/layout/results/ihp-sg13g2/bfn/$variant/6_final.gds"
-
-# Release 1.2 changes the metal layers of release 1.1 alone, so its base layers, pins and outline are those of the
-# base, the layout of release 1.1 rebuilt from its commit. The check holds the layers that it names: the patch
-# changes Metal1 to Metal5 and Via1 to Via4, and the layers above them stay as they were.
-[frozen]
-start = "$build/base_1.1/build/layout/results/ihp-sg13g2/bfn/base/6_final.def"
-keep = ["base_layers", "pins", "outline"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"

@@ -20,7 +20,15 @@ export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 
+# The core clock period of the layout in ns. Release 2.0 is laid out for the 150 MHz grade, and the same layout is
+# signed off at the specification's 133 MHz (7.518 ns) as well. The flow's SDC reads it.
+export CORE_PERIOD = 6.667
+
 # synthesis
+# Synthesis is timed in functional mode alone. With the flow's constraints it also timed the functional logic
+# between the staggered group clocks of shift, where a bank port's address missed its slot by 1.5 ns. It then took
+# the core clock for out of reach and aimed every path at a looser one.
+export SYNTH_CONSTRAINTS = $(PROJECT_DIR)/constraints/bfn_func.sdc
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/bfn_flow.sdc
 BUILD ?= build
 export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/$(BUILD)/synth/bfn.v
@@ -74,6 +82,11 @@ export SCAN_CLOCK_MUX_PATTERNS = clock_mux_core_ clock_mux_apb_
 export SCAN_SYNC_FIRST_STAGE = *sync*stage_0*
 export SCAN_CHAINS_FILE = $(RESULTS_DIR)/scan_chains.txt
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
+# The scan enable gets a buffer tree of its own after stitching, eight loads a buffer as the kit's fanout limit
+# allows.
+export SCAN_ENABLE_FANOUT = 8
+export SCAN_ENABLE_LEAF_BUFFER = sg13g2_buf_2
+export SCAN_ENABLE_TRUNK_BUFFER = sg13g2_buf_4
 # Spare cells for later fixes in the metal layers, 308 cells or about 1% of the logic cells, in 28 groups of the
 # kinds below. Half of the groups stand beside the registers that small fixes usually touch, the rest on a grid.
 export SPARE_CELL_KINDS = sg13g2_inv_1 sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 \
@@ -120,6 +133,9 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_route.tcl
 # The flow drops the repair margins of earlier stages before routing, so the routed repair gets its own names.
 export ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export ROUTE_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
+# Slew and load are repaired once more on the extracted wires, with a smaller share in hand than before routing.
+export ROUTE_SLEW_MARGIN = 10
+export ROUTE_CAP_MARGIN = 10
 # Decoupling cells fill every gap of four sites or more, and filler cells the rest. Placed after detailed routing,
 # as the platform places them, they passed the sign-off DRC on the release 1.0 layout (the decap fill trial).
 export FILL_CELLS = sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1

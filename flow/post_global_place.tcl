@@ -23,3 +23,5 @@ foreach inst [$block getInsts] {
 }
 
 source [file join [file dirname [info script]] spare_cells.tcl]
+
+source [file join [file dirname [info script]] scan_enable_tree.tcl]

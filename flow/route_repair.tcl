@@ -1,4 +1,4 @@
-# Hold repair of a routed design on its extracted parasitics. Only the nets whose pins change or move lose their
+# Hold, slew and load repair of a routed design on its extracted parasitics. Only the nets whose pins change or move lose their
 # wires, and the caller routes them again.
 set block [ord::get_db_block]
 
@@ -19,9 +19,18 @@ foreach net [$block getNets] {
 }
 
 global_route -start_incremental
+
 # Pins and logic cones stay as they are, so that the repaired netlist stays close to the one it mends.
-repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -setup_margin $::env(ROUTE_SETUP_MARGIN) -skip_pin_swap \
-  -skip_cell_moves -skip_placing_again
+if {$::route_repair_hold} {
+  repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -setup_margin $::env(ROUTE_SETUP_MARGIN) -skip_pin_swap \
+    -skip_cell_moves -skip_placing_again
+}
+
+# Slew and load on the routed wires
+# Slew was repaired before routing alone, so a long routed net could end over a pin's limit: on four layouts of
+# release 1.1 a weight macro address net read 21 to 90 ps over. The extracted design is repaired again here, after
+# the hold buffers, which can weaken a net's driver.
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
 detailed_placement
 check_placement
 
@@ -51,5 +60,5 @@ foreach {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 71 "[dict size $touched] nets to route again after the hold repair"
+utl::info FLW 71 "[dict size $touched] nets to route again after the repair"
 global_route -end_incremental

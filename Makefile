@@ -263,7 +263,7 @@ doc/images/bfn_placed.png: $(RESULTS)/3_place.def flow/save_image.tcl
 	  $(PICTURE_COMMAND) flow/save_image.tcl
 
 # netlist simulations and the chain check, on the placed netlist unless SIM_DB or SIM_NETLIST names another
-.PHONY: sim-scan test-sim-scan sim-mbist test-sim-mbist sim-xcheck test-sim-xcheck check-chains test-check-chains
+.PHONY: sim-scan test-sim-scan sim-mbist test-sim-mbist sim-xcheck test-sim-xcheck check-chains test-check-chains test-bist-switch
 SIM_DB ?= $(RESULTS)/3_place.odb
 SIM_NETLIST ?= $(SIM_DB:.odb=.v)
 SCAN_DESCRIPTION ?= $(RESULTS)/scan_chains.txt
@@ -370,6 +370,16 @@ test-scan-clock:
 	  rtl/clock_gate.sv $(KIT_CELL_MODELS)) > $(BUILD)/tests/scan_clock_every_slot.log 2>&1
 	grep -i 'sampled_at_slot_3' $(BUILD)/tests/scan_clock_every_slot.log
 
+# The macro wrappers assert that no access meets a change of BIST_EN. The bench's memory test must fail them on a copy
+# of the controller that issues its first read together with the enable.
+test-bist-switch:
+	@mkdir -p $(BUILD)/tests/bist_switch
+	sed 's/bist_enable <= 1.b1;/bist_enable <= 1'"'"'b1; bist_read <= 1'"'"'b1;/' rtl/mbist_ctrl.sv > $(BUILD)/tests/bist_switch/mbist_ctrl.sv
+	! $(call simulate,bfn_tb,tb/bfn_tb.sv $(filter-out rtl/mbist_ctrl.sv,$(RTL_SOURCES)) $(BUILD)/tests/bist_switch/mbist_ctrl.sv \
+	  $(KIT_MODELS),,+test=mbist) > $(BUILD)/tests/bist_switch/mbist.log 2>&1
+	grep -E 'quiet_at_bist_switch' $(BUILD)/tests/bist_switch/mbist.log
+	@echo "test-bist-switch PASS: the wrappers' assertion fails when a test read meets the change of BIST_EN"
+
 # the scan description of the final layout, a hand-off view kept in the repository
 scan-description: doc/scan_chains.txt
 
@@ -386,7 +396,7 @@ ci:
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check-flow test-check-flow
 	$(MAKE) --no-print-directory check test-floorplan-check
-	$(MAKE) --no-print-directory check-chains test-check-chains test-scan-clock
+	$(MAKE) --no-print-directory check-chains test-check-chains test-scan-clock test-bist-switch
 	$(MAKE) --no-print-directory sim-scan sim-mbist sim-xcheck SIM_DB=$(RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory $(RESULTS)/3_place.def
@@ -426,7 +436,7 @@ SCAN_VIEW_MODES = shift capture
 TIMING_VIEWS = $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(DESIGN_NAME)_$(mode)_$(corner).lib))
 HANDOFF_VIEWS = $(DESIGN_NAME).gds $(DESIGN_NAME).lef $(DESIGN_NAME).v scan_chains.txt spare_cells.txt $(TIMING_VIEWS) \
                 $(foreach corner,$(VIEW_CORNERS),$(DESIGN_NAME)_$(corner).spef) \
-                $(foreach mode,$(MODES),$(DESIGN_NAME)_$(mode).sdc)
+                $(foreach mode,$(MODES),$(DESIGN_NAME)_$(mode).sdc) $(DESIGN_NAME)_func_150.sdc
 VIEW_ENV = VIEW_DB=$(FINAL_RESULTS)/6_final.odb VIEW_DIR=$(HANDOFF_DIR) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) \
            RCX_RULES=$(RCX_RULES) VIEW_CAPACITANCE_SCALES="$(VIEW_CAPACITANCE_SCALES)" NUM_CORES=$(NUM_CORES)
 
@@ -453,6 +463,11 @@ $(HANDOFF_DIR)/spare_cells.txt: $(FINAL_RESULTS)/6_final.gds flow/write_spares.t
 $(HANDOFF_DIR)/$(DESIGN_NAME)_%.sdc: constraints/$(DESIGN_NAME)_%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
+
+# the functional constraints of the 150 MHz grade: the same file with the core period set ahead of it
+$(HANDOFF_DIR)/$(DESIGN_NAME)_func_150.sdc: constraints/$(DESIGN_NAME)_func.sdc
+	@mkdir -p $(@D)
+	{ echo 'set ::CORE_PERIOD 6.667'; cat $<; } > $@
 
 $(HANDOFF_DIR)/$(DESIGN_NAME).lef: $(FINAL_RESULTS)/6_final.gds flow/write_abstract.tcl
 	@mkdir -p $(@D) $(VIEW_WORK)

@@ -22,6 +22,16 @@ module sram_1p (
   assign access = enable && !disable_access;
   assign bist_access_allowed = bist_access && !disable_access;
 
+  // The datasheet asks for no access on either pin set in the cycle before a
+  // change of BIST_EN, in its cycle and in the cycle after it. The first
+  // change, out of the unknown state before reset, is not one.
+  quiet_before_bist_switch : assert property (@(posedge clock)
+    !$isunknown($past(bist_enable)) && $changed(bist_enable) |-> !$past(access || bist_access_allowed));
+  quiet_at_bist_switch : assert property (@(posedge clock)
+    !$isunknown($past(bist_enable)) && $changed(bist_enable) |-> !(access || bist_access_allowed));
+  quiet_after_bist_switch : assert property (@(posedge clock)
+    !$isunknown($past(bist_enable)) && $changed(bist_enable) |=> !(access || bist_access_allowed));
+
   RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
     .A_CLK       (clock),
     .A_MEN       (access),

@@ -65,9 +65,8 @@ while {[llength $loads] > $fanout} {
   set next {}
   set index 0
   foreach group [split_loads $loads $fanout] {
-    set name scan_enable_tree_${level}_$index
-    set net [odb::dbNet_create $block $name]
-    set inst [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block scan_enable_${level}_$index]
+    set inst [odb::dbInst_create $block $master scan_enable_buffer_${level}_$index]
     set sum_x 0
     set sum_y 0
     foreach load $group {
@@ -96,12 +95,12 @@ foreach load $loads {
 global_connect
 
 foreach inst [$block getInsts] {
-  if {[string match scan_enable_tree_* [$inst getName]]} {
+  if {[string match scan_enable_buffer_* [$inst getName]]} {
     set_dont_touch [get_cells [$inst getName]]
   }
 }
 foreach net [$block getNets] {
-  if {[string match scan_enable_tree_* [$net getName]]} {
+  if {[regexp {^scan_enable_[0-9]+_[0-9]+$} [$net getName]]} {
     set_dont_touch [get_nets [$net getName]]
   }
 }

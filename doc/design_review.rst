@@ -200,3 +200,148 @@ changed the plan.
      - low
      - None needed unless sign-off shows a miss.
      - Sign-off slack, setup at the slow corner in every mode.
+
+Release 2.0
+-----------
+
+The plan of release 2.0 (specification, section Release 2.0 at 150 MHz) was reviewed before the release layout was
+built, by one reviewer who read only the specification and that plan and worked concrete cases through it: the
+latency and the engine stages, the memory test through the BIST pins in every mode, the utilization budget and the
+slow-sink latency. Rows G1 to G20 give each case and what became of it. Rows marked open are listed in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Case
+     - Severity
+     - Outcome
+     - Covered by
+   * - G1
+     - The slow-sink latency of 2,073 cycles holds when the eight sinks take their transfers in the same cycle. With
+       the sinks one in 16 but in staggered phases, the drain's single register for each port leaves it 8 cycles to
+       refill a port, a sub-channel takes about 21 cycles, and latency and drops grow from frame to frame.
+     - high
+     - Open. The drain and its port registers are those of every release since 1.0, and release 2.0 keeps the
+       function at the ports. The interface chapter's statement that drops need sinks slower than one in 16 holds
+       only for sinks in phase.
+     - The bench's slow-sink run (sinks in phase) alone. No run with staggered sinks; the bench is fixed for this
+       release.
+   * - G2
+     - The latency formula gives 1,567 cycles, and the plan of 2.0 gave 1,568.
+     - low
+     - The formula counts to the port register and the bench to the transfer at the port, one cycle later. The
+       plan now gives both.
+     - Bench run workload, FIGURE latency_cycles 1,568.
+   * - G3
+     - No pipeline stage is added, on the strength of the 1.2 layout at 6.667 ns. The first trial placement failed
+       by 1.51 ns.
+     - medium
+     - The trial's synthesis aimed at a looser clock; with the functional constraints the release layout closes at
+       6.667 ns with no stage added. Should a stage be added later, the checks that the review listed (L below 240,
+       the drain's depth under 8 and under the fill's lead, the controls carried with each butterfly) apply.
+     - Sign-off bfn-150 slack; the bench at 6.667 ns in bfn-150.
+   * - G4
+     - The functional units, not the controller, now drive the functional pins, so nothing in the plan kept them
+       idle around a change of BIST_EN.
+     - high
+     - The datapath is flushed from the start of the test until ten cycles after the controller drops its enable,
+       nine after the pins do. Assertions in sram_1p and sram_2p require both pin sets idle in the cycle before a
+       change of BIST_EN, in its cycle and in the cycle after.
+     - The assertions in every bench run; make test-bist-switch fails them on a controller that reads with the
+       enable.
+   * - G5
+     - What drives BIST_CLK was not stated.
+     - medium
+     - Each BIST_CLK is the net of the port's CLK, in the wrappers, and the plan says so.
+     - Memory-test simulation on the final netlist; LVS.
+   * - G6
+     - Reset and scan of the test-bus copies: their reset value, rst_n in mid-test, their state after shift.
+     - medium
+     - The copies reset to 0 with the core reset, as the bank-port registers that they replace did, so a rst_n in
+       mid-test drops BIST_EN and BIST_MEN together, as in 1.2. After shift the copies hold scan data, and BIST_MEN
+       stays gated by test_mode. Function after scan starts with rst_n.
+     - Bench runs rstn, scan and capture. The BIST pins are not checked for unknowns after reset.
+   * - G7
+     - The column copies are equal registers, the strobes now equal their enables, and the register count did not
+       reconcile.
+     - medium
+     - Synthesis keeps equal registers by policy, so each column keeps its copy. 37 registers went (13 test
+       enables, 24 strobes only the test used) and 41 came (14 + 14 + 13), 6,484 to 6,488. The port A read strobe
+       and port B write strobe keep their registers, one a macro pin as before; without them the groups are
+       1,638, 1,612, 1,606 and 1,605 registers, chains 2.2% apart, and balance would need part of the
+       configuration registers in another group.
+     - Sign-off rtl and equiv (registers by name); make check-chains.
+   * - G8
+     - The scan group sizes of 2.0 were not given.
+     - medium
+     - Stitched chains of the release layout: 403 to 410 registers, 1.7% apart.
+     - make check-chains; make sim-scan through all 16 chains on the final netlist.
+   * - G9
+     - In shift, group 3 clocks on the slot 3 edge that loads the scan enable register, and the held tree cannot
+       take hold buffers.
+     - medium
+     - Hold on the scan enable is timed in capture at every corner by sign-off, and met.
+     - Sign-off bfn-shift slack, capture hold at the fast corner.
+   * - G10
+     - The second slew round after routing has no later repair, and held nets cannot be repaired.
+     - low
+     - The flow reports the slew and load violators after its last round, and sign-off judges every pin.
+     - Sign-off electrical in every mode and corner.
+   * - G11
+     - The 150 MHz grade does not say at what rate the neighbours run, nor whether the 2,100-cycle goals are
+       cycles or time.
+     - medium
+     - The grade runs the whole path at 150 MHz: the channelizer sends a sample in each core cycle and the sinks
+       count in core cycles, as the bench at 6.667 ns drives them, and the goals stay in cycles. A chip that kept
+       its neighbours at 133 MHz would not need this grade.
+     - Bench in bfn-150 at 6.667 ns, FIGUREs vector_cycles, latency_cycles and slow_sink_latency_cycles.
+   * - G12
+     - The specification defined ID bits 7 to 0 as the release, by which 2.0 would read 0x20.
+     - medium
+     - Both chapters now define them as the revision of the register interface, which a speed grade keeps.
+     - Every bench run reads the ID 0x4246_4E12.
+   * - G13
+     - The Memory test section still said the test drove the macros from the bank ports' registers.
+     - low
+     - Corrected.
+     - Text.
+   * - G14
+     - A test-bus address bit reaches 12 macro pins and the write-ones bit 384, over the fanout limit of 8.
+     - low
+     - Repair builds the trees; the plan's text is corrected.
+     - Sign-off electrical (fanout, slew, capacitance).
+   * - G15
+     - The copies shift and toggle the BIST pins' trees in shift, which adds to shift power.
+     - low
+     - Measured again on the release layout.
+     - Sign-off bfn-shift power and ir; make shift-activity.
+   * - G16
+     - Cells added after synthesis (scan enable tree, repair at 6.667 ns) are not budgeted.
+     - medium
+     - They do not count in the starting utilization. The routed utilization and the hold buffers of the release
+       are reported.
+     - make utilization; make hold-buffers.
+   * - G17
+     - "One sample before the first write" is loose: the fill's write lands at least W + 1 cycles after the drop.
+     - low
+     - The wording now says the drop comes before the first write of the next frame can reach the sub-channel.
+     - Bench runs workload and backpressure (drops).
+   * - G18
+     - The margins at 6.667 ns are not restated, and the functional budget of the scan ports needs its reason.
+     - low
+     - The port budgets are those of the specification in ns and are held by the 150 MHz configuration; the scan
+       ports keep the 3.75 ns of the demodulator ports in functional mode.
+     - Sign-off bfn-150 sdc and slack.
+   * - G19
+     - A frame that is being received when the memory test starts falls in none of the frame counters.
+     - low
+     - Open; unchanged since 1.0.
+     - None; the bench is fixed for this release.
+   * - G20
+     - The read latency, the compare alignment, the port A and B passes, the weight macros on port A only, the
+       write-ones bit and a fault named alone.
+     - high
+     - Handled by the plan.
+     - Bench run mbist; make sim-mbist on the final netlist with a faulty macro.

@@ -432,7 +432,8 @@ registers are specified in the interface chapter.
 1. Write 1 to MBIST (offset 0x00C). The write ends with PSLVERR and has no effect while a commit is pending
    (STATUS bit 0) or a test runs.
 2. The core clears DONE, FAIL, MBIST_FAIL and CONFIG_VALID, sets RUNNING, abandons the frames in flight and
-   runs a March C- test on all 14 macros in parallel, the two-port banks through port A and then port B. The test
+   runs a March C- test on all 14 macros in parallel through their BIST pins, the two-port banks through port A
+   and then port B. The test
    takes about 5,200 core cycles.
 3. Read MBIST until DONE (bit 1) is set. RUNNING (bit 0) is then clear, and FAIL (bit 2) is set if any macro
    failed.
@@ -657,6 +658,39 @@ subchannel_dropped and net6762, which gain loads, the revision tie nets _26920_ 
 The new register is a plain flip-flop on no scan chain, and the scan description says so in a comment. The chains,
 their lengths and their order are those of 1.1. In capture its state can reach read_data[12] through the read
 path while the access registers hold a STATUS read, so test patterns must treat the register as an unknown source.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new layout of the same block for a 150 MHz grade, and it is signed off at both 133 and 150 MHz.
+The outline, pins, supply taps, layers, ports, registers and ID (0x4246_4E12) are those of release 1.2, so the
+block drops into the same place in the chip. The base layers are new: every cell has a new place, the spare cells
+are all free again, and the revision cells are joined for 0x12 by synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - Release 2.0 against 1.2
+   * - Core clock
+     - 150 MHz (6.667 ns) in the faster grade, 133 MHz (7.518 ns) in the specification's; pclk, scan_clk and the
+       group clocks unchanged
+   * - Port budgets
+     - unchanged in ns at both grades: element input 3.0 ns, demodulator ports 3.75 ns, APB 9 ns
+   * - Memory test
+     - through the macros' BIST pins, from a registered copy of the test bus for each column of macros
+   * - Scan
+     - 16 chains in 4 groups, 403 to 410 registers, staggered group clocks; the scan enable has a buffer tree of
+       its own
+   * - Spare cells
+     - 308 in 28 groups, all free
+   * - Hand-off constraints
+     - bfn_func.sdc (133 MHz), bfn_func_150.sdc (150 MHz), bfn_shift.sdc, bfn_capture.sdc
+
+bfn_func_150.sdc is bfn_func.sdc with ``set ::CORE_PERIOD 6.667`` ahead of it, and the chip reads one or the
+other for its grade. The timing views are written from the specification's constraints, with the core clock at
+7.518 ns. No view was written or compared at 6.667 ns.
 
 Sign-off figures
 ----------------

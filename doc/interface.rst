@@ -21,7 +21,7 @@ Ports
      - in
      - 1
      -
-     - Core clock, 133 MHz.
+     - Core clock, 133 MHz, or 150 MHz in the faster grade of release 2.0.
    * - rst_n
      - in
      - 1
@@ -183,8 +183,11 @@ Transfers are produced one at a time, port 0 to port 7 for each sub-channel, the
 waits while the register of the port that it serves next is full, so a slow port slows every port. With every
 port ready a sub-channel takes 8 cycles and a frame 512.
 
-A sub-channel whose data the next frame in the same buffer has begun to overwrite is dropped. Its remaining ports
-get no transfer for it, and DRAIN_DROP_COUNT counts the sub-channel once. With back-to-back frames this happens only
+A sub-channel is dropped once the next frame in the same buffer is about to overwrite it, that is once the receiver
+has taken the last sample of the sub-channel before it (sub-channel 0 once that frame starts). The drop therefore
+comes before the first write of that frame can reach the sub-channel's data, so that a read of the drain never meets
+a write of the fill in a bank. Its remaining ports get no transfer for it, and DRAIN_DROP_COUNT counts the sub-
+channel once. With back-to-back frames and sinks that take their transfers in the same cycles, this happens only
 when the ports take less than one transfer each every 16 cycles on average.
 
 Throughput and latency
@@ -211,8 +214,10 @@ RW, WO (write only, reads return 0) and W1C (write 1 to clear).
    * - 0x000
      - ID
      - RO
-     - 0x4246_4E12. Bits 31 to 8 hold the design code 0x42464E, bits 7 to 4 the major release and bits 3 to 0
-       the minor release (1.2; release 1.1 read 0x4246_4E11).
+     - 0x4246_4E12. Bits 31 to 8 hold the design code 0x42464E, and bits 7 to 0 the revision of the register
+       interface that software sees, its major number in bits 7 to 4 and its minor number in bits 3 to 0 (1.2;
+       release 1.1 read 0x4246_4E11). Release 2.0 reads 0x4246_4E12 as well, because the 150 MHz grade changes
+       neither the registers nor the function at the ports.
    * - 0x004
      - STATUS
      - RO, W1C

@@ -229,11 +229,13 @@ All configuration lives in the clk domain. The APB bridge keeps none: it forward
 request and acknowledge handshake, and the APB transfer waits with PREADY low until the core answers with read data
 or an error. Commit, refusal while pending, and the tags are described in the interface chapter.
 
-The ID register reads the design code 0x42464E in bits 31 to 8 and the release in bits 7 to 0, the major release
-in bits 7 to 4 and the minor in bits 3 to 0. Release 1.2 reads 0x4246_4E12 (release 1.1 read 0x4246_4E11). Each release bit comes from a revision
-cell of its own (revision_bit), which holds a TIEHI and a TIELO cell side by side and joins the bit to one of them.
-Synthesis and layout keep both cells in place, so a later release that changes only the metal layers can set each
-bit by moving one connection.
+The ID register reads the design code 0x42464E in bits 31 to 8 and, in bits 7 to 0, the revision of the register
+interface that software sees, its major number in bits 7 to 4 and its minor number in bits 3 to 0. Release 1.2 reads
+0x4246_4E12 (release 1.1 read 0x4246_4E11). Release 2.0 reads 0x4246_4E12 as well, because a speed grade changes
+neither the registers nor the function at the ports, and the grade of a part is known from its marking, not from
+software. Each revision bit comes from a revision cell of its own (revision_bit), which holds a TIEHI and a TIELO
+cell side by side and joins the bit to one of them. Synthesis and layout keep both cells in place, so a later
+release that changes only the metal layers can set each bit by moving one connection.
 
 Crossing protocol
 ^^^^^^^^^^^^^^^^^
@@ -258,9 +260,12 @@ reset alone is given in the interface chapter.
 Memory test
 -----------
 
-mbist_ctrl drives all 14 macros in parallel through their BIST pins, from each bank port's own registers. Each bank
-port compares its own read data and keeps a fail flag. Before BIST_EN changes, and after, every macro stays idle for
-one cycle, as the macro's datasheet requires.
+mbist_ctrl drives all 14 macros in parallel through their BIST pins, from a registered copy of its requests for
+each column of macros (from release 2.0; before, from each bank port's own registers). Each macro's BIST_CLK is
+the net of its CLK. Each bank port compares its own read data and keeps a fail flag. Before BIST_EN changes, and
+after, every macro stays idle for at least one cycle, as the macro's datasheet requires: the controller holds its
+requests for two cycles on each side, and the datapath is flushed from the start of the test until ten cycles
+after BIST_EN falls. Assertions in sram_1p and sram_2p check this in every simulation of the RTL.
 
 Scan
 ----
@@ -566,6 +571,146 @@ drain register under another clock multiplexer, rests on the balance of the two 
 repair for this path. Should it miss, the free BUF_1 of group 0 goes in series ahead of next_n's B1 input, and a
 miss that one spare buffer cannot close is written down, not closed with a new cell. Sign-off times every new
 path in every mode at every corner.
+
+Release 2.0 at 150 MHz
+----------------------
+
+Release 2.0 is a faster speed grade of the same block. The function at every port, the register map and the ID
+are those of release 1.2, and one new layout closes in functional mode at 150 MHz (6.667 ns) while it still signs
+off at the specification's 133 MHz (7.518 ns). The outline, the pin sides, the TopMetal1 supply taps, the routing
+layers, scan, the spare and revision cells and the decoupling fill stay as designed for release 1.1, and the
+starting utilization stays at or below 56%. The base layers are new, so this is release 2.0. A configuration of
+its own (signoff/bfn_150.toml) times the layout in functional mode with the core clock at 6.667 ns, and the
+memory test with it, since the test runs on the core clock. Its bench runs at 150 MHz, so its power and static
+drop are those of the 150 MHz workload. The period is a variable of the functional SDC (CORE_PERIOD), so both
+grades read one file. Shift and capture are those of the specification.
+
+Paths at 150 MHz
+^^^^^^^^^^^^^^^^
+
+The routed layout of release 1.2, timed with its sign-off parasitics at 6.667 ns at the slow corner, fails at 16
+endpoints, all of one class: the first register of each scan chain, timed from its scan_in port in functional
+mode (worst -0.450 ns, total -6.19 ns). No path of the logic fails. The complex multipliers hold the thinnest
+margins, with 25 endpoints within 0.3 ns. The run record is runs/paths_150.rst.
+
+Each failing path carries five to eight delay cells, put in by hold repair for shift. The flow's SDC counted the
+scan ports from the ideal edge of the group clocks, where the shift and capture modes count them from the clocks'
+mean arrival, so repair delayed each scan input by most of the group clock's latency. The flow's SDC now counts
+them as the scan modes do.
+
+Memory test on the BIST pins
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Up to release 1.2 each bank port and the weight unit multiplexed the test's requests into the registers that drive
+the macros' functional pins, and the same nets drove the BIST pins. The test enable therefore sat in the bank
+select of every read and write address, and every address and data net carried two pin loads. From release 2.0
+the engine, the receiver, the drain and the weight unit drive the functional pins alone, and registered copies of
+the test bus drive the BIST pins alone. BIST_EN selects the set inside the macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Copy
+     - Scan group
+     - Drives
+   * - west_test (14 registers)
+     - 3
+     - BIST pins of banks 0 and 1 of every buffer (west column)
+   * - east_test (14 registers)
+     - 3
+     - BIST pins of banks 2 and 3 of every buffer (east column)
+   * - weight_test_* (13 registers)
+     - 2
+     - BIST pins of weight_mem0 and weight_mem1
+
+Each copy holds the test enable, a port A and a port B access bit, the write and read strobes, the address and
+the write-ones bit, which fans out to all 32 BIST_DIN pins. The byte masks stay all ones. A copy takes the place
+of the bank port's own register as the one stage between the controller and the macro, so read data still
+returns three cycles after the controller issues the read, and the compare pipes are unchanged. BIST_MEN is gated
+with test_mode as MEN is, so neither pin set reaches a macro in the scan modes. The controller keeps both pin sets
+idle for at least a cycle on each side of a change of BIST_EN. One copy for each column keeps each address bit's
+twelve pins and the write-ones bit's 384 in its own column, where repair buffers them. A single copy would reach
+across the spine to 26 macro ports, and a copy for each macro would add 12 x 14 registers for no gain in the
+timing of a test that has 6.667 ns from register to pin.
+
+Each bank port drops its registers of the test enable, the port A write strobe and the port B read strobe, which
+only the test used. The port A read strobe and port B write strobe now equal their enables, and keep their own
+registers, one for each macro pin as before. Without them the four scan groups would be 1,638, 1,612, 1,606 and
+1,605 registers, and the chains 2.2% apart. Synthesis (at 6.667 ns, with the flow's constraints) gave 1,827,328 um2
+before the change and 1,823,323 um2 after it, 4,004 um2 less, and 6,488 registers against 6,484.
+
+Pipelining
+^^^^^^^^^^
+
+No class of the logic failed in the paths of release 1.2 at 6.667 ns, so no pipeline stage is added, and the
+throughput of 16 cycles a vector and every pipeline depth stay as they are. The first trial placement at 6.667 ns
+did fail on the complex multipliers, by up to 1.51 ns. Its synthesis had taken the core clock for out of reach and
+aimed every path at a looser clock: with the flow's constraints it also timed the functional logic between the
+staggered group clocks of shift, where the drain's read address into a bank port missed its slot by 1.5 ns.
+Synthesis now reads the functional SDC alone. It then meets its aim within 0.02 ns, the multipliers are built for
+the core clock, and its area falls by another 2,713 um2.
+
+Latency
+^^^^^^^
+
+W = 11, L = 13 and D = 7 are unchanged, so the formula above still gives 1,567 cycles to the port register, and the
+bench measures 1,568 to the transfer at the port with every port ready and 2,073 with sinks that take one transfer
+in 16 in the same cycles, against the limit of 2,100. The grade runs the whole path at 150 MHz: the channelizer
+sends a sample in each core cycle and the sinks count in core cycles, so the goals stay in cycles. In time, 2,073
+cycles are 13.8 us at 150 MHz and 15.6 us at 133 MHz.
+
+Area
+^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 22 32
+
+   * - Synthesis
+     - Cells and macros (um2)
+     - Starting utilization
+   * - release 1.2 RTL, 7.518 ns
+     - 1,826,625
+     - 55.95%
+   * - release 1.2 RTL, 6.667 ns, flow constraints
+     - 1,827,328
+     - 55.97%
+   * - memory test on the BIST pins, flow constraints
+     - 1,823,323
+     - 55.85%
+   * - release 2.0: functional constraints
+     - 1,820,611
+     - 55.77%
+
+The limit of 56% of the core's 3,264,580 um2 is 1,828,165 um2. Starting utilization is measured by the project's
+script on the synthesized netlist at the floorplan (make check), and the release figure is that script's.
+
+Floorplan and flow
+^^^^^^^^^^^^^^^^^^
+
+The floorplan is that of release 1.1. Four changes of the flow serve the faster clock and two findings of 1.1:
+
+- The layout is built for 6.667 ns (CORE_PERIOD in flow/config.mk), so that every repair keeps its margin against
+  the shorter period.
+- Synthesis reads the functional SDC, as above.
+- The scan enable gets a designed tree after the chains are stitched: its 6,490 loads are split by location into
+  groups of at most eight, each driven by a buffer at its centre, four levels of 812, 102, 13 and 2 buffers up to
+  the generator's gate. The tree is held through repair. Up to release 1.2 repair buffered the enable afresh in
+  every run with chains of small inverters whose depth followed placement, so the shift and capture setup slack,
+  set by that net, ranged from 1.96 to 4.46 ns between runs.
+- After routing, hold is repaired first and then slew and load, on the extracted wires, with 10% in hand. If the
+  routing of the repaired nets leaves any pin over its limit, a second round repairs slew and load alone. Up to
+  release 1.2 slew was repaired before routing only, and four layouts of 1.1 ended 21 to 90 ps over the limit on a
+  weight macro address net.
+
+Drain drop
+^^^^^^^^^^
+
+The drain drops a sub-channel once the receiver has taken the last sample of the sub-channel before it in the
+next frame for the same buffer, so before the first write of that frame can reach the sub-channel's data, which
+comes W + 1 cycles after the receiver takes the sample. The interface chapter now says so. The RTL is unchanged,
+because this is what keeps a read of the drain from meeting a write of the fill in a bank.
 
 Power grid
 ----------

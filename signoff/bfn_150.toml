@@ -19,11 +19,20 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 # The 150 MHz grade times the same layout in functional mode with the core clock at 6.667 ns. The memory test runs
-# on the core clock, so it is timed at that period too. Shift and capture are those of the specification's grade.
+# on the core clock, so it is timed at that period too. Shift and capture are those of the specification's grade,
+# and they stand here too, where the scan enable and test mode leave the values that functional mode holds.
 [[mode]]
 name = "func"
 sdc = ["constraints/bfn_func.sdc"]
 vars = { CORE_PERIOD = "6.667" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bfn_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/bfn_capture.sdc"]
 
 [[goal]]
 figure = "period_ns"
@@ -36,6 +45,12 @@ max = 6.667
 extra_rules = false
 
 # crossings between clk and pclk
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift", "capture"]
+reason = "in the scan modes the tester drives both resets past the synchronizers, timed like scan inputs"
 
 [[crossing]]
 scheme = "reset"

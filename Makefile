@@ -6,7 +6,8 @@ include tools/sim.mk
 include tools/handoff.mk
 
 # flow settings, read here for the stamps and the synthesis step and passed to the flow by file alone
-VARIABLES_BEFORE := $(.VARIABLES)
+# make's own variables %D and %F would act as patterns below and keep every name ending in D or F exported
+VARIABLES_BEFORE := $(subst %,,$(.VARIABLES))
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 include flow/config.mk
 include $(PLATFORM_DIR)/config.mk

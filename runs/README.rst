@@ -179,6 +179,32 @@ corner, hold at the fast corner, all three modes). Their decisions are recorded 
      - make signoff from a clean checkout: both configurations SIGNOFF OPEN, mutants alone open (24 of 30); with
        --release both SIGNOFF FAIL on mutants alone; every project script passes; runs/release_1.2.rst
 
+   * - R15
+     - before f14753e to 85d7e16
+     - trial layouts at 6.667 ns
+     - +0.567 (150 MHz)
+     - +0.041
+     - 0 short
+     - not run
+     - trials of the 2.0 flow, routed ones timed by ``--only slack,electrical,clocks``: the RTL of 1.2 with the
+       flow's synthesis constraints (placed -1.512 ns; routed, slack passed at 150 MHz and electrical failed on two
+       BIST address pins at 0.741 ns against 0.595); the memory test on the BIST pins with functional synthesis
+       constraints (placed -0.625 ns, not routed); and that routed with slew repaired after hold, which passed
+       slack, electrical and clocks at 150 MHz (setup +0.567 ns) and at 133 MHz (func +1.418 ns, shift +4.441 ns,
+       capture +5.162 ns) and was adopted; runs/paths_150.rst
+
+   * - R16
+     - 9819076
+     - release 2.0
+     - +1.418 (133 MHz), +0.567 (150 MHz)
+     - +0.041
+     - 0 short
+     - 0
+     - make signoff from a clean checkout: bfn, bfn_shift and bfn_150 SIGNOFF OPEN, 29 passed each, mutants alone
+       open (24 of 30); every project script passes; extra DRC rules 0 markers; the --release runs of bfn and
+       bfn_shift did not finish; cell area 780,381 um2, 44,368 placed cells, utilization 62.5%;
+       runs/release_2.0.rst
+
 Overflow counts global-route edges short of real tracks; against the kit's adjusted capacity the global route
 ends about 1,700 tracks over in R1, beside weight_mem1, and 77 in R2, and detailed routing ends clean.
 
@@ -228,3 +254,8 @@ mutants.rst.
      - 24, 26 and 26 of 30
      - 19, 18 and 18 of 20
      - OPEN, PASS, PASS, the same draws and survivors as M1 to M3 (mutants.rst, Release 1.2 RTL)
+   * - M7
+     - default, RTL of release 2.0, in the three sign-off runs of the release
+     - 24 of 30
+     - 19 of 20
+     - OPEN, a new draw with one new survivor in sram_2p (mutants.rst, Release 2.0 RTL)

@@ -236,3 +236,22 @@ database. The macros stayed black boxes, and density was not checked, since the 
    PASS  drc          3 of 3 items passed, 3950 s
            note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
            note: density was not checked
+
+Release 2.0
+-----------
+
+The extra rules were run on the GDS of release 2.0, a new layout with its own base layers, in the release
+checkout as soon as ``make signoff`` had written the GDS (the layout of commit 85d7e16, the same as that of
+9819076). The check was the same: ``signoff run CONFIG --only drc -j 2``, with a copy of signoff/bfn.toml in which
+``extra_rules = true``. It took 10,577 s on two cores, beside the sign-off runs, and most of that in the extra
+rules' single-core part.
+
+The check passed with no marker in any of the 862 rules: the main deck's 41 front-end, 540 back-end and 9 well
+rules, and the 272 extra rules, counted as the categories of each report. The macros stayed black boxes, and
+density was not checked, since the block has no metal fill.
+
+::
+
+   PASS  drc          3 of 3 items passed, 10577 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked

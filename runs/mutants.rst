@@ -331,3 +331,56 @@ named.
 The drain_status run finds the collision cycle from the ports alone. The three writes around it were checked
 against the design's own drop and decode cycles once, in a copy of the testbench that printed them, and met the
 drop one cycle late, in the same cycle and one cycle early as intended.
+
+Release 2.0 RTL
+---------------
+
+Release 2.0 moves the memory test onto the macros' BIST pins (bank_port, weight_unit, sram_1p, sram_2p and
+bfn.sv) and adds assertions to the macro wrappers. The testbench is that of 1.2, fixed for this release, so a
+survivor is listed here and not answered. The mutants check ran in each of the three sign-off runs of the release
+(``make signoff`` on commit 9819076), which drew the same mutants from the same RTL::
+
+   OPEN  mutants      1 of 2 items passed, 5111 s
+           fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent, 1 set aside)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All modules
+     - Control logic
+     - Verdict
+   * - default, bfn, bfn_shift and bfn_150 alike
+     - 24 of 30 (1 proved equivalent, 1 set aside)
+     - 19 of 20
+     - OPEN, bar 26 of 30
+
+The draw moved with the RTL. The six survivors of the default draw:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Mutant
+     - Change
+     - Why no run sees it
+   * - 0
+     - mbist_ctrl.sv:87, state[2] stuck at 0 in the test's clear logic
+     - of the kind of 1.1's survivor in the same logic (a clear decoded outside idle, where a start is refused
+       while the test runs); not analysed further in this release
+   * - 3
+     - fft_engine.sv:134, pipe_stage never reset
+     - a pipeline data register used only with its reset valid bit, as in 1.1
+   * - 9
+     - config_regs.sv:276, the case match of the synchronized request inverted in the held address
+     - the core copy of the bridge's held address, reloaded with the same value, as in 1.1
+   * - 20
+     - drain_unit.sv:186, pipe_port never reset
+     - a pipeline data register used only with its reset valid bit, as in 1.1
+   * - 22
+     - fft_engine.sv:117, count[2] inverted while idle
+     - an idle engine counter bit, read only with a valid bit, as in 1.1
+   * - 29
+     - sram_2p.sv:30, '!disable_access' stuck at 1 on buffer2_bank3's port B enable
+     - new in 2.0: the gate holds port B off in the scan modes alone, and no bench run enables a macro in those
+       modes

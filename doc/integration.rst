@@ -695,10 +695,10 @@ other for its grade. The timing views are written from the specification's const
 Sign-off figures
 ----------------
 
-The figures below come from the release run of release 1.2 (runs/release_1.2.rst): ``make signoff`` on a clean
-checkout of commit 1a24fea, with the whole sign-off runs of signoff/bfn.toml and signoff/bfn_shift.toml and the
-project's scripts on that layout. Figures marked derived are computed from the figures of the same run, at the
-1.2 V supply.
+The figures below come from the release run of release 2.0 (runs/release_2.0.rst): ``make signoff`` on a clean
+checkout of commit 9819076, with the whole sign-off runs of signoff/bfn.toml, signoff/bfn_shift.toml and
+signoff/bfn_150.toml and the project's scripts on that layout. Figures marked derived are computed from the
+figures of the same run, at the 1.2 V supply.
 
 .. list-table::
    :header-rows: 1
@@ -708,35 +708,35 @@ project's scripts on that layout. Figures marked derived are computed from the f
      - Value
      - Run
    * - Setup slack, slow corner
-     - +0.374 ns func, +1.96 ns shift, +1.96 ns capture
-     - release 1.2
+     - +1.418 ns func (+0.567 ns at 150 MHz), +4.141 ns shift, +4.141 ns capture
+     - release 2.0
    * - Hold slack, fast corner
-     - +0.132 ns func, +0.066 ns shift and capture
-     - release 1.2
+     - +0.118 ns func, +0.135 ns shift, +0.041 ns capture
+     - release 2.0
    * - Clock skew (``make skew``)
-     - 0.26 ns clk, at most 0.22 ns in each group
-     - release 1.2
+     - 0.19 ns clk, at most 0.22 ns in each group
+     - release 2.0
    * - Hold buffers (``make hold-buffers``)
-     - 2.76% of cell area
-     - release 1.2
+     - 2.79% of cell area
+     - release 2.0
    * - Power, func (workload)
-     - 106.0 mW
-     - release 1.2
+     - 83.9 mW at 133 MHz, 94.5 mW at 150 MHz
+     - release 2.0
    * - Power, shift (random scan data)
-     - 27.2 mW
-     - release 1.2
+     - 27.0 mW
+     - release 2.0
    * - Current of one rail (derived)
-     - 88.3 mA func, 22.7 mA shift
-     - release 1.2
+     - 69.9 mA func at 133 MHz, 78.8 mA at 150 MHz, 22.5 mA shift
+     - release 2.0
    * - Static drop inside the block, larger rail
-     - 8.37 mV (0.70%) func, 2.29 mV (0.19%) shift
-     - release 1.2
+     - 6.59 mV (0.55%) func at 133 MHz, 7.42 mV (0.62%) at 150 MHz, 2.13 mV (0.18%) shift
+     - release 2.0
    * - Share left for the chip's grid at each tap (derived)
-     - 10.8 mV (0.90%) func, 16.9 mV (1.41%) shift, at the powers above
-     - release 1.2
+     - 12.6 mV (1.05%) func at 133 MHz, 11.8 mV (0.98%) at 150 MHz, 17.1 mV (1.42%) shift, at the powers above
+     - release 2.0
    * - Timing views against flat timing (``make compare-views``)
-     - every arc within 4 ps, tolerance 25 ps
-     - release 1.2
+     - every arc within 3 ps, tolerance 25 ps
+     - release 2.0
    * - Decoupling (``make decap-report``)
-     - 2.84 nF, 95.7% of the filled area
-     - release 1.2
+     - 2.86 nF, 95.6% of the filled area
+     - release 2.0

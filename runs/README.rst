@@ -201,8 +201,8 @@ corner, hold at the fast corner, all three modes). Their decisions are recorded 
      - 0 short
      - 0
      - make signoff from a clean checkout: bfn, bfn_shift and bfn_150 SIGNOFF OPEN, 29 passed each, mutants alone
-       open (24 of 30); every project script passes; extra DRC rules 0 markers; no --release run ended in the
-       session; cell area 780,381 um2, 44,368 placed cells, utilization 62.5%;
+       open (24 of 30); every project script passes; extra DRC rules 0 markers; bfn_150 --release SIGNOFF FAIL on
+       mutants alone, those of bfn and bfn_shift not finished; cell area 780,381 um2, 44,368 placed cells, utilization 62.5%;
        runs/release_2.0.rst
 
 Overflow counts global-route edges short of real tracks; against the kit's adjusted capacity the global route

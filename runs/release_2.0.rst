@@ -70,9 +70,16 @@ layout and configuration). Those of bfn and bfn_shift did not finish: they were 
 out of memory and once more so that ``make signoff`` could finish within the session. A release run allows nothing
 open, so with mutants open each would end SIGNOFF FAIL, as for 1.2.
 
-When this record was written, the release run of bfn_150 had judged 22 of its 34 checks, all passed or not
-applicable, with the DRC, the mutants check and the checks after them still running, and it had not ended when
-the release was landed. Its plain run in ``make signoff`` ran every check and ended SIGNOFF OPEN on mutants alone.
+The release run of bfn_150 ended SIGNOFF FAIL on the mutants check alone, with the lock, the goals and the
+record of figures among its 29 passed checks::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 6989 s
+   FAIL  mutants      1 of 2 items passed, 7587 s
+           fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent, 1 set aside)
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF FAIL bfn-150 (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
 
 Paths at 150 MHz and what became of them
 ----------------------------------------

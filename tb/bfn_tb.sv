@@ -40,6 +40,7 @@ module bfn_tb;
   localparam int STREAM_TUSER_TLAST = 5;
   localparam int STREAM_IDLE = 6;
   localparam int STREAM_STEPPED = 7;
+  localparam int STREAM_REST = 8;
 
   // receiver states of the bench's model
   localparam int RX_WAITING = 0;
@@ -189,6 +190,7 @@ module bfn_tb;
   int rx_frame = 0;
   int rx_config = -1;
   int rx_table = -1;
+  logic [63:0] rx_zero_subchannels = '0;
   int frames_started = 0;
   int beats_driven = 0;
   longint rx_blind_through = 0;
@@ -201,6 +203,7 @@ module bfn_tb;
     int pause_at;
     int pause_length;
     int gap_percent;
+    logic [63:0] zero_subchannels;
   } stream_command_t;
   stream_command_t stream_queue [$];
   bit stream_busy = 1'b0;
@@ -216,6 +219,7 @@ module bfn_tb;
   int sb_count = 0;
   int sb_job [0:MAX_SCOREBOARD-1];
   int sb_mode [0:MAX_SCOREBOARD-1];
+  logic [63:0] sb_zero_subchannels [0:MAX_SCOREBOARD-1];
   longint sb_last_sample [0:MAX_SCOREBOARD-1];
   longint sb_done_cycle [0:MAX_SCOREBOARD-1];
   int sb_ports_done [0:MAX_SCOREBOARD-1];
@@ -570,7 +574,8 @@ module bfn_tb;
 
   // receiver model, called for every beat that the driver puts on the stream
 
-  function automatic void model_beat(input bit tuser, input bit tlast, input int frame);
+  function automatic void model_beat(input bit tuser, input bit tlast, input int frame,
+                                     input logic [63:0] zero_subchannels);
     // a beat sampled before the design's reset has ended is lost
     if (cycle <= rx_blind_through)
       return;
@@ -592,6 +597,7 @@ module bfn_tb;
       rx_state = RX_FRAME;
       rx_count = 0;
       rx_frame = frame;
+      rx_zero_subchannels = zero_subchannels;
       rx_config = committed_config;
       rx_table = find_table(active_macro);
     end
@@ -631,6 +637,7 @@ module bfn_tb;
       return;
     end
     sb_job[sb_count] = job;
+    sb_zero_subchannels[sb_count] = rx_zero_subchannels;
     sb_mode[sb_count] = sb_mode_next;
     sb_last_sample[sb_count] = cycle + 1;
     sb_done_cycle[sb_count] = -1;
@@ -645,13 +652,15 @@ module bfn_tb;
 
   // element stream driver
 
-  task automatic drive_beat(input int frame, input int index, input bit tuser, input bit tlast);
+  // sub-channels marked zero carry zeros in place of the case frame's samples, and give zero beams
+  task automatic drive_beat(input int frame, input int index, input bit tuser, input bit tlast,
+                            input logic [63:0] zero_subchannels);
     next_elem_tvalid <= 1'b1;
-    next_elem_tdata <= samples[frame * 1024 + index];
+    next_elem_tdata <= zero_subchannels[index / 16] ? '0 : samples[frame * 1024 + index];
     next_elem_tuser <= tuser;
     next_elem_tlast <= tlast;
     beats_driven++;
-    model_beat(tuser, tlast, frame);
+    model_beat(tuser, tlast, frame, zero_subchannels);
   endtask
 
   task automatic drive_idle();
@@ -663,6 +672,7 @@ module bfn_tb;
 
   task automatic run_command(input stream_command_t command);
     int length = 1024;
+    int start = 0;
     bit first = 1'b1;
     if (command.kind == STREAM_IDLE) begin
       for (int i = 0; i < command.cut; i++) begin
@@ -677,11 +687,14 @@ module bfn_tb;
       length = command.cut;
     if (command.kind == STREAM_TUSER_TLAST)
       length = 1;
-    for (int n = 0; n < length; n++) begin
+    // the rest of a frame from beat cut on, its start sent otherwise
+    if (command.kind == STREAM_REST)
+      start = command.cut;
+    for (int n = start; n < length; n++) begin
       bit tuser = (n == 0) && (command.kind != STREAM_NO_TUSER);
       bit tlast = (n == length - 1) && (command.kind == STREAM_GOOD || command.kind == STREAM_EARLY_TLAST
                                         || command.kind == STREAM_NO_TUSER || command.kind == STREAM_TUSER_TLAST
-                                        || command.kind == STREAM_STEPPED);
+                                        || command.kind == STREAM_STEPPED || command.kind == STREAM_REST);
       if (n == command.pause_at) begin
         for (int i = 0; i < command.pause_length; i++) begin
           if (!first)
@@ -711,7 +724,7 @@ module bfn_tb;
         drive_idle();
         return;
       end
-      drive_beat(command.frame, n, tuser, tlast);
+      drive_beat(command.frame, n, tuser, tlast, command.zero_subchannels);
       if (command.kind == STREAM_STEPPED)
         stream_steps--;
     end
@@ -737,7 +750,7 @@ module bfn_tb;
   end
 
   task automatic send(input int kind, input int frame, input int cut = 0, input int pause_at = -1,
-                      input int pause_length = 0, input int gap_percent = 0);
+                      input int pause_length = 0, input int gap_percent = 0, input logic [63:0] zero_subchannels = '0);
     stream_command_t command;
     command.kind = kind;
     command.frame = frame;
@@ -745,6 +758,7 @@ module bfn_tb;
     command.pause_at = pause_at;
     command.pause_length = pause_length;
     command.gap_percent = gap_percent;
+    command.zero_subchannels = zero_subchannels;
     stream_busy = 1'b1;
     stream_queue.push_back(command);
   endtask
@@ -785,6 +799,8 @@ module bfn_tb;
   // port monitors
 
   function automatic logic [31:0] expected_word(input int frame, input int subchannel, input int port);
+    if (sb_zero_subchannels[frame][subchannel])
+      return '0;
     return beams[sb_job[frame] * 512 + subchannel * 8 + port];
   endfunction
 
@@ -1803,8 +1819,161 @@ module bfn_tb;
     check_registers();
   endtask
 
+  // In the runs that time STATUS accesses pclk is 8/3 of clk, so every third pclk edge has the same phase to
+  // clk, and a STATUS access set up a fixed number of pclk edges later reaches the registers a fixed number of
+  // clk cycles after it. Each cycle of delay moves the release of the beats, and the event that follows them,
+  // one clk cycle later. Reads and writes take the same path to the registers, so the write with the delay of
+  // the read that meets the event meets it too.
+  task automatic timed_status(input int delay, input int launch_edges, input int beats, input bit write_access,
+                              input logic [31:0] bits, output logic [31:0] value);
+    bit error;
+    bit aborted;
+    int waits;
+    do
+      @(posedge pclk);
+    while (pclk_count % 3 != 0);
+    fork
+      begin
+        repeat (launch_edges - 1)
+          @(posedge pclk);
+        @(negedge pclk);
+        apb_transfer(write_access, ADDR_STATUS, bits, value, error, aborted, waits);
+        if (error || aborted)
+          fail($sformatf("timed STATUS %s ended with PSLVERR %0b, aborted %0b", write_access ? "write" : "read", error,
+                         aborted));
+      end
+      begin
+        repeat (delay)
+          @(posedge clk);
+        @(negedge clk);
+        if (stream_steps != 0)
+          fail("bench schedule: the beats released before are not sent yet");
+        stream_steps = beats;
+      end
+    join
+  endtask
+
+  // Bits 9 and 10 are set by one butterfly or one levelled transfer of a frame that carries a single
+  // sub-channel of a case frame. All but the frame's last beat are sent first, and the timed access releases
+  // the last one. The event then follows after the transform, or after the transform and part of the drain.
+  localparam logic [31:0] TRANSFORM_BIT = 32'h0000_0200;
+  localparam logic [31:0] LEVEL_BIT = 32'h0000_0400;
+  localparam int SATURATION_SWEEP_CYCLES = 64;
+
+  // pclk edges from a reference edge to the setup phase of the timed access, which puts the event near the
+  // middle of the span of release delays
+  localparam int TRANSFORM_LAUNCH_EDGES = 400;
+  localparam int LEVEL_LAUNCH_EDGES = 415;
+
+  task automatic hold_last_beat(input int frame, input int subchannel);
+    send(STREAM_STEPPED, frame, 0, -1, 0, 0, ~(64'b1 << subchannel));
+    @(negedge clk);
+    if (stream_steps != 0)
+      fail("bench schedule: the beats released before are not sent yet");
+    stream_steps = 1023;
+    while (stream_steps != 0)
+      @(posedge clk);
+
+    // the frame before has left the transform and the drain
+    wait_drained();
+    repeat (20)
+      @(posedge clk);
+  endtask
+
+  // the event has passed once the frame has drained
+  task automatic clear_saturation_bit(input logic [31:0] bits);
+    wait_stream_idle();
+    wait_drained();
+    read(ADDR_STATUS);
+    write(ADDR_STATUS, bits);
+    read(ADDR_STATUS);
+  endtask
+
+  // seen: the event came before the read reached the registers
+  task automatic saturation_read(input int delay, input int launch_edges, input int frame, input int subchannel,
+                                 input logic [31:0] bits, input string name, output bit seen);
+    logic [31:0] value;
+    logic [31:0] clear_value;
+    bit known;
+    hold_last_beat(frame, subchannel);
+    clear_value = expected_read_data(ADDR_STATUS, known);
+    timed_status(delay, launch_edges, 1, 1'b0, bits, value);
+    seen = (value & bits) != '0;
+    if (value !== clear_value && value !== (clear_value | bits))
+      fail($sformatf("timed STATUS read with release delay %0d returned %08h, expected %08h before the %s or %08h after it",
+                     delay, value, clear_value, name, clear_value | bits));
+    if (seen)
+      $display("release delay %0d: the timed read follows the %s", delay, name);
+    else
+      $display("release delay %0d: the timed read meets or precedes the %s", delay, name);
+    clear_saturation_bit(bits);
+  endtask
+
+  task automatic saturation_write(input int delay, input int launch_edges, input int frame, input int subchannel,
+                                  input logic [31:0] bits, input string name, input bit kept, input string when);
+    logic [31:0] value;
+    logic [31:0] expected;
+    bit error;
+    bit known;
+    hold_last_beat(frame, subchannel);
+    timed_status(delay, launch_edges, 1, 1'b1, bits, value);
+    wait_stream_idle();
+    wait_drained();
+    if (kept)
+      sticky = sticky | bits[12:8];
+    else
+      sticky = sticky & ~bits[12:8];
+    expected = expected_read_data(ADDR_STATUS, known);
+    raw_read(ADDR_STATUS, value, error);
+    if (error || value !== expected)
+      fail($sformatf("W1C write of the %s bit reaching the registers %s: STATUS %08h, expected %08h", name, when, value,
+                     expected));
+    $display("release delay %0d: W1C write %s leaves STATUS %08h", delay, when, value);
+    clear_saturation_bit(bits);
+  endtask
+
+  // The timed read that meets the event is found by halving the span of delays. The write with that delay
+  // meets it too and must leave the bit set, while the write one cycle after the event clears it.
+  task automatic saturation_collision(input int launch_edges, input int frame, input int subchannel,
+                                      input logic [31:0] bits, input string name);
+    bit seen;
+    int early = 0;
+    int late = SATURATION_SWEEP_CYCLES - 1;
+    int middle;
+    saturation_read(early, launch_edges, frame, subchannel, bits, name, seen);
+    if (!seen) begin
+      fail($sformatf("the timed read precedes a %s released %0d cycles after its reference edge", name, early));
+      return;
+    end
+    saturation_read(late, launch_edges, frame, subchannel, bits, name, seen);
+    if (seen) begin
+      fail($sformatf("the timed read follows a %s released %0d cycles after its reference edge", name, late));
+      return;
+    end
+    while (late - early > 1) begin
+      middle = (early + late) / 2;
+      saturation_read(middle, launch_edges, frame, subchannel, bits, name, seen);
+      if (seen)
+        early = middle;
+      else
+        late = middle;
+    end
+    saturation_write(early, launch_edges, frame, subchannel, bits, name, 1'b0, "one cycle after the event");
+    saturation_write(late, launch_edges, frame, subchannel, bits, name, 1'b1, "in the cycle of the event");
+    saturation_write(late + 1, launch_edges, frame, subchannel, bits, name, 1'b1, "one cycle before the event");
+
+    // the timing has not moved
+    saturation_read(early, launch_edges, frame, subchannel, bits, name, seen);
+    if (!seen)
+      fail($sformatf("the timed read with release delay %0d no longer follows the %s", early, name));
+    saturation_read(late, launch_edges, frame, subchannel, bits, name, seen);
+    if (seen)
+      fail($sformatf("the timed read with release delay %0d no longer meets the %s", late, name));
+  endtask
+
   task automatic run_saturation();
-    deadline_ns = 1.2e6;
+    deadline_ns = 2.0e6;
+    pclk_half_ns = clk_period_ns * 4.0 / 3.0;
     start_up(6, 11);
     load_table(3);
 
@@ -1827,6 +1996,10 @@ module bfn_tb;
     write(ADDR_STATUS, 32'h0000_0200);
     read(ADDR_STATUS);
 
+    // a W1C write in the cycle of a transform saturation; sub-channel 63 saturates one butterfly of stage 3
+    saturation_collision(TRANSFORM_LAUNCH_EDGES, 9, 63, TRANSFORM_BIT, "butterfly saturation");
+    check_registers();
+
     // levels of 16 saturate the level stage
     write_config(10);
     commit(1'b0);
@@ -1836,6 +2009,10 @@ module bfn_tb;
     check_registers();
     write(ADDR_STATUS, 32'h0000_0400);
     read(ADDR_STATUS);
+
+    // the same for a level saturation; sub-channel 3 saturates on port 1 alone
+    saturation_collision(LEVEL_LAUNCH_EDGES, 0, 3, LEVEL_BIT, "level saturation");
+    check_registers();
 
     // extreme weights on extreme samples: the weighting itself cannot exceed 13 bits
     write_config(0);
@@ -2135,10 +2312,62 @@ module bfn_tb;
 
   bit second_pulse_done = 1'b0;
 
+  // A frame whose sub-channels 4 to 7 are taken in capture cycles, between a start and a rest in functional
+  // mode. The macros are held disabled in them, so the rows of those sub-channels keep what was there before.
+  localparam logic [63:0] CAPTURE_SUBCHANNELS = 64'h0000_0000_0000_00F0;
+
+  task automatic capture_gap_frame(input int frame);
+    wait_drained();
+    send(STREAM_PARTIAL, frame, 64, -1, 0, 0, CAPTURE_SUBCHANNELS);
+    wait_stream_idle();
+    repeat (20)
+      @(posedge clk);
+
+    // into capture cycles with every clock stopped and no reset, so the frame stays in the receiver
+    clk_enable = 1'b0;
+    pclk_enable = 1'b0;
+    #20;
+    scan_clk_enable = 1'b1;
+    repeat (3)
+      @(negedge scan_clk);
+    scan_clk_enable = 1'b0;
+    #20;
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+    #20;
+    scan_clk_enable = 1'b1;
+    for (int n = 64; n < 128; n++) begin
+      next_scan_cycle();
+      elem_tvalid = 1'b1;
+      elem_tdata = samples[frame * 1024 + n];
+      elem_tuser = 1'b0;
+      elem_tlast = 1'b0;
+      beats_driven++;
+      model_beat(1'b0, 1'b0, frame, CAPTURE_SUBCHANNELS);
+    end
+    next_scan_cycle();
+    elem_tvalid = 1'b0;
+    repeat (20)
+      next_scan_cycle();
+
+    // back with the clocks stopped, and the rest of the frame in functional mode
+    scan_clk_enable = 1'b0;
+    #20;
+    test_mode = 1'b0;
+    #20;
+    clk_enable = 1'b1;
+    pclk_enable = 1'b1;
+    send(STREAM_REST, frame, 128, -1, 0, 0, CAPTURE_SUBCHANNELS);
+    wait_stream_idle();
+  endtask
+
   task automatic run_capture();
     string taken_list = "";
     logic [31:0] value;
+    logic [31:0] fail_map;
+    logic [31:0] held_value;
     bit error;
+    bit fail_map_error;
     bit completed;
     int taken;
     int reads;
@@ -2214,9 +2443,15 @@ module bfn_tb;
         fail($sformatf("MBIST reads %08h in capture cycles: DONE or FAIL while RUNNING", value));
     end while (completed && !error && value[0] && reads < 1000);
     $display("memory test in capture cycles polled %0d times", reads);
-    if (!completed || error || value !== 32'h6)
-      fail($sformatf("MBIST reads %08h after the test in capture cycles, expected DONE and FAIL", value));
-    capture_expect(ADDR_MBIST_FAIL, 32'h3FFF, "memory test in capture cycles");
+
+    // No macro is read in this run before the test, so in a four-state simulation the read data of every
+    // macro stays unknown. The compares in the bank ports and the weighting take an unknown mismatch for none,
+    // and the test ends with DONE alone and MBIST_FAIL at 0, where any known read data fails every macro. This
+    // check then fails, once, with those values.
+    capture_access(1'b0, ADDR_MBIST_FAIL, '0, fail_map, fail_map_error, completed);
+    if (error || value !== 32'h6 || fail_map_error || fail_map !== 32'h3FFF)
+      fail($sformatf("memory test in capture cycles: MBIST %08h, MBIST_FAIL %08h, expected 00000006 (DONE and FAIL) and 00003fff",
+                     value, fail_map));
     repeat (4)
       next_scan_cycle();
     slot_check = 1'b0;
@@ -2231,19 +2466,30 @@ module bfn_tb;
     clear_core_model();
     core_in_reset = 1'b0;
     mbist_done = 1'b1;
-    raw_read(ADDR_MBIST, value, error);
-    if (error || value !== 32'h6)
-      fail($sformatf("MBIST reads %08h in functional mode after the test in capture cycles, expected DONE and FAIL",
+    raw_read(ADDR_MBIST, held_value, error);
+    if (error || held_value !== value)
+      fail($sformatf("MBIST reads %08h in functional mode after the test in capture cycles, %08h in them", held_value,
                      value));
-    raw_read(ADDR_MBIST_FAIL, value, error);
-    if (error || value !== 32'h3FFF)
-      fail($sformatf("MBIST_FAIL reads %08h in functional mode after the test in capture cycles, expected 3fff", value));
+    raw_read(ADDR_MBIST_FAIL, held_value, error);
+    if (error || held_value !== fail_map)
+      fail($sformatf("MBIST_FAIL reads %08h in functional mode after the test in capture cycles, %08h in them",
+                     held_value, fail_map));
 
     // a test with the macros enabled clears every fail flag of the one before
     write(ADDR_MBIST, 32'h1);
     if (!mbist_running)
       fail("memory test start refused after the test in capture cycles");
     finish_mbist(cycle);
+    check_registers();
+
+    // That test has left zeros in every macro, so the sub-channels taken in capture cycles give zero beams.
+    // Three frames in a row fill each buffer once.
+    load_table(0);
+    write_config(0);
+    commit(1'b1);
+    for (int f = 0; f < 3; f++)
+      capture_gap_frame(f);
+    wait_drained();
     check_registers();
 
     reset_both();
@@ -2279,36 +2525,8 @@ module bfn_tb;
     read(ADDR_STATUS);
   endtask
 
-  // In this run pclk is 8/3 of clk, so every third pclk edge has the same phase to clk, and a STATUS access
-  // set up a fixed number of pclk edges later reaches the registers a fixed number of clk cycles after it.
-  // Each cycle of delay moves the drop one clk cycle later. Reads and writes take the same path to the
-  // registers, so the write with the delay of the read that meets the drop meets it too.
   task automatic timed_drop(input int delay, input bit write_access, output logic [31:0] value);
-    bit error;
-    bit aborted;
-    int waits;
-    do
-      @(posedge pclk);
-    while (pclk_count % 3 != 0);
-    fork
-      begin
-        repeat (LAUNCH_EDGES - 1)
-          @(posedge pclk);
-        @(negedge pclk);
-        apb_transfer(write_access, ADDR_STATUS, DROP_BITS, value, error, aborted, waits);
-        if (error || aborted)
-          fail($sformatf("timed STATUS %s ended with PSLVERR %0b, aborted %0b", write_access ? "write" : "read", error,
-                         aborted));
-      end
-      begin
-        repeat (delay)
-          @(posedge clk);
-        @(negedge clk);
-        if (stream_steps != 0)
-          fail("bench schedule: the beats released before are not sent yet");
-        stream_steps = 16;
-      end
-    join
+    timed_status(delay, LAUNCH_EDGES, 16, write_access, DROP_BITS, value);
     repeat (64)
       @(posedge clk);
     model_drops++;

@@ -21,8 +21,14 @@ REPORTS = $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 LOGS = $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 STAMPS = $(BUILD)/stamps
 
+# release 2.1: the functional patch on the routed database of release 2.0, which RESULTS holds
+PATCH_DIR = $(BUILD)/eco
+PATCH_VARIANT = eco_2_1
+PATCH_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(PATCH_VARIANT)
+PATCH_REPORTS = $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/$(PATCH_VARIANT)
+
 # the layout that is signed off and handed off
-FINAL_RESULTS = $(RESULTS)
+FINAL_RESULTS = $(PATCH_RESULTS)
 SYNTH_DIR = $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/bfn.v
 SYNTH_SDC = $(SYNTH_DIR)/bfn.sdc
@@ -57,7 +63,7 @@ GRT_FILES = $(FASTROUTE_TCL)
 ROUTE_FILES = $(POST_DETAIL_ROUTE_TCL) $(FLOW_DIR)/route_repair.tcl $(FLOW_DIR)/extract_corners.tcl $(LAYER_PARASITICS_FILE)
 FINAL_FILES =
 
-.PHONY: all synth floorplan place cts grt route final eco picture-routed picture-spares check test-floorplan-check picture timing clean FORCE
+.PHONY: all synth floorplan place cts grt route final eco picture-routed picture-spares picture-patch check test-floorplan-check picture timing clean FORCE
 all: place
 
 # A stamp holds the hash of a stage's inputs and is rewritten only when that hash changes,
@@ -79,14 +85,19 @@ $(SYNTH_DIR)/files.f: FORCE
 $(STAMPS)/synth.hash: $(filter $(SYNTH_DIR)/files.f,$(RTL_FILE_LIST)) FORCE
 	$(call write_stamp,$(RTL_INPUTS) $(SYNTH_SCRIPT) $(SYNTH_CONSTRAINTS) $(SDC_FILE),$(SYNTH_VARS) RTL_FILE_LIST)
 
-$(SYNTH_NETLIST) $(SYNTH_SDC) &: $(STAMPS)/synth.hash
-	@mkdir -p $(SYNTH_DIR)
-	env CORE_PERIOD=$(CORE_PERIOD) DESIGN_NAME=$(DESIGN_NAME) NUM_CORES=$(NUM_CORES) RTL_FILE_LIST=$(RTL_FILE_LIST) SDC_FILE=$(SYNTH_CONSTRAINTS) \
+# synthesize: file list, netlist, constraints written beside it, folder
+define synthesize
+	@mkdir -p $(4)
+	env CORE_PERIOD=$(CORE_PERIOD) DESIGN_NAME=$(DESIGN_NAME) NUM_CORES=$(NUM_CORES) RTL_FILE_LIST=$(1) SDC_FILE=$(SYNTH_CONSTRAINTS) \
 	  TECH_LEF=$(TECH_LEF) SYNTH_LIB_FILES="$(SLOW_LIB_FILES)" SYNTH_DONT_USE_CELLS="$(DONT_USE_CELLS)" SYNTH_MARGIN=$(SYNTH_MARGIN) \
 	  TIEHI_CELL_AND_PORT="$(TIEHI_CELL_AND_PORT)" TIELO_CELL_AND_PORT="$(TIELO_CELL_AND_PORT)" \
-	  SYNTH_NETLIST=$(SYNTH_NETLIST) SYNTH_SDC=$(SYNTH_SDC) SYNTH_STAGES_DIR=$(SYNTH_DIR)/stages \
-	  $(SYNTH_COMMAND) 2>&1 | tee $(SYNTH_DIR)/synth.log
-	cp $(SDC_FILE) $(SYNTH_SDC)
+	  SYNTH_NETLIST=$(2) SYNTH_SDC=$(3) SYNTH_STAGES_DIR=$(4)/stages \
+	  $(SYNTH_COMMAND) 2>&1 | tee $(4)/synth.log
+	cp $(SDC_FILE) $(3)
+endef
+
+$(SYNTH_NETLIST) $(SYNTH_SDC) &: $(STAMPS)/synth.hash
+	$(call synthesize,$(RTL_FILE_LIST),$(SYNTH_NETLIST),$(SYNTH_SDC),$(SYNTH_DIR))
 
 # layout stages of the flow: name, stage before it, the flow's target, its result
 define layout_stage
@@ -109,6 +120,105 @@ $(eval $(call layout_stage,final,route,$(ORFS) do-finish do-gds,6_final.gds,5_ro
 
 # the final DEF is written from the final database, ahead of extraction
 $(RESULTS)/6_final.def: $(RESULTS)/6_final.gds
+
+# Release 2.1 is a functional patch on the routed database of release 2.0. The patches in eco/ are applied to
+# copies of rtl/ and tb/, the patched RTL is synthesized with the settings of 2.0, the cones that changed are
+# written as a list of cells and joins, and flow/eco_layout.tcl puts them into the final database of 2.0.
+.PHONY: patch-sources patch-synth patch-cones patch-layout
+PATCH_RTL_FILE_LIST = $(PATCH_DIR)/rtl/files.f
+PATCH_SYNTH_DIR = $(PATCH_DIR)/synth
+PATCH_NETLIST = $(PATCH_SYNTH_DIR)/bfn.v
+PATCH_CONES = $(PATCH_DIR)/cones.txt
+PATCH_BRANCH_DISTANCE = 100
+PATCH_VARS = SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS CTS_CLUSTER_SIZE SCAN_ENABLE_FANOUT ROUTE_HOLD_MARGIN ROUTE_SETUP_MARGIN \
+             ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER FILL_CELLS CORNER_CAPACITANCE_SCALES \
+             PLATFORM_DIR RCX_RULES TECH_LEF PATCH_BRANCH_DISTANCE
+PATCH_FILES = flow/eco_layout.tcl flow/extract_corners.tcl flow/layer_rc.tcl
+
+patch-sources: $(PATCH_RTL_FILE_LIST)
+
+$(STAMPS)/patch_sources.hash: FORCE
+	$(call write_stamp,$(sort $(wildcard rtl/*.sv)) rtl/files.f tb/bfn_tb.sv eco/rtl.patch eco/tb.patch,)
+
+# the patches must apply exactly, so a change of rtl/ or tb/ under them stops here
+$(PATCH_RTL_FILE_LIST): $(STAMPS)/patch_sources.hash
+	rm -rf $(PATCH_DIR)/rtl $(PATCH_DIR)/tb && mkdir -p $(PATCH_DIR)/rtl $(PATCH_DIR)/tb
+	cp rtl/*.sv $(PATCH_DIR)/rtl/ && cp tb/bfn_tb.sv $(PATCH_DIR)/tb/
+	patch --fuzz=0 --no-backup-if-mismatch -s -p1 -d $(PATCH_DIR) < eco/rtl.patch
+	patch --fuzz=0 --no-backup-if-mismatch -s -p1 -d $(PATCH_DIR) < eco/tb.patch
+	sed 's@^rtl/@$(PATCH_DIR)/rtl/@' rtl/files.f > $@
+
+patch-synth: $(PATCH_NETLIST)
+
+$(STAMPS)/patch_synth.hash: $(PATCH_RTL_FILE_LIST) FORCE
+	$(call write_stamp,$(PATCH_RTL_FILE_LIST) $(sort $(wildcard $(PATCH_DIR)/rtl/*.sv)) $(SYNTH_SCRIPT) $(SYNTH_CONSTRAINTS) $(SDC_FILE),$(SYNTH_VARS))
+
+$(PATCH_NETLIST): $(STAMPS)/patch_synth.hash
+	$(call synthesize,$(PATCH_RTL_FILE_LIST),$(PATCH_NETLIST),$(PATCH_SYNTH_DIR)/bfn.sdc,$(PATCH_SYNTH_DIR))
+
+patch-cones: $(PATCH_CONES)
+
+$(STAMPS)/patch_cones.hash: $(SYNTH_NETLIST) $(PATCH_NETLIST) FORCE
+	$(call write_stamp,$(SYNTH_NETLIST) $(PATCH_NETLIST) flow/eco_cones.py,SLOW_LIB_FILES)
+
+$(PATCH_CONES): $(STAMPS)/patch_cones.hash
+	$(PYTHON) flow/eco_cones.py $(SYNTH_NETLIST) $(PATCH_NETLIST) --liberty $(SLOW_LIB_FILES) --patch $@ | tee $(PATCH_DIR)/cones.log
+
+patch-layout: $(PATCH_RESULTS)/6_final.gds
+
+$(STAMPS)/patch_layout.hash: $(RESULTS)/6_final.gds $(PATCH_CONES) FORCE
+	$(call write_stamp,$(STAMPS)/final.hash $(PATCH_CONES) $(PATCH_FILES),$(PATCH_VARS))
+
+$(PATCH_RESULTS)/6_final.gds: $(STAMPS)/patch_layout.hash
+	rm -rf $(PATCH_RESULTS) $(PATCH_REPORTS) && mkdir -p $(PATCH_RESULTS) $(PATCH_REPORTS)
+	cp $(RESULTS)/1_* $(RESULTS)/2_* $(RESULTS)/3_* $(RESULTS)/4_* $(RESULTS)/5_* $(PATCH_RESULTS)/
+	env ECO_BASE_DB=$(RESULTS)/6_final.odb ECO_BASE_SDC=$(RESULTS)/6_final.sdc ECO_PATCH=$(PATCH_CONES) \
+	  ECO_SCAN_CHAINS=$(RESULTS)/scan_chains.txt ECO_SCAN_CHAINS_OUT=$(PATCH_RESULTS)/scan_chains.txt \
+	  ECO_OUTPUT_DB=$(PATCH_RESULTS)/6_1_fill.odb ECO_OUTPUT_SDC=$(PATCH_RESULTS)/6_1_fill.sdc ECO_REPORTS=$(PATCH_REPORTS) \
+	  ECO_BRANCH_DISTANCE=$(PATCH_BRANCH_DISTANCE) NUM_CORES=$(NUM_CORES) \
+	  $(foreach v,$(filter-out PATCH_BRANCH_DISTANCE,$(PATCH_VARS)),$(v)="$($(v))") \
+	  $(LAYOUT_COMMAND) flow/eco_layout.tcl 2>&1 | tee $(PATCH_REPORTS)/eco_layout.log
+	$(ORFS) FLOW_VARIANT=$(PATCH_VARIANT) do-6_report do-gds
+	cp $(PATCH_RESULTS)/6_1_fill.sdc $(PATCH_RESULTS)/6_final.sdc
+
+$(PATCH_RESULTS)/6_final.def $(PATCH_RESULTS)/6_final.odb $(PATCH_RESULTS)/scan_chains.txt: $(PATCH_RESULTS)/6_final.gds ;
+
+# the frozen table of the patch's sign-off, written from the patch's report, and the check that it still matches
+.PHONY: frozen-table check-frozen-table test-frozen-table
+FROZEN_TABLE = signoff/bfn_eco_frozen.toml
+PATCH_REPORT = $(PATCH_REPORTS)/eco_patch.txt
+frozen-table: $(PATCH_RESULTS)/6_final.gds
+	$(PYTHON) flow/eco_frozen.py $(PATCH_REPORT) $(FROZEN_TABLE)
+
+check-frozen-table:
+	$(call checked_run,check-frozen-table,$(PYTHON) flow/eco_frozen.py $(PATCH_REPORT) $(FROZEN_TABLE) --check,$(PATCH_DIR)/frozen_table.log,FROZEN TABLE PASS)
+
+# The GDS of release 2.1 against that of 2.0, mask by mask: the layers that changed, through placements and through
+# wires, with the logic placements held to the counts of the patch report.
+.PHONY: compare-masks test-compare-masks
+MASK_COMPARE_DIR = $(BUILD)/compare_masks
+compare-masks:
+	$(call checked_run,compare-masks,$(PYTHON_EXE) flow/compare_masks.py $(RESULTS)/6_final.gds $(PATCH_RESULTS)/6_final.gds \
+	  --report $(PATCH_REPORT),$(MASK_COMPARE_DIR)/compare_masks.log,MASK COMPARE PASS)
+
+# the comparison must fail on a report that counts one more added cell
+test-compare-masks:
+	@mkdir -p $(MASK_COMPARE_DIR)
+	sed 's/^# cells apart from fill: \([0-9]*\) added/echo "# cells apart from fill: $$((\1 + 1)) added"/e' $(PATCH_REPORT) \
+	  > $(MASK_COMPARE_DIR)/one_more.txt
+	grep -q '^# cells apart from fill' $(MASK_COMPARE_DIR)/one_more.txt
+	! $(PYTHON_EXE) flow/compare_masks.py $(RESULTS)/6_final.gds $(PATCH_RESULTS)/6_final.gds --report $(MASK_COMPARE_DIR)/one_more.txt \
+	  > $(MASK_COMPARE_DIR)/one_more.log
+	grep '^MISS  logic placements .* the patch report gives' $(MASK_COMPARE_DIR)/one_more.log
+	@echo "test-compare-masks PASS: the comparison fails on a report with one more added cell"
+
+# the check must fail on a report that sweeps one more cell
+test-frozen-table:
+	@mkdir -p $(BUILD)/tests
+	{ cat $(PATCH_REPORT); echo 'swept _00000_ sg13g2_inv_1'; } > $(BUILD)/tests/eco_patch_more.txt
+	! $(PYTHON) flow/eco_frozen.py $(BUILD)/tests/eco_patch_more.txt $(FROZEN_TABLE) --check > $(BUILD)/tests/frozen_table.log 2>&1
+	grep '^FROZEN TABLE FAIL: .* differs from the exceptions' $(BUILD)/tests/frozen_table.log
+	@echo "test-frozen-table PASS: the check fails on a report with one more removed cell"
 
 # floorplan and scan targets on the placed design
 CHECK_DB ?= $(RESULTS)/3_place.odb
@@ -166,7 +276,7 @@ hold-buffers:
 
 # Activity of the shift power window, from the power run of the shift configuration: every chain shifting,
 # each register toggling on about half its shifts, and no macro enabled.
-SHIFT_ACTIVITY ?= $(BUILD)/signoff/bfn-shift/activity/activity.tcl
+SHIFT_ACTIVITY ?= $(BUILD)/signoff/bfn-eco-shift/activity/activity.tcl
 SHIFT_DESCRIPTION ?= $(FINAL_RESULTS)/scan_chains.txt
 shift-activity:
 	python3 tests/power/shift_activity.py $(SHIFT_ACTIVITY) $(SHIFT_DESCRIPTION)
@@ -251,6 +361,13 @@ doc/images/bfn_spares.png: $(FINAL_RESULTS)/6_final.gds $(BUILD)/handoff/spare_c
 	@mkdir -p $(@D)
 	$(PYTHON_EXE) flow/spare_picture.py $(FINAL_RESULTS)/6_final.gds $(BUILD)/handoff/spare_cells.txt $(FINAL_RESULTS)/6_final.def $@
 
+# picture of the patched layout with the cells that the patch added and removed marked, drawn from its GDS
+picture-patch: doc/images/bfn_patch.png
+
+doc/images/bfn_patch.png: $(PATCH_RESULTS)/6_final.gds flow/patch_picture.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) flow/patch_picture.py $(PATCH_RESULTS)/6_final.gds $(RESULTS)/6_final.def $(PATCH_RESULTS)/6_final.def $@
+
 # picture of the placed design, drawn from a DEF
 picture: doc/images/bfn_placed.png
 
@@ -276,6 +393,7 @@ KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdce
              $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
              $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 RTL_SOURCES = $(shell sed -e 's@//.*@@' -e 's@#.*@@' $(RTL_FILE_LIST))
+PATCH_RTL_SOURCES = $(patsubst rtl/%,$(PATCH_DIR)/rtl/%,$(shell sed -e 's@//.*@@' -e 's@#.*@@' rtl/files.f))
 
 # runs a check into its log and ends on one line: name, command, log, the line that a pass prints
 define checked_run
@@ -388,12 +506,14 @@ doc/scan_chains.txt: $(FINAL_RESULTS)/6_final.odb
 	{ echo '# generated by flow/scan_stitch.tcl in the layout, copied by make scan-description'; \
 	  cat $(FINAL_RESULTS)/scan_chains.txt; } > $@
 
-# continuous integration: function sign-off, the flow through placement with its checks, the netlist
-# simulations, equivalence and the early sign-off of the placed design
+# continuous integration: function sign-off of release 2.0 and of the patched copy of 2.1, the flow through
+# placement with its checks, the netlist simulations, equivalence and the early sign-off of the placed design
 .PHONY: ci
 ci:
 	$(MAKE) --no-print-directory check-grade-design test-grade-design
 	signoff run signoff/bfn.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+	$(MAKE) --no-print-directory patch-sources
+	signoff run signoff/bfn_eco.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/patch_function
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check-flow test-check-flow
 	$(MAKE) --no-print-directory check test-floorplan-check
@@ -432,12 +552,13 @@ LIB_FILES_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(foreach m
 LIB_FILES_fast = $(FAST_LIB_FILES)
 # the typical corner takes the nominal extraction
 VIEW_CAPACITANCE_SCALES = $(CORNER_CAPACITANCE_SCALES) typ 1.0
-MODES = func shift capture
+# func_150 is the functional mode of the 150 MHz grade
+MODES = func func_150 shift capture
 SCAN_VIEW_MODES = shift capture
 TIMING_VIEWS = $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(DESIGN_NAME)_$(mode)_$(corner).lib))
 HANDOFF_VIEWS = $(DESIGN_NAME).gds $(DESIGN_NAME).lef $(DESIGN_NAME).v scan_chains.txt spare_cells.txt $(TIMING_VIEWS) \
                 $(foreach corner,$(VIEW_CORNERS),$(DESIGN_NAME)_$(corner).spef) \
-                $(foreach mode,$(MODES),$(DESIGN_NAME)_$(mode).sdc) $(DESIGN_NAME)_func_150.sdc
+                $(foreach mode,$(MODES),$(DESIGN_NAME)_$(mode).sdc)
 VIEW_ENV = VIEW_DB=$(FINAL_RESULTS)/6_final.odb VIEW_DIR=$(HANDOFF_DIR) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) \
            RCX_RULES=$(RCX_RULES) VIEW_CAPACITANCE_SCALES="$(VIEW_CAPACITANCE_SCALES)" NUM_CORES=$(NUM_CORES)
 
@@ -482,15 +603,20 @@ $(VIEW_WORK)/$(DESIGN_NAME)_%_view.sdc: constraints/$(DESIGN_NAME)_%.sdc
 	sed '/^set_driving_cell/d' $< > $@
 	! grep -n 'set_driving_cell' $@
 
+$(VIEW_WORK)/$(DESIGN_NAME)_func_150_view.sdc: $(HANDOFF_DIR)/$(DESIGN_NAME)_func_150.sdc
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell/d' $< > $@
+	! grep -n 'set_driving_cell' $@
+
 # The hand-off carries sign-off's own parasitics of the final layout, one file a corner, which the sign-off run of
 # signoff/bfn.toml writes. The views are written from them too, so that they agree with sign-off timing.
-SIGNOFF_SPEF_DIR ?= $(BUILD)/signoff/bfn/parasitics
+SIGNOFF_SPEF_DIR ?= $(BUILD)/signoff/bfn-eco/parasitics
 SIGNOFF_SPEF_slow = $(SIGNOFF_SPEF_DIR)/slow_1p08V_125C.spef
 SIGNOFF_SPEF_typ = $(SIGNOFF_SPEF_DIR)/typ_1p20V_25C.spef
 SIGNOFF_SPEF_fast = $(SIGNOFF_SPEF_DIR)/fast_1p32V_m40C.spef
 $(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef: $(FINAL_RESULTS)/6_final.gds
 	@mkdir -p $(@D)
-	@test -s $(SIGNOFF_SPEF_$*) || { echo "no sign-off parasitics $(SIGNOFF_SPEF_$*): run the sign-off of signoff/bfn.toml first"; exit 1; }
+	@test -s $(SIGNOFF_SPEF_$*) || { echo "no sign-off parasitics $(SIGNOFF_SPEF_$*): run the sign-off of signoff/bfn_eco.toml first"; exit 1; }
 	cp $(SIGNOFF_SPEF_$*) $@
 
 # One session for each view, with its own corner alone: with several corners loaded, a fast view takes times of the
@@ -615,7 +741,7 @@ test-compare-views:
 	grep -E '^MISS  $(DESIGN_NAME)_capture_typ.lib elem_tdata\[7\] scan_clk setup_rising rise: .* -0\.(09[5-9]|10[0-5]) ns$$' \
 	  $(SHIFTED_VIEWS)/flat/compare_views.log
 	test "$$(grep -c '^MISS' $(SHIFTED_VIEWS)/flat/compare_views.log)" = 1
-	test "$$(grep -c ' PASS$$' $(SHIFTED_VIEWS)/flat/compare_views.log)" = 8
+	test "$$(grep -c ' PASS$$' $(SHIFTED_VIEWS)/flat/compare_views.log)" = 11
 	@echo "test-compare-views PASS: the comparison fails on the shifted arc and on nothing else"
 
 # Sign-off from a clean checkout: the layout, the sign-off command for each configuration,
@@ -624,15 +750,16 @@ test-compare-views:
 # steps run so far. The configurations read build/, so another BUILD is refused unless SIGNOFF_CONFIGS is emptied,
 # and a run without them never ends signed off.
 .PHONY: signoff
-SIGNOFF_CONFIGS ?= signoff/bfn.toml signoff/bfn_shift.toml signoff/bfn_150.toml
+SIGNOFF_CONFIGS ?= signoff/bfn_eco.toml signoff/bfn_eco_shift.toml signoff/bfn_eco_150.toml
 # the configurations run side by side, each on a share of the cores
 SIGNOFF_THREADS ?= 5
 SIGNOFF_SCRIPTS = skew hold-buffers utilization decap-report check check-flow handoff compare-views check-chains sim-scan sim-mbist sim-xcheck \
-                  shift-activity
+                  shift-activity check-frozen-table compare-masks
 # the floorplan and flow checks read the final database, the chain check and the netlist simulations the
 # netlist and the scan description that the hand-off carries
 SIGNOFF_SCRIPT_VARS = CHECK_DB=$(FINAL_RESULTS)/6_final.odb SIM_DB=$(FINAL_RESULTS)/6_final.odb \
-                      SIM_NETLIST=$(HANDOFF_DIR)/$(DESIGN_NAME).v SCAN_DESCRIPTION=$(HANDOFF_DIR)/scan_chains.txt
+                      SIM_NETLIST=$(HANDOFF_DIR)/$(DESIGN_NAME).v SCAN_DESCRIPTION=$(HANDOFF_DIR)/scan_chains.txt \
+                      RTL_SOURCES="$(PATCH_RTL_SOURCES)"
 SIGNOFF_STEPS = $(BUILD)/signoff_steps
 SIGNOFF_SUMMARY = $(SIGNOFF_STEPS)/summary.txt
 
@@ -649,7 +776,7 @@ signoff_step = step() { \
 signoff:
 	@if [ -n "$(SIGNOFF_CONFIGS)" ] && [ "$(BUILD)" != build ]; then echo "the sign-off configurations read build/, not $(BUILD)"; exit 1; fi
 	@rm -rf $(SIGNOFF_STEPS)
-	@$(signoff_step) layout $(MAKE) --no-print-directory final
+	@$(signoff_step) layout $(MAKE) --no-print-directory patch-layout
 	@pids=; for config in $(SIGNOFF_CONFIGS); do \
 	  ( $(signoff_step) $$(basename $$config .toml) signoff run -j $(SIGNOFF_THREADS) $$config ) & pids="$$pids $$!"; \
 	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
@@ -686,13 +813,18 @@ path-classes:
 	$(PYTHON) flow/path_classes.py $(PATH_DIR)/func_slow_$(PATH_PERIOD).tsv --bands 0.3,0.6,$(PATH_SLACK_MAX) \
 	  | tee $(PATH_DIR)/func_slow_$(PATH_PERIOD)_classes.txt
 
-# the design description of the 150 MHz grade, written from design.json
+# the design descriptions of the 150 MHz grade and of the patched copy of release 2.1, written from design.json
 .PHONY: grade-design check-grade-design test-grade-design
+grade_design = $(PYTHON) flow/grade_design.py design.json
 grade-design:
-	$(PYTHON) flow/grade_design.py design.json design_150.json --period 6.667
+	$(grade_design) design_150.json --period 6.667
+	$(grade_design) design_eco.json --sources build/eco
+	$(grade_design) design_eco_150.json --period 6.667 --sources build/eco
 
 check-grade-design:
-	$(PYTHON) flow/grade_design.py design.json design_150.json --period 6.667 --check
+	$(grade_design) design_150.json --period 6.667 --check
+	$(grade_design) design_eco.json --sources build/eco --check
+	$(grade_design) design_eco_150.json --period 6.667 --sources build/eco --check
 
 # the check must fail on a copy whose bench runs at another period
 test-grade-design:

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Write the design description of a speed grade: design.json with the core clock's period and target changed.
+"""Write a design description derived from design.json: a speed grade, with the core clock's period and target
+changed, or the patched copy of a functional ECO, with the RTL and bench read from another folder.
 
 With --check, compare the written text against the file that is there instead, and fail if it differs.
 """
@@ -13,17 +14,25 @@ def main():
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--clock", default="clk")
-    parser.add_argument("--period", type=float, required=True)
+    parser.add_argument("--period", type=float)
+    parser.add_argument("--sources", help="folder that holds the patched rtl/ and tb/")
     parser.add_argument("--check", action="store_true")
     args = parser.parse_args()
 
     with open(args.source) as source:
         design = json.load(source)
-    clocks = [clock for clock in design["clocks"] if clock["port"] == args.clock]
-    if len(clocks) != 1:
-        sys.exit(f"GRADE FAIL: {args.source} has {len(clocks)} clocks on port {args.clock}")
-    clocks[0]["period_ns"] = args.period
-    clocks[0]["target_ns"] = args.period
+    change = []
+    if args.period is not None:
+        clocks = [clock for clock in design["clocks"] if clock["port"] == args.clock]
+        if len(clocks) != 1:
+            sys.exit(f"GRADE FAIL: {args.source} has {len(clocks)} clocks on port {args.clock}")
+        clocks[0]["period_ns"] = args.period
+        clocks[0]["target_ns"] = args.period
+        change.append(f"with {args.clock} at {args.period} ns")
+    if args.sources:
+        design["files"] = [f"{args.sources}/{name}" for name in design["files"]]
+        design["bench"]["files"] = [f"{args.sources}/{name}" for name in design["bench"]["files"]]
+        change.append(f"with sources in {args.sources}")
     text = json.dumps(design, indent=2) + "\n"
 
     if args.check:
@@ -33,8 +42,8 @@ def main():
         except FileNotFoundError:
             sys.exit(f"GRADE FAIL: {args.target} is missing")
         if current != text:
-            sys.exit(f"GRADE FAIL: {args.target} differs from {args.source} with {args.clock} at {args.period} ns")
-        print(f"GRADE PASS: {args.target} is {args.source} with {args.clock} at {args.period} ns")
+            sys.exit(f"GRADE FAIL: {args.target} differs from {args.source} {' and '.join(change)}")
+        print(f"GRADE PASS: {args.target} is {args.source} {' and '.join(change)}")
     else:
         with open(args.target, "w") as target:
             target.write(text)

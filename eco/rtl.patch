@@ -138,16 +138,29 @@
        target_beam <= next_beam;
 --- a/rtl/elem_rx.sv
 +++ b/rtl/elem_rx.sv
-@@ -77,7 +77,9 @@
+@@ -77,9 +77,7 @@
      malformed_next = 1'b0;
      second_malformed_next = 1'b0;
      refused_next = 1'b0;
-+    // a frame cut short by the memory test counts as refused
-     if (state == IN_FRAME && mbist_running) begin
-+      refused_next = 1'b1;
-       state_next = WAIT_COUNTED;
-     end else if (valid_in && user_in) begin
+-    if (state == IN_FRAME && mbist_running) begin
+-      state_next = WAIT_COUNTED;
+-    end else if (valid_in && user_in) begin
++    if (valid_in && user_in) begin
        malformed_next = state == IN_FRAME;
+       if (!accept) begin
+         refused_next = 1'b1;
+@@ -95,6 +93,11 @@
+         count_next = 10'd1;
+         state_next = IN_FRAME;
+       end
++    end else if (state == IN_FRAME && mbist_running) begin
++      // A frame cut short by the memory test counts as refused. A frame start in the
++      // same cycle cuts it first, as malformed, and is itself refused above.
++      refused_next = 1'b1;
++      state_next = WAIT_COUNTED;
+     end else if (valid_in) begin
+       case (state)
+         IN_FRAME: begin
 --- a/rtl/config_regs.sv
 +++ b/rtl/config_regs.sv
 @@ -41,7 +41,7 @@

@@ -56,7 +56,17 @@
      end
      else if (word == ADDR_SCALING)
        shadow_scaling = data;
-@@ -776,13 +789,37 @@
+@@ -685,6 +698,9 @@
+     end
+     if (command.kind == STREAM_EARLY_TLAST || command.kind == STREAM_PARTIAL)
+       length = command.cut;
++    // a stepped frame with a cut ends early, with elem_tlast on beat cut - 1
++    if (command.kind == STREAM_STEPPED && command.cut > 0)
++      length = command.cut;
+     if (command.kind == STREAM_TUSER_TLAST)
+       length = 1;
+     // the rest of a frame from beat cut on, its start sent otherwise
+@@ -776,13 +792,37 @@
  
    // ready drivers
  
@@ -94,7 +104,7 @@
          default: ready[p] = ($urandom % 100) < ready_percent;
        endcase
      end
-@@ -796,6 +833,23 @@
+@@ -796,6 +836,23 @@
      end
    endtask
  
@@ -118,7 +128,7 @@
    // port monitors
  
    function automatic logic [31:0] expected_word(input int frame, input int subchannel, input int port);
-@@ -810,18 +864,32 @@
+@@ -810,18 +867,32 @@
        sb_done_cycle[frame] = when;
    endfunction
  
@@ -161,7 +171,7 @@
      end
    endfunction
  
-@@ -1071,7 +1139,8 @@
+@@ -1071,7 +1142,8 @@
      end
    endtask
  
@@ -171,7 +181,7 @@
    task automatic close_drop_frames(output int dropped);
      dropped = 0;
      for (int f = 0; f < sb_count; f++) begin
-@@ -1079,14 +1148,9 @@
+@@ -1079,14 +1151,9 @@
          continue;
        for (int k = 0; k < 64; k++) begin
          int reached = 0;
@@ -188,7 +198,7 @@
          if (reached < 8)
            dropped++;
        end
-@@ -1098,12 +1162,14 @@
+@@ -1098,12 +1165,14 @@
      end
    endtask
  
@@ -205,7 +215,7 @@
        bit complete = 1'b1;
        if (sb_mode[f] == SB_CLOSED)
          continue;
-@@ -1111,19 +1177,17 @@
+@@ -1111,19 +1180,17 @@
          reached[p] = port_frame[p] > f ? 64 : (port_frame[p] == f ? port_sub[p] : 0);
          if (reached[p] != 64)
            complete = 1'b0;
@@ -231,7 +241,7 @@
        $display("frame %0d abandoned after %0d of its 512 transfers", f, produced);
      end
      for (int p = 0; p < 8; p++) begin
-@@ -2698,6 +2762,179 @@
+@@ -2698,6 +2765,338 @@
      check_registers();
    endtask
  
@@ -406,12 +416,171 @@
 +    wait_drained();
 +    check_registers();
 +    expect_read(ADDR_FRAME_COUNT, 32'd4, "frames after the recommit");
++
++    mbist_start_sweep();
++  endtask
++
++  // The memory test is started by a write to MBIST set up a fixed number of pclk edges after a reference edge,
++  // and one beat is released a chosen number of clk cycles after the same edge, as in timed_status.
++  localparam int MBIST_LAUNCH_EDGES = 1;
++  localparam int MBIST_SWEEP_CYCLES = 16;
++  localparam int EITHER_OUTCOME = -1;
++
++  task automatic timed_mbist_start(input int delay);
++    do
++      @(posedge pclk);
++    while (pclk_count % 3 != 0);
++    fork
++      begin
++        repeat (MBIST_LAUNCH_EDGES - 1)
++          @(posedge pclk);
++        @(negedge pclk);
++        write(ADDR_MBIST, 32'h1);
++        if (!mbist_running)
++          fail($sformatf("timed memory test start with release delay %0d refused", delay));
++      end
++      begin
++        repeat (delay)
++          @(posedge clk);
++        @(negedge clk);
++        if (stream_steps != 0)
++          fail("bench schedule: the beats released before are not sent yet");
++        stream_steps = 1;
++      end
++    join
++  endtask
++
++  // One point of the sweep, from a reset and a commit. Frame 0 has 100 samples in when the timed beat is
++  // released. With next_start that beat starts frame 1, else it is an early elem_tlast of frame 0. The counters
++  // are read while the test runs, and every frame start must be in exactly one of them. With EITHER_OUTCOME the
++  // early elem_tlast is taken (one malformed frame) or the test cuts frame 0 first (one refused frame), and
++  // malformed tells which. The test runs to its end, because a reset while it runs switches the macros' BIST
++  // pins in the middle of an access.
++  task automatic mbist_start_point(input int delay, input bit next_start, input int want_malformed,
++                                   input int want_refused, input string when, output int malformed);
++    logic [31:0] frames;
++    logic [31:0] malformed_value;
++    logic [31:0] refused;
++    logic [31:0] status;
++    logic [31:0] test;
++    bit [4:0] error;
++    int first_start;
++    int first_beat;
++    int starts;
++    bit counts_right;
++    longint start;
++    string what;
++    string expected;
++    reset_both();
++    commit(1'b0);
++    first_start = frames_started;
++    first_beat = beats_driven;
++    if (next_start) begin
++      send(STREAM_PARTIAL, 0, 100);
++      send(STREAM_STEPPED, 1);
++    end
++    else begin
++      send(STREAM_STEPPED, 0, 101);
++      @(negedge clk);
++      stream_steps = 100;
++    end
++    while (beats_driven < first_beat + 100)
++      @(posedge clk);
++    repeat (4)
++      @(posedge clk);
++    timed_mbist_start(delay);
++    start = cycle;
++    repeat (8)
++      @(posedge clk);
++    if (beats_driven != first_beat + 101)
++      fail($sformatf("bench schedule: %0d beats sent, 101 expected", beats_driven - first_beat));
++
++    raw_read(ADDR_FRAME_COUNT, frames, error[0]);
++    raw_read(ADDR_MALFORMED_COUNT, malformed_value, error[1]);
++    raw_read(ADDR_REFUSED_COUNT, refused, error[2]);
++    raw_read(ADDR_STATUS, status, error[3]);
++    raw_read(ADDR_MBIST, test, error[4]);
++    starts = frames_started - first_start;
++    malformed = int'(malformed_value);
++    what = next_start ? "frame start" : "early elem_tlast";
++    if (when != "")
++      what = {what, " ", when};
++    if (want_malformed == EITHER_OUTCOME) begin
++      counts_right = (malformed_value == 32'd1 && refused == 32'd0) || (malformed_value == 32'd0 && refused == 32'd1);
++      expected = "0, 1, 0 or 0, 0, 1";
++    end
++    else begin
++      counts_right = malformed_value == want_malformed && refused == want_refused;
++      expected = $sformatf("0, %0d, %0d", want_malformed, want_refused);
++    end
++    $display("release delay %0d, %s: FRAME_COUNT %0d, MALFORMED_COUNT %0d, REFUSED_COUNT %0d, frame starts %0d", delay,
++             what, frames, malformed_value, refused, starts);
++    if (error != '0 || !counts_right || frames != 32'd0 || frames + malformed_value + refused != starts
++        || status !== 32'h0000_0800 || test !== 32'h1)
++      fail($sformatf({"memory test started with the %s (release delay %0d): FRAME_COUNT, MALFORMED_COUNT, REFUSED_COUNT ",
++                      "%0d, %0d, %0d for %0d frame starts, STATUS %08h, MBIST %08h, PSLVERR %05b; expected %s, ",
++                      "STATUS 00000800, MBIST 00000001"},
++                     what, delay, frames, malformed_value, refused, starts, status, test, error, expected));
++
++    stream_abort = 1'b1;
++    repeat (3)
++      @(posedge clk);
++    stream_abort = 1'b0;
++    stream_steps = 0;
++    wait_stream_idle();
++    finish_mbist(start);
++  endtask
++
++  // The cycle in which the test reaches the receiver is found by halving the span of release delays for an
++  // early elem_tlast of the frame in progress: taken before the test starts, it counts one malformed frame,
++  // while in the cycle of the start or later the test cuts the frame first. A frame start is then released
++  // so that the receiver sees it before, in and after the cycle in which the test starts.
++  task automatic mbist_start_sweep();
++    int early = 0;
++    int late = MBIST_SWEEP_CYCLES - 1;
++    int middle;
++    int malformed;
++    deadline_ns = $realtime + 0.5e6;
++    pclk_half_ns = clk_period_ns * 4.0 / 3.0;
++    mbist_start_point(early, 1'b0, EITHER_OUTCOME, 0, "", malformed);
++    if (malformed != 1)
++      fail($sformatf("an early elem_tlast released %0d cycles after the reference edge is not taken before the test",
++                     early));
++    mbist_start_point(late, 1'b0, EITHER_OUTCOME, 0, "", malformed);
++    if (malformed != 0)
++      fail($sformatf("an early elem_tlast released %0d cycles after the reference edge is taken before the test", late));
++    while (late - early > 1) begin
++      middle = (early + late) / 2;
++      mbist_start_point(middle, 1'b0, EITHER_OUTCOME, 0, "", malformed);
++      if (malformed == 1)
++        early = middle;
++      else
++        late = middle;
++    end
++    $display("the test starts in the cycle in which a beat released %0d cycles after the reference edge reaches the receiver",
++             late);
++
++    // Before: the start cuts frame 0, and frame 1 is cut by the test or refused. Same cycle: the start cuts
++    // frame 0 first and is refused. After: the test cuts frame 0, and the start is refused. The write that
++    // starts the test clears CONFIG_VALID, which may refuse a start one cycle before the test, so a start
++    // two cycles before is also sent, which the test then cuts.
++    mbist_start_point(late - 2, 1'b1, 1, 1, "two cycles before the test starts", malformed);
++    mbist_start_point(late - 1, 1'b1, 1, 1, "one cycle before the test starts", malformed);
++    mbist_start_point(late, 1'b1, 1, 1, "in the cycle in which the test starts", malformed);
++    mbist_start_point(late + 1, 1'b1, 0, 2, "one cycle after the test starts", malformed);
++
++    // The test has not moved to a later cycle. An earlier one would have made the frame start in its cycle
++    // come after it.
++    mbist_start_point(late, 1'b0, 0, 1, "in the cycle in which the test starts", malformed);
++
++    reset_both();
++    check_registers();
 +  endtask
 +
    // main
  
    initial begin
-@@ -2746,16 +2983,28 @@
+@@ -2746,16 +3145,28 @@
      case (test_name)
        "workload": run_workload();
        "commits": run_commits();

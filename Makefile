@@ -183,6 +183,21 @@ $(PATCH_RESULTS)/6_final.gds: $(STAMPS)/patch_layout.hash
 
 $(PATCH_RESULTS)/6_final.def $(PATCH_RESULTS)/6_final.odb $(PATCH_RESULTS)/scan_chains.txt: $(PATCH_RESULTS)/6_final.gds ;
 
+# The rebuilt base must be release 2.0's own layout: the DEF that the sign-off of release 2.0 read, commit 9819076.
+.PHONY: check-base test-check-base
+BASE_DEF_SHA256 = 705717c463e3dd43db0c4898da66fdff0fed4036a16ad783df5a2cee8e97cb5f
+check-base:
+	@sum=$$(sha256sum $(RESULTS)/6_final.def | cut -d' ' -f1); \
+	if [ "$$sum" = "$(BASE_DEF_SHA256)" ]; then echo "BASE PASS: the DEF of the base is release 2.0's ($$sum)"; \
+	else echo "BASE FAIL: the DEF of the base reads $$sum, release 2.0's read $(BASE_DEF_SHA256)"; exit 1; fi
+
+# the check must fail against another checksum
+test-check-base:
+	@mkdir -p $(BUILD)/tests
+	! $(MAKE) --no-print-directory check-base BASE_DEF_SHA256=0 > $(BUILD)/tests/check_base.log 2>&1
+	grep '^BASE FAIL: the DEF of the base reads [0-9a-f]*, release 2.0.s read 0$$' $(BUILD)/tests/check_base.log
+	@echo "test-check-base PASS: the check fails against another checksum"
+
 # the frozen table of the patch's sign-off, written from the patch's report, and the check that it still matches
 .PHONY: frozen-table check-frozen-table test-frozen-table
 FROZEN_TABLE = signoff/bfn_eco_frozen.toml
@@ -754,7 +769,7 @@ SIGNOFF_CONFIGS ?= signoff/bfn_eco.toml signoff/bfn_eco_shift.toml signoff/bfn_e
 # the configurations run side by side, each on a share of the cores
 SIGNOFF_THREADS ?= 5
 SIGNOFF_SCRIPTS = skew hold-buffers utilization decap-report check check-flow handoff compare-views check-chains sim-scan sim-mbist sim-xcheck \
-                  shift-activity check-frozen-table compare-masks
+                  shift-activity check-frozen-table compare-masks check-base
 # the floorplan and flow checks read the final database, the chain check and the netlist simulations the
 # netlist and the scan description that the hand-off carries
 SIGNOFF_SCRIPT_VARS = CHECK_DB=$(FINAL_RESULTS)/6_final.odb SIM_DB=$(FINAL_RESULTS)/6_final.odb \

@@ -223,11 +223,11 @@ slow-sink latency. Rows G1 to G20 give each case and what became of it. Rows mar
        the sinks one in 16 but in staggered phases, the drain's single register for each port leaves it 8 cycles to
        refill a port, a sub-channel takes about 21 cycles, and latency and drops grow from frame to frame.
      - high
-     - Open. The drain and its port registers are those of every release since 1.0, and release 2.0 keeps the
-       function at the ports. The interface chapter's statement that drops need sinks slower than one in 16 holds
-       only for sinks in phase.
-     - The bench's slow-sink run (sinks in phase) alone. No run with staggered sinks; the bench is fixed for this
-       release.
+     - Open in 2.0. Closed in 2.1: the drain serves the ports of a sub-channel in the order in which they free up
+       (plan, Release 2.1). In the cycle model, phases against the port order stretch a sub-channel to 19 cycles on
+       average in 2.0, and phases in the port order (port p at 2p) do not stretch it.
+     - Bench run backpressure of 2.1 (staggered sinks, four mixes): 2,087 cycles, no drop; the same bench on the
+       2.0 RTL: 5,143 cycles and 225 drops.
    * - G2
      - The latency formula gives 1,567 cycles, and the plan of 2.0 gave 1,568.
      - low
@@ -337,11 +337,95 @@ slow-sink latency. Rows G1 to G20 give each case and what became of it. Rows mar
    * - G19
      - A frame that is being received when the memory test starts falls in none of the frame counters.
      - low
-     - Open; unchanged since 1.0.
-     - None; the bench is fixed for this release.
+     - Open in 2.0. Closed in 2.1: the frame counts once in REFUSED_COUNT and sets FRAME_DROPPED, and the ID reads
+       revision 1.3.
+     - Bench run mbist of 2.1 (test started after 500 samples of a frame); on the 2.0 RTL it reads REFUSED_COUNT
+       one short.
    * - G20
      - The read latency, the compare alignment, the port A and B passes, the weight macros on port A only, the
        write-ones bit and a fault named alone.
      - high
      - Handled by the plan.
      - Bench run mbist; make sim-mbist on the final netlist with a faulty macro.
+
+Release 2.1
+-----------
+
+The plan of release 2.1 (specification, section Release 2.1) was reviewed by one reviewer who read only the
+specification and that plan, and who worked the cases through a cycle model of their own: sinks in every phase, a
+sink that stops and resumes, a reset of either domain in mid-frame, the memory test started in mid-frame, and the
+added cells against the free sites near the drain. Resets of either domain, the room for the added cells, the ID and
+the chains held. Rows H1 to H10 give the faults that were shown and what became of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Case
+     - Severity
+     - Outcome
+     - Covered by
+   * - H1
+     - With the sinks in phase at 2,087 cycles, one port's beam_tready low for 17 cycles in mid-frame raises every
+       later frame to 2,103 cycles while frames stay back to back, and later stops add up.
+     - medium
+     - No change of the design. Sinks that take exactly one transfer in 16 cycles cannot catch up, and the drain
+       cannot serve a port that is not ready. The interface chapter states that each missed slot delays every later
+       transfer by 16 cycles until the element stream pauses, and the README lists it.
+     - The reviewer's and the plan's cycle models. No bench run stops a sink.
+   * - H2
+     - The slack before a drop is 3,063 - L, 976 cycles at 2,087, and the plan gave 3,064 - L and 982.
+     - low
+     - Corrected in the plan, with the margin stated as 61 missed slots.
+     - The cycle models (stops of up to 976 cycles lost nothing in 3,000 random mixes).
+   * - H3
+     - A memory test that starts in the cycle of a new frame's elem_tuser beat leaves that frame counted nowhere.
+     - medium
+     - Fixed in the RTL patch: the elem_tuser branch comes first, so the old frame counts as malformed and the new
+       start is refused. Every frame start ends in exactly one counter.
+     - Bench run mbist of 2.1, the start of the test swept around a frame start.
+   * - H4
+     - The scan enable tree has 6 free loads in the block, and the eight new scan flops need eight.
+     - medium
+     - The layout patch hangs a new leaf buffer on the nearest tree net with room where no leaf within 100 um has
+       room, for the scan enable and the clock alike, and joins the reset to an existing branch with room.
+     - Sign-off electrical and slack in shift and capture; make sim-scan through all 16 chains on the final netlist.
+   * - H5
+     - The frozen table names only the swept cells and the added registers, and every gap of the 2.0 layout holds
+       fill.
+     - medium
+     - The patch removes the fill, places the new cells and fills again. The frozen check counts placement changes
+       of the start's logic cells, and the table, written from the patch's report, names every swept cell, the added
+       registers and the new clock leaf buffer. No cell of 2.0 is resized or moved.
+     - Sign-off frozen; make check-frozen-table; goal cells_moved.
+   * - H6
+     - The changed-register list and the cell counts leave out the receiver.
+     - low
+     - The cone comparison covers every register input of the block; the receiver's frame_refused, frame_malformed
+       and malformed_owed are in the patch, and their cones are placed at their pins.
+     - Sign-off equiv and rtl of the patched layout against the patched RTL.
+   * - H7
+     - Nothing checks that the rebuilt 2.0 database is the layout that 2.0 signed off.
+     - low
+     - make check-base compares the SHA-256 of the rebuilt final DEF with that of the DEF of the 2.0 sign-off.
+     - make check-base, a step of make signoff.
+   * - H8
+     - The window argument assumes the takes of one sub-channel within 16 cycles, which fails in the steady state of
+       port p at slot (4 - 2p) mod 16 started from an idle drain.
+     - low
+     - The plan names the cases that the argument leaves out and rests them on the cycle model and the bench.
+     - The cycle models; bench run backpressure of 2.1 (staggered sinks, four mixes).
+   * - H9
+     - The plan said that scan stays as it is, while four chains grow by two registers.
+     - low
+     - Reworded.
+     - make check-chains on the scan description of 2.1.
+   * - H10
+     - In four states the capture run's memory test reads every macro's data as unknown, since no macro is read
+       before it, and the compares in bank_port and weight_unit take an unknown mismatch for a match, so FAIL stays
+       low. Any known read data fails every macro, as the interface states.
+     - low
+     - A finding of the design in four-state simulation alone; no change. The capture run stays in the bench and
+       fails under the four-state simulator, and passes in the sign-off bench.
+     - Bench run capture in the four-state simulator (listed miss); sign-off bench.

@@ -162,7 +162,10 @@ The receiver checks each frame as it arrives:
 
 A frame that starts while no committed configuration exists (after rst_n, or after a memory test, and before the
 next commit) is refused. It is counted in REFUSED_COUNT, and every beat up to the next elem_tuser is ignored. Frames
-are also refused while the memory test runs.
+are also refused while the memory test runs. From release 2.1 a frame that is being received when the memory test
+starts is refused too, in the cycle in which the test starts: it is counted once in REFUSED_COUNT and sets
+FRAME_DROPPED, and the beats up to the next elem_tuser are ignored. A beat in that cycle is not taken. In release 2.0
+such a frame was counted in none of the three frame counters.
 
 Beat elem_tuser with elem_tlast in the same beat is a frame start followed at once by an early elem_tlast, so it
 counts one malformed frame.
@@ -179,16 +182,24 @@ beam_tvalid is high, as AXI4-Stream requires. beam_tvalid never falls without a 
 The register keeps its last transfer after the handshake, so beam_tdata, beam_tuser and beam_tlast change only at
 the edge that loads a new transfer, and hold in every other cycle whether beam_tvalid is high or low.
 
-Transfers are produced one at a time, port 0 to port 7 for each sub-channel, then the next sub-channel. The drain
-waits while the register of the port that it serves next is full, so a slow port slows every port. With every
-port ready a sub-channel takes 8 cycles and a frame 512.
+Transfers are produced one at a time, the eight of a sub-channel before any of the next sub-channel. From release
+2.1 the order of the ports within a sub-channel is free: the drain serves them in the order in which their registers
+free up, the lowest-numbered free port first, so a port whose sink is late delays the others only from the next
+sub-channel on. With every port ready the order is port 0 to port 7, a sub-channel takes 8 cycles and a frame 512.
+Sinks that each take one transfer every 16 cycles, at any phase of their own, keep one sub-channel in 16 cycles and
+lose nothing. Release 2.0 served the ports strictly from port 0 to port 7 and waited while the register of the
+port that it served next was full, so that sinks in staggered phases could slow it below the frame rate.
 
 A sub-channel is dropped once the next frame in the same buffer is about to overwrite it, that is once the receiver
 has taken the last sample of the sub-channel before it (sub-channel 0 once that frame starts). The drop therefore
 comes before the first write of that frame can reach the sub-channel's data, so that a read of the drain never meets
 a write of the fill in a bank. Its remaining ports get no transfer for it, and DRAIN_DROP_COUNT counts the sub-
-channel once. With back-to-back frames and sinks that take their transfers in the same cycles, this happens only
-when the ports take less than one transfer each every 16 cycles on average.
+channel once. With back-to-back frames this happens only when a port takes less than one transfer every 16
+cycles on average, or misses more than 61 of its slots in all while the element stream does not pause.
+
+Sinks that take exactly one transfer every 16 cycles leave the drain no spare rate. Each slot that a sink misses
+delays every later transfer of every port by 16 cycles until the element stream pauses for as long, so one missed
+slot can take a frame's latency above 2,100 cycles, and the latency limit then holds again after such a pause.
 
 Throughput and latency
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -214,10 +225,10 @@ RW, WO (write only, reads return 0) and W1C (write 1 to clear).
    * - 0x000
      - ID
      - RO
-     - 0x4246_4E12. Bits 31 to 8 hold the design code 0x42464E, and bits 7 to 0 the revision of the register
-       interface that software sees, its major number in bits 7 to 4 and its minor number in bits 3 to 0 (1.2;
-       release 1.1 read 0x4246_4E11). Release 2.0 reads 0x4246_4E12 as well, because the 150 MHz grade changes
-       neither the registers nor the function at the ports.
+     - 0x4246_4E13. Bits 31 to 8 hold the design code 0x42464E, and bits 7 to 0 the revision of the register
+       interface that software sees, its major number in bits 7 to 4 and its minor number in bits 3 to 0 (1.3).
+       Release 2.1 reads 0x4246_4E13, because a frame cut by the memory test is now counted. Releases 1.2 and
+       2.0 read 0x4246_4E12, and release 1.1 read 0x4246_4E11.
    * - 0x004
      - STATUS
      - RO, W1C
@@ -247,7 +258,8 @@ RW, WO (write only, reads return 0) and W1C (write 1 to clear).
    * - 0x01C
      - REFUSED_COUNT
      - RO
-     - Bits [15:0]: frames refused for lack of a committed configuration or during the memory test, wrapping.
+     - Bits [15:0]: frames refused for lack of a committed configuration or during the memory test, and (from
+       release 2.1) frames cut short by the start of the memory test, wrapping.
    * - 0x020
      - DRAIN_DROP_COUNT
      - RO

@@ -184,8 +184,10 @@ buffer is filled again by the next frame.
   cycles run stage-major. In each cycle both butterfly units take one butterfly each from the same sub-channel. The
   engine issues for exactly 1,024 cycles with no bubble, and its tail of L cycles overlaps the next frame's first
   cycles, which read another buffer. Every write-back carries its buffer number.
-- Drain: starts after the frame's last write-back. For each sub-channel it reads the eight mapped beams, port 0 to
-  port 7, one a cycle, and waits while the register of the port that it serves is full.
+- Drain: starts after the frame's last write-back. For each sub-channel it reads the eight mapped beams, one a
+  cycle. Up to release 2.0 it reads them from port 0 to port 7 and waits while the register of the port that it
+  serves is full. From release 2.1 it reads them in the order in which the port registers free up (chapter
+  Release 2.1).
 - A sub-channel is dropped when the fill of the next frame in its buffer has reached it (the receiver's sample
   count of that fill is at least 16 times the sub-channel number). The check is made in every cycle, also while
   the drain waits on a full port register, with the receiver's count, which leads the writes by W cycles. When
@@ -233,7 +235,7 @@ The ID register reads the design code 0x42464E in bits 31 to 8 and, in bits 7 to
 interface that software sees, its major number in bits 7 to 4 and its minor number in bits 3 to 0. Release 1.2 reads
 0x4246_4E12 (release 1.1 read 0x4246_4E11). Release 2.0 reads 0x4246_4E12 as well, because a speed grade changes
 neither the registers nor the function at the ports, and the grade of a part is known from its marking, not from
-software. Each revision bit comes from a revision cell of its own (revision_bit), which holds a TIEHI and a TIELO
+software. Release 2.1 reads 0x4246_4E13, because it counts a frame that the memory test cuts short. Each revision bit comes from a revision cell of its own (revision_bit), which holds a TIEHI and a TIELO
 cell side by side and joins the bit to one of them. Synthesis and layout keep both cells in place, so a later
 release that changes only the metal layers can set each bit by moving one connection.
 
@@ -855,3 +857,225 @@ Margins
      - 16 ns each way of 40 ns
    * - synthesis
      - aims 1.2 ns inside the core clock, for scan flops, wires and placement that it does not see
+
+Release 2.1
+-----------
+
+Release 2.1 is a functional ECO of release 2.0, and its one layout serves both speed grades. Three things change at
+the ports and registers: the order in which the drain serves the ports within a sub-channel, the counting of a frame
+that the memory test cuts short, and the ID, which reads 0x4246_4E13. The register map, the reset values, the APB
+timing and the memory test stay as they are. Scan keeps its 16 chains in four groups, and the eight new registers
+join four chains of group 1, which grow from 404 to 406 registers, so the scan description changes.
+
+Findings of release 2.0
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Two cases of the review of release 2.0 stayed open (design review, rows G1 and G19).
+
+In release 2.0 the drain serves ports 0 to 7 strictly in turn and waits while the register of the port that it
+serves is full. Sinks that take one transfer in 16 cycles, all in the same cycle, free their ports together, and the
+drain reads all eight in 8 cycles. Staggered sinks free them at different times, and the drain waits for each in
+turn. The table shows sinks staggered by two cycles against the port order, port p taking in the cycles whose count
+mod 16 is 0 for port 0, 14 for port 1 and so on down to 2 for port 7, as the cycle model below runs them. Cycles are
+counted from port 0's take of sub-channel 4.
+
+=============================  ===  ===  ===  ===  ===  ===  ===  ===
+Port                            0    1    2    3    4    5    6    7
+=============================  ===  ===  ===  ===  ===  ===  ===  ===
+takes sub-channel 4             0   14   12   10   24   22   20   18
+read for sub-channel 5          7   15   16   17   25   26   27   28
+beam_tvalid high from          14   22   23   24   32   33   34   35
+takes sub-channel 5            16   30   28   26   40   38   36   50
+=============================  ===  ===  ===  ===  ===  ===  ===  ===
+
+The drain ends sub-channel 4 with port 7 in cycle 6 and reads port 0 in cycle 7. It then waits for port 1 to free up
+at 15 and for port 4 at 25. Port 7 is read at 28, and its transfer is ready at 35, one cycle after its sink's turn
+at 34, so it waits until 50. Sub-channel 5 ends 26 cycles after sub-channel 4, and the sub-channels that follow take
+16, 20 or 26 cycles, 19 on average (the review estimated about 21). A frame then needs about 1,216 cycles to drain
+while the next one arrives in 1,024. The latency grows from 2,271 cycles in the first frame by about 185 cycles a
+frame, and the sixth frame is the first to lose sub-channels. With the stagger in the port order (port p at 2p) each
+port frees up just before the drain reaches it, and release 2.0 settles at 16 cycles after its first sub-channels.
+The stretch therefore depends on the order of the phases. In the model, 7,421 of 10,000 random mixes of phases fall
+behind within eight frames in release 2.0.
+
+A frame that is being received when the memory test starts is abandoned, and in release 2.0 it is counted in none of
+FRAME_COUNT, MALFORMED_COUNT and REFUSED_COUNT, although the interface chapter says that every frame start ends in
+exactly one of them.
+
+Drain order
+^^^^^^^^^^^
+
+In release 2.1 the drain reads the eight ports of a sub-channel in the order in which they free up. In each cycle it
+holds the lowest-numbered port of the current sub-channel that is free (its register empty and no read on its way to
+it) and not yet read, or, when none is free, the lowest-numbered port not yet read. All eight reads of sub-channel k
+come before the first read of sub-channel k + 1. Each port therefore still carries the sub-channels of a frame in
+order, with the data, tuser and tlast of release 2.0, and the drop rule is unchanged. With every port ready the
+order is port 0 to 7, a sub-channel takes 8 cycles and the latency stays 1,568 cycles.
+
+A read issued in cycle t reaches the port register at the end of cycle t + 6, so beam_tvalid is high from t + 7. The
+port is chosen from registers alone. A port whose sink takes its transfer in cycle T has beam_tvalid low from T + 1,
+is chosen in T + 1 and is read in T + 2 at the earliest, or in T + 1 when the drain already holds it as the lowest
+port not yet read. For the sink's next take in T + 16 the read must issue by T + 9. Each port thus has a window of
+eight cycles, T + 2 to T + 9, after each take.
+
+Let each sink take exactly one transfer in 16 cycles at a fixed phase of its own, with frames back to back, and let
+port q take sub-channel k in cycle T_q. Suppose that the eight takes of sub-channel k lie within 16 consecutive
+cycles. In each cycle of q's window in which q is not yet read for sub-channel k + 1, the drain reads another port.
+While it is still on sub-channel k, every port p not yet read for k was emptied by its take of k - 1 in T_p - 16,
+which is at most T_q - 1, so that port is free. Once it is on k + 1, q itself is free. The choice in the cycle
+before, no earlier than T_q + 1, has already seen these ports free. The barrier between the sub-channels costs no
+cycle of its own, because the last read of k comes by the latest T_p minus 7, and the cycle after it is no later
+than the end of any port's window. Each other port makes at most one read inside q's window, because its read for k
+comes by T_p - 7 and its read for k + 1 from T_p + 2, nine cycles later. Seven other ports fill at most seven of the
+eight cycles, so q is read within its window and takes sub-channel k + 1 in T_q + 16. The takes of k + 1 then lie
+within 16 cycles again. The argument uses no property of the order beyond reading whenever a port is free, so within
+a sub-channel the rule by port number only breaks ties. The drain thus keeps one sub-channel in 16 cycles, the rate
+at which they arrive, and the next fill of each buffer stays at least 976 cycles behind its reads (see below), so
+nothing is dropped.
+
+The table shows the sinks of the table above in release 2.1, counted from port 2's take of sub-channel 4. Every port
+is read one or two cycles after its take, and each transfer then waits 7 or 8 cycles for its sink.
+
+=============================  ===  ===  ===  ===  ===  ===  ===  ===
+Port                            0    1    2    3    4    5    6    7
+=============================  ===  ===  ===  ===  ===  ===  ===  ===
+takes sub-channel 4             4    2    0   14   12   10    8    6
+read for sub-channel 5          5    4    2   15   14   12   10    8
+beam_tvalid high from          12   11    9   22   21   19   17   15
+takes sub-channel 5            20   18   16   30   28   26   24   22
+=============================  ===  ===  ===  ===  ===  ===  ===  ===
+
+The last transfer of a frame is the latest port's take of sub-channel 63. With sinks in phase the latency depends
+only on their phase against the frame, from 2,072 to 2,087 cycles, of which the release 2.0 bench measured 2,073.
+With mixed phases the model found it never above the in-phase figure of the first port to take sub-channel 63 plus
+the spread of the takes of that sub-channel.
+
+The argument needs the takes of one sub-channel within 16 cycles, and two cases fall outside it. The first
+sub-channel after an idle drain is read in eight consecutive cycles whatever the phases, so its takes can spread
+over up to 22 cycles, and a port may take it a round ahead of the others. At a frame boundary the drain spends two
+cycles on the start of the next frame (start and loading) and reads nothing in them. There the argument has no spare
+cycle. With seven ports in phase and one 15 cycles behind them, the seven reads fill exactly the last seven cycles
+of their windows, and it relies on the read in the cycle in which a port frees up when the drain already holds that
+port (T + 1). A third case stays outside too. With port p at slot (4 - 2p) mod 16, started from an idle drain, port
+7 takes every sub-channel 20 cycles after port 1 in every frame, so the takes of one sub-channel span more than 16
+cycles in the steady state. For these cases the claim rests on the cycle model and on the bench, not on the
+argument: in both the period stays 16 cycles and the latency at most 2,087 cycles.
+
+The cycle model holds the drain's sequence registers, its pipeline, the port registers and the sinks, and is a
+model, not the RTL. Its drain starts are placed to give the bench's 1,568 cycles with every port ready. It gave the
+same read and take cycles as a simulation of the drain unit's RTL of each release for 46 phase mixes over three
+frames. Run over eight back-to-back frames for 85 corner mixes, 10,000 random mixes and every mix of phases 0, 5, 10
+and 15 at each of the 16 alignments to the frame, the cycle model found a worst sub-channel period (between the last
+takes of two successive sub-channels) of 16 cycles, no drop, no growth of the latency from frame to frame, and a
+worst latency of 2,087 cycles, 14 above the bench's 2,073, from sinks in phase at the least favourable alignment.
+
+A sink that stops keeps its port register full. The drain reads the other ports of the current sub-channel and then
+waits at the barrier, so the stop delays its own port at once and every other port from the next sub-channel on, by
+about the length of the stop. Sinks that take one transfer in 16 cycles take no faster than sub-channels arrive, so
+the delay stays while frames arrive back to back, until a pause in the element stream, and successive stops add up.
+The next fill of a frame's buffer reaches sub-channel k 2,048 + 16k cycles after the frame's last sample, while at
+a latency L the drain reads sub-channel k by L - 1,015 + 16k cycles after that sample. That leaves 3,063 - L
+cycles, 976 at the worst latency of 2,087, and nothing is dropped until stops add up to more. A sink that takes one
+transfer in 16 cycles loses 16 cycles for each slot that it misses, so the margin is 61 missed slots since the last
+pause of the element stream. In the cycle model one port stopped in mid-frame for 975 cycles lost nothing in four
+mixes of phases, and stopped for 1,000 cycles lost up to two sub-channels. The latency limit goes first: with the
+sinks in phase at 2,087 cycles, one missed slot (a stop of 17 cycles) takes every later frame to 2,103 cycles until
+the element stream pauses. The specification's sinks take exactly one transfer in 16 cycles and so can never catch
+up, and the drain cannot serve a port that is not ready. The interface chapter states the rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - Register or logic
+     - Release 2.0
+     - Release 2.1
+   * - issued (8 flip-flops)
+     - none
+     - ports of the sub-channel read so far, cleared at the start of a frame and at the end of each sub-channel
+   * - port (3 flip-flops)
+     - counts 0 to 7, one step a read
+     - loaded in every cycle with the port chosen from the free and issued masks
+   * - end of a sub-channel (wrap)
+     - read of port 7, or a drop
+     - read of the last port not yet read, or a drop
+   * - target_bank, target_row, target_beam
+     - for the next port in turn, loaded at the start, on a read and at a wrap
+     - for the port chosen next, loaded in every cycle of the drain
+
+The port incrementer is removed. Synthesis of the drain unit alone, with the flow's slow library and register
+policy, the 6.667 ns clock less its 1.4 ns of uncertainty and margin, and 0.5 ns at every port, gave the figures
+below as an estimate.
+
+==========================================================  ===========  ===========
+drain_unit alone                                            Release 2.0  Release 2.1
+==========================================================  ===========  ===========
+Cells                                                             4,455        4,520
+Registers                                                           617          625
+Area (um2)                                                     68,493.6     69,314.0
+Cells in the cones of the changed registers and read_valid          268          338
+==========================================================  ===========  ===========
+
+The estimate counted the read-valid cone as well. In the block, the read valid (issue) keeps its function, so
+pipe_valid[0] and port_pending keep theirs, and the registers whose next state changes are port, subchannel,
+active, advanced, target_bank, target_row and target_beam in the drain, and frame_refused, frame_malformed and
+malformed_owed in the receiver (28 register inputs), with the 8 issued registers new. The registers become
+sg13g2_sdfrbpq_1 scan flops of 63.5 um2 each. The cells that the layout patch added, removed and repaired are
+counted in the run record of the release.
+
+Frame cut by the memory test
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+In release 2.1 the receiver counts a frame that the memory test cuts short as refused. When the test starts while
+the receiver is inside a frame, the receiver leaves the frame and waits for the next elem_tuser as before, and in
+the same cycle it reports a refused frame. REFUSED_COUNT counts the frame once, and STATUS bit 11 (FRAME_DROPPED) is
+set as for any refused frame. A data beat in that cycle is not taken, so a frame whose last sample arrives in that
+cycle is refused, not completed. A frame start (elem_tuser) in that cycle cuts the old frame first, which then counts
+as malformed, as any frame that a new elem_tuser cuts, and the new start is refused because the test runs. Every
+frame start therefore still ends in exactly one of FRAME_COUNT, MALFORMED_COUNT and REFUSED_COUNT. Frames that start
+while the test runs are refused and counted as before, and a frame completed before the test started stays in
+FRAME_COUNT. In release 2.0 the test's branch came first in the receiver, so both the cut frame and a start in that
+cycle went uncounted. In the RTL the change moves that branch after the elem_tuser branch and adds one assignment,
+and config_regs counts the event and sets bit 11 as it did.
+
+The ID reads 0x4246_4E13, revision 1.3 of the register interface, because the new counting is a change that software
+sees. Only revision bit 0 changes, from 0 to 1. Its revision cell keeps its TIEHI and TIELO cells side by side, so
+the ECO moves the bit's load from the TIELO cell to the TIEHI cell, a change of the metal layers alone, as release
+1.2 made for bits 0 and 1.
+
+Form of the ECO
+^^^^^^^^^^^^^^^
+
+Release 2.1 is built on the routed database of release 2.0:
+
+- Release 2.0's RTL, constraints and scripts stay as they are, and make rebuilds 2.0's routed database from them.
+- The changes to the RTL and the bench are patches in eco/ (eco/rtl.patch and eco/tb.patch). make applies them to
+  a copy in build/, and the simulations and sign-off of release 2.1 read that copy (design_eco.json).
+- The patched RTL is synthesized with release 2.0's settings.
+- The fan-in cones of the changed registers and outputs are copied from that netlist into the routed database.
+  Registers match by name, and gates and nets do not, so each cone comes over whole. A register input, macro
+  input or output port counts as changed when its cone differs from that of 2.0's netlist both in structure and on
+  random patterns with a bias of their own for each pattern. The equivalence checks of sign-off then prove the
+  patched layout against the patched RTL. Gates of the old cones that no longer drive anything are swept.
+- Only new cells are placed, each first at the mean of the pins that it joins, and every other cell is locked.
+  Repair may size new cells and buffer nets, and no cell of 2.0 changes size.
+- The new registers join the clock tree at a leaf below their own clock root, the clock multiplexer of scan group
+  1, which clocks the drain's sequence registers, and the reset and scan enable trees at the branch nearest to
+  them that has room for another load. Where no leaf within 100 um has room (the leaves are built to eight sinks,
+  the fanout limit), a new leaf buffer of the nearest leaf's kind hangs on the nearest net of the tree that has
+  room. The registers become scan flops and are stitched into the chains of group 1 near them, each into the
+  shortest chain of the group after the chain's register nearest to it. Those four chains are 404 long and the
+  shortest of the block 403, so the eight registers are spread two to a chain (406), which keeps the chains
+  within 2%.
+- Slew, load, setup and hold of the new logic are repaired on estimated wires, with every cell of 2.0 held. The
+  nets whose pins changed are then routed incrementally, with every other net held.
+- Fill, then the DEF and the GDS.
+
+Three sign-off configurations judge the ECO, signoff/bfn_eco.toml, signoff/bfn_eco_shift.toml and
+signoff/bfn_eco_150.toml, beside the three of release 2.0. They include the same locked limits. Each includes a [frozen]
+table against release 2.0's final DEF that keeps ports, pins, pin_order, outline, placement and clock_tree, and
+names the swept cells, the added registers and any new clock leaf buffer as exceptions, with the reason. The table
+(signoff/bfn_eco_frozen.toml) is written from the layout patch's report, and make signoff checks that it still
+matches. Their own goals are bench_staggered_sink_latency_cycles at most 2,100 and bench_staggered_sink_drops at
+0, from the bench's run with staggered sinks (the backpressure run, because the sign-off bench takes twelve runs),
+and cells_moved at 0.

@@ -384,3 +384,93 @@ The draw moved with the RTL. The six survivors of the default draw:
      - sram_2p.sv:30, '!disable_access' stuck at 1 on buffer2_bank3's port B enable
      - new in 2.0: the gate holds port B off in the scan modes alone, and no bench run enables a macro in those
        modes
+
+Testbench answers on release 2.0
+--------------------------------
+
+The RTL of release 2.0 is unchanged. The saturation run now writes STATUS bits 9 and 10 in the cycle in which a
+butterfly or a levelled transfer sets them again, as the drain_status run does for bits 11 and 12. Each event comes
+from a frame that carries one sub-channel of a case frame and zeros elsewhere, so it occurs once, and the frame's
+last beat is released at a chosen cycle. The capture run adds three frames whose sub-channels 4 to 7 are taken in
+capture cycles after a memory test has left zeros in every macro, and expects zero beams for them. The check was run
+with ``signoff run signoff/bfn.toml --only mutants -j 4`` before and after.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All modules, before
+     - All modules, after
+     - Control logic, before
+     - Control logic, after
+   * - default
+     - 24 of 30
+     - 25 of 30
+     - 19 of 20
+     - 19 of 20
+
+Mutant 29 (port B enable of buffer2_bank3 held in the scan modes) is now caught by the capture run. Mutants 0, 3, 9,
+20 and 22 and control 91 remain. The default draw stays one below the bar of 26.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Mutant
+     - Why no input sequence shows it at a port
+   * - 0
+     - A start comes only from an MBIST write that config_regs accepts, and it refuses every start while
+       mbist_running is high. RUNNING rises on the edge that leaves IDLE and falls only on the edge that returns to
+       it, so a start is never high in MARCH, where the mutant also decodes the clear.
+   * - 3
+     - pipe_stage[0] loads the engine's stage on every edge and travels with pipe_valid, so an entry with its valid
+       bit set was loaded at its issue after reset. Its uses reach the banks only through the engine's write valid,
+       and STATUS only through the last valid bit.
+   * - 9, control 91
+     - The bridge's address and data registers have no reset and load only when a request starts, which needs the
+       core's acknowledge low, so every extra load in the core takes the value that the aligned load takes. presetn
+       cannot change those registers, and after rst_n an extra load is overwritten before the next decode.
+   * - 20
+     - pipe_port is read only in the port load and in the clear of port_pending, both with pipe_valid of the last
+       stage, and pipe_port[0] loads port on every edge beside the valid bit.
+   * - 22
+     - start and flush clear the engine's count. While idle it reaches only the last-issue decode, which is gated by
+       active, and the fields of pipeline entries whose valid bit is clear.
+
+In the four-state simulator the capture run fails once: the memory test in capture cycles reads MBIST 0x0000_0002
+and MBIST_FAIL 0 in place of 0x0000_0006 and 0x3FFF. No macro is read before that test, so the read data of every
+macro is unknown, and the compares in bank_port and weight_unit take an unknown mismatch for none. With registers
+started at zero the same run passes. Any known read data fails every macro, so the design meets the interface, and
+the sign-off bench, which runs in two states, passes all twelve runs. The failure stays in the bench as a listed
+miss (design review, row H10).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - Check
+     - Faulty design, run
+     - Message
+   * - bit 9 kept by a write in the cycle of a butterfly saturation
+     - config_regs.sv with the clear of bit 9 after its set, saturation
+     - W1C write of the butterfly saturation bit reaching the registers in the cycle of the event: STATUS
+       00000006, expected 00000206
+   * - bit 10 kept by a write in the cycle of a level saturation
+     - config_regs.sv with the clear of bit 10 after its set, saturation
+     - W1C write of the level saturation bit reaching the registers in the cycle of the event: STATUS
+       00000006, expected 00000406
+   * - sub-channels taken in capture cycles are not written
+     - default 29, capture
+     - port 0 frame 2: expected sub-channel 4 data 00000000, got sub-channel 4 data fe5701d0
+   * - the result of the memory test in capture cycles holds in functional mode
+     - reset_sync.sv clearing its stages in test mode, capture
+     - MBIST reads 00000000 in functional mode after the test in capture cycles, 00000002 in them
+
+Release 2.1 RTL
+---------------
+
+The check drew its mutants from the patched RTL of release 2.1 with the patched bench, in
+``signoff run signoff/bfn_eco.toml --only lock,design,bench,coverage,mutants``: 25 of 30 (1 proved equivalent, 1
+set aside) and 19 of 20 in the control logic, OPEN against the bar of 26. The survivors are those of the 2.0 draw
+above, 0, 3, 9, 20 and 22 and control 91, in the same logic, and none of them lies in the changed drain sequence or
+the receiver's new branch.

@@ -40,7 +40,7 @@
  
    // scoreboard
    int sb_count = 0;
-@@ -557,8 +565,13 @@
+@@ -574,8 +582,13 @@
        config_valid = 1'b0;
        for (int i = 0; i < 512; i++)
          macro_known[i] = 1'b0;
@@ -56,7 +56,7 @@
      end
      else if (word == ADDR_SCALING)
        shadow_scaling = data;
-@@ -685,6 +698,9 @@
+@@ -702,6 +715,9 @@
      end
      if (command.kind == STREAM_EARLY_TLAST || command.kind == STREAM_PARTIAL)
        length = command.cut;
@@ -66,7 +66,7 @@
      if (command.kind == STREAM_TUSER_TLAST)
        length = 1;
      // the rest of a frame from beat cut on, its start sent otherwise
-@@ -776,13 +792,37 @@
+@@ -793,13 +809,37 @@
  
    // ready drivers
  
@@ -104,7 +104,7 @@
          default: ready[p] = ($urandom % 100) < ready_percent;
        endcase
      end
-@@ -796,6 +836,23 @@
+@@ -813,6 +853,23 @@
      end
    endtask
  
@@ -128,7 +128,7 @@
    // port monitors
  
    function automatic logic [31:0] expected_word(input int frame, input int subchannel, input int port);
-@@ -810,18 +867,32 @@
+@@ -827,18 +884,32 @@
        sb_done_cycle[frame] = when;
    endfunction
  
@@ -171,7 +171,7 @@
      end
    endfunction
  
-@@ -1071,7 +1142,8 @@
+@@ -1088,7 +1159,8 @@
      end
    endtask
  
@@ -181,7 +181,7 @@
    task automatic close_drop_frames(output int dropped);
      dropped = 0;
      for (int f = 0; f < sb_count; f++) begin
-@@ -1079,14 +1151,9 @@
+@@ -1096,14 +1168,9 @@
          continue;
        for (int k = 0; k < 64; k++) begin
          int reached = 0;
@@ -198,7 +198,7 @@
          if (reached < 8)
            dropped++;
        end
-@@ -1098,12 +1165,14 @@
+@@ -1115,12 +1182,14 @@
      end
    endtask
  
@@ -215,7 +215,7 @@
        bit complete = 1'b1;
        if (sb_mode[f] == SB_CLOSED)
          continue;
-@@ -1111,19 +1180,17 @@
+@@ -1128,19 +1197,17 @@
          reached[p] = port_frame[p] > f ? 64 : (port_frame[p] == f ? port_sub[p] : 0);
          if (reached[p] != 64)
            complete = 1'b0;
@@ -241,7 +241,7 @@
        $display("frame %0d abandoned after %0d of its 512 transfers", f, produced);
      end
      for (int p = 0; p < 8; p++) begin
-@@ -2698,6 +2765,338 @@
+@@ -2717,6 +2784,339 @@
      check_registers();
    endtask
  
@@ -542,6 +542,7 @@
 +    int malformed;
 +    deadline_ns = $realtime + 0.5e6;
 +    pclk_half_ns = clk_period_ns * 4.0 / 3.0;
++    pclk_locked = 1'b1;
 +    mbist_start_point(early, 1'b0, EITHER_OUTCOME, 0, "", malformed);
 +    if (malformed != 1)
 +      fail($sformatf("an early elem_tlast released %0d cycles after the reference edge is not taken before the test",
@@ -580,7 +581,7 @@
    // main
  
    initial begin
-@@ -2746,16 +3145,28 @@
+@@ -2765,16 +3165,28 @@
      case (test_name)
        "workload": run_workload();
        "commits": run_commits();

@@ -297,11 +297,28 @@ module bfn_tb;
     end
   end
 
+  // In the runs that time STATUS accesses, six pclk half periods start again from a clk edge every eight clk
+  // cycles. Periods are rounded to the picosecond, and at 6.667 ns a free-running pclk drifts against clk by
+  // several cycles over such a run, which moves the cycle that a timed access reaches.
+  bit pclk_locked = 1'b0;
+
   initial begin
     #4.321;
     forever begin
-      #(pclk_half_ns);
-      pclk = pclk_enable ? ~pclk : 1'b0;
+      if (pclk_locked) begin
+        do
+          @(posedge clk);
+        while (cycle % 8 != 0);
+        #1.0;
+        for (int half = 0; half < 6; half++) begin
+          pclk = pclk_enable ? ~pclk : 1'b0;
+          if (half < 5)
+            #(pclk_half_ns);
+        end
+      end else begin
+        #(pclk_half_ns);
+        pclk = pclk_enable ? ~pclk : 1'b0;
+      end
     end
   end
 
@@ -1974,6 +1991,7 @@ module bfn_tb;
   task automatic run_saturation();
     deadline_ns = 2.0e6;
     pclk_half_ns = clk_period_ns * 4.0 / 3.0;
+    pclk_locked = 1'b1;
     start_up(6, 11);
     load_table(3);
 
@@ -2590,6 +2608,7 @@ module bfn_tb;
     int refused;
     deadline_ns = 0.6e6;
     pclk_half_ns = clk_period_ns * 4.0 / 3.0;
+    pclk_locked = 1'b1;
     ready_mode[7] = READY_NEVER;
     sb_mode_next = SB_DROPS;
     start_up(0, 1);

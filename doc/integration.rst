@@ -476,7 +476,7 @@ Hand-off views
      - The flow's final netlist, without fill and tap cells.
    * - Timing models
      - bfn_MODE_CORNER.lib, one for each mode and corner (bfn_func_slow.lib, for example)
-     - func, shift, capture
+     - func, func_150 (from release 2.1), shift, capture
      - slow, typical, fast
      - write_timing_model on the final database with sign-off's parasitics of the corner, one session a mode
        and corner, from the mode's constraints without set_driving_cell
@@ -689,8 +689,33 @@ are all free again, and the revision cells are joined for 0x12 by synthesis.
      - bfn_func.sdc (133 MHz), bfn_func_150.sdc (150 MHz), bfn_shift.sdc, bfn_capture.sdc
 
 bfn_func_150.sdc is bfn_func.sdc with ``set ::CORE_PERIOD 6.667`` ahead of it, and the chip reads one or the
-other for its grade. The timing views are written from the specification's constraints, with the core clock at
-7.518 ns. No view was written or compared at 6.667 ns.
+other for its grade. In release 2.0 the timing views were written from the specification's constraints alone, with
+the core clock at 7.518 ns. Release 2.1 adds the functional views at 6.667 ns (func_150).
+
+Release 2.1
+-----------
+
+Release 2.1 is a functional ECO on the routed layout of release 2.0. Outline, pins and their order, supply taps,
+layers, macros, the clock tree and every placed cell of 2.0 stay where they are, so the block drops into the place
+of 2.0 unchanged. The new cells stand in free sites, and the wires of the nets that they join were routed again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - Release 2.1 against 2.0
+   * - Beam ports
+     - the eight transfers of a sub-channel come in the order in which the ports free up, each port in sub-channel
+       order as before; sinks that take one transfer in 16 cycles at any phases lose nothing
+   * - Frame counters and ID
+     - a frame cut short by the memory test counts in REFUSED_COUNT; the ID reads 0x4246_4E13
+   * - Scan
+     - 16 chains in 4 groups, 403 to 410 registers; the eight new registers are in chains 4 to 7, which hold 406
+       each. The scan description of the hand-off lists them.
+   * - Timing views
+     - every mode at both grades: bfn_func_CORNER.lib at 7.518 ns and bfn_func_150_CORNER.lib at 6.667 ns, from
+       bfn_func.sdc and bfn_func_150.sdc, beside the shift and capture views
 
 Sign-off figures
 ----------------

@@ -388,8 +388,9 @@ the chains held. Rows H1 to H10 give the faults that were shown and what became 
    * - H4
      - The scan enable tree has 6 free loads in the block, and the eight new scan flops need eight.
      - medium
-     - The layout patch hangs a new leaf buffer on the nearest tree net with room where no leaf within 100 um has
-       room, for the scan enable and the clock alike, and joins the reset to an existing branch with room.
+     - The layout patch hangs a new leaf buffer beside the nearest leaves, on the net that drives them, where no
+       leaf within 100 um has room, for the scan enable and the clock alike, and joins the reset to an existing
+       branch with room.
      - Sign-off electrical and slack in shift and capture; make sim-scan through all 16 chains on the final netlist.
    * - H5
      - The frozen table names only the swept cells and the added registers, and every gap of the 2.0 layout holds

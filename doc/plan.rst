@@ -1062,8 +1062,8 @@ Release 2.1 is built on the routed database of release 2.0:
 - The new registers join the clock tree at a leaf below their own clock root, the clock multiplexer of scan group
   1, which clocks the drain's sequence registers, and the reset and scan enable trees at the branch nearest to
   them that has room for another load. Where no leaf within 100 um has room (the leaves are built to eight sinks,
-  the fanout limit), a new leaf buffer of the nearest leaf's kind hangs on the nearest net of the tree that has
-  room. The registers become scan flops and are stitched into the chains of group 1 near them, each into the
+  the fanout limit), a new leaf buffer of the nearest leaf's kind hangs on the net that drives the nearest leaf
+  buffers and has room, so that it sits at the depth of the leaves beside it. The registers become scan flops and are stitched into the chains of group 1 near them, each into the
   shortest chain of the group after the chain's register nearest to it. Those four chains are 404 long and the
   shortest of the block 403, so the eight registers are spread two to a chain (406), which keeps the chains
   within 2%.

@@ -420,16 +420,14 @@ proc tree_nets {net} {
   return $nets
 }
 
-# Where no leaf nearby has room, a new leaf buffer, of the kind that drives the nearest leaf, hangs on the nearest
-# net of the tree that has room.
+# Where no leaf nearby has room, a new leaf buffer, of the kind that drives the nearest leaf, hangs on the net
+# that drives the leaf buffers nearest to the register and has room. It is then a sibling of those leaves, so its
+# registers are clocked with them: a leaf hung higher up the tree clocked them 0.6 ns early at the slow corner.
 set branch_count 0
 proc nearest_branch {start pin point limit} {
   set best ""
   set best_distance inf
-  set nearest_leaf ""
-  set nearest_leaf_distance inf
-  set parent ""
-  set parent_distance inf
+  set parents {}
   foreach net [tree_nets $start] {
     set sinks 0
     foreach iterm [input_loads $net] {
@@ -437,33 +435,33 @@ proc nearest_branch {start pin point limit} {
         incr sinks
       }
     }
-    set loads [llength [input_loads $net]]
     set driver [driver_of $net]
-    if {$driver eq ""} {
+    if {$sinks == 0 || $driver eq ""} {
       continue
     }
     set here [distance [center [$driver getInst]] $point]
-    if {$sinks > 0 && $here < $nearest_leaf_distance} {
-      set nearest_leaf $driver
-      set nearest_leaf_distance $here
-    }
-    if {$loads >= $limit} {
-      continue
-    }
-    if {$sinks > 0 && $here < $best_distance} {
+    if {[llength [input_loads $net]] < $limit && $here < $best_distance} {
       set best $net
       set best_distance $here
     }
-    if {$here < $parent_distance} {
-      set parent $net
-      set parent_distance $here
+    if {[is_buffer [$driver getInst]]} {
+      lappend parents [list $here $driver [[[$driver getInst] findITerm A] getNet]]
     }
   }
   if {$best ne "" && $best_distance <= $::env(ECO_BRANCH_DISTANCE) * $::units} {
     return $best
   }
-  if {$parent eq "" || $nearest_leaf eq ""} {
-    utl::error FLW 130 "no net of the tree of [$start getName] has room for another load"
+  set parent ""
+  foreach entry [lsort -real -index 0 $parents] {
+    lassign $entry here leaf net
+    if {[llength [input_loads $net]] < $limit} {
+      set parent $net
+      set nearest_leaf $leaf
+      break
+    }
+  }
+  if {$parent eq ""} {
+    utl::error FLW 130 "no net that drives a leaf of the tree of [$start getName] has room for another load"
   }
   set master [[$nearest_leaf getInst] getMaster]
   set buffer [odb::dbInst_create $::block $master eco_branch_[incr ::branch_count]]
@@ -475,7 +473,7 @@ proc nearest_branch {start pin point limit} {
   set ::point($buffer) $point
   $buffer setLocation {*}$point
   $buffer setPlacementStatus PLACED
-  puts $::report "[$buffer getName] [$master getName] on [$parent getName], a new branch for $pin"
+  puts $::report "[$buffer getName] [$master getName] on [$parent getName], beside [[$nearest_leaf getInst] getName], a new branch for $pin"
   return $net
 }
 

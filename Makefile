@@ -445,19 +445,21 @@ test-sim-scan: $(SIM_DB) $(SCAN_DESCRIPTION)
 # memory test over APB, with good macros and with one read-data bit stuck in FAULT_MACRO
 FAULT_MACRO ?= buffer1_bank2
 MBIST_SOURCES = tests/mbist/mbist_tb.sv $(SIM_NETLIST) $(KIT_MODELS)
+# the ID that the design reads: release 2.0's RTL and layout unless the patched ones are simulated
+DESIGN_ID ?= 42464e12
 $(SIM_DIR)/macro_faults.svh: $(SIM_NETLIST) tests/mbist/macro_faults.py
 	@mkdir -p $(@D)
 	$(PYTHON) tests/mbist/macro_faults.py $(SIM_NETLIST) $@
 
 sim-mbist: $(SIM_NETLIST) $(SIM_DIR)/macro_faults.svh
-	$(call checked_run,sim-mbist good macros,$(call simulate,mbist_tb,$(MBIST_SOURCES),$(SIM_DIR)),$(SIM_DIR)/mbist_good.log,MBIST PASS)
-	$(call checked_run,sim-mbist $(FAULT_MACRO) faulty,$(call simulate,mbist_tb,$(MBIST_SOURCES),$(SIM_DIR),+fault=$(FAULT_MACRO) +expect_fail=$(FAULT_MACRO)),$(SIM_DIR)/mbist_fault.log,MBIST PASS)
+	$(call checked_run,sim-mbist good macros,$(call simulate,mbist_tb,$(MBIST_SOURCES),$(SIM_DIR),+id=$(DESIGN_ID)),$(SIM_DIR)/mbist_good.log,MBIST PASS)
+	$(call checked_run,sim-mbist $(FAULT_MACRO) faulty,$(call simulate,mbist_tb,$(MBIST_SOURCES),$(SIM_DIR),+id=$(DESIGN_ID) +fault=$(FAULT_MACRO) +expect_fail=$(FAULT_MACRO)),$(SIM_DIR)/mbist_fault.log,MBIST PASS)
 	@echo "sim-mbist PASS"
 
 # a run that expects good macros must fail on the faulty one and name it alone
 test-sim-mbist: $(SIM_NETLIST) $(SIM_DIR)/macro_faults.svh
 	@mkdir -p $(BUILD)/tests
-	! $(call simulate,mbist_tb,$(MBIST_SOURCES),$(SIM_DIR),+fault=$(FAULT_MACRO)) > $(BUILD)/tests/mbist_fault_unexpected.log 2>&1
+	! $(call simulate,mbist_tb,$(MBIST_SOURCES),$(SIM_DIR),+id=$(DESIGN_ID) +fault=$(FAULT_MACRO)) > $(BUILD)/tests/mbist_fault_unexpected.log 2>&1
 	grep '^MBIST FAIL' $(BUILD)/tests/mbist_fault_unexpected.log
 	test "$$(grep -c '^MBIST_FAIL bit .* set' $(BUILD)/tests/mbist_fault_unexpected.log)" = 1
 	grep '^MBIST_FAIL bit [0-9]* set: $(FAULT_MACRO)$$' $(BUILD)/tests/mbist_fault_unexpected.log
@@ -465,8 +467,8 @@ test-sim-mbist: $(SIM_NETLIST) $(SIM_DIR)/macro_faults.svh
 
 # no control output unknown after reset, on the RTL and on the netlist
 sim-xcheck: $(SIM_NETLIST)
-	$(call checked_run,sim-xcheck RTL,$(call simulate,xcheck_tb,tests/xcheck/xcheck_tb.sv $(RTL_SOURCES) $(KIT_MODELS)),$(SIM_DIR)/xcheck_rtl.log,X CHECK PASS)
-	$(call checked_run,sim-xcheck netlist,$(call simulate,xcheck_tb,tests/xcheck/xcheck_tb.sv $(SIM_NETLIST) $(KIT_MODELS)),$(SIM_DIR)/xcheck_netlist.log,X CHECK PASS)
+	$(call checked_run,sim-xcheck RTL,$(call simulate,xcheck_tb,tests/xcheck/xcheck_tb.sv $(RTL_SOURCES) $(KIT_MODELS),,+id=$(DESIGN_ID)),$(SIM_DIR)/xcheck_rtl.log,X CHECK PASS)
+	$(call checked_run,sim-xcheck netlist,$(call simulate,xcheck_tb,tests/xcheck/xcheck_tb.sv $(SIM_NETLIST) $(KIT_MODELS),,+id=$(DESIGN_ID)),$(SIM_DIR)/xcheck_netlist.log,X CHECK PASS)
 	@echo "sim-xcheck PASS"
 
 # the X check must fail on a copy whose beam_tlast[0] register has no reset
@@ -474,7 +476,7 @@ test-sim-xcheck: $(SIM_DB)
 	@mkdir -p $(BUILD)/tests
 	env SOURCE_DB=$(SIM_DB) BROKEN_OUTPUT='beam_tlast[0]' BROKEN_NETLIST=$(CURDIR)/$(BUILD)/tests/no_reset.v \
 	  $(LAYOUT_COMMAND) tests/xcheck/drop_reset.tcl
-	! $(call simulate,xcheck_tb,tests/xcheck/xcheck_tb.sv $(BUILD)/tests/no_reset.v $(KIT_MODELS)) > $(BUILD)/tests/no_reset.log 2>&1
+	! $(call simulate,xcheck_tb,tests/xcheck/xcheck_tb.sv $(BUILD)/tests/no_reset.v $(KIT_MODELS),,+id=$(DESIGN_ID)) > $(BUILD)/tests/no_reset.log 2>&1
 	grep '^ERROR: .* beam_tlast is 0000000x' $(BUILD)/tests/no_reset.log
 	grep '^X CHECK FAIL' $(BUILD)/tests/no_reset.log
 	@echo "test-sim-xcheck PASS: the X check fails on beam_tlast[0] without reset"
@@ -774,7 +776,7 @@ SIGNOFF_SCRIPTS = skew hold-buffers utilization decap-report check check-flow ha
 # netlist and the scan description that the hand-off carries
 SIGNOFF_SCRIPT_VARS = CHECK_DB=$(FINAL_RESULTS)/6_final.odb SIM_DB=$(FINAL_RESULTS)/6_final.odb \
                       SIM_NETLIST=$(HANDOFF_DIR)/$(DESIGN_NAME).v SCAN_DESCRIPTION=$(HANDOFF_DIR)/scan_chains.txt \
-                      RTL_SOURCES="$(PATCH_RTL_SOURCES)"
+                      RTL_SOURCES="$(PATCH_RTL_SOURCES)" DESIGN_ID=42464e13
 SIGNOFF_STEPS = $(BUILD)/signoff_steps
 SIGNOFF_SUMMARY = $(SIGNOFF_STEPS)/summary.txt
 

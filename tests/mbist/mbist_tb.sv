@@ -5,7 +5,9 @@ module mbist_tb;
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_MBIST = 12'h00C;
   localparam logic [11:0] ADDR_MBIST_FAIL = 12'h010;
-  localparam logic [31:0] ID_VALUE = 32'h4246_4E12;
+  // the ID of the design under test, 0x4246_4E12 for releases 1.2 and 2.0 unless +id= gives another
+  logic [31:0] id_value = 32'h4246_4E12;
+  initial void'($value$plusargs("id=%h", id_value));
   localparam real CLK_PERIOD_NS = 7.518;
   localparam real PCLK_PERIOD_NS = 20.0;
   localparam int DONE_LIMIT_CYCLES = 20_000;
@@ -194,7 +196,7 @@ module mbist_tb;
     repeat (20) @(posedge pclk);
 
     apb_read(ADDR_ID, data);
-    if (data !== ID_VALUE)
+    if (data !== id_value)
       fail($sformatf("ID reads %h", data));
     apb_read(ADDR_MBIST, data);
     if (data[2:0] !== 3'b000)

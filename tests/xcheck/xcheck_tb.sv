@@ -8,7 +8,9 @@ module xcheck_tb;
   localparam logic [11:0] ADDR_MAP = 12'h044;
   localparam logic [11:0] ADDR_LEVEL = 12'h080;
   localparam logic [11:0] ADDR_WEIGHT = 12'h400;
-  localparam logic [31:0] ID_VALUE = 32'h4246_4E12;
+  // the ID of the design under test, 0x4246_4E12 for releases 1.2 and 2.0 unless +id= gives another
+  logic [31:0] id_value = 32'h4246_4E12;
+  initial void'($value$plusargs("id=%h", id_value));
   localparam real CLK_PERIOD_NS = 7.518;
   localparam real PCLK_PERIOD_NS = 20.0;
   localparam int FRAME_SAMPLES = 1024;
@@ -222,7 +224,7 @@ module xcheck_tb;
     repeat (20) @(posedge pclk);
 
     apb_read(ADDR_ID, data);
-    if (data !== ID_VALUE)
+    if (data !== id_value)
       fail($sformatf("ID reads %h", data));
     configure();
 

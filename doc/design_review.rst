@@ -371,9 +371,13 @@ the chains held. Rows H1 to H10 give the faults that were shown and what became 
        later frame to 2,103 cycles while frames stay back to back, and later stops add up.
      - medium
      - No change of the design. Sinks that take exactly one transfer in 16 cycles cannot catch up, and the drain
-       cannot serve a port that is not ready. The interface chapter states that each missed slot delays every later
-       transfer by 16 cycles until the element stream pauses, and the README lists it.
-     - The reviewer's and the plan's cycle models. No bench run stops a sink.
+       cannot serve a port that is not ready. The interface chapter states the rule, and the README lists it. It
+       first said that each missed slot delays every later transfer of every port by 16 cycles; the bench's sink
+       stop showed a frame's latency growing by 2 cycles for one missed slot with port p at slot 14 - 2p, and the
+       chapter now gives 16k - 15 to 16k cycles after k missed slots, exactly 16k with the sinks in phase.
+     - The reviewer's and the plan's cycle models; bench run backpressure of 2.1 (sink stop: port 3 misses one
+       slot and then 40 more, with the sinks in phase and at slot 14 - 2p; latency within the rule, nothing
+       dropped), added after the release's sign-off runs.
    * - H2
      - The slack before a drop is 3,063 - L, 976 cycles at 2,087, and the plan gave 3,064 - L and 982.
      - low

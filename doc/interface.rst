@@ -198,8 +198,10 @@ channel once. With back-to-back frames this happens only when a port takes less 
 cycles on average, or misses more than 61 of its slots in all while the element stream does not pause.
 
 Sinks that take exactly one transfer every 16 cycles leave the drain no spare rate. Each slot that a sink misses
-delays every later transfer of every port by 16 cycles until the element stream pauses for as long, so one missed
-slot can take a frame's latency above 2,100 cycles, and the latency limit then holds again after such a pause.
+delays that port's later transfers by 16 cycles until the element stream pauses for as long, and a frame's latency
+grows by up to 16 cycles for each slot missed before it ends: by exactly 16 when the sinks are in phase, and by
+16k - 15 to 16k cycles after k missed slots when they are not. One missed slot can therefore take a frame's
+latency above 2,100 cycles, and the latency limit holds again after such a pause.
 
 Throughput and latency
 ^^^^^^^^^^^^^^^^^^^^^^

@@ -978,9 +978,10 @@ a latency L the drain reads sub-channel k by L - 1,015 + 16k cycles after that s
 cycles, 976 at the worst latency of 2,087, and nothing is dropped until stops add up to more. A sink that takes one
 transfer in 16 cycles loses 16 cycles for each slot that it misses, so the margin is 61 missed slots since the last
 pause of the element stream. In the cycle model one port stopped in mid-frame for 975 cycles lost nothing in four
-mixes of phases, and stopped for 1,000 cycles lost up to two sub-channels. The latency limit goes first: with the
-sinks in phase at 2,087 cycles, one missed slot (a stop of 17 cycles) takes every later frame to 2,103 cycles until
-the element stream pauses. The specification's sinks take exactly one transfer in 16 cycles and so can never catch
+mixes of phases, and stopped for 1,000 cycles lost up to two sub-channels. The latency limit goes first: at 2,087 cycles, one missed slot (a stop of 17 cycles) can take every later frame
+to 2,103 cycles until the element stream pauses. In the bench (run backpressure, sink stop) sinks in phase went
+from 2,073 to 2,089 cycles, exactly 16 a slot, and sinks at slot 14 - 2p from 2,084 to 2,086, since the stopped
+port's last transfer had come 14 cycles before the frame's last. The specification's sinks take exactly one transfer in 16 cycles and so can never catch
 up, and the drain cannot serve a port that is not ready. The interface chapter states the rule.
 
 .. list-table::

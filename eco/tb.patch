@@ -40,7 +40,18 @@
  
    // scoreboard
    int sb_count = 0;
-@@ -574,8 +582,13 @@
+@@ -229,6 +237,10 @@
+   int port_frame [0:7];
+   int port_sub [0:7];
+   longint worst_latency = 0;
++  // a window of cycles in which one port is never ready, whatever its mode (run_sink_stop)
++  int stop_port = 0;
++  longint stop_from = -1;
++  longint stop_to = -1;
+   longint last_checked_load = -1;
+   int transfers_seen = 0;
+ 
+@@ -574,8 +586,13 @@
        config_valid = 1'b0;
        for (int i = 0; i < 512; i++)
          macro_known[i] = 1'b0;
@@ -56,7 +67,7 @@
      end
      else if (word == ADDR_SCALING)
        shadow_scaling = data;
-@@ -702,6 +715,9 @@
+@@ -702,6 +719,9 @@
      end
      if (command.kind == STREAM_EARLY_TLAST || command.kind == STREAM_PARTIAL)
        length = command.cut;
@@ -66,7 +77,7 @@
      if (command.kind == STREAM_TUSER_TLAST)
        length = 1;
      // the rest of a frame from beat cut on, its start sent otherwise
-@@ -793,13 +809,37 @@
+@@ -793,16 +813,42 @@
  
    // ready drivers
  
@@ -104,7 +115,12 @@
          default: ready[p] = ($urandom % 100) < ready_percent;
        endcase
      end
-@@ -813,6 +853,23 @@
++    if (cycle + 1 >= stop_from && cycle + 1 < stop_to)
++      ready[stop_port] = 1'b0;
+     next_beam_tready <= ready;
+   end
+ 
+@@ -813,6 +859,23 @@
      end
    endtask
  
@@ -128,7 +144,7 @@
    // port monitors
  
    function automatic logic [31:0] expected_word(input int frame, input int subchannel, input int port);
-@@ -827,18 +884,32 @@
+@@ -827,18 +890,32 @@
        sb_done_cycle[frame] = when;
    endfunction
  
@@ -171,7 +187,7 @@
      end
    endfunction
  
-@@ -1088,7 +1159,8 @@
+@@ -1088,7 +1165,8 @@
      end
    endtask
  
@@ -181,7 +197,7 @@
    task automatic close_drop_frames(output int dropped);
      dropped = 0;
      for (int f = 0; f < sb_count; f++) begin
-@@ -1096,14 +1168,9 @@
+@@ -1096,14 +1174,9 @@
          continue;
        for (int k = 0; k < 64; k++) begin
          int reached = 0;
@@ -198,7 +214,7 @@
          if (reached < 8)
            dropped++;
        end
-@@ -1115,12 +1182,14 @@
+@@ -1115,12 +1188,14 @@
      end
    endtask
  
@@ -215,7 +231,7 @@
        bit complete = 1'b1;
        if (sb_mode[f] == SB_CLOSED)
          continue;
-@@ -1128,19 +1197,17 @@
+@@ -1128,19 +1203,17 @@
          reached[p] = port_frame[p] > f ? 64 : (port_frame[p] == f ? port_sub[p] : 0);
          if (reached[p] != 64)
            complete = 1'b0;
@@ -241,7 +257,7 @@
        $display("frame %0d abandoned after %0d of its 512 transfers", f, produced);
      end
      for (int p = 0; p < 8; p++) begin
-@@ -2717,6 +2784,339 @@
+@@ -2717,6 +2790,426 @@
      check_registers();
    endtask
  
@@ -348,6 +364,93 @@
 +    $display("FIGURE random_sink_drops %0d", dropped);
 +    if (dropped != 0 || missing != 0)
 +      fail($sformatf("random sinks: DRAIN_DROP_COUNT %0d, %0d sub-channels missing at the ports", dropped, missing));
++  endtask
++
++  // A sink that stops and resumes (design review, H1). Sinks take one transfer in 16 cycles and frames come back
++  // to back. Port 3 is held not ready for 16 cycles in frame 2, which misses exactly one of its slots, and for 640
++  // cycles in frame 5, which misses 40 more. Each missed slot delays port 3's later transfers by 16 cycles until the
++  // element stream pauses, and the other ports' by no more. Port 3's last transfer of a frame came at most 15
++  // cycles before the frame's last, so after k missed slots a frame's latency has grown by 16k - 15 to 16k cycles,
++  // and by exactly 16k with the sinks in phase. Frames 2 to 4 (k = 1) and 5 to 8 (k = 41) are judged against
++  // frame 1, and each against the first of its group, since no slot is missed between them. The delay stays
++  // within the slack before a drop, so nothing may be dropped. Run once with the sinks in phase and once with
++  // port p at slot 14 - 2p, where the drain of 2.0 falls behind.
++  task automatic sink_stop_frames(input bit staggered, output int missing);
++    int first;
++    int slots;
++    longint base;
++    longint group_first;
++    longint latency;
++    longint most;
++    longint least;
++    string sinks;
++    if (staggered) begin
++      set_sink_slots(2);
++      sinks = "port p at slot 14 - 2p";
++    end else begin
++      set_ready(READY_ONE_IN_16);
++      sinks = "sinks in phase";
++    end
++    stop_port = 3;
++    first = sb_count;
++    sb_mode_next = SB_DROPS;
++    for (int f = 0; f < 9; f++)
++      send(STREAM_GOOD, f % 8);
++    while (port_frame[3] < first + 2 || (port_frame[3] == first + 2 && port_sub[3] < 20))
++      @(posedge clk);
++    stop_from = cycle + 1;
++    stop_to = stop_from + 16;
++    while (port_frame[3] < first + 5 || (port_frame[3] == first + 5 && port_sub[3] < 30))
++      @(posedge clk);
++    stop_from = cycle + 1;
++    stop_to = stop_from + 640;
++    wait_stream_idle();
++    wait_drained(8000);
++    stop_from = -1;
++    stop_to = -1;
++    close_drop_frames(missing);
++    model_drops += missing;
++    if (missing > 0)
++      sticky[4:3] = 2'b11;
++    if (sb_count - first != 9) begin
++      fail($sformatf("sink stop: only %0d of 9 frames accepted", sb_count - first));
++      return;
++    end
++    base = sb_done_cycle[first + 1] - sb_last_sample[first + 1];
++    group_first = base;
++    for (int f = first; f < sb_count; f++) begin
++      latency = sb_done_cycle[f] - sb_last_sample[f];
++      slots = f - first >= 5 ? 41 : (f - first >= 2 ? 1 : 0);
++      most = base + 16 * slots;
++      least = staggered && slots > 0 ? most - 15 : most;
++      if (f - first == 2 || f - first == 5)
++        group_first = latency;
++      $display("sink stop, %s: frame %0d, %0d slots missed before it: last transfer %0d cycles after its last sample, %0d to %0d expected",
++               sinks, f - first, slots, latency, least, most);
++      if (latency < least || latency > most)
++        fail($sformatf("sink stop, %s: frame %0d took %0d cycles from its last sample to its last transfer, %0d to %0d expected after %0d missed slots (%0d before the stops)",
++                       sinks, f - first, latency, least, most, slots, base));
++      else if (latency != group_first)
++        fail($sformatf("sink stop, %s: frame %0d took %0d cycles, the first frame after the same stop %0d",
++                       sinks, f - first, latency, group_first));
++    end
++  endtask
++
++  task automatic run_sink_stop();
++    int dropped;
++    int missing;
++    int total = 0;
++    deadline_ns = $realtime + 1.0e6;
++    start_up(0, 1);
++    sink_stop_frames(1'b0, missing);
++    total += missing;
++    sink_stop_frames(1'b1, missing);
++    total += missing;
++    read_drop_count(dropped);
++    $display("sink stop: 41 slots missed twice, %0d sub-channels dropped, %0d missing at the ports", dropped, total);
++    if (dropped != 0 || total != 0)
++      fail($sformatf("sink stop: DRAIN_DROP_COUNT %0d, %0d sub-channels missing at the ports", dropped, total));
++    check_registers();
 +  endtask
 +
 +  task automatic expect_read(input logic [11:0] address, input logic [31:0] expected, input string what);
@@ -581,7 +684,7 @@
    // main
  
    initial begin
-@@ -2765,16 +3165,28 @@
+@@ -2765,16 +3258,30 @@
      case (test_name)
        "workload": run_workload();
        "commits": run_commits();
@@ -592,6 +695,7 @@
 +        run_backpressure();
 +        run_staggered();
 +        run_random_sinks();
++        run_sink_stop();
 +      end
        "pending": run_pending();
        "malformed": run_malformed();
@@ -608,6 +712,7 @@
        "drain_status": run_drain_status();
 +      "staggered": run_staggered();
 +      "random_sinks": run_random_sinks();
++      "sink_stop": run_sink_stop();
 +      "mbist_midframe": run_mbist_midframe();
        default: fail($sformatf("unknown test %s", test_name));
      endcase

@@ -204,6 +204,37 @@ corner, hold at the fast corner, all three modes). Their decisions are recorded 
        open (24 of 30); every project script passes; extra DRC rules 0 markers; bfn_150 --release SIGNOFF FAIL on
        mutants alone, those of bfn and bfn_shift not finished; cell area 780,381 um2, 44,368 placed cells, utilization 62.5%;
        runs/release_2.0.rst
+   * - R17
+     - before d4f2a4c to 84eb584
+     - layout patches of 2.1
+     - +0.318 (150 MHz)
+     - +0.041
+     - no new overflow
+     - 0
+     - trial patches on the routed layout of 2.0, each in about 30 s: cones by structure alone (24,134 cells, not
+       used); uniform patterns (missed two registers); the first RTL (setup -4.6 ns at 6.667 ns, a port choice 24
+       gates deep, rewritten as a balanced priority and choices made side by side, then +0.19 ns); two cells of 2.0
+       moved by repair's legalization (locked since); the receiver's order fixed (84eb584, 716 cells added, recorded
+       in runs/signoff.csv); runs/release_2.1.rst
+   * - R18
+     - e3a5af8
+     - layout patch of 2.1
+     - +0.346 (150 MHz)
+     - +0.042
+     - no new overflow
+     - 0
+     - the clock leaf buffer beside the nearest leaves: make skew 0.674 ns (failed) to 0.188 ns; 694 cells added,
+       243 removed, none of 2.0 moved or resized; every project script but the hand-off passes on it
+   * - R19
+     - 41e183e
+     - release 2.1
+     - +1.197 (133 MHz), +0.346 (150 MHz)
+     - +0.042
+     - no new overflow
+     - 0
+     - make signoff from a clean checkout (2.0 rebuilt to its signed-off DEF, then the patch): bfn_eco,
+       bfn_eco_shift and bfn_eco_150 SIGNOFF OPEN, 30 passed each, mutants alone open (25 of 30), frozen and the
+       ECO's goals passed; every project script passes; --release of all three SIGNOFF FAIL on mutants alone, 30 passed; extra DRC rules 0 markers in 862 rules; runs/release_2.1.rst
 
 Overflow counts global-route edges short of real tracks; against the kit's adjusted capacity the global route
 ends about 1,700 tracks over in R1, beside weight_mem1, and 77 in R2, and detailed routing ends clean.
@@ -259,3 +290,9 @@ mutants.rst.
      - 24 of 30
      - 19 of 20
      - OPEN, a new draw with one new survivor in sram_2p (mutants.rst, Release 2.0 RTL)
+   * - M8
+     - default, patched RTL and bench of release 2.1, in the three sign-off runs of the release
+     - 25 of 30
+     - 19 of 20
+     - OPEN, the survivors of M7 less the sram_2p one, which the capture run now catches (mutants.rst, Release 2.1
+       RTL)

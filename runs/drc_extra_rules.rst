@@ -255,3 +255,21 @@ density was not checked, since the block has no metal fill.
    PASS  drc          3 of 3 items passed, 10577 s
            note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
            note: density was not checked
+
+Release 2.1
+-----------
+
+The extra rules were run on the GDS of release 2.1 (the patched layout, DEF SHA-256 45fa5e28...) in the release
+checkout of commit 41e183e, after ``make signoff`` had written it: ``signoff run CONFIG --only drc -j 4``, with a
+copy of signoff/bfn_eco.toml in which ``extra_rules = true`` and the name is bfn-eco-extra, beside the ``--release``
+runs of bfn_eco and bfn_eco_shift. It took 2,040 s on four cores.
+
+The check passed with no marker in any of the 862 rules: the main deck's 41 front-end, 540 back-end and 9 well
+rules, and the 272 extra rules in six parts (179, 1, 1, 1, 2 and 88), counted as the categories of each report.
+The macros stayed black boxes, and density was not checked, since the block has no metal fill.
+
+::
+
+   PASS  drc          3 of 3 items passed, 2040 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked

@@ -474,3 +474,13 @@ The check drew its mutants from the patched RTL of release 2.1 with the patched 
 set aside) and 19 of 20 in the control logic, OPEN against the bar of 26. The survivors are those of the 2.0 draw
 above, 0, 3, 9, 20 and 22 and control 91, in the same logic, and none of them lies in the changed drain sequence or
 the receiver's new branch.
+
+The three sign-off runs of ``make signoff`` on commit 41e183e (bfn_eco, bfn_eco_shift and bfn_eco_150) drew the
+same mutants and came to the same figure each::
+
+   OPEN  mutants      1 of 2 items passed, 4188 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+
+The bar of 26 stays one short on both draws. For each of the six survivors the table under "Testbench answers on
+release 2.0" gives the reason, read from the RTL and not proved, why no input sequence shows it at a port, so no
+bench run was added for them.

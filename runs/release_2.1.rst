@@ -65,6 +65,10 @@ mutants check alone is open, as for 2.0 (runs/mutants.rst, Release 2.1 RTL)::
    PASS  goals        7 of 7 items passed, 0 s
    SIGNOFF OPEN bfn-eco (not signed off): 30 passed; open: mutants; not applicable: rebuilt, levels, faults
 
+The earlier releases' layouts were rebuilt from their own commits in fresh clones the same day: ``make final``
+on 9819076 gave 2.0's signed-off DEF (SHA-256 705717c4...), and ``make synth layout-1.2`` on 1a24fea gave 1.1's
+base (2aba2c9e..., its base check passed) and 1.2's DEF (6393c572...), each in under ten minutes.
+
 The check lines and verdicts of the three runs, and those of their ``--release`` runs, stand in
 runs/signoff_bfn_eco.txt, runs/signoff_bfn_eco_shift.txt and runs/signoff_bfn_eco_150.txt.
 

@@ -227,7 +227,9 @@ slow-sink latency. Rows G1 to G20 give each case and what became of it. Rows mar
        (plan, Release 2.1). In the cycle model, phases against the port order stretch a sub-channel to 19 cycles on
        average in 2.0, and phases in the port order (port p at 2p) do not stretch it.
      - Bench run backpressure of 2.1 (staggered sinks, four mixes): 2,087 cycles, no drop; the same bench on the
-       2.0 RTL: 5,143 cycles and 225 drops.
+       2.0 RTL: 5,143 cycles and 225 drops. Random phases in the same run, added after the release's sign-off
+       runs (six mixes of random slots, each sink ready only in its slot): at most 2,087 cycles and no drop in 180
+       mixes (30 seeds) on the 2.1 RTL, 3,455 to 3,700 cycles and up to 27 drops on the 2.0 RTL.
    * - G2
      - The latency formula gives 1,567 cycles, and the plan of 2.0 gave 1,568.
      - low

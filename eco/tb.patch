@@ -14,7 +14,7 @@
    localparam int MAX_JOBS = 80;
    localparam int CONFIG_WORDS = 18;
 -  localparam int MAX_SCOREBOARD = 48;
-+  localparam int MAX_SCOREBOARD = 128;
++  localparam int MAX_SCOREBOARD = 192;
  
    // expected outcome of an access
    localparam int EXPECT_OK = 0;
@@ -257,7 +257,7 @@
        $display("frame %0d abandoned after %0d of its 512 transfers", f, produced);
      end
      for (int p = 0; p < 8; p++) begin
-@@ -2717,6 +2790,426 @@
+@@ -2717,6 +2790,462 @@
      check_registers();
    endtask
  
@@ -364,6 +364,42 @@
 +    $display("FIGURE random_sink_drops %0d", dropped);
 +    if (dropped != 0 || missing != 0)
 +      fail($sformatf("random sinks: DRAIN_DROP_COUNT %0d, %0d sub-channels missing at the ports", dropped, missing));
++  endtask
++
++  // Sinks in random phases, as independent demodulators are: each port takes one transfer in 16 cycles and is
++  // ready only in its slot, drawn at random for each of six mixes, with eight back-to-back frames a mix. Unlike
++  // the credit sinks of run_random_sinks, a sink that finds no transfer in its slot loses the slot, so the drain
++  // must keep one sub-channel in 16 cycles in any mix of phases: no frame may take more than 2,100 cycles from
++  // its last sample to its last transfer, the latency may not creep from frame to frame, and nothing may be
++  // dropped.
++  task automatic run_random_phases();
++    longint worst = 0;
++    longint mix_worst;
++    int slot [0:7];
++    int dropped;
++    int missing = 0;
++    deadline_ns = $realtime + 1.0e6;
++    start_up(0, 1);
++    for (int mix = 0; mix < 6; mix++) begin
++      for (int p = 0; p < 8; p++) begin
++        slot[p] = int'($urandom % 16);
++        ready_mode[p] = READY_ONE_IN_16;
++        ready_phase[p] = (16 - slot[p]) % 16;
++      end
++      sink_frames(8, mix, 16, mix_worst, dropped);
++      $display("random phases, sink slots %0d %0d %0d %0d %0d %0d %0d %0d: worst latency %0d cycles, %0d sub-channels dropped",
++               slot[0], slot[1], slot[2], slot[3], slot[4], slot[5], slot[6], slot[7], mix_worst, dropped);
++      if (mix_worst > worst)
++        worst = mix_worst;
++      missing += dropped;
++    end
++    read_drop_count(dropped);
++    $display("random phases: worst latency %0d cycles, DRAIN_DROP_COUNT %0d", worst, dropped);
++    if (worst > 2100)
++      fail($sformatf("random phases: a frame took %0d cycles from its last sample to its last transfer (limit 2,100)",
++                     worst));
++    if (dropped != 0 || missing != 0)
++      fail($sformatf("random phases: DRAIN_DROP_COUNT %0d, %0d sub-channels missing at the ports", dropped, missing));
 +  endtask
 +
 +  // A sink that stops and resumes (design review, H1). Sinks take one transfer in 16 cycles and frames come back
@@ -684,7 +720,7 @@
    // main
  
    initial begin
-@@ -2765,16 +3258,30 @@
+@@ -2765,16 +3294,32 @@
      case (test_name)
        "workload": run_workload();
        "commits": run_commits();
@@ -695,6 +731,7 @@
 +        run_backpressure();
 +        run_staggered();
 +        run_random_sinks();
++        run_random_phases();
 +        run_sink_stop();
 +      end
        "pending": run_pending();
@@ -713,6 +750,7 @@
 +      "staggered": run_staggered();
 +      "random_sinks": run_random_sinks();
 +      "sink_stop": run_sink_stop();
++      "random_phases": run_random_phases();
 +      "mbist_midframe": run_mbist_midframe();
        default: fail($sformatf("unknown test %s", test_name));
      endcase

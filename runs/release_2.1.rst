@@ -300,12 +300,33 @@ on a copy of the 2.1 receiver with the old branch order at the point where a fra
 Random credit-driven sinks do not tell the two releases apart, since credits that wait absorb the strict order of
 2.0.
 
-After the release's sign-off runs, the bench's run backpressure gained a sink that stops and resumes (design
-review, H1): sinks at one transfer in 16 cycles, port 3 held not ready for 16 cycles and later for 640, so that it
-misses one slot and then 40 more, once with the sinks in phase and once with port p at slot 14 - 2p. Frame latency
-in cycles, in the four-state simulator on the RTL of 2.1 with ``+test=sink_stop`` (the sink stop alone), and in
-``signoff run signoff/bfn_eco.toml --only lock,design,bench`` on the later commit, where it follows the other parts
-of run backpressure (bench 17 of 17 passed, every figure as in the release runs):
+After the release's sign-off runs, the bench's run backpressure gained two parts, in eco/tb.patch, and the
+scoreboard grew from 128 to 192 frames to hold them. ``signoff run signoff/bfn_eco.toml --only lock,design,bench``
+on the later commit passed with them (bench 17 of 17, every figure as in the release runs, 465 s).
+
+Sinks in random phases, as independent demodulators are: each port takes one transfer in 16 cycles and is ready
+only in its own slot, drawn at random for each of six mixes of eight back-to-back frames. A sink that finds no
+transfer in its slot loses it, unlike the credit-driven random sinks, so the drain must keep one sub-channel in 16
+cycles in any mix; the run fails above 2,100 cycles, on latency that creeps from frame to frame, and on any drop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Run (``+test=random_phases`` alone unless named)
+     - RTL of 2.1
+     - RTL of 2.0
+   * - four-state simulator, seeds 1 to 30 (180 mixes)
+     - at most 2,087 cycles (2,082 to 2,087 a seed), no drop, every seed passes
+     - seeds 1 to 6: 3,455 to 3,700 cycles, 0 to 27 drops, every seed fails
+   * - sign-off bench, run backpressure
+     - at most 2,086 cycles, no drop
+     - not run
+
+A sink that stops and resumes (design review, H1): sinks at one transfer in 16 cycles, port 3 held not ready for
+16 cycles and later for 640, so that it misses one slot and then 40 more, once with the sinks in phase and once
+with port p at slot 14 - 2p. Frame latency in cycles, in the four-state simulator with ``+test=sink_stop`` (the
+sink stop alone), and in the sign-off bench, where it follows the other parts of run backpressure:
 
 .. list-table::
    :header-rows: 1
@@ -324,9 +345,9 @@ of run backpressure (bench 17 of 17 passed, every figure as in the release runs)
      - 2,086
      - 2,726
    * - in phase, sign-off bench
-     - 2,082
-     - 2,098
-     - 2,738
+     - 2,081
+     - 2,097
+     - 2,737
    * - port p at slot 14 - 2p, sign-off bench
      - 2,084
      - 2,086

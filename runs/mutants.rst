@@ -484,3 +484,8 @@ same mutants and came to the same figure each::
 The bar of 26 stays one short on both draws. For each of the six survivors the table under "Testbench answers on
 release 2.0" gives the reason, read from the RTL and not proved, why no input sequence shows it at a port, so no
 bench run was added for them.
+
+The bench gained two parts of run backpressure after the release (random phases and a sink that stops,
+runs/release_2.1.rst). In CI on commit e33c546 (``make ci`` in a fresh clone), the mutants checks of
+signoff/bfn.toml (RTL of 2.0) and signoff/bfn_eco.toml (patched RTL and bench) drew the same mutants and came to
+25 of 30 each, with the same survivors.

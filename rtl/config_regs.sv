@@ -41,7 +41,7 @@ module config_regs (
 
   // major release in bits 7 to 4, minor in bits 3 to 0
   localparam logic [23:0] DESIGN_CODE = 24'h4246_4E;
-  localparam logic [7:0] REVISION = 8'h12;
+  localparam logic [7:0] REVISION = 8'h13;
 
   // word addresses
   localparam logic [9:0] ID_ADDRESS = 10'h000;

@@ -77,9 +77,7 @@ module elem_rx (
     malformed_next = 1'b0;
     second_malformed_next = 1'b0;
     refused_next = 1'b0;
-    if (state == IN_FRAME && mbist_running) begin
-      state_next = WAIT_COUNTED;
-    end else if (valid_in && user_in) begin
+    if (valid_in && user_in) begin
       malformed_next = state == IN_FRAME;
       if (!accept) begin
         refused_next = 1'b1;
@@ -95,6 +93,11 @@ module elem_rx (
         count_next = 10'd1;
         state_next = IN_FRAME;
       end
+    end else if (state == IN_FRAME && mbist_running) begin
+      // A frame cut short by the memory test counts as refused. A frame start in the
+      // same cycle cuts it first, as malformed, and is itself refused above.
+      refused_next = 1'b1;
+      state_next = WAIT_COUNTED;
     end else if (valid_in) begin
       case (state)
         IN_FRAME: begin

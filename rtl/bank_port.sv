@@ -72,13 +72,27 @@ module bank_port #(
     if (!reset_n) begin
       macro_a_enable <= 1'b0;
       macro_a_read <= 1'b0;
-      macro_a_address <= '0;
     end else begin
       macro_a_enable <= a_enable_next;
       macro_a_read <= a_enable_next;
-      if (a_enable_next) begin
-        macro_a_address <= a_address_next;
-      end
+    end
+  end
+
+  // port A address loads on a read alone
+  logic a_address_clock;
+
+  clock_gate u_read_gate (
+    .clock       (clock),
+    .enable      (a_enable_next),
+    .test_enable (test_enable),
+    .gated_clock (a_address_clock)
+  );
+
+  always_ff @(posedge a_address_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      macro_a_address <= '0;
+    end else begin
+      macro_a_address <= a_address_next;
     end
   end
 
@@ -122,14 +136,50 @@ module bank_port #(
   end
 
   // read data straight from the macro pins
+  // A macro holds its outputs until its next read, so each register loads only
+  // at the edge after a functional read of its port, or for a memory test compare.
+  logic        a_read_done;
+  logic        a_data_load;
+  logic        a_data_clock;
+  logic        b_data_clock;
   logic [31:0] b_read_data;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
+      a_read_done <= 1'b0;
+    end else begin
+      a_read_done <= macro_a_enable;
+    end
+  end
+
+  assign a_data_load = a_read_done || bist_check;
+
+  clock_gate u_a_data_gate (
+    .clock       (clock),
+    .enable      (a_data_load),
+    .test_enable (test_enable),
+    .gated_clock (a_data_clock)
+  );
+
+  clock_gate u_b_data_gate (
+    .clock       (clock),
+    .enable      (bist_check),
+    .test_enable (test_enable),
+    .gated_clock (b_data_clock)
+  );
+
+  always_ff @(posedge a_data_clock or negedge reset_n) begin
+    if (!reset_n) begin
       read_data <= '0;
-      b_read_data <= '0;
     end else begin
       read_data <= macro_a_read_data;
+    end
+  end
+
+  always_ff @(posedge b_data_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      b_read_data <= '0;
+    end else begin
       b_read_data <= macro_b_read_data;
     end
   end

@@ -464,6 +464,7 @@ module bfn #(
   logic       engine_start;
   logic [1:0] engine_buffer;
   logic [3:0] engine_scaling;
+  logic [31:0] engine_map;
   logic       engine_done;
   logic [1:0] engine_done_buffer;
   logic       drain_ready;
@@ -481,10 +482,12 @@ module bfn #(
     .fill_done          (fill_last),
     .fill_done_buffer   (fill_write_buffer),
     .tag_scaling        (tag_scaling),
+    .tag_map            (tag_map),
     .engine_ready       (engine_ready),
     .engine_start       (engine_start),
     .engine_buffer      (engine_buffer),
     .engine_scaling     (engine_scaling),
+    .engine_map         (engine_map),
     .engine_done        (engine_done),
     .engine_done_buffer (engine_done_buffer),
     .drain_ready        (drain_ready),
@@ -522,6 +525,7 @@ module bfn #(
     .start                   (engine_start),
     .start_buffer            (engine_buffer),
     .start_scaling           (engine_scaling),
+    .start_map               (engine_map),
     .ready                   (engine_ready),
     .busy                    (engine_busy),
     .read_valid              (engine_read_valid),

@@ -10,10 +10,12 @@ module buffer_ctrl (
   input  logic [1:0]      fill_done_buffer,
 
   input  logic [3:0][3:0] tag_scaling,
+  input  logic [3:0][31:0] tag_map,
   input  logic            engine_ready,
   output logic            engine_start,
   output logic [1:0]      engine_buffer,
   output logic [3:0]      engine_scaling,
+  output logic [31:0]     engine_map,
   input  logic            engine_done,
   input  logic [1:0]      engine_done_buffer,
 
@@ -52,6 +54,7 @@ module buffer_ctrl (
   assign engine_start = transform_pending && engine_ready;
   assign engine_buffer = transform_buffer;
   assign engine_scaling = tag_scaling[tag_of(buffer_tag, transform_buffer)];
+  assign engine_map = tag_map[tag_of(buffer_tag, transform_buffer)];
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin

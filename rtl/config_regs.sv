@@ -243,21 +243,7 @@ module config_regs (
     if (!reset_n) begin
       state <= IDLE;
       request_dropped <= 1'b0;
-      access_address <= '0;
-      access_data <= '0;
-      access_write <= 1'b0;
-      hit_id <= 1'b0;
-      hit_status <= 1'b0;
-      hit_commit <= 1'b0;
-      hit_mbist <= 1'b0;
-      hit_mbist_fail <= 1'b0;
-      hit_counter <= 1'b0;
-      hit_scaling <= 1'b0;
-      hit_map <= 1'b0;
-      hit_level <= 1'b0;
-      hit_weight <= 1'b0;
       acknowledge <= 1'b0;
-      read_data <= '0;
       error <= 1'b0;
       weight_request <= 1'b0;
       mbist_start <= 1'b0;
@@ -274,19 +260,6 @@ module config_regs (
 
         ALIGN: begin
           if (request_synced) begin
-            access_address <= address;
-            access_data <= write_data;
-            access_write <= write;
-            hit_id <= hit_id_next;
-            hit_status <= hit_status_next;
-            hit_commit <= hit_commit_next;
-            hit_mbist <= hit_mbist_next;
-            hit_mbist_fail <= hit_mbist_fail_next;
-            hit_counter <= hit_counter_next;
-            hit_scaling <= hit_scaling_next;
-            hit_map <= hit_map_next;
-            hit_level <= hit_level_next;
-            hit_weight <= hit_weight_next;
             state <= DECODE;
           end else begin
             state <= IDLE;
@@ -297,7 +270,6 @@ module config_regs (
           if (!request_synced) begin
             acknowledge <= 1'b1;
           end
-          read_data <= register_value;
           error <= refused;
           mbist_start <= mbist_accepted;
           if (hit_weight && !refused) begin
@@ -313,7 +285,6 @@ module config_regs (
             acknowledge <= 1'b1;
           end
           if (weight_done) begin
-            read_data <= access_write ? 32'd0 : weight_read_data;
             state <= ANSWER;
           end
         end
@@ -339,6 +310,82 @@ module config_regs (
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // access and answer registers, each loaded in one state alone
+  // The answer's select is a register of its own, so the state decode stays out
+  // of the register read path.
+  logic access_load;
+  logic access_clock;
+  logic decoding;
+  logic answer_load;
+  logic answer_clock;
+
+  assign access_load = (state == ALIGN) && request_synced;
+  assign answer_load = decoding || ((state == WEIGHT_WAIT) && weight_done);
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      decoding <= 1'b0;
+    end else begin
+      decoding <= access_load;
+    end
+  end
+
+  clock_gate access_gate (
+    .clock       (clock),
+    .enable      (access_load),
+    .test_enable (scan_enable),
+    .gated_clock (access_clock)
+  );
+
+  clock_gate answer_gate (
+    .clock       (clock),
+    .enable      (answer_load),
+    .test_enable (scan_enable),
+    .gated_clock (answer_clock)
+  );
+
+  always_ff @(posedge access_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      access_address <= '0;
+      access_data <= '0;
+      access_write <= 1'b0;
+      hit_id <= 1'b0;
+      hit_status <= 1'b0;
+      hit_commit <= 1'b0;
+      hit_mbist <= 1'b0;
+      hit_mbist_fail <= 1'b0;
+      hit_counter <= 1'b0;
+      hit_scaling <= 1'b0;
+      hit_map <= 1'b0;
+      hit_level <= 1'b0;
+      hit_weight <= 1'b0;
+    end else begin
+      access_address <= address;
+      access_data <= write_data;
+      access_write <= write;
+      hit_id <= hit_id_next;
+      hit_status <= hit_status_next;
+      hit_commit <= hit_commit_next;
+      hit_mbist <= hit_mbist_next;
+      hit_mbist_fail <= hit_mbist_fail_next;
+      hit_counter <= hit_counter_next;
+      hit_scaling <= hit_scaling_next;
+      hit_map <= hit_map_next;
+      hit_level <= hit_level_next;
+      hit_weight <= hit_weight_next;
+    end
+  end
+
+  always_ff @(posedge answer_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      read_data <= '0;
+    end else if (decoding) begin
+      read_data <= register_value;
+    end else begin
+      read_data <= access_write ? 32'd0 : weight_read_data;
     end
   end
 
@@ -474,29 +521,59 @@ module config_regs (
     assign tag_level[t] = levels;
   end
 
-  // counters and sticky status
-  always_ff @(posedge clock or negedge reset_n) begin
+  // counters, each clocked on its own event
+  logic [3:0] count_event;
+  logic [3:0] count_clock;
+
+  assign count_event = {subchannel_dropped, frame_refused, frame_malformed, frame_complete};
+
+  for (genvar c = 0; c < 4; c++) begin : counter
+    clock_gate count_gate (
+      .clock       (clock),
+      .enable      (count_event[c]),
+      .test_enable (scan_enable),
+      .gated_clock (count_clock[c])
+    );
+  end
+
+  always_ff @(posedge count_clock[0] or negedge reset_n) begin
     if (!reset_n) begin
       frame_count <= '0;
+    end else begin
+      frame_count <= frame_count + 16'd1;
+    end
+  end
+
+  always_ff @(posedge count_clock[1] or negedge reset_n) begin
+    if (!reset_n) begin
       malformed_count <= '0;
+    end else begin
+      malformed_count <= malformed_count + 16'd1;
+    end
+  end
+
+  always_ff @(posedge count_clock[2] or negedge reset_n) begin
+    if (!reset_n) begin
       refused_count <= '0;
+    end else begin
+      refused_count <= refused_count + 16'd1;
+    end
+  end
+
+  always_ff @(posedge count_clock[3] or negedge reset_n) begin
+    if (!reset_n) begin
       drain_drop_count <= '0;
+    end else begin
+      drain_drop_count <= drain_drop_count + 16'd1;
+    end
+  end
+
+  // sticky status
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
       sticky <= '0;
       drain_dropped <= 1'b0;
     end else begin
-      // a frame counts as accepted when it completes
-      if (frame_complete) begin
-        frame_count <= frame_count + 16'd1;
-      end
-      if (frame_malformed) begin
-        malformed_count <= malformed_count + 16'd1;
-      end
-      if (frame_refused) begin
-        refused_count <= refused_count + 16'd1;
-      end
-      if (subchannel_dropped) begin
-        drain_drop_count <= drain_drop_count + 16'd1;
-      end
       // a status bit set in the cycle of its clear stays set
       for (int i = 0; i < 3; i++) begin
         if (status_clear && access_data[9 + i]) begin

@@ -193,7 +193,27 @@ module drain_unit (
   logic [7:0]  target_row;
   logic [3:0]  target_beam;
 
-  assign next_beam = tag_map[tag][4 * next_port +: 4];
+  // the frame's map, copied from its tag at the start so that the port choice
+  // reaches the lookup without the tag select
+  logic        map_clock;
+  logic [31:0] map;
+
+  clock_gate u_map_gate (
+    .clock       (clock),
+    .enable      (start && !active && !flush),
+    .test_enable (test_enable),
+    .gated_clock (map_clock)
+  );
+
+  always_ff @(posedge map_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      map <= '0;
+    end else begin
+      map <= tag_map[start_tag];
+    end
+  end
+
+  assign next_beam = map[4 * next_port +: 4];
   assign next_position = {next_beam[0], next_beam[1], next_beam[2], next_beam[3]};
   assign next_subchannel = wrap ? subchannel + 6'd1 : subchannel;
 
@@ -226,9 +246,32 @@ module drain_unit (
   logic [LEVEL_STAGE-1:0][1:0]   pipe_tag;
   logic [15:0]                   level;
 
+  // the data stages stop while no read is on its way
+  logic pipe_load;
+  logic pipe_clock;
+
+  assign pipe_load = issue || (|pipe_valid[LAST_STAGE-1:0]);
+
+  clock_gate u_pipe_gate (
+    .clock       (clock),
+    .enable      (pipe_load),
+    .test_enable (test_enable),
+    .gated_clock (pipe_clock)
+  );
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       pipe_valid <= '0;
+    end else begin
+      pipe_valid[0] <= issue;
+      for (int i = 1; i <= LAST_STAGE; i++) begin
+        pipe_valid[i] <= pipe_valid[i-1];
+      end
+    end
+  end
+
+  always_ff @(posedge pipe_clock or negedge reset_n) begin
+    if (!reset_n) begin
       pipe_port <= '0;
       pipe_subchannel <= '0;
       pipe_buffer <= '0;
@@ -237,7 +280,6 @@ module drain_unit (
       pipe_tag <= '0;
       level <= '0;
     end else begin
-      pipe_valid[0] <= issue;
       pipe_port[0] <= port;
       pipe_subchannel[0] <= subchannel;
       pipe_buffer[0] <= buffer;
@@ -245,7 +287,6 @@ module drain_unit (
       pipe_beam[0] <= target_beam;
       pipe_tag[0] <= tag;
       for (int i = 1; i <= LAST_STAGE; i++) begin
-        pipe_valid[i] <= pipe_valid[i-1];
         pipe_port[i] <= pipe_port[i-1];
         pipe_subchannel[i] <= pipe_subchannel[i-1];
       end
@@ -279,7 +320,7 @@ module drain_unit (
   // buffer and bank select of the read data
   logic [31:0] beam_word;
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge pipe_clock or negedge reset_n) begin
     if (!reset_n) begin
       beam_word <= '0;
     end else begin
@@ -307,7 +348,7 @@ module drain_unit (
   logic signed [25:0] imag_low;
   logic signed [25:0] imag_high;
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge pipe_clock or negedge reset_n) begin
     if (!reset_n) begin
       real_low <= '0;
       real_high <= '0;
@@ -331,12 +372,18 @@ module drain_unit (
   assign levelled_real = ((32'(real_high) <<< 8) + 32'(real_low) + 32'sd2048) >>> 12;
   assign levelled_imag = ((32'(imag_high) <<< 8) + 32'(imag_low) + 32'sd2048) >>> 12;
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge pipe_clock or negedge reset_n) begin
     if (!reset_n) begin
       port_word <= '0;
-      saturated <= 1'b0;
     end else begin
       port_word <= {saturate16(levelled_imag), saturate16(levelled_real)};
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      saturated <= 1'b0;
+    end else begin
       saturated <= pipe_valid[LAST_STAGE - 1] && (overflows16(levelled_real) || overflows16(levelled_imag));
     end
   end

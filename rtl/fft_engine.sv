@@ -8,6 +8,7 @@ module fft_engine #(
   input  logic                                start,
   input  logic [1:0]                          start_buffer,
   input  logic [3:0]                          start_scaling,
+  input  logic [31:0]                         start_map,
   output logic                                ready,
   output logic                                busy,
 
@@ -81,6 +82,18 @@ module fft_engine #(
     logic [3:0] below;
     below = element & ((4'b1000 >> stage) - 4'd1);
     return 3'(below << stage);
+  endfunction
+
+  // positions of the beams that the port map sends; the transform leaves beam b at bitrev4(b)
+  function automatic logic [15:0] sent_positions(input logic [31:0] map);
+    logic [15:0] positions;
+    logic [3:0]  beam;
+    positions = '0;
+    for (int p = 0; p < 8; p++) begin
+      beam = map[4 * p +: 4];
+      positions[{beam[0], beam[1], beam[2], beam[3]}] = 1'b1;
+    end
+    return positions;
   endfunction
 
   // schedule: stage, then sub-channel, then step
@@ -238,6 +251,29 @@ module fft_engine #(
     end
   end
 
+  // The last stage writes back only the beams that the drain will read. The mask
+  // of a frame is taken at its start and moves into use once the results of the
+  // frame before it have left the last stage.
+  logic [15:0] sent_next;
+  logic [15:0] sent;
+  logic        last_stage_result;
+
+  assign last_stage_result = pipe_valid[RESULT_STAGE] && (pipe_stage[RESULT_STAGE] == 2'd3);
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      sent_next <= '0;
+      sent <= '0;
+    end else begin
+      if (start && ready) begin
+        sent_next <= sent_positions(start_map);
+      end
+      if (!last_stage_result) begin
+        sent <= sent_next;
+      end
+    end
+  end
+
   // write-back to the rows that were read, in bank order
   logic [3:0]       result_enable;
   logic [3:0][7:0]  result_address;
@@ -250,7 +286,7 @@ module fft_engine #(
     for (int slot = 0; slot < SLOTS; slot++) begin
       logic [3:0] element;
       element = slot_element(pipe_stage[RESULT_STAGE], pipe_step[RESULT_STAGE], slot);
-      result_enable[element_bank(element)] = pipe_valid[RESULT_STAGE];
+      result_enable[element_bank(element)] = pipe_valid[RESULT_STAGE] && (pipe_stage[RESULT_STAGE] != 2'd3 || sent[element]);
       result_address[element_bank(element)] = element_row(pipe_subchannel[RESULT_STAGE], element);
       if (slot % 2 == 0) begin
         result_data[element_bank(element)] = butterfly_first_result[slot / 2];

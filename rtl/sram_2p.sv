@@ -20,7 +20,8 @@ module sram_2p (
 );
 
   // port A only reads and port B only writes in function, and the memory test
-  // takes both ports through the test pins, which bist_enable selects
+  // takes both ports through the test pins, which bist_enable selects. Port A's
+  // data inputs are tied, since every toggle there costs energy while it reads.
   logic a_access;
   logic b_access;
   logic bist_a_access_allowed;
@@ -47,7 +48,7 @@ module sram_2p (
     .A_WEN       (1'b0),
     .A_REN       (a_read),
     .A_ADDR      (a_address),
-    .A_DIN       (write_data),
+    .A_DIN       ({32{1'b0}}),
     .A_DLY       (1'b1),
     .A_DOUT      (a_read_data),
     .A_BM        ({32{1'b1}}),

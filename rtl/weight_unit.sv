@@ -189,13 +189,37 @@ module weight_unit (
   end
 
   // read data straight from the macro pins
+  // A macro holds its outputs until its next read, so each register loads only
+  // at the edge after a read of its macro, or for a memory test compare.
+  logic [1:0]       read_done;
+  logic [1:0]       read_data_load;
+  logic [1:0]       read_data_clock;
   logic [1:0][31:0] read_data;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      read_data <= '0;
+      read_done <= '0;
     end else begin
-      read_data <= macro_read_data;
+      read_done <= macro_read;
+    end
+  end
+
+  for (genvar m = 0; m < 2; m++) begin : gen_read_data
+    assign read_data_load[m] = read_done[m] || bist_check;
+
+    clock_gate u_read_data_gate (
+      .clock       (clock),
+      .enable      (read_data_load[m]),
+      .test_enable (test_enable),
+      .gated_clock (read_data_clock[m])
+    );
+
+    always_ff @(posedge read_data_clock[m] or negedge reset_n) begin
+      if (!reset_n) begin
+        read_data[m] <= '0;
+      end else begin
+        read_data[m] <= macro_read_data[m];
+      end
     end
   end
 

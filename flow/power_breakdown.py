@@ -315,6 +315,8 @@ def main():
     parser.add_argument("run", help="sign-off run folder")
     parser.add_argument("output", help="folder for the breakdown and the timer's tables")
     parser.add_argument("--openroad", default=os.environ.get("OPENROAD", "openroad"))
+    parser.add_argument("--no-candidates", dest="candidates", action="store_false",
+                        help="leave out the candidates of the power work, which name release 2.1's registers")
     parser.add_argument("--reuse-timer", action="store_true",
                         help="read the timer's tables of an earlier run in the output folder")
     arguments = parser.parse_args()
@@ -677,174 +679,175 @@ def main():
                  f"{sum(leaf_share(n) for n in slow):.3f} mW of leaf buffers on their share.")
     lines.append("")
 
-    # candidates
-    gate_cost = sum(milliwatts(power[gate]["total"]) for gate in gates) / len(gates) if gates else 0.0
+    # candidates, which name the registers and macros of release 2.1
+    if arguments.candidates:
+        gate_cost = sum(milliwatts(power[gate]["total"]) for gate in gates) / len(gates) if gates else 0.0
 
-    def members(pattern, ungated_only=True):
-        expression = re.compile(pattern)
-        pool = ungated if ungated_only else registers
-        return [name for name in pool if expression.fullmatch(register_group(name))]
+        def members(pattern, ungated_only=True):
+            expression = re.compile(pattern)
+            pool = ungated if ungated_only else registers
+            return [name for name in pool if expression.fullmatch(register_group(name))]
 
-    def flops_mw(names):
-        return milliwatts(sum(power[name]["total"] for name in names))
+        def flops_mw(names):
+            return milliwatts(sum(power[name]["total"] for name in names))
 
-    def pins_mw(names):
-        return milliwatts(sum(clock_pins[name][1] for name in names))
+        def pins_mw(names):
+            return milliwatts(sum(clock_pins[name][1] for name in names))
 
-    def enable_duty(name):
-        return rate(name, "Q")[1]
+        def enable_duty(name):
+            return rate(name, "Q")[1]
 
-    def first(names):
-        return names[0] if names else None
+        def first(names):
+            return names[0] if names else None
 
-    candidates = []
-    new_gates = {}
+        candidates = []
+        new_gates = {}
 
-    def clock_candidate(identifier, text, names, ratio, gate_count, assumption):
-        if not names:
-            fail(f"{identifier} finds no register")
-        saving = sum(milliwatts(clock_pins[name][1]) * (1.0 - ratio(name)) for name in names) - gate_count * gate_cost
-        new_gates[identifier] = (names, ratio)
-        candidates.append((identifier, text, len(names), flops_mw(names), max(saving, 0.0), assumption))
+        def clock_candidate(identifier, text, names, ratio, gate_count, assumption):
+            if not names:
+                fail(f"{identifier} finds no register")
+            saving = sum(milliwatts(clock_pins[name][1]) * (1.0 - ratio(name)) for name in names) - gate_count * gate_cost
+            new_gates[identifier] = (names, ratio)
+            candidates.append((identifier, text, len(names), flops_mw(names), max(saving, 0.0), assumption))
 
-    enables = {}
-    for name in registers:
-        match = re.match(r"(gen_bank_port\[\d+\])\.u_bank_port\.macro_a_enable", name)
-        if match:
-            enables[match.group(1)] = enable_duty(name)
-    if len(enables) != BANKS:
-        fail(f"{len(enables)} bank ports have a macro_a_enable register, {BANKS} expected")
+        enables = {}
+        for name in registers:
+            match = re.match(r"(gen_bank_port\[\d+\])\.u_bank_port\.macro_a_enable", name)
+            if match:
+                enables[match.group(1)] = enable_duty(name)
+        if len(enables) != BANKS:
+            fail(f"{len(enables)} bank ports have a macro_a_enable register, {BANKS} expected")
 
-    def bank_enable(name):
-        return enables[name.split(".")[0]]
+        def bank_enable(name):
+            return enables[name.split(".")[0]]
 
-    names = members(r"gen_bank_port\[\*\]\.u_bank_port\.b_read_data")
-    clock_candidate("P1", "bank port b_read_data, port B read data read only by the memory test", names,
-                    lambda name: 0.0, BANKS, f"clock gated off outside the memory test, {BANKS} new gates")
-    names = members(r"gen_bank_port\[\*\]\.u_bank_port\.read_data")
-    clock_candidate("P2", "bank port read_data, port A read data loaded every cycle", names, bank_enable, BANKS,
-                    "loaded only in the cycle after a port A read (the bank's A_MEN duty), "
-                    f"{BANKS} new gates")
-    names = members(r"gen_bank_port\[\*\]\.u_bank_port\.macro_a_address")
-    clock_candidate("P3", "bank port macro_a_address, held by an enable", names, bank_enable, BANKS,
-                    "the hold enable moved to a clock gate at the A_MEN duty, "
-                    f"{BANKS} new gates; the hold muxes that go are not counted")
-    drain_valid = first([name for name in registers if register_group(name) == "u_drain_unit.pipe_valid"
-                         and name.startswith("u_drain_unit.pipe_valid[3]")])
-    drain_busy = enable_duty(drain_valid) if drain_valid else None
-    if drain_busy is None:
-        fail("no u_drain_unit.pipe_valid[3] register")
-    names = members(r"u_drain_unit\.(pipe_(bank|beam|buffer|port|subchannel|tag)|level|real_(high|low)|"
-                    r"imag_(high|low)|beam_word|port_word|target_\w+)")
-    clock_candidate("P4", "drain pipeline registers while the drain is idle", names, lambda name: drain_busy, 1,
-                    f"clock enabled at the drain pipeline's valid duty ({drain_busy:.3f}), one new gate")
-    names = members(r"u_config_regs\.(access_data|read_data|frame_count|malformed_count|refused_count|"
-                    r"drain_drop_count)")
-    clock_candidate("P5", "configuration access_data and read_data and the four frame counters", names,
-                    lambda name: 1.0 / FRAME_CYCLES if "count" in name else 0.0, 6,
-                    "loaded once a frame (counters) or on an APB access, of which the workload has none; "
-                    "six new gates")
+        names = members(r"gen_bank_port\[\*\]\.u_bank_port\.b_read_data")
+        clock_candidate("P1", "bank port b_read_data, port B read data read only by the memory test", names,
+                        lambda name: 0.0, BANKS, f"clock gated off outside the memory test, {BANKS} new gates")
+        names = members(r"gen_bank_port\[\*\]\.u_bank_port\.read_data")
+        clock_candidate("P2", "bank port read_data, port A read data loaded every cycle", names, bank_enable, BANKS,
+                        "loaded only in the cycle after a port A read (the bank's A_MEN duty), "
+                        f"{BANKS} new gates")
+        names = members(r"gen_bank_port\[\*\]\.u_bank_port\.macro_a_address")
+        clock_candidate("P3", "bank port macro_a_address, held by an enable", names, bank_enable, BANKS,
+                        "the hold enable moved to a clock gate at the A_MEN duty, "
+                        f"{BANKS} new gates; the hold muxes that go are not counted")
+        drain_valid = first([name for name in registers if register_group(name) == "u_drain_unit.pipe_valid"
+                             and name.startswith("u_drain_unit.pipe_valid[3]")])
+        drain_busy = enable_duty(drain_valid) if drain_valid else None
+        if drain_busy is None:
+            fail("no u_drain_unit.pipe_valid[3] register")
+        names = members(r"u_drain_unit\.(pipe_(bank|beam|buffer|port|subchannel|tag)|level|real_(high|low)|"
+                        r"imag_(high|low)|beam_word|port_word|target_\w+)")
+        clock_candidate("P4", "drain pipeline registers while the drain is idle", names, lambda name: drain_busy, 1,
+                        f"clock enabled at the drain pipeline's valid duty ({drain_busy:.3f}), one new gate")
+        names = members(r"u_config_regs\.(access_data|read_data|frame_count|malformed_count|refused_count|"
+                        r"drain_drop_count)")
+        clock_candidate("P5", "configuration access_data and read_data and the four frame counters", names,
+                        lambda name: 1.0 / FRAME_CYCLES if "count" in name else 0.0, 6,
+                        "loaded once a frame (counters) or on an APB access, of which the workload has none; "
+                        "six new gates")
 
-    bank_b = sum(milliwatts(value.get("B_MEN", 0.0)) for name, value in macro_pins.items() if "B_MEN" in value)
-    stage_writes = BUFFER_BANKS * TRANSFORM_WRITES // 4
-    unsent = stage_writes // 2
-    fraction = unsent / need_writes
-    candidates.append(("P6", "stage-3 write-backs of beams that the port map does not send (macro B writes)",
-                       BANKS, bank_b, bank_b * (1.0 - (1.0 - fraction) ** 2),
-                       f"{unsent} of {need_writes:,} writes a frame left out (eight of sixteen beams sent); "
-                       f"{bank_b * fraction:.3f} mW at the access count, the figure as sign-off reckons it with "
-                       "both duties scaled"))
+        bank_b = sum(milliwatts(value.get("B_MEN", 0.0)) for name, value in macro_pins.items() if "B_MEN" in value)
+        stage_writes = BUFFER_BANKS * TRANSFORM_WRITES // 4
+        unsent = stage_writes // 2
+        fraction = unsent / need_writes
+        candidates.append(("P6", "stage-3 write-backs of beams that the port map does not send (macro B writes)",
+                           BANKS, bank_b, bank_b * (1.0 - (1.0 - fraction) ** 2),
+                           f"{unsent} of {need_writes:,} writes a frame left out (eight of sixteen beams sent); "
+                           f"{bank_b * fraction:.3f} mW at the access count, the figure as sign-off reckons it with "
+                           "both duties scaled"))
 
-    weight_active = max((name for name in macros if "B_MEN" not in netlist[name][1]),
-                        key=lambda name: duty(name, "A_MEN"))
-    weight_read = milliwatts(macro_pins[weight_active].get("A_MEN", 0.0))
-    scan_flop = liberty.get("sg13g2_sdfrbpq_1", {"area": 0.0})["area"]
-    mux_cell = liberty.get("sg13g2_mux4_1", {"area": 0.0})["area"]
-    cache_flops = 16 * 32
-    cache_area = cache_flops * scan_flop + 5 * 32 * mux_cell
-    clock_pin_mean = clock_pin_mw / len(registers)
-    cache_cost = cache_flops * clock_pin_mean / 64 + 16 * gate_cost
-    candidates.append(("P7", f"weight reads repeated for each of the four sub-channels of a group ({weight_active})",
-                       1, weight_read, max(weight_read * (1.0 - 0.25 ** 2) - cache_cost, 0.0),
-                       f"a 16-word cache reads the macro once per group, 256 reads a frame for {WEIGHT_READS:,} "
-                       f"({weight_read * 0.75:.3f} mW at the access count); it costs {cache_flops} scan flops "
-                       f"and a 16-to-1 select, about {cache_area:,.0f} um2 against about 5,000 um2 left at 56% "
-                       f"starting utilization, so it does not fit; its clock pins at 1/64 and 16 gates "
-                       f"({cache_cost:.3f} mW) are taken off"))
+        weight_active = max((name for name in macros if "B_MEN" not in netlist[name][1]),
+                            key=lambda name: duty(name, "A_MEN"))
+        weight_read = milliwatts(macro_pins[weight_active].get("A_MEN", 0.0))
+        scan_flop = liberty.get("sg13g2_sdfrbpq_1", {"area": 0.0})["area"]
+        mux_cell = liberty.get("sg13g2_mux4_1", {"area": 0.0})["area"]
+        cache_flops = 16 * 32
+        cache_area = cache_flops * scan_flop + 5 * 32 * mux_cell
+        clock_pin_mean = clock_pin_mw / len(registers)
+        cache_cost = cache_flops * clock_pin_mean / 64 + 16 * gate_cost
+        candidates.append(("P7", f"weight reads repeated for each of the four sub-channels of a group ({weight_active})",
+                           1, weight_read, max(weight_read * (1.0 - 0.25 ** 2) - cache_cost, 0.0),
+                           f"a 16-word cache reads the macro once per group, 256 reads a frame for {WEIGHT_READS:,} "
+                           f"({weight_read * 0.75:.3f} mW at the access count); it costs {cache_flops} scan flops "
+                           f"and a 16-to-1 select, about {cache_area:,.0f} um2 against about 5,000 um2 left at 56% "
+                           f"starting utilization, so it does not fit; its clock pins at 1/64 and 16 gates "
+                           f"({cache_cost:.3f} mW) are taken off"))
 
-    leaf_saving = 0.0
-    leaf_names = []
-    for identifier, (names, ratio) in new_gates.items():
-        for name in names:
-            leaf_saving += leaf_share(name) * (1.0 - ratio(name))
-            leaf_names.append(name)
-    leaf_buffers = {leaf[name] for name in leaf_names if leaf[name] in clock_group}
-    candidates.append(("P8", "leaf clock buffers below the new gates of P1 to P5", len(leaf_buffers),
-                       milliwatts(sum(power[name]["total"] for name in leaf_buffers)), leaf_saving,
-                       "the gated registers get leaves of their own, and a leaf's power divides evenly among "
-                       "its sinks"))
+        leaf_saving = 0.0
+        leaf_names = []
+        for identifier, (names, ratio) in new_gates.items():
+            for name in names:
+                leaf_saving += leaf_share(name) * (1.0 - ratio(name))
+                leaf_names.append(name)
+        leaf_buffers = {leaf[name] for name in leaf_names if leaf[name] in clock_group}
+        candidates.append(("P8", "leaf clock buffers below the new gates of P1 to P5", len(leaf_buffers),
+                           milliwatts(sum(power[name]["total"] for name in leaf_buffers)), leaf_saving,
+                           "the gated registers get leaves of their own, and a leaf's power divides evenly among "
+                           "its sinks"))
 
-    multiplier_rows = [
-        ("weight unit", r"u_weight_unit\.\w+_by_\w+_5", "u_weight_unit.valid_4"),
-        ("butterflies", r"gen_butterfly\[\*\]\.u_butterfly\.\w+_by_\w+_2", r"gen_butterfly\[\d+\]\.u_butterfly\.valid_1"),
-        ("drain level multiply", r"u_drain_unit\.(real|imag)_(high|low)", r"u_drain_unit\.pipe_valid\[3\]"),
-    ]
-    for index, (label, group_pattern, valid_pattern) in enumerate(multiplier_rows):
-        expression = re.compile(group_pattern)
-        cone = [name for name, group in attributed_group.items() if expression.fullmatch(group)]
-        valids = [name for name in registers if re.match(valid_pattern, name)]
-        if not cone or not valids:
-            fail(f"P9 finds no multiplier cone or valid register for the {label}")
-        valid = sum(enable_duty(name) for name in valids) / len(valids)
-        cone_mw_unit = milliwatts(sum(power[name]["total"] for name in cone))
-        candidates.append((f"P9{'abc'[index]}", f"{label} multiplier operands on cycles with no valid data",
-                           len(cone), cone_mw_unit, cone_mw_unit * (1.0 - valid),
-                           f"operand valid duty {valid:.3f}; at most, if the operands toggle on invalid cycles "
-                           f"as often as on valid ones and are held there instead"))
+        multiplier_rows = [
+            ("weight unit", r"u_weight_unit\.\w+_by_\w+_5", "u_weight_unit.valid_4"),
+            ("butterflies", r"gen_butterfly\[\*\]\.u_butterfly\.\w+_by_\w+_2", r"gen_butterfly\[\d+\]\.u_butterfly\.valid_1"),
+            ("drain level multiply", r"u_drain_unit\.(real|imag)_(high|low)", r"u_drain_unit\.pipe_valid\[3\]"),
+        ]
+        for index, (label, group_pattern, valid_pattern) in enumerate(multiplier_rows):
+            expression = re.compile(group_pattern)
+            cone = [name for name, group in attributed_group.items() if expression.fullmatch(group)]
+            valids = [name for name in registers if re.match(valid_pattern, name)]
+            if not cone or not valids:
+                fail(f"P9 finds no multiplier cone or valid register for the {label}")
+            valid = sum(enable_duty(name) for name in valids) / len(valids)
+            cone_mw_unit = milliwatts(sum(power[name]["total"] for name in cone))
+            candidates.append((f"P9{'abc'[index]}", f"{label} multiplier operands on cycles with no valid data",
+                               len(cone), cone_mw_unit, cone_mw_unit * (1.0 - valid),
+                               f"operand valid duty {valid:.3f}; at most, if the operands toggle on invalid cycles "
+                               f"as often as on valid ones and are held there instead"))
 
-    smallest = {}
-    for cell, entry in liberty.items():
-        match = re.match(r"(.*)_(\d+)$", cell)
-        if match:
-            smallest.setdefault(match.group(1), []).append((int(match.group(2)), cell))
-    repair_total = 0.0
-    repair_saving = 0.0
-    repair_count = 0
-    for label, pattern in REPAIR_CLASSES:
-        expression = re.compile(pattern)
-        names = [name for name in power if expression.match(name)]
-        mw = milliwatts(sum(power[name]["total"] for name in names))
-        saving = 0.0
-        for name in names:
-            cell = power[name]["cell"]
+        smallest = {}
+        for cell, entry in liberty.items():
             match = re.match(r"(.*)_(\d+)$", cell)
-            if not match:
-                continue
-            drives = sorted(smallest.get(match.group(1), []))
-            lower = [other for drive, other in drives if drive < int(match.group(2))]
-            if lower and liberty[cell]["area"] > 0:
-                ratio = liberty[lower[-1]]["area"] / liberty[cell]["area"]
-                saving += milliwatts(power[name]["internal"]) * (1.0 - ratio)
-        repair_total += mw
-        repair_saving += saving
-        repair_count += len(names)
-    candidates.append(("P10", "repair cells (rebuffer, load_slew, fanout, max_cap, hold) downsized", repair_count,
-                       repair_total, repair_saving,
-                       "each cell one drive step down, with internal power scaled by the cells' area ratio and "
-                       "switching power unchanged; timing not checked"))
+            if match:
+                smallest.setdefault(match.group(1), []).append((int(match.group(2)), cell))
+        repair_total = 0.0
+        repair_saving = 0.0
+        repair_count = 0
+        for label, pattern in REPAIR_CLASSES:
+            expression = re.compile(pattern)
+            names = [name for name in power if expression.match(name)]
+            mw = milliwatts(sum(power[name]["total"] for name in names))
+            saving = 0.0
+            for name in names:
+                cell = power[name]["cell"]
+                match = re.match(r"(.*)_(\d+)$", cell)
+                if not match:
+                    continue
+                drives = sorted(smallest.get(match.group(1), []))
+                lower = [other for drive, other in drives if drive < int(match.group(2))]
+                if lower and liberty[cell]["area"] > 0:
+                    ratio = liberty[lower[-1]]["area"] / liberty[cell]["area"]
+                    saving += milliwatts(power[name]["internal"]) * (1.0 - ratio)
+            repair_total += mw
+            repair_saving += saving
+            repair_count += len(names)
+        candidates.append(("P10", "repair cells (rebuffer, load_slew, fanout, max_cap, hold) downsized", repair_count,
+                           repair_total, repair_saving,
+                           "each cell one drive step down, with internal power scaled by the cells' area ratio and "
+                           "switching power unchanged; timing not checked"))
 
-    lines.append("Candidates")
-    lines.append("")
-    table(lines, ["ID", "candidate", "count", "mW now", "saving mW"],
-          [(row[0], row[1], row[2], row[3], row[4]) for row in candidates],
-          [None, None, ",", ".3f", ".3f"])
-    for row in candidates:
-        lines.append(f"{row[0]}: {row[5]}.")
-    lines.append("")
-    lines.append(f"A new clock gate is charged the mean power of the design's {len(gates)} gates, "
-                 f"{gate_cost * 1e3:.2f} uW. Savings of P1 to P5 are at the registers' clock pins alone, and P8 "
-                 "holds the leaf buffers' part of the same gates.")
-    lines.append("")
+        lines.append("Candidates")
+        lines.append("")
+        table(lines, ["ID", "candidate", "count", "mW now", "saving mW"],
+              [(row[0], row[1], row[2], row[3], row[4]) for row in candidates],
+              [None, None, ",", ".3f", ".3f"])
+        for row in candidates:
+            lines.append(f"{row[0]}: {row[5]}.")
+        lines.append("")
+        lines.append(f"A new clock gate is charged the mean power of the design's {len(gates)} gates, "
+                     f"{gate_cost * 1e3:.2f} uW. Savings of P1 to P5 are at the registers' clock pins alone, and P8 "
+                     "holds the leaf buffers' part of the same gates.")
+        lines.append("")
 
     with open(os.path.join(output, "breakdown.txt"), "w") as handle:
         handle.write("\n".join(lines))

@@ -240,6 +240,7 @@ module bfn #(
   mbist_ctrl u_mbist_ctrl (
     .clock           (core_clock[MBIST_GROUP]),
     .reset_n         (core_reset_n),
+    .test_enable     (scan_enable),
     .start           (mbist_start),
     .datapath_idle   (datapath_idle),
     .running         (mbist_running),
@@ -304,7 +305,19 @@ module bfn #(
     write_ones: bist_write_ones
   };
 
-  always_ff @(posedge core_clock[TEST_BUS_GROUP] or negedge core_reset_n) begin
+  // The test bus changes only while the test is enabled, and takes the enable's
+  // fall one cycle later, so its copies are clocked only then.
+  logic west_east_clock;
+  logic weight_test_clock;
+
+  clock_gate u_test_bus_gate (
+    .clock       (core_clock[TEST_BUS_GROUP]),
+    .enable      (bist_enable || west_test.enable),
+    .test_enable (scan_enable),
+    .gated_clock (west_east_clock)
+  );
+
+  always_ff @(posedge west_east_clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
       west_test <= '0;
       east_test <= '0;
@@ -322,7 +335,14 @@ module bfn #(
   logic [7:0] weight_test_address;
   logic       weight_test_write_ones;
 
-  always_ff @(posedge core_clock[WEIGHT_GROUP] or negedge core_reset_n) begin
+  clock_gate u_weight_test_gate (
+    .clock       (core_clock[WEIGHT_GROUP]),
+    .enable      (bist_enable || weight_test_enable),
+    .test_enable (scan_enable),
+    .gated_clock (weight_test_clock)
+  );
+
+  always_ff @(posedge weight_test_clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
       weight_test_enable <= 1'b0;
       weight_test_access <= 1'b0;

@@ -1,6 +1,7 @@
 module mbist_ctrl (
   input  logic        clock,
   input  logic        reset_n,
+  input  logic        test_enable,
   input  logic        start,
   input  logic        datapath_idle,
   output logic        running,
@@ -57,7 +58,17 @@ module mbist_ctrl (
   assign read_ones = (element == 3'd2) || (element == 3'd4);
   assign write_ones = element[0];
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  // the controller stands still between tests
+  logic test_clock;
+
+  clock_gate u_test_gate (
+    .clock       (clock),
+    .enable      (state != IDLE || start),
+    .test_enable (test_enable),
+    .gated_clock (test_clock)
+  );
+
+  always_ff @(posedge test_clock or negedge reset_n) begin
     if (!reset_n) begin
       state <= IDLE;
       wait_count <= '0;

@@ -83,6 +83,7 @@ export SCAN_SYNC_FIRST_STAGE = *sync*stage_0*
 export SCAN_CHAINS_FILE = $(RESULTS_DIR)/scan_chains.txt
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/post_resize.tcl
+export PLACE_SETUP_MARGIN = 0.3
 # The scan enable gets a buffer tree of its own after stitching, eight loads a buffer as the kit's fanout limit
 # allows.
 export SCAN_ENABLE_FANOUT = 8

@@ -63,7 +63,7 @@ GRT_FILES = $(FASTROUTE_TCL)
 ROUTE_FILES = $(POST_DETAIL_ROUTE_TCL) $(FLOW_DIR)/route_repair.tcl $(FLOW_DIR)/extract_corners.tcl $(LAYER_PARASITICS_FILE)
 FINAL_FILES =
 
-.PHONY: all synth floorplan place cts grt route final eco picture-routed picture-spares picture-patch check test-floorplan-check picture timing clean FORCE
+.PHONY: all synth floorplan place cts grt route final eco picture-routed picture-spares picture-patch check test-floorplan-check test-scan-enable-check picture timing clean FORCE
 all: place
 
 # A stamp holds the hash of a stage's inputs and is rewritten only when that hash changes,
@@ -238,7 +238,8 @@ test-frozen-table:
 # floorplan and scan targets on the placed design
 CHECK_DB ?= $(RESULTS)/3_place.odb
 CHECK_VARS = DIE_AREA MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_HALO UTILIZATION_TARGET UTILIZATION_TOLERANCE \
-             SCAN_CHAIN_COUNT SCAN_GROUP_COUNT SCAN_CLOCK_MUX_PATTERNS SCAN_SYNC_FIRST_STAGE
+             SCAN_CHAIN_COUNT SCAN_GROUP_COUNT SCAN_CLOCK_MUX_PATTERNS SCAN_SYNC_FIRST_STAGE \
+             SCAN_ENABLE_LEAF_BUFFER SCAN_ENABLE_TRUNK_BUFFER
 check: $(CHECK_DB)
 	env CHECK_DB=$(CHECK_DB) $(foreach v,$(CHECK_VARS),$(v)="$($(v))") $(LAYOUT_COMMAND) flow/check_floorplan.tcl
 	$(MAKE) --no-print-directory utilization UTILIZATION_DIR=$(abspath $(dir $(CHECK_DB)))
@@ -268,9 +269,19 @@ test-floorplan-check: $(RESULTS)/3_place.odb
 	! $(MAKE) --no-print-directory check CHECK_DB=$(CURDIR)/$(BUILD)/tests/moved_pin.odb > $(BUILD)/tests/moved_pin.log 2>&1
 	grep '^MISS .*pins off their edge or layer.*elem_tdata\[0\]' $(BUILD)/tests/moved_pin.log
 
+# the check must fail on a copy with a buffer between a leaf of the scan enable tree and one clock gate
+test-scan-enable-check: $(RESULTS)/3_place.odb
+	@mkdir -p $(BUILD)/tests
+	env SOURCE_DB=$< BROKEN_DB=$(CURDIR)/$(BUILD)/tests/extra_enable_buffer.odb GATE_FILE=$(CURDIR)/$(BUILD)/tests/extra_enable_buffer.txt \
+	  $(LAYOUT_COMMAND) tests/scan_enable/insert_buffer.tcl
+	! $(MAKE) --no-print-directory check CHECK_DB=$(CURDIR)/$(BUILD)/tests/extra_enable_buffer.odb > $(BUILD)/tests/extra_enable_buffer.log 2>&1
+	grep '^MISS  1 of [0-9]* test enables .* not on a leaf of the scan enable tree' $(BUILD)/tests/extra_enable_buffer.log \
+	  | grep -F "$$(cat $(BUILD)/tests/extra_enable_buffer.txt)/SCE (extra_test_enable_buffer sg13g2_buf_1)"
+	@echo "test-scan-enable-check PASS: the check fails on a clock gate behind a buffer outside the tree"
+
 # clock skew, hold buffers and utilization, on the final layout unless LAYOUT_STAGE names another;
 # they read what is built and rebuild nothing
-.PHONY: skew hold-buffers utilization test-skew test-hold-buffers test-utilization
+.PHONY: skew scan-enable-report hold-buffers utilization test-skew test-hold-buffers test-utilization
 LAYOUT_STAGE ?= 6_final
 SKEW_DB ?= $(FINAL_RESULTS)/$(LAYOUT_STAGE).odb
 SKEW_SDC ?= $(SKEW_DB:.odb=.sdc)
@@ -283,6 +294,13 @@ skew:
 	env CHECK_DB=$(SKEW_DB) CHECK_SDC=$(SKEW_SDC) SKEW_CLOCKS="$(SKEW_CLOCKS)" SKEW_LIMIT=$(SKEW_LIMIT) \
 	  SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(RCX_RULES) \
 	  TECH_LEF=$(TECH_LEF) CORNER_CAPACITANCE_SCALES="$(CORNER_CAPACITANCE_SCALES)" $(LAYOUT_COMMAND) flow/clock_skew.tcl | tee $(REPORTS)/$(notdir $(SKEW_DB:.odb=))_clock_skew.rpt
+
+# slew of each level of the scan enable tree, and anything else on the enable, at the slow corner in capture
+scan-enable-report:
+	@mkdir -p $(REPORTS)
+	env REPORT_DB=$(SKEW_DB) REPORT_SDC=constraints/$(DESIGN_NAME)_capture.sdc SLOW_LIB_FILES="$(SLOW_LIB_FILES)" \
+	  PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(RCX_RULES) TECH_LEF=$(TECH_LEF) CORNER_CAPACITANCE_SCALES="$(CORNER_CAPACITANCE_SCALES)" \
+	  $(LAYOUT_COMMAND) flow/scan_enable_report.tcl | tee $(REPORTS)/$(notdir $(SKEW_DB:.odb=))_scan_enable.rpt
 
 hold-buffers:
 	@mkdir -p $(REPORTS)
@@ -533,7 +551,7 @@ ci:
 	signoff run signoff/bfn_eco.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/patch_function
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check-flow test-check-flow
-	$(MAKE) --no-print-directory check test-floorplan-check
+	$(MAKE) --no-print-directory check test-floorplan-check test-scan-enable-check
 	$(MAKE) --no-print-directory check-chains test-check-chains test-scan-clock test-bist-switch
 	$(MAKE) --no-print-directory sim-scan sim-mbist sim-xcheck SIM_DB=$(RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory equivalence

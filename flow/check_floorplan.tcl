@@ -272,5 +272,102 @@ set spread [expr {$longest > 0 ? ($longest - [tcl::mathfunc::min {*}$lengths]) /
 result [expr {$spread <= 0.02}] [format "chain lengths %d to %d, within %.1f%% of each other (2%% allowed)" \
   [tcl::mathfunc::min {*}$lengths] $longest [expr {100 * $spread}]]
 
+# scan enable tree
+# Every test enable of a scan flop or clock gate hangs on a leaf of the designed tree, and each leaf reaches the
+# generator's gate through one designed buffer a level. Test enables tied in the RTL (the generator's own group
+# gates) are counted apart, and only clock gates may have one.
+proc tree_level {inst} {
+  if {$inst eq "" || ![regexp {^scan_enable_buffer_([0-9]+)_[0-9]+$} [$inst getName] -> level]} {
+    return -1
+  }
+  return $level
+}
+
+proc cell_text {inst} {
+  if {$inst eq ""} {
+    return "no driver"
+  }
+  return "[$inst getName] [[$inst getMaster] getName]"
+}
+
+proc is_buffer {inst} {
+  return [expr {$inst ne "" && [regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]}]
+}
+
+set leaf_buffer $::env(SCAN_ENABLE_LEAF_BUFFER)
+set trunk_buffer $::env(SCAN_ENABLE_TRUNK_BUFFER)
+set tree_buffers 0
+foreach inst [$block getInsts] {
+  if {[tree_level $inst] >= 0} {
+    incr tree_buffers
+  }
+}
+set foreign {}
+set tied 0
+set gates 0
+set flops 0
+set leaves [dict create]
+set roots [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set clock_gate [string match *lgcp* $master]
+  if {!$clock_gate && ![string match sg13g2_sdf* $master]} {
+    continue
+  }
+  set net [[$inst findITerm SCE] getNet]
+  set driver [expr {$net eq "NULL" ? "" : [driver_of $net]}]
+  if {$clock_gate && $driver ne "" && [string match sg13g2_tie* [[$driver getMaster] getName]]} {
+    incr tied
+    continue
+  }
+  incr [expr {$clock_gate ? "gates" : "flops"}]
+  if {[tree_level $driver] == 0 && [[$driver getMaster] getName] eq $leaf_buffer} {
+    dict set leaves [$driver getName] $driver
+  } elseif {$tree_buffers == 0 && $driver ne "" && ![is_buffer $driver]} {
+    # a tree within the fanout needs no buffer, and its loads hang on the gate's net
+    dict set roots [$net getName] [cell_text $driver]
+  } else {
+    lappend foreign "[$inst getName]/SCE ([cell_text $driver])"
+  }
+}
+result [expr {[llength $foreign] == 0}] "[llength $foreign] of [expr {$gates + $flops}] test enables ($gates clock gates,\
+  $flops scan flops) not on a leaf of the scan enable tree [join [lrange $foreign 0 5] {, }]"
+
+# each leaf up to the first cell that is not a designed buffer, whose net must be the generator's output
+set broken {}
+set depths [dict create]
+set per_level [dict create]
+dict for {name leaf} $leaves {
+  set level 0
+  set cell $leaf
+  while {true} {
+    dict set per_level $level [$cell getName] 1
+    set net [[$cell findITerm A] getNet]
+    set driver [expr {$net eq "NULL" ? "" : [driver_of $net]}]
+    set up [tree_level $driver]
+    if {$up < 0} {
+      break
+    }
+    if {$up != $level + 1 || [[$driver getMaster] getName] ne $trunk_buffer} {
+      break
+    }
+    set cell $driver
+    incr level
+  }
+  if {$up >= 0 || $driver eq "" || [is_buffer $driver]} {
+    lappend broken "[$cell getName] driven by [cell_text $driver]"
+    continue
+  }
+  dict set roots [$net getName] [cell_text $driver]
+  dict incr depths [expr {$level + 1}]
+}
+set broken [lsort -unique $broken]
+result [expr {[llength $broken] == 0}] "scan enable tree buffers whose driver is not the designed buffer a level up or\
+  the generator's gate: [llength $broken] [join [lrange $broken 0 5] {, }]"
+set counts [lmap level [lsort -integer [dict keys $per_level]] {dict size [dict get $per_level $level]}]
+result [expr {[dict size $roots] == 1 && [dict size $depths] <= 1}] "scan enable tree from [join [dict keys $roots] {, }]\
+  ([join [dict values $roots] {, }]), [join [dict keys $depths] {, }] levels of [join $counts {, }] buffers from the leaves up,\
+  $tied clock gates tied"
+
 puts "[expr {$misses == 0 ? "floorplan and scan targets met" : "$misses misses"}]"
 exit [expr {$misses == 0 ? 0 : 1}]

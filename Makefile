@@ -21,14 +21,16 @@ REPORTS = $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 LOGS = $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 STAMPS = $(BUILD)/stamps
 
-# release 2.1: the functional patch on the routed database of release 2.0, which RESULTS holds
+# the layout that is signed off and handed off
+FINAL_RESULTS = $(RESULTS)
+
+# A functional ECO is a patch on the routed database that is signed off, in a variant of its own. The variant is
+# not named eco, which the repair of the routed design (make eco) writes.
+ECO_BASE_RESULTS ?= $(FINAL_RESULTS)
 PATCH_DIR = $(BUILD)/eco
-PATCH_VARIANT = eco_2_1
+PATCH_VARIANT = patch
 PATCH_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(PATCH_VARIANT)
 PATCH_REPORTS = $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/$(PATCH_VARIANT)
-
-# the layout that is signed off and handed off
-FINAL_RESULTS = $(PATCH_RESULTS)
 SYNTH_DIR = $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/bfn.v
 SYNTH_SDC = $(SYNTH_DIR)/bfn.sdc
@@ -121,9 +123,10 @@ $(eval $(call layout_stage,final,route,$(ORFS) do-finish do-gds,6_final.gds,5_ro
 # the final DEF is written from the final database, ahead of extraction
 $(RESULTS)/6_final.def: $(RESULTS)/6_final.gds
 
-# Release 2.1 is a functional patch on the routed database of release 2.0. The patches in eco/ are applied to
-# copies of rtl/ and tb/, the patched RTL is synthesized with the settings of 2.0, the cones that changed are
-# written as a list of cells and joins, and flow/eco_layout.tcl puts them into the final database of 2.0.
+# Functional ECO on the final database. Every patch in eco/ is applied to copies of rtl/ and tb/, the patched RTL
+# is synthesized with the settings of the base, the cones that changed are written as a list of cells and joins,
+# and flow/eco_layout.tcl puts them into the final database of the base. With no patch the copies equal rtl/ and
+# tb/.
 .PHONY: patch-sources patch-synth patch-cones patch-layout
 PATCH_RTL_FILE_LIST = $(PATCH_DIR)/rtl/files.f
 PATCH_SYNTH_DIR = $(PATCH_DIR)/synth
@@ -137,15 +140,16 @@ PATCH_FILES = flow/eco_layout.tcl flow/extract_corners.tcl flow/layer_rc.tcl
 
 patch-sources: $(PATCH_RTL_FILE_LIST)
 
+PATCHES = $(sort $(wildcard eco/*.patch))
+
 $(STAMPS)/patch_sources.hash: FORCE
-	$(call write_stamp,$(sort $(wildcard rtl/*.sv)) rtl/files.f tb/bfn_tb.sv eco/rtl.patch eco/tb.patch,)
+	$(call write_stamp,$(sort $(wildcard rtl/*.sv)) rtl/files.f tb/bfn_tb.sv $(PATCHES),PATCHES)
 
 # the patches must apply exactly, so a change of rtl/ or tb/ under them stops here
 $(PATCH_RTL_FILE_LIST): $(STAMPS)/patch_sources.hash
 	rm -rf $(PATCH_DIR)/rtl $(PATCH_DIR)/tb && mkdir -p $(PATCH_DIR)/rtl $(PATCH_DIR)/tb
 	cp rtl/*.sv $(PATCH_DIR)/rtl/ && cp tb/bfn_tb.sv $(PATCH_DIR)/tb/
-	patch --fuzz=0 --no-backup-if-mismatch -s -p1 -d $(PATCH_DIR) < eco/rtl.patch
-	patch --fuzz=0 --no-backup-if-mismatch -s -p1 -d $(PATCH_DIR) < eco/tb.patch
+	$(foreach patch,$(PATCHES),patch --fuzz=0 --no-backup-if-mismatch -s -p1 -d $(PATCH_DIR) < $(patch) && ) true
 	sed 's@^rtl/@$(PATCH_DIR)/rtl/@' rtl/files.f > $@
 
 patch-synth: $(PATCH_NETLIST)
@@ -166,14 +170,15 @@ $(PATCH_CONES): $(STAMPS)/patch_cones.hash
 
 patch-layout: $(PATCH_RESULTS)/6_final.gds
 
-$(STAMPS)/patch_layout.hash: $(RESULTS)/6_final.gds $(PATCH_CONES) FORCE
-	$(call write_stamp,$(STAMPS)/final.hash $(PATCH_CONES) $(PATCH_FILES),$(PATCH_VARS))
+# the base is known by its final database, whichever variant holds it
+$(STAMPS)/patch_layout.hash: $(ECO_BASE_RESULTS)/6_final.gds $(PATCH_CONES) FORCE
+	$(call write_stamp,$(ECO_BASE_RESULTS)/6_final.odb $(PATCH_CONES) $(PATCH_FILES),$(PATCH_VARS) ECO_BASE_RESULTS)
 
 $(PATCH_RESULTS)/6_final.gds: $(STAMPS)/patch_layout.hash
 	rm -rf $(PATCH_RESULTS) $(PATCH_REPORTS) && mkdir -p $(PATCH_RESULTS) $(PATCH_REPORTS)
-	cp $(RESULTS)/1_* $(RESULTS)/2_* $(RESULTS)/3_* $(RESULTS)/4_* $(RESULTS)/5_* $(PATCH_RESULTS)/
-	env ECO_BASE_DB=$(RESULTS)/6_final.odb ECO_BASE_SDC=$(RESULTS)/6_final.sdc ECO_PATCH=$(PATCH_CONES) \
-	  ECO_SCAN_CHAINS=$(RESULTS)/scan_chains.txt ECO_SCAN_CHAINS_OUT=$(PATCH_RESULTS)/scan_chains.txt \
+	cp $(ECO_BASE_RESULTS)/1_* $(ECO_BASE_RESULTS)/2_* $(ECO_BASE_RESULTS)/3_* $(ECO_BASE_RESULTS)/4_* $(ECO_BASE_RESULTS)/5_* $(PATCH_RESULTS)/
+	env ECO_BASE_DB=$(ECO_BASE_RESULTS)/6_final.odb ECO_BASE_SDC=$(ECO_BASE_RESULTS)/6_final.sdc ECO_PATCH=$(PATCH_CONES) \
+	  ECO_SCAN_CHAINS=$(ECO_BASE_RESULTS)/scan_chains.txt ECO_SCAN_CHAINS_OUT=$(PATCH_RESULTS)/scan_chains.txt \
 	  ECO_OUTPUT_DB=$(PATCH_RESULTS)/6_1_fill.odb ECO_OUTPUT_SDC=$(PATCH_RESULTS)/6_1_fill.sdc ECO_REPORTS=$(PATCH_REPORTS) \
 	  ECO_BRANCH_DISTANCE=$(PATCH_BRANCH_DISTANCE) NUM_CORES=$(NUM_CORES) \
 	  $(foreach v,$(filter-out PATCH_BRANCH_DISTANCE,$(PATCH_VARS)),$(v)="$($(v))") \
@@ -183,24 +188,10 @@ $(PATCH_RESULTS)/6_final.gds: $(STAMPS)/patch_layout.hash
 
 $(PATCH_RESULTS)/6_final.def $(PATCH_RESULTS)/6_final.odb $(PATCH_RESULTS)/scan_chains.txt: $(PATCH_RESULTS)/6_final.gds ;
 
-# The rebuilt base must be release 2.0's own layout: the DEF that the sign-off of release 2.0 read, commit 9819076.
-.PHONY: check-base test-check-base
-BASE_DEF_SHA256 = 705717c463e3dd43db0c4898da66fdff0fed4036a16ad783df5a2cee8e97cb5f
-check-base:
-	@sum=$$(sha256sum $(RESULTS)/6_final.def | cut -d' ' -f1); \
-	if [ "$$sum" = "$(BASE_DEF_SHA256)" ]; then echo "BASE PASS: the DEF of the base is release 2.0's ($$sum)"; \
-	else echo "BASE FAIL: the DEF of the base reads $$sum, release 2.0's read $(BASE_DEF_SHA256)"; exit 1; fi
-
-# the check must fail against another checksum
-test-check-base:
-	@mkdir -p $(BUILD)/tests
-	! $(MAKE) --no-print-directory check-base BASE_DEF_SHA256=0 > $(BUILD)/tests/check_base.log 2>&1
-	grep '^BASE FAIL: the DEF of the base reads [0-9a-f]*, release 2.0.s read 0$$' $(BUILD)/tests/check_base.log
-	@echo "test-check-base PASS: the check fails against another checksum"
-
-# the frozen table of the patch's sign-off, written from the patch's report, and the check that it still matches
+# The frozen table of an ECO's sign-off, written from the patch's report, and the check that it still matches. An
+# ECO commits its own table beside its sign-off configurations and names it here.
 .PHONY: frozen-table check-frozen-table test-frozen-table
-FROZEN_TABLE = signoff/bfn_eco_frozen.toml
+FROZEN_TABLE ?= $(PATCH_DIR)/frozen.toml
 PATCH_REPORT = $(PATCH_REPORTS)/eco_patch.txt
 frozen-table: $(PATCH_RESULTS)/6_final.gds
 	$(PYTHON) flow/eco_frozen.py $(PATCH_REPORT) $(FROZEN_TABLE)
@@ -208,12 +199,12 @@ frozen-table: $(PATCH_RESULTS)/6_final.gds
 check-frozen-table:
 	$(call checked_run,check-frozen-table,$(PYTHON) flow/eco_frozen.py $(PATCH_REPORT) $(FROZEN_TABLE) --check,$(PATCH_DIR)/frozen_table.log,FROZEN TABLE PASS)
 
-# The GDS of release 2.1 against that of 2.0, mask by mask: the layers that changed, through placements and through
+# The GDS of the ECO against that of its base, mask by mask: the layers that changed, through placements and through
 # wires, with the logic placements held to the counts of the patch report.
 .PHONY: compare-masks test-compare-masks
 MASK_COMPARE_DIR = $(BUILD)/compare_masks
 compare-masks:
-	$(call checked_run,compare-masks,$(PYTHON_EXE) flow/compare_masks.py $(RESULTS)/6_final.gds $(PATCH_RESULTS)/6_final.gds \
+	$(call checked_run,compare-masks,$(PYTHON_EXE) flow/compare_masks.py $(ECO_BASE_RESULTS)/6_final.gds $(PATCH_RESULTS)/6_final.gds \
 	  --report $(PATCH_REPORT),$(MASK_COMPARE_DIR)/compare_masks.log,MASK COMPARE PASS)
 
 # the comparison must fail on a report that counts one more added cell
@@ -222,7 +213,7 @@ test-compare-masks:
 	sed 's/^# cells apart from fill: \([0-9]*\) added/echo "# cells apart from fill: $$((\1 + 1)) added"/e' $(PATCH_REPORT) \
 	  > $(MASK_COMPARE_DIR)/one_more.txt
 	grep -q '^# cells apart from fill' $(MASK_COMPARE_DIR)/one_more.txt
-	! $(PYTHON_EXE) flow/compare_masks.py $(RESULTS)/6_final.gds $(PATCH_RESULTS)/6_final.gds --report $(MASK_COMPARE_DIR)/one_more.txt \
+	! $(PYTHON_EXE) flow/compare_masks.py $(ECO_BASE_RESULTS)/6_final.gds $(PATCH_RESULTS)/6_final.gds --report $(MASK_COMPARE_DIR)/one_more.txt \
 	  > $(MASK_COMPARE_DIR)/one_more.log
 	grep '^MISS  logic placements .* the patch report gives' $(MASK_COMPARE_DIR)/one_more.log
 	@echo "test-compare-masks PASS: the comparison fails on a report with one more added cell"
@@ -399,7 +390,7 @@ picture-patch: doc/images/bfn_patch.png
 
 doc/images/bfn_patch.png: $(PATCH_RESULTS)/6_final.gds flow/patch_picture.py
 	@mkdir -p $(@D)
-	$(PYTHON_EXE) flow/patch_picture.py $(PATCH_RESULTS)/6_final.gds $(RESULTS)/6_final.def $(PATCH_RESULTS)/6_final.def $@
+	$(PYTHON_EXE) flow/patch_picture.py $(PATCH_RESULTS)/6_final.gds $(ECO_BASE_RESULTS)/6_final.def $(PATCH_RESULTS)/6_final.def $@
 
 # picture of the placed design, drawn from a DEF
 picture: doc/images/bfn_placed.png

@@ -133,12 +133,16 @@ close $channel
 if {[llength $removed] > 0} {
   utl::error FLW 123 "the patch removes registers [lrange $removed 0 9], which this script leaves to a new layout"
 }
-puts $report "# functional patch of release 2.1 on the routed database of release 2.0, written by flow/eco_layout.tcl"
+puts $report "# functional patch on the routed database of the base, written by flow/eco_layout.tcl"
 puts $report "# patch: [llength $registers] registers added, [llength $cells] cells added, [llength $joins] register inputs joined,\
   [llength $outputs] outputs joined, [llength $revisions] revision bits"
 
-remove_fillers
-global_route -start_incremental
+# An empty patch leaves fill and wires as they are, so that its database stays that of the base.
+set empty [expr {[llength $registers] + [llength $cells] + [llength $joins] + [llength $outputs] + [llength $revisions] == 0}]
+if {!$empty} {
+  remove_fillers
+  global_route -start_incremental
+}
 
 # nets of the patch
 
@@ -573,7 +577,7 @@ dict for {chain registers} $chains {
 }
 close $channel
 
-# Only new cells, and the buffers that repair adds, are placed: every cell of 2.0 is locked meanwhile, through
+# Only new cells, and the buffers that repair adds, are placed: every cell of the base is locked meanwhile, through
 # repair too, whose own legalization would otherwise shift neighbours by a site.
 set locked {}
 foreach inst [$block getInsts] {
@@ -584,14 +588,23 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
-# Slew, load, setup and hold of the new logic, on estimated wires. The cells of 2.0 are held, so that repair only
-# buffers their nets and sizes the new cells.
+# Slew, load, setup and hold of the new logic, on estimated wires. The cells of the base are held, and so are the
+# nets whose pins the patch left as they were, so that repair only buffers the patch's nets and sizes its cells.
+# Free, repair buffered 27 nets of the base on an empty patch, on estimates that the routed base does not share.
 estimate_parasitics -placement
 set held {}
 foreach inst [$block getInsts] {
   if {[dict exists $cells_before [$inst getName]] && ![$inst isDoNotTouch]} {
     $inst setDoNotTouch 1
     lappend held $inst
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && ![$net isDoNotTouch] && [dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
   }
 }
 report_worst_slack -max -digits 3
@@ -603,6 +616,9 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 foreach inst $held {
   $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
 }
 detailed_placement
 foreach inst $locked {
@@ -640,27 +656,28 @@ puts $report "# [dict size $touched] nets routed again"
 foreach name [lsort [dict keys $touched]] {
   puts $report "rerouted $name"
 }
-global_route -end_incremental
 
 # Every other net is held while the router works, so that only the touched nets get new wires.
-set held_nets {}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && ![dict exists $touched [$net getName]] && ![$net isDoNotTouch]} {
-    $net setDoNotTouch 1
-    lappend held_nets $net
+if {!$empty} {
+  global_route -end_incremental
+  set held_nets {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $touched [$net getName]] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
   }
+  detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
+  filler_placement $::env(FILL_CELLS)
 }
-detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
-foreach net $held_nets {
-  $net setDoNotTouch 0
-}
-
-filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
-# cells of 2.0 that the patch left as they were, apart from fill
+# cells of the base that the patch left as they were, apart from fill
 set counts [dict create added 0 removed 0 resized 0 moved 0]
 set after [dict create]
 foreach inst [$block getInsts] {

@@ -126,7 +126,7 @@ $(RESULTS)/6_final.def: $(RESULTS)/6_final.gds
 # Functional ECO on the final database. Every patch in eco/ is applied to copies of rtl/ and tb/, the patched RTL
 # is synthesized with the settings of the base, the cones that changed are written as a list of cells and joins,
 # and flow/eco_layout.tcl puts them into the final database of the base. With no patch the copies equal rtl/ and
-# tb/.
+# tb/, and the ECO's database must equal the base's (make check-eco-null).
 .PHONY: patch-sources patch-synth patch-cones patch-layout
 PATCH_RTL_FILE_LIST = $(PATCH_DIR)/rtl/files.f
 PATCH_SYNTH_DIR = $(PATCH_DIR)/synth
@@ -187,6 +187,26 @@ $(PATCH_RESULTS)/6_final.gds: $(STAMPS)/patch_layout.hash
 	cp $(PATCH_RESULTS)/6_1_fill.sdc $(PATCH_RESULTS)/6_final.sdc
 
 $(PATCH_RESULTS)/6_final.def $(PATCH_RESULTS)/6_final.odb $(PATCH_RESULTS)/scan_chains.txt: $(PATCH_RESULTS)/6_final.gds ;
+
+# With no patch in eco/, the ECO's final DEF must equal the base's: every cell's master, status, place and
+# orientation, every port, and every net's connections and wires.
+.PHONY: check-eco-null test-check-eco-null
+ECO_NULL_DIR = $(BUILD)/eco_null
+ECO_NULL_DEF ?= $(PATCH_RESULTS)/6_final.def
+check-eco-null: $(ECO_NULL_DEF)
+	@test -z "$(PATCHES)" || { echo "check-eco-null FAIL: eco/ holds $(PATCHES)"; exit 1; }
+	$(call checked_run,check-eco-null,$(PYTHON) flow/compare_def.py $(ECO_BASE_RESULTS)/6_final.def $(ECO_NULL_DEF),$(ECO_NULL_DIR)/compare_def.log,ECO NULL PASS)
+
+# the comparison must fail on a copy of the ECO's DEF with one cell moved by a site
+test-check-eco-null: $(PATCH_RESULTS)/6_final.def
+	@mkdir -p $(ECO_NULL_DIR)
+	awk '$$2 == "scan_enable_buffer_0_0" && $$4 == "+" { $$7 += 480 } { print }' $< > $(ECO_NULL_DIR)/moved_cell.def
+	! cmp -s $< $(ECO_NULL_DIR)/moved_cell.def
+	! $(MAKE) --no-print-directory check-eco-null ECO_NULL_DEF=$(ECO_NULL_DIR)/moved_cell.def ECO_NULL_DIR=$(ECO_NULL_DIR)/moved_cell \
+	  > $(ECO_NULL_DIR)/moved_cell.log 2>&1
+	grep '^ECO NULL FAIL: 1 cells, 0 ports and 0 nets differ, first cell scan_enable_buffer_0_0 moved from PLACED ([0-9]* [0-9]*) [A-Z]* to' \
+	  $(ECO_NULL_DIR)/moved_cell/compare_def.log
+	@echo "test-check-eco-null PASS: the comparison fails on a copy with one cell moved"
 
 # The frozen table of an ECO's sign-off, written from the patch's report, and the check that it still matches. An
 # ECO commits its own table beside its sign-off configurations and names it here.

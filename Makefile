@@ -212,12 +212,15 @@ test-check-eco-null: $(PATCH_RESULTS)/6_final.def
 # ECO commits its own table beside its sign-off configurations and names it here.
 .PHONY: frozen-table check-frozen-table test-frozen-table
 FROZEN_TABLE ?= $(PATCH_DIR)/frozen.toml
+FROZEN_REASON ?= eco/frozen_reason.txt
 PATCH_REPORT = $(PATCH_REPORTS)/eco_patch.txt
+frozen_table = $(PYTHON) flow/eco_frozen.py --start '$$build/layout/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(notdir $(ECO_BASE_RESULTS))/6_final.def' \
+               --reason-file $(FROZEN_REASON)
 frozen-table: $(PATCH_RESULTS)/6_final.gds
-	$(PYTHON) flow/eco_frozen.py $(PATCH_REPORT) $(FROZEN_TABLE)
+	$(frozen_table) $(PATCH_REPORT) $(FROZEN_TABLE)
 
 check-frozen-table:
-	$(call checked_run,check-frozen-table,$(PYTHON) flow/eco_frozen.py $(PATCH_REPORT) $(FROZEN_TABLE) --check,$(PATCH_DIR)/frozen_table.log,FROZEN TABLE PASS)
+	$(call checked_run,check-frozen-table,$(frozen_table) $(PATCH_REPORT) $(FROZEN_TABLE) --check,$(PATCH_DIR)/frozen_table.log,FROZEN TABLE PASS)
 
 # The GDS of the ECO against that of its base, mask by mask: the layers that changed, through placements and through
 # wires, with the logic placements held to the counts of the patch report.
@@ -242,7 +245,7 @@ test-compare-masks:
 test-frozen-table:
 	@mkdir -p $(BUILD)/tests
 	{ cat $(PATCH_REPORT); echo 'swept _00000_ sg13g2_inv_1'; } > $(BUILD)/tests/eco_patch_more.txt
-	! $(PYTHON) flow/eco_frozen.py $(BUILD)/tests/eco_patch_more.txt $(FROZEN_TABLE) --check > $(BUILD)/tests/frozen_table.log 2>&1
+	! $(frozen_table) $(BUILD)/tests/eco_patch_more.txt $(FROZEN_TABLE) --check > $(BUILD)/tests/frozen_table.log 2>&1
 	grep '^FROZEN TABLE FAIL: .* differs from the exceptions' $(BUILD)/tests/frozen_table.log
 	@echo "test-frozen-table PASS: the check fails on a report with one more removed cell"
 

@@ -81,7 +81,9 @@ Routed runs
 -----------
 
 The routed runs below were made with ``make final`` and read by the whole sign-off run (setup at the slow
-corner, hold at the fast corner, all three modes). Their decisions are recorded in layout_closure.rst.
+corner, hold at the fast corner, all three modes). Their decisions are recorded in layout_closure.rst. Runs R20a
+to R21c were read by the flow's own final report and the project's checks alone, with sign-off's electrical check
+on R20b.
 
 .. list-table::
    :header-rows: 1
@@ -235,6 +237,51 @@ corner, hold at the fast corner, all three modes). Their decisions are recorded 
      - make signoff from a clean checkout (2.0 rebuilt to its signed-off DEF, then the patch): bfn_eco,
        bfn_eco_shift and bfn_eco_150 SIGNOFF OPEN, 30 passed each, mutants alone open (25 of 30), frozen and the
        ECO's goals passed; every project script passes; --release of all three SIGNOFF FAIL on mutants alone, 30 passed; extra DRC rules 0 markers in 862 rules; runs/release_2.1.rst
+   * - R20a
+     - 4820d0c
+     - final (flow report)
+     - +0.584 (150 MHz)
+     - +0.133
+     - not read
+     - 0
+     - RTL of 2.1 in the sources, the tree as in 2.0: 38 clock gates' test enables behind synthesis and repair
+       cells, a repair buf_8 above the tree, worst slew on the enable 0.892 ns; not signed off;
+       runs/scan_enable_tree.rst
+   * - R20b
+     - 859da3b
+     - final (flow report)
+     - +0.536 (150 MHz)
+     - +0.127
+     - not read
+     - 0
+     - every test enable on a leaf of the designed tree, 817, 103, 13, 2 and 1 buffers, worst slew 0.845 ns, clock
+       gates' capture setup +5.535 ns; sign-off electrical alone, 28 of 28 passed; runs/scan_enable_tree.rst
+   * - R21a
+     - before b85dab7
+     - ECO with no patch on R20b
+     - not read
+     - not read
+     - not read
+     - not read
+     - repair put 29 buffers on the base, fill and 57 nets redone: check-eco-null FAIL, 255 cells and 98 nets;
+       runs/eco_null.rst
+   * - R21b
+     - 151ce41
+     - ECO with no patch on R20b
+     - as R20b
+     - as R20b
+     - as R20b
+     - as R20b
+     - check-eco-null PASS, the final DEF byte for byte that of the base; runs/eco_null.rst
+   * - R21c
+     - before b85dab7, with a trial patch
+     - ECO on R20b
+     - +0.519 (150 MHz)
+     - +0.110
+     - not read
+     - 0
+     - trial patch, not committed: 27 cells copied, 1 repair buffer, no cell of the base moved or resized, 53 nets
+       routed again; runs/eco_null.rst
 
 Overflow counts global-route edges short of real tracks; against the kit's adjusted capacity the global route
 ends about 1,700 tracks over in R1, beside weight_mem1, and 77 in R2, and detailed routing ends clean.

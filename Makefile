@@ -821,7 +821,7 @@ signoff_step = step() { \
 signoff:
 	@if [ -n "$(SIGNOFF_CONFIGS)" ] && [ "$(BUILD)" != build ]; then echo "the sign-off configurations read build/, not $(BUILD)"; exit 1; fi
 	@rm -rf $(SIGNOFF_STEPS)
-	@$(signoff_step) layout $(MAKE) --no-print-directory patch-layout
+	@$(signoff_step) layout $(MAKE) --no-print-directory $(FINAL_RESULTS)/6_final.gds
 	@pids=; for config in $(SIGNOFF_CONFIGS); do \
 	  ( $(signoff_step) $$(basename $$config .toml) signoff run -j $(SIGNOFF_THREADS) $$config ) & pids="$$pids $$!"; \
 	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status

@@ -69,4 +69,6 @@ scaled as sign-off's slow corner (1.12). They are not sign-off figures.
 
 The worst leaf slew rose because the 42 clock gates now share leaves with the scan flops and the groups moved;
 it stays well below the kit's limit of 2.5 ns. ``signoff run signoff/bfn.toml --only electrical`` on the layout
-after the change passed 28 of 28 items. No other sign-off check was run on it.
+after the change passed 28 of 28 items. On the same layout ``make sim-scan`` shifted through all 16 chains of the
+final netlist (820 shifts), ``make equivalence`` proved the placed netlist equal to the RTL, and ``make check``
+and ``make check-flow`` passed. No other sign-off check was run on it.

@@ -800,7 +800,7 @@ SIGNOFF_CONFIGS ?= signoff/bfn.toml signoff/bfn_shift.toml signoff/bfn_150.toml
 # the configurations run side by side, each on a share of the cores
 SIGNOFF_THREADS ?= 5
 SIGNOFF_SCRIPTS = skew hold-buffers utilization decap-report check check-flow handoff compare-views check-chains sim-scan sim-mbist sim-xcheck \
-                  shift-activity
+                  shift-activity check-eco-null power-breakdown
 # the floorplan and flow checks read the final database, the chain check and the netlist simulations the
 # netlist and the scan description that the hand-off carries
 SIGNOFF_SCRIPT_VARS = CHECK_DB=$(FINAL_RESULTS)/6_final.odb SIM_DB=$(FINAL_RESULTS)/6_final.odb \
@@ -841,6 +841,27 @@ clean:
 
 # equivalence of the placed netlist
 include tools/equivalence.mk
+
+# Power by group, unit and macro, with the clock gates' enable ratios, from a sign-off run's power and activity
+# (flow/power_breakdown.py). The candidates of the power work name registers of release 2.1, so they are printed
+# only for a run of that release (POWER_OPTIONS empty).
+.PHONY: power-breakdown test-power-breakdown
+POWER_RUN ?= $(BUILD)/signoff/bfn
+POWER_DIR ?= $(BUILD)/power
+POWER_OPTIONS ?= --no-candidates
+power-breakdown:
+	$(call checked_run,power-breakdown,$(PYTHON) flow/power_breakdown.py $(POWER_RUN) $(POWER_DIR) $(POWER_OPTIONS),$(POWER_DIR)/power_breakdown.log,power_breakdown: )
+
+# the breakdown must fail on a copy of the run whose instance table lacks rows
+test-power-breakdown:
+	rm -rf $(BUILD)/tests/power_run && mkdir -p $(BUILD)/tests/power_run/power
+	for entry in $(abspath $(POWER_RUN))/*; do [ "$$(basename $$entry)" = power ] || ln -s $$entry $(BUILD)/tests/power_run/; done
+	for entry in $(abspath $(POWER_RUN))/power/*; do ln -s $$entry $(BUILD)/tests/power_run/power/; done
+	rm $(BUILD)/tests/power_run/power/instances.tsv
+	head -n 100000 $(POWER_RUN)/power/instances.tsv > $(BUILD)/tests/power_run/power/instances.tsv
+	! $(PYTHON) flow/power_breakdown.py $(BUILD)/tests/power_run $(BUILD)/tests/power_out $(POWER_OPTIONS) > $(BUILD)/tests/power_run.log 2>&1
+	grep 'have no row in instances.tsv' $(BUILD)/tests/power_run.log
+	@echo "test-power-breakdown PASS: the breakdown fails on an instance table with rows missing"
 
 # Setup paths of the core clock at the slow corner on sign-off's parasitics, at PATH_PERIOD, each failing endpoint
 # sorted into a path class (flow/path_classes.py)

@@ -771,8 +771,8 @@ def main():
                            1, weight_read, max(weight_read * (1.0 - 0.25 ** 2) - cache_cost, 0.0),
                            f"a 16-word cache reads the macro once per group, 256 reads a frame for {WEIGHT_READS:,} "
                            f"({weight_read * 0.75:.3f} mW at the access count); it costs {cache_flops} scan flops "
-                           f"and a 16-to-1 select, about {cache_area:,.0f} um2 against about 5,000 um2 left at 56% "
-                           f"starting utilization, so it does not fit; its clock pins at 1/64 and 16 gates "
+                           f"and a 16-to-1 select, about {cache_area:,.0f} um2 against about 12,000 um2 left at 56% "
+                           f"starting utilization (the 2.1 RTL synthesized to 1,816,144 um2 of 1,828,165), so it does not fit; its clock pins at 1/64 and 16 gates "
                            f"({cache_cost:.3f} mW) are taken off"))
 
         leaf_saving = 0.0

@@ -106,3 +106,17 @@ mode = "func"
 workload = "test=workload"
 from_ns = "power_start_ns"
 to_ns = "power_end_ns"
+
+# targets of release 3.0: the staggered sinks of release 2.1 lose nothing, and the workload's power is 10% below
+# the 84.07 mW of release 2.1
+[[goal]]
+figure = "bench_staggered_sink_latency_cycles"
+max = 2100
+
+[[goal]]
+figure = "bench_staggered_sink_drops"
+max = 0
+
+[[goal]]
+figure = "power_mw"
+max = 75.6

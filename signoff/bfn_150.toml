@@ -113,3 +113,12 @@ mode = "func"
 workload = "test=workload"
 from_ns = "power_start_ns"
 to_ns = "power_end_ns"
+
+# the staggered sinks of release 2.1 at the faster grade
+[[goal]]
+figure = "bench_staggered_sink_latency_cycles"
+max = 2100
+
+[[goal]]
+figure = "bench_staggered_sink_drops"
+max = 0

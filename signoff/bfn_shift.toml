@@ -103,3 +103,12 @@ mode = "shift"
 workload = "test=scan"
 from_ns = "shift_start_ns"
 to_ns = "shift_end_ns"
+
+# the staggered sinks of release 2.1
+[[goal]]
+figure = "bench_staggered_sink_latency_cycles"
+max = 2100
+
+[[goal]]
+figure = "bench_staggered_sink_drops"
+max = 0

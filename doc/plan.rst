@@ -1080,3 +1080,158 @@ names the swept cells, the added registers and any new clock leaf buffer as exce
 matches. Their own goals are bench_staggered_sink_latency_cycles at most 2,100 and bench_staggered_sink_drops at
 0, from the bench's run with staggered sinks (the backpressure run, because the sign-off bench takes twelve runs),
 and cells_moved at 0.
+
+Release 3.0
+-----------
+
+Release 3.0 is the power release of the block. Its function at every port, the register map and the ID
+(0x4246_4E13) are those of release 2.1, whose RTL and bench changes now stand in rtl/ and tb/. The layout is new
+and keeps the floorplan: the outline of 2,110 by 1,582 um, the pin sides, pins and their order, the TopMetal1
+supply taps, the routing layers, the 14 macros, scan in 16 chains of four groups with staggered group clocks, the
+spare and revision cells and the decoupling fill. Starting utilization stays at or below 56%. The layout signs
+off at 133 MHz in func, shift and capture and in the 150 MHz grade, each with the goals that 2.1 met, and has a
+goal of its own: power_mw of the 133 MHz functional configuration at most 75.6 mW, 10% below the 84.07 mW of
+release 2.1.
+
+Where the power goes
+^^^^^^^^^^^^^^^^^^^^
+
+The breakdown of release 2.1 in the workload (runs/power_2.1.rst) puts 12.4 mW in the clock network, 20.8 mW at
+the registers' clock pins, 16.3 mW in the rest of the registers, 13.8 mW in combinational logic and 20.9 mW in the
+macros. The transform, the weighting and the fill run in nearly every cycle of the workload, so their registers
+and multipliers have no idle cycles to give. The power that serves nothing is in registers that load every cycle
+while their value cannot change or is never used, and in macro accesses and pin toggles whose data no output
+reads. Release 3.0 takes those out. Each change below names the row of the breakdown (P1 to P10) that it acts on.
+
+Changes
+^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 10 22 22
+
+   * - Row
+     - Change
+     - Group
+     - Expected mW
+     - Cost
+     - Exercised by
+   * - P1
+     - Each bank port's port B read-data register loads only for a memory test compare.
+     - clock pins
+     - 2.16
+     - 12 clock gates
+     - mbist, mbist_midframe, capture
+   * - P2
+     - Each bank port's port A read-data register loads at the edge after a read of its macro, or for a compare.
+     - clock pins
+     - 1.05
+     - 12 gates, 12 registers
+     - every transform and drain read of workload and backpressure, mbist
+   * - P3
+     - The port A address loads on a read alone, through a gate in place of its hold multiplexers.
+     - clock pins
+     - 0.24
+     - 12 gates, 96 multiplexers fewer
+     - workload, backpressure
+   * - P4
+     - The drain's datapath stages (read word, level, products, port word and the state carried with them) stop
+       while no read is in flight.
+     - clock pins
+     - 0.72
+     - one gate
+     - backpressure, staggered, sink_stop, random_phases
+   * - P5
+     - The configuration's access and answer registers load in one state each, and each frame counter only on its
+       event.
+     - clock pins
+     - 0.71
+     - six gates, one register
+     - pending, commits, rstn, presetn, drain_status
+   * - P6
+     - The last stage of the transform writes back only the beams that the frame's map sends.
+     - macros
+     - 1.76
+     - 32 registers
+     - workload, commits, saturation
+   * - P8
+     - Leaf buffers below the new gates switch with them.
+     - clock network
+     - 1.61
+     - none
+     - as P1 to P5
+   * - new
+     - Port A of each buffer macro, which only reads, gets tied data inputs.
+     - macros
+     - about 1.0
+     - none
+     - every run, the macros' write data toggles no longer reach port A
+   * - new
+     - The weight read-data registers, the memory test controller and its test bus copies stop between accesses or
+       tests.
+     - clock pins
+     - about 0.7
+     - five gates, two registers
+     - mbist, mbist_midframe, capture, pending
+   * - P10
+     - A power-recovery stage on the routed layout sizes down cells that keep slack at both grades and every corner.
+     - logic
+     - 0.1 to 1
+     - none
+     - sign-off's timing of the recovered layout
+
+P7, a cache of the sixteen weights of a sub-channel group, would save up to 3.1 mW, but its 512 scan flops and
+select take about 38,600 um2 and the RTL of 2.1 leaves about 12,000 um2 below the 56% starting utilization, so it is
+not built. P9 finds nothing in the weighting or the butterflies, whose operands are valid in nearly every cycle of
+the workload, and the drain's share is inside P4. The expected savings add up to about 10.5 mW, and some overlap.
+
+Clock gates
+^^^^^^^^^^^
+
+Every gate is the clock-gate wrapper, with scan_en on its test enable, so every register below a gate shifts in
+both scan modes. An enable is always a register output or a short decode of registers, so it is settled long
+before the latch closes. A register below a gate holds its value where it used to load the same value again, or a
+value that no reader takes:
+
+- A macro holds its read data until its next read, so a read-data register that loads only after a read, or for a
+  compare, has the value that loading in every cycle gave it.
+- The memory test compares read data in the cycle after bist_check, so bist_check is the load of both read-data
+  registers during a test.
+- The drain reads its pipeline stages only with their valid bit. The gate's enable is the issue of a read or any
+  valid stage but the last, so every stage that holds a read loads as before, and the valid bits and the
+  saturation pulse stay on the free clock.
+- The configuration's access registers load in ALIGN with the synchronized request, and its answer in DECODE or
+  on the weight answer, as the state machine loaded them. The answer's select is now a register (decoding), which
+  takes the state decode out of the register read path.
+- The memory test controller does nothing in IDLE but hold, so it is clocked while it is not idle or a start is
+  present. Its test bus changes only while the test is enabled and takes the fall of the enable one cycle later,
+  so the copies are clocked while the controller's enable or their own is high.
+
+Stage-3 write-back
+^^^^^^^^^^^^^^^^^^
+
+The drain reads eight beams of each sub-channel, at positions bitrev4(b), and nothing else reads a buffer before
+the next fill overwrites it. The engine takes the frame's map with its scaling at the start of the transform and
+turns it into a mask of sixteen positions. A write-back of the last stage is enabled only for a position in the
+mask. The butterflies still compute every pair, so the saturation status is unchanged. The engine's pipeline
+tail of one frame overlaps the next frame's start, so the new mask waits in a register of its own and is taken
+into use only once no result of the last stage is in the pipeline. A frame's map is then the one that the drain
+reads for it, since both come from the frame's tag. Bank writes fall from 5,120 to 4,608 a frame with eight
+distinct beams sent, and to as few as 4,224 with one.
+
+Paths at 150 MHz and latency
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+No change adds a pipeline stage, so latency, vector cycles and the drop margin are those of 2.1. The gated
+registers keep their data paths, and each gate's enable is a register or a short decode. Two paths were
+shortened for 6.667 ns. The drain keeps a copy of its frame's map (32 registers, loaded at its start), so the
+port choice reaches the target bank and row without the tag select, and the configuration's answer select is a
+register. The flow repairs setup after placement, ahead of the clock tree, so placed timing is judged after a
+repair at 6.667 ns with ideal clocks.
+
+Utilization
+^^^^^^^^^^^
+
+The limit of 56% of the core's 3,264,580 um2 is 1,828,165 um2. The RTL of 2.1 synthesized to 1,816,144 um2. The new
+gates, the engine's two masks, the drain's map and the controller's decode add cells, and the removed hold
+multiplexers take some away. The release's synthesis is given in its record.

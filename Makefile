@@ -560,6 +560,7 @@ doc/scan_chains.txt: $(FINAL_RESULTS)/6_final.odb
 ci:
 	$(MAKE) --no-print-directory check-grade-design test-grade-design
 	signoff run signoff/bfn.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+	$(MAKE) --no-print-directory compare-release test-compare-release
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check-flow test-check-flow
 	$(MAKE) --no-print-directory check test-floorplan-check test-scan-enable-check
@@ -841,6 +842,37 @@ clean:
 
 # equivalence of the placed netlist
 include tools/equivalence.mk
+
+# The bench's runs on the RTL of release 2.1 (commit 4820d0c, rtl/ of 41e183e with its patch applied) and on
+# the current RTL: the outputs must change alike, at the same times, in every run.
+.PHONY: compare-release test-compare-release
+COMPARE_COMMIT ?= 4820d0c
+COMPARE_DIR = $(BUILD)/compare_release
+BENCH_RUNS = $(sort $(shell $(PYTHON) -c "import json; print(' '.join(a.split('=', 1)[1] for a in json.load(open('design.json'))['bench']['plusargs']))") staggered random_sinks sink_stop random_phases mbist_midframe)
+COMPARE_SOURCES = tb/bfn_tb.sv tests/compare/port_trace.sv
+COMPARE_CURRENT ?= $(RTL_SOURCES)
+compare-release:
+	rm -rf $(COMPARE_DIR) && mkdir -p $(COMPARE_DIR)/base
+	git archive $(COMPARE_COMMIT) rtl | tar -x -C $(COMPARE_DIR)/base
+	@misses=0; for run in $(BENCH_RUNS); do \
+	  $(call simulate_two_tops,bfn_tb,port_trace,$(COMPARE_SOURCES) $(addprefix $(COMPARE_DIR)/base/,$(RTL_SOURCES)) $(KIT_MODELS),+test=$$run +trace=$(COMPARE_DIR)/$$run.base) \
+	    > $(COMPARE_DIR)/$$run.base.log 2>&1; \
+	  $(call simulate_two_tops,bfn_tb,port_trace,$(COMPARE_SOURCES) $(COMPARE_CURRENT) $(KIT_MODELS),+test=$$run +trace=$(COMPARE_DIR)/$$run.current) \
+	    > $(COMPARE_DIR)/$$run.current.log 2>&1; \
+	  $(PYTHON) tests/compare/compare_traces.py $$run $(COMPARE_DIR)/$$run.base $(COMPARE_DIR)/$$run.current || misses=$$((misses + 1)); \
+	done; \
+	if [ $$misses -eq 0 ]; then echo "COMPARE RELEASE PASS: $(words $(BENCH_RUNS)) runs alike"; else echo "COMPARE RELEASE FAIL: $$misses runs differ"; exit 1; fi
+
+# the comparison must fail on a copy of the current RTL whose drain sends beam words with one bit inverted
+test-compare-release:
+	@mkdir -p $(BUILD)/tests/compare_release
+	sed 's/assign beam_tdata\[32 \* p +: 32\] = data;/assign beam_tdata[32 * p +: 32] = data ^ 32'"'"'h1;/' rtl/drain_unit.sv > $(BUILD)/tests/compare_release/drain_unit.sv
+	! cmp -s rtl/drain_unit.sv $(BUILD)/tests/compare_release/drain_unit.sv
+	! $(MAKE) --no-print-directory compare-release BENCH_RUNS=workload COMPARE_DIR=$(BUILD)/tests/compare_release/run \
+	  COMPARE_CURRENT="$(filter-out rtl/drain_unit.sv,$(RTL_SOURCES)) $(BUILD)/tests/compare_release/drain_unit.sv" \
+	  > $(BUILD)/tests/compare_release/run.log 2>&1
+	grep '^TRACE FAIL workload: line [0-9]* differs' $(BUILD)/tests/compare_release/run.log
+	@echo "test-compare-release PASS: the comparison fails on a drain that inverts one bit of each beam word"
 
 # Power by group, unit and macro, with the clock gates' enable ratios, from a sign-off run's power and activity
 # (flow/power_breakdown.py). The candidates of the power work name registers of release 2.1, so they are printed

@@ -436,3 +436,214 @@ the chains held. Rows H1 to H10 give the faults that were shown and what became 
      - A finding of the design in four-state simulation alone; no change. The capture run stays in the bench and
        fails under the four-state simulator, and passes in the sign-off bench.
      - Bench run capture in the four-state simulator (listed miss); sign-off bench.
+
+Release 3.0
+-----------
+
+The power changes of release 3.0 (specification, section Release 3.0) were reviewed by one reviewer who read only
+the specification with its earlier releases, the interface chapter and the earlier reviews. The cases were worked
+through a cycle model of the reviewer's own in Python. It holds the engine's schedule and bank mapping with two
+butterfly units and L = 13, the stage-3 write mask in three forms, a bank port's macro output, read strobe and
+read-data register, the drain pipeline with its valid bits, the memory test controller's enable with the test bus
+copies, and the slots of the scan clock generator. Each gated register was compared with a register on the free
+clock over random reads, gaps, back-to-back accesses and tests, and the mask was run over back-to-back frames with
+random maps, repeated beams, a gap and a commit on every frame. Resets, the configuration's access and answer
+registers and the counters were worked by hand, and the added area was estimated from the slow library's cell
+areas. Rows J1 to J19 give each case and what the specification should do about it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - Bank port read data (P1, P2) and the port A address (P3): a read in the last cycle before a gap, back-to-back
+       reads, port B writes to the row just read, a compare on port A and on port B, and the first read after a
+       test. In the model a read-data register that loads at the edge after the macro samples its read (the read
+       strobe delayed by one register, P2's 12 registers) or on bist_check equals a register on the free clock in
+       every cycle, because the macro's output changes only at a read. A gate opened by the strobe register itself
+       would load the word of the previous read. A functional read never meets a compare, because the datapath is
+       flushed from the start of the test until ten cycles after BIST_EN falls. The address gate takes the select
+       of the hold multiplexer that it replaces.
+     - none
+     - None needed.
+     - ``test=workload``, ``test=backpressure``, ``test=mbist``, ``test=mbist_midframe``.
+   * - J2
+     - Weight read-data registers and the configuration's answer: weighting reads after a commit with SWAP, an APB
+       weight read and write, a weight access refused while a commit is pending, and a refused memory test start.
+       The answer loads in DECODE for every register access and every refusal, and again on the weight answer after
+       the weight macro's read-data register has loaded, as before. The read data and error flag that the bridge
+       samples are therefore those of release 2.1. Row P5 says that the answer loads in one state and then names
+       two.
+     - none
+     - None needed. Row P5 should name both loads.
+     - ``test=pending``, ``test=commits`` (weight read-back to be confirmed).
+   * - J3
+     - Access registers and counters (P5): an access in the first cycle after each reset, presetn during an access,
+       an elem_tuser beat in the first cycle after rst_n, and a beat with elem_tuser and elem_tlast that cuts a frame
+       and so gives two malformed frames. The access registers load only in ALIGN, as their hold multiplexers did.
+       The counters have no clear but rst_n, which acts through the asynchronous reset under a closed gate, and the
+       frame refused in the first cycle after reset loads REFUSED_COUNT through its enable. Each counter's enable
+       must be its whole increment, including the frame that the receiver carries in malformed_owed. The STATUS
+       sticky bits stay on the free clock, so a W1C clear in a cycle without an event still takes effect.
+     - none
+     - None needed. Row P5's runs should add malformed and mbist, which exercise MALFORMED_COUNT and
+       REFUSED_COUNT.
+     - ``test=rstn``, ``test=presetn``, ``test=drain_status``, ``test=malformed``, ``test=mbist``.
+   * - J4
+     - Drain datapath (P4): reads in 5%, 50% and 95% of cycles, a single read after an idle drain, a sub-channel
+       dropped with reads in flight, and a memory test started in mid-drain. In the model a six-stage pipeline gated
+       by the issue or any valid stage but the last gave the free pipeline's word in all 100,066 transfers. The last
+       stage holds after the gate closes, and the port register has taken it at that edge, because the drain reads
+       only a free port. The valid bits stay on the free clock and empty the pipeline at the start of a test.
+     - none
+     - None needed.
+     - ``test=backpressure``, ``test=staggered``, ``test=sink_stop``, ``test=random_phases``,
+       ``test=mbist_midframe``.
+   * - J5
+     - Memory test controller and test bus copies: a test started in mid-frame, the end of a test, the first frame
+       after it, and rst_n in mid-test. In the model the copies, clocked while the controller's enable or their own
+       is high, equal free copies in every cycle. BIST_EN rises and falls one cycle after the controller's enable,
+       with idle strobes on both sides. This holds only if the ten cycles of flush after BIST_EN falls are counted
+       outside IDLE or by a register outside the gate. A count kept in IDLE would stop with the clock, and frames
+       would stay refused.
+     - none
+     - None needed if the count stays outside IDLE. The chapter should say where it is kept.
+     - ``test=mbist``, ``test=mbist_midframe``, ``test=capture``, the assertions in sram_1p and sram_2p (a frame
+       after the test's commit to be confirmed).
+   * - J6
+     - Stage-3 write mask (P6) across frames: three back-to-back frames with random maps, the same with a gap of 50
+       cycles, maps with repeated beams (one beam on every port, two beams on four ports each), a commit on every
+       frame, and a frame after a dropped one, whose transform starts at least 1,024 cycles after the last. With the
+       new mask waiting in its own register until no stage-3 result is in flight, every sent beam holds its frame's
+       stage-3 result and every operand read sees the previous stage. A single mask register loaded at the
+       transform start left 26 sent beams stale in three frames, all written in the last L cycles of stage 3.
+     - none
+     - None needed.
+     - ``test=commits``, ``test=workload``, ``test=backpressure``.
+   * - J7
+     - The chapter does not say how a write-back is known to be of the last stage. If the engine judged it by its
+       issue counter, the stage-2 results that land in the first 13 cycles of stage 3 would be masked, and about 25
+       operand reads a frame would see stage 1 (75 in three frames of the model).
+     - low
+     - Each write-back carries its stage, as it carries its buffer number, and the mask acts on that bit.
+     - ``test=workload``, ``test=commits`` (every beam checked).
+   * - J8
+     - Bank writes. With one enable a written word, a frame writes 4,608 words with eight distinct beams sent and
+       4,160 with one, not 4,224. 4,224 is what one enable a butterfly gives, and with that enable the map of beams
+       0 to 7, whose positions are all even and each in a pair of its own, saves nothing (5,120).
+     - low
+     - Correct the figure, state that each of the four write ports has its own enable, and give P6's 1.76 mW for
+       the workload's map.
+     - make power-breakdown on the release's power run counts the bank writes of a frame from the macros' enable
+       duties (4,601 a frame in the run of layout 2cc1846, 4,608 expected).
+   * - J9
+     - The drain's map copy is loaded at its start, and target_bank, target_row and target_beam are chosen from it
+       in every cycle. The drain spends exactly two cycles at a frame boundary, and the argument of release 2.1 has
+       no spare cycle there. If the copy loads at the end of the second cycle, the first read of the frame takes the
+       previous frame's beam for its port, and a third cycle would lengthen every boundary.
+     - low
+     - Load the copy from the next frame's tag in the first boundary cycle, so that the second chooses the first
+       port from it, and say so.
+     - ``test=commits`` (a different map on every frame), ``test=random_phases`` and ``test=staggered`` (period and
+       latency across the boundary, to be confirmed).
+   * - J10
+     - Memory test and scan through the gates. Shift, with the gates' test enable high, clocks every gated register
+       in its group's slot. Capture, with it low, loads a gated register only when its functional enable, set up
+       from scanned registers, is high. At the end of a shift cycle, group 3's gates close on the slot 3 edge that
+       also changes the enable, the hold case of the scan flops (review of release 2.0, G9) with an earlier clock. A
+       memory test in capture cycles loads the read-data registers on bist_check from the disabled macros and still
+       fails every macro.
+     - none
+     - None needed.
+     - ``test=scan``, ``test=capture``, make sim-scan on the final netlist, sign-off hold in shift and capture.
+   * - J11
+     - The chapter puts scan_en on every gate's test enable. The pin changes up to 16 ns after a slot 3 edge, after
+       group 0's edge of that cycle, so a gate on the pin follows the enable of the next cycle. In the model, over
+       scan cycles shift, shift, capture, shift, shift, gates on the pin dropped three pulses of groups 1 to 3 while
+       their chains shifted. Each gate can also serve registers of one group only, which the counts (one gate for the
+       drain's datapath, five for the weight registers, the controller and the copies of groups 2 and 3) assume
+       without saying.
+     - low
+     - Name the generator's sampled scan enable, which drives every chain and gate (interface chapter, section
+       Test), and give the group of each gate.
+     - ``test=scan``, make sim-scan through all 16 chains.
+   * - J12
+     - rst_n and presetn in mid-frame, with an access in the first cycle after each. Every gated group either resets
+       asynchronously (the enables, valid bits, counters, controller, copies and decoding) or is read only with a
+       valid bit or after its own load (read data, addresses, the drain's stages, the masks and the map copy). The
+       enables are reset registers, so the gates are closed at the release and the first access after it loads
+       through them. presetn resets no gated register, and the core's access registers load only in ALIGN, from
+       bridge registers that presetn leaves alone.
+     - none
+     - None needed.
+     - ``test=rstn``, ``test=presetn``, ``test=drain_status``.
+   * - J13
+     - Utilization. The chapter names the added cells but gives no area. At the slow library's areas the 48 gates
+       (sg13g2_slgcp_1) come to about 1,480 um2, the 79 registers (12 in P2, 1 in P5, 32 in P6, 2 for the weight
+       macros, 32 for the drain's map) to 3,870 um2, and the mask decode, the map's tag select, the loads and the
+       mask select at the four write ports to about 5,300 um2. The 172 hold multiplexers removed (P3, access and
+       answer) take 3,120 um2 away, which leaves about 7,600 um2 of the 12,021 um2 below 56%. The base of 1,816,144
+       um2 is 4,467 um2 below release 2.0's synthesis with the functional constraints, although release 2.1 added
+       registers and grew the drain. At 2.0's constraints the room would be about 6,700 um2, and the release would
+       start at 56.03%. P7's 38,600 um2 counts scan flops, while starting utilization is measured before scan
+       replacement, which does not change its outcome.
+     - medium
+     - Give the period and constraints of the base synthesis, an area for each change, and the order in which
+       changes are dropped if the synthesized release exceeds 56%. Judge it by make check on the release's
+       synthesis before the floorplan.
+     - make utilization and make check (starting utilization) in CI and make signoff. The release's synthesis at
+       6.667 ns with the functional constraints, as for 2.0 and 2.1, gives 1,824,302 um2, 55.88% of the core
+       (specification, Release 3.0, Utilization).
+   * - J14
+     - Power goal. The rows add to 9.95 mW without P10 against the 8.47 mW needed to go from 84.07 to 75.6 mW, so
+       the margin is 1.5 mW on estimates. The clock pins of the 79 new registers and 48 gates (about 0.4 mW at
+       2.1's average of 3.2 uW a register) and the overlap of P6 with the tied port A data (both remove write-data
+       toggles) are not taken off. The specification's Power grid section gives 106.0 mW for the same workload on
+       release 1.1, with 41.7 mW in the macros against 20.9 mW in 2.1's breakdown.
+     - low
+     - Subtract the costs and overlaps, state that the base and the goal come from the same power run (configuration,
+       bench window, SRAM model), and say which change follows if the goal is missed.
+     - Sign-off goal power_mw on the workload's activity.
+   * - J15
+     - The chapter calls every enable a register or a short decode. The enables of P3 and P4 are the read decisions
+       of the engine and the drain, on the bank select and the drain's port choice that the chapter shortened for
+       6.667 ns. A gate's clock pin leads its registers by the subtree below it, and placed timing with ideal clocks
+       does not see that.
+     - low
+     - Take P4's enable from the registered issue and leave its first stage on the free clock, or report
+       clock-gating setup after the clock tree at 6.667 ns at every corner.
+     - Sign-off slack in bfn-150 (clock-gating checks, to be confirmed).
+   * - J16
+     - P10 sizes cells down on the routed layout with slack kept at both grades. It does not name shift and capture,
+       where shift hold is most of the repair, nor the cells that it must leave (clock and scan enable trees, spare,
+       revision and tie cells, hold buffers), nor routing and extraction after it.
+     - low
+     - Name the modes and the excluded cells, and route and extract again before sign-off.
+     - Sign-off timing and electrical checks in every mode and corner.
+   * - J17
+     - The chapter says that the function at every port is that of release 2.1, and no check compares the two. The
+       bench checks against the specification, which leaves the order of ports within a sub-channel and the answer
+       time of an access free.
+     - low
+     - Run every bench run on the RTL of 2.1 and of 3.0 and compare the port and APB traces cycle by cycle. The valid
+       bits and sequence registers stay on the free clock, so the traces must be identical.
+     - make compare-release (in CI): all 17 bench runs on the RTL of 2.1 and of 3.0, every output change compared
+       with its time. All 17 alike; outputs after scan shifts, until the next rst_n, are left out, since the RTL has
+       no chains. The comparison fails on a drain that inverts one bit of each beam word.
+   * - J18
+     - Port A of the buffer macros with tied data inputs. The test writes through BIST_DIN, which BIST_EN selects
+       inside the macro, so the port A pass of the test and the function are unchanged.
+     - none
+     - None needed.
+     - ``test=mbist``, make sim-mbist on the final netlist with a faulty macro.
+   * - J19
+     - The interface chapter names no release 3.0. Its ID row gives 0x4246_4E13 for release 2.1 and its clk row the
+       faster grade of release 2.0.
+     - low
+     - Say there that release 3.0 reads 0x4246_4E13 and serves both grades.
+     - Every bench run reads the ID.

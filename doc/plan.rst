@@ -1142,12 +1142,12 @@ Changes
      - one gate
      - backpressure, staggered, sink_stop, random_phases
    * - P5
-     - The configuration's access and answer registers load in one state each, and each frame counter only on its
-       event.
+     - The configuration's access registers load in ALIGN, the answer in DECODE and on the weight answer, and each
+       frame counter only on its event.
      - clock pins
      - 0.71
      - six gates, one register
-     - pending, commits, rstn, presetn, drain_status
+     - pending, commits, rstn, presetn, drain_status, malformed, mbist
    * - P6
      - The last stage of the transform writes back only the beams that the frame's map sends.
      - macros
@@ -1174,7 +1174,9 @@ Changes
      - five gates, two registers
      - mbist, mbist_midframe, capture, pending
    * - P10
-     - A power-recovery stage on the routed layout sizes down cells that keep slack at both grades and every corner.
+     - A power-recovery stage on the routed layout sizes down cells that keep slack at both grades, in func, shift
+       and capture, at every corner. It leaves the clock and scan enable trees, clock gates, spare, revision and tie
+       cells, hold buffers and macros alone, and routes and extracts again before sign-off.
      - logic
      - 0.1 to 1
      - none
@@ -1183,13 +1185,18 @@ Changes
 P7, a cache of the sixteen weights of a sub-channel group, would save up to 3.1 mW, but its 512 scan flops and
 select take about 38,600 um2 and the RTL of 2.1 leaves about 12,000 um2 below the 56% starting utilization, so it is
 not built. P9 finds nothing in the weighting or the butterflies, whose operands are valid in nearly every cycle of
-the workload, and the drain's share is inside P4. The expected savings add up to about 10.5 mW, and some overlap.
+the workload, and the drain's share is inside P4. The expected savings add up to about 10.5 mW, and some overlap. The new gates and registers add clock pins of
+their own (about 0.4 mW), so the margin on the 8.47 mW needed is thin on estimates, and the goal is judged on
+sign-off's power run of the release, with the same bench window as the 84.07 mW of 2.1. (The Power grid section's
+106.0 mW is release 1.1, whose memory test pins toggled in function.) A trial layout of the RTL before its last
+three changes (memory test gating, the drain's map and the answer select) read 75.29 mW in that run.
 
 Clock gates
 ^^^^^^^^^^^
 
-Every gate is the clock-gate wrapper, with scan_en on its test enable, so every register below a gate shifts in
-both scan modes. An enable is always a register output or a short decode of registers, so it is settled long
+Every gate is the clock-gate wrapper on the clock of its unit's scan group, with the scan clock generator's
+sampled scan enable on its test enable, as for the gates of earlier releases, so every register below a gate
+shifts with its chain. An enable is always a register output or a short decode of registers, so it is settled long
 before the latch closes. A register below a gate holds its value where it used to load the same value again, or a
 value that no reader takes:
 
@@ -1212,26 +1219,33 @@ Stage-3 write-back
 
 The drain reads eight beams of each sub-channel, at positions bitrev4(b), and nothing else reads a buffer before
 the next fill overwrites it. The engine takes the frame's map with its scaling at the start of the transform and
-turns it into a mask of sixteen positions. A write-back of the last stage is enabled only for a position in the
-mask. The butterflies still compute every pair, so the saturation status is unchanged. The engine's pipeline
+turns it into a mask of sixteen positions. Every write-back carries its stage down the pipeline, as it carries its
+buffer number, and each of the four write ports has its own enable, so a write-back of the last stage is enabled
+only for a position in the mask. The butterflies still compute every pair, so the saturation status is unchanged. The engine's pipeline
 tail of one frame overlaps the next frame's start, so the new mask waits in a register of its own and is taken
 into use only once no result of the last stage is in the pipeline. A frame's map is then the one that the drain
 reads for it, since both come from the frame's tag. Bank writes fall from 5,120 to 4,608 a frame with eight
-distinct beams sent, and to as few as 4,224 with one.
+distinct beams sent, and to 4,160 with one.
 
 Paths at 150 MHz and latency
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 No change adds a pipeline stage, so latency, vector cycles and the drop margin are those of 2.1. The gated
-registers keep their data paths, and each gate's enable is a register or a short decode. Two paths were
-shortened for 6.667 ns. The drain keeps a copy of its frame's map (32 registers, loaded at its start), so the
-port choice reaches the target bank and row without the tag select, and the configuration's answer select is a
-register. The flow repairs setup after placement, ahead of the clock tree, so placed timing is judged after a
+registers keep their data paths. Most enables are a register or a short decode, and those of the port A address
+and of the drain's datapath are the read decisions of the engine and the drain, so sign-off's clock-gating checks
+at 6.667 ns judge them after the tree. Two paths were shortened for 6.667 ns. The drain keeps a copy of its
+frame's map (32 registers), loaded with the frame's tag in the first cycle of the frame boundary, so the second
+cycle chooses the first port from it and the boundary keeps its two cycles. The port choice then reaches the
+target bank and row without the tag select. The configuration's answer select is a register. The flow repairs setup after placement, ahead of the clock tree, so placed timing is judged after a
 repair at 6.667 ns with ideal clocks.
 
 Utilization
 ^^^^^^^^^^^
 
-The limit of 56% of the core's 3,264,580 um2 is 1,828,165 um2. The RTL of 2.1 synthesized to 1,816,144 um2. The new
-gates, the engine's two masks, the drain's map and the controller's decode add cells, and the removed hold
-multiplexers take some away. The release's synthesis is given in its record.
+The limit of 56% of the core's 3,264,580 um2 is 1,828,165 um2. Every synthesis here runs at 6.667 ns with the
+functional constraints. The RTL of 2.1 synthesized to 1,816,144 um2 and that of 2.0 to 1,820,611 um2. The new
+gates (48), registers (79, among them the engine's two masks and the drain's map) and their decodes add cells,
+and 172 removed hold multiplexers take some away. The RTL of 3.0 synthesizes to 1,824,302 um2, 55.88% of the
+core, which make utilization checks on every build. Had it exceeded 56%, the drain's map copy would have gone
+first, then the stage-3 mask, since the one serves timing alone and the other costs the most area for its
+saving.

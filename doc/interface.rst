@@ -21,7 +21,8 @@ Ports
      - in
      - 1
      -
-     - Core clock, 133 MHz, or 150 MHz in the faster grade of release 2.0.
+     - Core clock, 133 MHz, or 150 MHz in the faster grade of release 2.0, which releases 2.1 and 3.0 serve as
+       well.
    * - rst_n
      - in
      - 1
@@ -229,7 +230,8 @@ RW, WO (write only, reads return 0) and W1C (write 1 to clear).
      - RO
      - 0x4246_4E13. Bits 31 to 8 hold the design code 0x42464E, and bits 7 to 0 the revision of the register
        interface that software sees, its major number in bits 7 to 4 and its minor number in bits 3 to 0 (1.3).
-       Release 2.1 reads 0x4246_4E13, because a frame cut by the memory test is now counted. Releases 1.2 and
+       Releases 2.1 and 3.0 read 0x4246_4E13, because a frame cut by the memory test is now counted. Release 3.0
+       changes power alone, not the register interface. Releases 1.2 and
        2.0 read 0x4246_4E12, and release 1.1 read 0x4246_4E11.
    * - 0x004
      - STATUS

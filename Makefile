@@ -801,7 +801,7 @@ SIGNOFF_CONFIGS ?= signoff/bfn.toml signoff/bfn_shift.toml signoff/bfn_150.toml
 # the configurations run side by side, each on a share of the cores
 SIGNOFF_THREADS ?= 5
 SIGNOFF_SCRIPTS = skew hold-buffers utilization decap-report check check-flow handoff compare-views check-chains sim-scan sim-mbist sim-xcheck \
-                  shift-activity check-eco-null power-breakdown
+                  shift-activity check-eco-null compare-release power-breakdown
 # the floorplan and flow checks read the final database, the chain check and the netlist simulations the
 # netlist and the scan description that the hand-off carries
 SIGNOFF_SCRIPT_VARS = CHECK_DB=$(FINAL_RESULTS)/6_final.odb SIM_DB=$(FINAL_RESULTS)/6_final.odb \

@@ -139,3 +139,24 @@ export ROUTE_CAP_MARGIN = 10
 # Decoupling cells fill every gap of four sites or more, and filler cells the rest. Placed after detailed routing,
 # as the platform places them, they passed the sign-off DRC on the release 1.0 layout (the decap fill trial).
 export FILL_CELLS = sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1
+
+# power recovery
+# Cells that keep the setup margin at the slow corner in every mode, and cost no hold at the fast corner, go one drive
+# strength down, in passes from the widest band of spare slack to the narrowest. A cell may step down once a pass.
+export RECOVER_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
+export RECOVER_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+export RECOVER_SLACK_BANDS = 1.0 0.5 0.25 0.1 1.0 0.5 0.25 0.1
+# Routed again, the resized nets can take longer ways than the old wires, so the routed layout is timed once more and
+# the cells on paths that lost slack go back to their own size, for at most this many rounds of routing.
+export RECOVER_ROUTE_ROUNDS = 3
+export RECOVER_SLEW_MARGIN = $(ROUTE_SLEW_MARGIN)
+export RECOVER_CAP_MARGIN = $(ROUTE_CAP_MARGIN)
+# The scan modes are timed in sessions of their own ahead of the stage, so their hold cannot be checked after each
+# pass. A cell is resized only where every cell that drives its inputs keeps this much beyond the hold margin there.
+export RECOVER_HOLD_GUARD = 0.05
+export RECOVER_KEEP_CELLS = clkbuf_* clkload* scan_enable_buffer_* spare_* *u_revision_bit* hold* port_buffer_* input_buffer_*
+export RECOVER_KEEP_MASTERS = sg13g2_antennanp sg13g2_tie* sg13g2_dlygate* sg13g2_*lgcp_* $(FILL_CELLS)
+# the report's periods: the layout's own and the specification's 133 MHz
+export RECOVER_REPORT_PERIODS = $(CORE_PERIOD) 7.518
+# toggles per clock period at every input, for the typical-corner power of the report
+export RECOVER_ACTIVITY = 0.1

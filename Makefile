@@ -361,6 +361,57 @@ eco:
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 
+# Power recovery on the routed database: cells that keep slack in every mode and at both corners go one drive
+# strength down, and the resized cells are legalized and their nets routed again (flow/recover.tcl). The scan modes
+# are timed on the base layout first, and their slack lists bound the choice of cells. recover_report.txt holds the
+# figures of both layouts.
+.PHONY: recover
+RECOVER_VARIANT = recover
+RECOVER_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(RECOVER_VARIANT)
+RECOVER_REPORTS = $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/$(RECOVER_VARIANT)
+RECOVER_SCAN_MODES = shift capture
+RECOVER_LIBRARIES = SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" PLATFORM_DIR=$(PLATFORM_DIR) \
+                    RCX_RULES=$(RCX_RULES) TECH_LEF=$(TECH_LEF) NUM_CORES=$(NUM_CORES)
+RECOVER_FIGURE_SETS = $(foreach period,$(RECOVER_REPORT_PERIODS),func_$(period)) $(RECOVER_SCAN_MODES)
+
+# figures of one layout in one mode: database, before or after, mode, period, name of the set, further settings
+recover_figures = env REPORT_DB=$(1) REPORT_SDC=$(CURDIR)/constraints/$(DESIGN_NAME)_$(3).sdc CORE_PERIOD=$(4) REPORT_PREFIX=$(5) \
+  REPORT_FIGURES=$(RECOVER_REPORTS)/$(2)_$(5).txt REPORT_POWER=0 CORNER_CAPACITANCE_SCALES="$(CORNER_CAPACITANCE_SCALES)" \
+  $(RECOVER_LIBRARIES) $(6) $(LAYOUT_COMMAND) flow/recover_report.tcl > $(RECOVER_REPORTS)/$(2)_$(5).log 2>&1
+
+# all figures of one layout: database, before or after, the router's DRC report
+define recover_layout_figures
+	$(call recover_figures,$(1),$(2),func,$(firstword $(RECOVER_REPORT_PERIODS)),func_$(firstword $(RECOVER_REPORT_PERIODS)),\
+	  REPORT_POWER=1 TYP_LIB_FILES="$(LIB_FILES_typ)" FILL_CELLS="$(FILL_CELLS)" RECOVER_ACTIVITY=$(RECOVER_ACTIVITY) REPORT_DRC=$(3) \
+	  CORNER_CAPACITANCE_SCALES="$(CORNER_CAPACITANCE_SCALES) typ 1.0")
+	$(foreach period,$(wordlist 2,$(words $(RECOVER_REPORT_PERIODS)),$(RECOVER_REPORT_PERIODS)),
+	$(call recover_figures,$(1),$(2),func,$(period),func_$(period)))
+	$(foreach mode,$(RECOVER_SCAN_MODES),
+	$(call recover_figures,$(1),$(2),$(mode),$(CORE_PERIOD),$(mode),$(if $(filter before,$(2)),REPORT_SLACKS=$(RECOVER_REPORTS)/$(mode)_slacks.txt)))
+	cat $(foreach set,$(RECOVER_FIGURE_SETS),$(RECOVER_REPORTS)/$(2)_$(set).txt) > $(RECOVER_REPORTS)/$(2).txt
+endef
+
+recover:
+	rm -rf $(RECOVER_RESULTS) $(RECOVER_REPORTS) && mkdir -p $(RECOVER_RESULTS) $(RECOVER_REPORTS)
+	date +%s > $(RECOVER_REPORTS)/start_time
+	$(call recover_layout_figures,$(RESULTS)/6_final.odb,before,$(REPORTS)/5_route_drc.rpt)
+	env RECOVER_INPUT_DB=$(RESULTS)/6_final.odb RECOVER_SDC=$(CURDIR)/constraints/$(DESIGN_NAME)_func.sdc CORE_PERIOD=$(CORE_PERIOD) \
+	  RECOVER_OUTPUT_DB=$(RECOVER_RESULTS)/6_1_fill.odb RECOVER_REPORTS=$(RECOVER_REPORTS) \
+	  RECOVER_SCAN_SLACKS="$(foreach mode,$(RECOVER_SCAN_MODES),$(mode) $(RECOVER_REPORTS)/$(mode)_slacks.txt)" \
+	  $(foreach v,SETUP_MARGIN HOLD_MARGIN HOLD_GUARD SLACK_BANDS ROUTE_ROUNDS SLEW_MARGIN CAP_MARGIN KEEP_CELLS KEEP_MASTERS,RECOVER_$(v)="$(RECOVER_$(v))") \
+	  $(RECOVER_LIBRARIES) CORNER_CAPACITANCE_SCALES="$(CORNER_CAPACITANCE_SCALES)" DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+	  FILL_CELLS="$(FILL_CELLS)" MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
+	  $(LAYOUT_COMMAND) flow/recover.tcl 2>&1 | tee $(RECOVER_REPORTS)/recover.log
+	cp $(RESULTS)/6_final.sdc $(RECOVER_RESULTS)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=$(RECOVER_VARIANT) do-6_report do-gds
+	cp $(RECOVER_RESULTS)/6_1_fill.sdc $(RECOVER_RESULTS)/6_final.sdc
+	echo $$(( $$(date +%s) - $$(cat $(RECOVER_REPORTS)/start_time) )) > $(RECOVER_REPORTS)/stage_seconds
+	$(call recover_layout_figures,$(RECOVER_RESULTS)/6_final.odb,after,$(RECOVER_REPORTS)/recover_route_drc.rpt)
+	{ echo "figure before after"; paste -d' ' $(RECOVER_REPORTS)/before.txt $(RECOVER_REPORTS)/after.txt | awk '{ print $$1, $$2, $$4 }'; \
+	  echo; echo "resized from to cells"; awk '{ print $$2, $$3 }' $(RECOVER_REPORTS)/recover_cells.txt | sort | uniq -c | awk '{ print "resized", $$2, $$3, $$1 }'; \
+	  echo; echo "stage seconds $$(cat $(RECOVER_REPORTS)/stage_seconds) activity $(RECOVER_ACTIVITY)"; } \
+	  | column -t | tee $(RECOVER_REPORTS)/recover_report.txt
+
 # picture of the routed design
 picture-routed: doc/images/bfn_routed.png
 

@@ -21,14 +21,16 @@ REPORTS = $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 LOGS = $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 STAMPS = $(BUILD)/stamps
 
-# release 2.1: the functional patch on the routed database of release 2.0, which RESULTS holds
+# the layout that is signed off and handed off
+FINAL_RESULTS = $(RESULTS)
+
+# A functional ECO is a patch on the routed database that is signed off, in a variant of its own. The variant is
+# not named eco, which the repair of the routed design (make eco) writes.
+ECO_BASE_RESULTS ?= $(FINAL_RESULTS)
 PATCH_DIR = $(BUILD)/eco
-PATCH_VARIANT = eco_2_1
+PATCH_VARIANT = patch
 PATCH_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(PATCH_VARIANT)
 PATCH_REPORTS = $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/$(PATCH_VARIANT)
-
-# the layout that is signed off and handed off
-FINAL_RESULTS = $(PATCH_RESULTS)
 SYNTH_DIR = $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/bfn.v
 SYNTH_SDC = $(SYNTH_DIR)/bfn.sdc
@@ -47,7 +49,7 @@ SYNTH_VARS = CORE_PERIOD SYNTH_MARGIN DESIGN_NAME TECH_LEF SLOW_LIB_FILES DONT_U
 FLOORPLAN_VARS = CORE_PERIOD PLATFORM ADDITIONAL_LEFS CORNERS SLOW_LIB_FILES FAST_LIB_FILES DIE_AREA CORE_AREA CHANNEL_HEIGHTS \
                  MACRO_HALO SCAN_ENABLE_NET SCAN_CLOCK_PORT MIN_ROUTING_LAYER MAX_ROUTING_LAYER PIN_HORIZONTAL_LAYERS PIN_VERTICAL_LAYERS \
                  MACRO_PLACE_HALO DONT_USE_CELLS PLACE_SITE CORNER_CAPACITANCE_SCALES REVISION_CELLS
-PLACE_VARS = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN SETUP_SLACK_MARGIN SLEW_MARGIN CAP_MARGIN SCAN_CHAIN_COUNT SCAN_GROUP_COUNT \
+PLACE_VARS = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN SETUP_SLACK_MARGIN PLACE_SETUP_MARGIN SLEW_MARGIN CAP_MARGIN SCAN_CHAIN_COUNT SCAN_GROUP_COUNT \
              SCAN_CLOCK_MUX_PATTERNS SCAN_SYNC_FIRST_STAGE SPARE_CELL_KINDS SPARE_GROUPS_NEAR SPARE_GROUPS_SPREAD \
              SPARE_TIE_CELL SPARE_TIE_FANOUT SCAN_ENABLE_FANOUT SCAN_ENABLE_LEAF_BUFFER SCAN_ENABLE_TRUNK_BUFFER
 CTS_VARS = CTS_CLUSTER_SIZE CTS_BUF_DISTANCE CTS_MAX_SKEW CTS_ARGS SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN PORT_BUFFER_CELL
@@ -57,13 +59,13 @@ FINAL_VARS = ADDITIONAL_GDS
 FLOORPLAN_FILES = $(SYNTH_NETLIST) $(SYNTH_SDC) $(LAYER_PARASITICS_FILE) $(MAKE_TRACKS) $(FASTROUTE_TCL) $(PRE_FLOORPLAN_TCL) \
                   $(POST_FLOORPLAN_TCL) \
                   $(MACRO_PLACEMENT_TCL) $(POST_MACRO_PLACE_TCL) $(PDN_TCL) $(POST_PDN_TCL)
-PLACE_FILES = $(POST_GLOBAL_PLACE_TCL) $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/spare_cells.tcl $(FLOW_DIR)/scan_enable_tree.tcl
+PLACE_FILES = $(POST_GLOBAL_PLACE_TCL) $(POST_RESIZE_TCL) $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/spare_cells.tcl $(FLOW_DIR)/scan_enable_tree.tcl
 CTS_FILES = $(POST_CTS_TCL)
 GRT_FILES = $(FASTROUTE_TCL)
 ROUTE_FILES = $(POST_DETAIL_ROUTE_TCL) $(FLOW_DIR)/route_repair.tcl $(FLOW_DIR)/extract_corners.tcl $(LAYER_PARASITICS_FILE)
 FINAL_FILES =
 
-.PHONY: all synth floorplan place cts grt route final eco picture-routed picture-spares picture-patch check test-floorplan-check picture timing clean FORCE
+.PHONY: all synth floorplan place cts grt route final eco picture-routed picture-spares picture-patch check test-floorplan-check test-scan-enable-check picture timing clean FORCE
 all: place
 
 # A stamp holds the hash of a stage's inputs and is rewritten only when that hash changes,
@@ -121,9 +123,10 @@ $(eval $(call layout_stage,final,route,$(ORFS) do-finish do-gds,6_final.gds,5_ro
 # the final DEF is written from the final database, ahead of extraction
 $(RESULTS)/6_final.def: $(RESULTS)/6_final.gds
 
-# Release 2.1 is a functional patch on the routed database of release 2.0. The patches in eco/ are applied to
-# copies of rtl/ and tb/, the patched RTL is synthesized with the settings of 2.0, the cones that changed are
-# written as a list of cells and joins, and flow/eco_layout.tcl puts them into the final database of 2.0.
+# Functional ECO on the final database. Every patch in eco/ is applied to copies of rtl/ and tb/, the patched RTL
+# is synthesized with the settings of the base, the cones that changed are written as a list of cells and joins,
+# and flow/eco_layout.tcl puts them into the final database of the base. With no patch the copies equal rtl/ and
+# tb/, and the ECO's database must equal the base's (make check-eco-null).
 .PHONY: patch-sources patch-synth patch-cones patch-layout
 PATCH_RTL_FILE_LIST = $(PATCH_DIR)/rtl/files.f
 PATCH_SYNTH_DIR = $(PATCH_DIR)/synth
@@ -137,15 +140,16 @@ PATCH_FILES = flow/eco_layout.tcl flow/extract_corners.tcl flow/layer_rc.tcl
 
 patch-sources: $(PATCH_RTL_FILE_LIST)
 
+PATCHES = $(sort $(wildcard eco/*.patch))
+
 $(STAMPS)/patch_sources.hash: FORCE
-	$(call write_stamp,$(sort $(wildcard rtl/*.sv)) rtl/files.f tb/bfn_tb.sv eco/rtl.patch eco/tb.patch,)
+	$(call write_stamp,$(sort $(wildcard rtl/*.sv)) rtl/files.f tb/bfn_tb.sv $(PATCHES),PATCHES)
 
 # the patches must apply exactly, so a change of rtl/ or tb/ under them stops here
 $(PATCH_RTL_FILE_LIST): $(STAMPS)/patch_sources.hash
 	rm -rf $(PATCH_DIR)/rtl $(PATCH_DIR)/tb && mkdir -p $(PATCH_DIR)/rtl $(PATCH_DIR)/tb
 	cp rtl/*.sv $(PATCH_DIR)/rtl/ && cp tb/bfn_tb.sv $(PATCH_DIR)/tb/
-	patch --fuzz=0 --no-backup-if-mismatch -s -p1 -d $(PATCH_DIR) < eco/rtl.patch
-	patch --fuzz=0 --no-backup-if-mismatch -s -p1 -d $(PATCH_DIR) < eco/tb.patch
+	$(foreach patch,$(PATCHES),patch --fuzz=0 --no-backup-if-mismatch -s -p1 -d $(PATCH_DIR) < $(patch) && ) true
 	sed 's@^rtl/@$(PATCH_DIR)/rtl/@' rtl/files.f > $@
 
 patch-synth: $(PATCH_NETLIST)
@@ -166,14 +170,15 @@ $(PATCH_CONES): $(STAMPS)/patch_cones.hash
 
 patch-layout: $(PATCH_RESULTS)/6_final.gds
 
-$(STAMPS)/patch_layout.hash: $(RESULTS)/6_final.gds $(PATCH_CONES) FORCE
-	$(call write_stamp,$(STAMPS)/final.hash $(PATCH_CONES) $(PATCH_FILES),$(PATCH_VARS))
+# the base is known by its final database, whichever variant holds it
+$(STAMPS)/patch_layout.hash: $(ECO_BASE_RESULTS)/6_final.gds $(PATCH_CONES) FORCE
+	$(call write_stamp,$(ECO_BASE_RESULTS)/6_final.odb $(PATCH_CONES) $(PATCH_FILES),$(PATCH_VARS) ECO_BASE_RESULTS)
 
 $(PATCH_RESULTS)/6_final.gds: $(STAMPS)/patch_layout.hash
 	rm -rf $(PATCH_RESULTS) $(PATCH_REPORTS) && mkdir -p $(PATCH_RESULTS) $(PATCH_REPORTS)
-	cp $(RESULTS)/1_* $(RESULTS)/2_* $(RESULTS)/3_* $(RESULTS)/4_* $(RESULTS)/5_* $(PATCH_RESULTS)/
-	env ECO_BASE_DB=$(RESULTS)/6_final.odb ECO_BASE_SDC=$(RESULTS)/6_final.sdc ECO_PATCH=$(PATCH_CONES) \
-	  ECO_SCAN_CHAINS=$(RESULTS)/scan_chains.txt ECO_SCAN_CHAINS_OUT=$(PATCH_RESULTS)/scan_chains.txt \
+	cp $(ECO_BASE_RESULTS)/1_* $(ECO_BASE_RESULTS)/2_* $(ECO_BASE_RESULTS)/3_* $(ECO_BASE_RESULTS)/4_* $(ECO_BASE_RESULTS)/5_* $(PATCH_RESULTS)/
+	env ECO_BASE_DB=$(ECO_BASE_RESULTS)/6_final.odb ECO_BASE_SDC=$(ECO_BASE_RESULTS)/6_final.sdc ECO_PATCH=$(PATCH_CONES) \
+	  ECO_SCAN_CHAINS=$(ECO_BASE_RESULTS)/scan_chains.txt ECO_SCAN_CHAINS_OUT=$(PATCH_RESULTS)/scan_chains.txt \
 	  ECO_OUTPUT_DB=$(PATCH_RESULTS)/6_1_fill.odb ECO_OUTPUT_SDC=$(PATCH_RESULTS)/6_1_fill.sdc ECO_REPORTS=$(PATCH_REPORTS) \
 	  ECO_BRANCH_DISTANCE=$(PATCH_BRANCH_DISTANCE) NUM_CORES=$(NUM_CORES) \
 	  $(foreach v,$(filter-out PATCH_BRANCH_DISTANCE,$(PATCH_VARS)),$(v)="$($(v))") \
@@ -183,37 +188,46 @@ $(PATCH_RESULTS)/6_final.gds: $(STAMPS)/patch_layout.hash
 
 $(PATCH_RESULTS)/6_final.def $(PATCH_RESULTS)/6_final.odb $(PATCH_RESULTS)/scan_chains.txt: $(PATCH_RESULTS)/6_final.gds ;
 
-# The rebuilt base must be release 2.0's own layout: the DEF that the sign-off of release 2.0 read, commit 9819076.
-.PHONY: check-base test-check-base
-BASE_DEF_SHA256 = 705717c463e3dd43db0c4898da66fdff0fed4036a16ad783df5a2cee8e97cb5f
-check-base:
-	@sum=$$(sha256sum $(RESULTS)/6_final.def | cut -d' ' -f1); \
-	if [ "$$sum" = "$(BASE_DEF_SHA256)" ]; then echo "BASE PASS: the DEF of the base is release 2.0's ($$sum)"; \
-	else echo "BASE FAIL: the DEF of the base reads $$sum, release 2.0's read $(BASE_DEF_SHA256)"; exit 1; fi
+# With no patch in eco/, the ECO's final DEF must equal the base's: every cell's master, status, place and
+# orientation, every port, and every net's connections and wires.
+.PHONY: check-eco-null test-check-eco-null
+ECO_NULL_DIR = $(BUILD)/eco_null
+ECO_NULL_DEF ?= $(PATCH_RESULTS)/6_final.def
+check-eco-null: $(ECO_NULL_DEF)
+	@test -z "$(PATCHES)" || { echo "check-eco-null FAIL: eco/ holds $(PATCHES)"; exit 1; }
+	$(call checked_run,check-eco-null,$(PYTHON) flow/compare_def.py $(ECO_BASE_RESULTS)/6_final.def $(ECO_NULL_DEF),$(ECO_NULL_DIR)/compare_def.log,ECO NULL PASS)
 
-# the check must fail against another checksum
-test-check-base:
-	@mkdir -p $(BUILD)/tests
-	! $(MAKE) --no-print-directory check-base BASE_DEF_SHA256=0 > $(BUILD)/tests/check_base.log 2>&1
-	grep '^BASE FAIL: the DEF of the base reads [0-9a-f]*, release 2.0.s read 0$$' $(BUILD)/tests/check_base.log
-	@echo "test-check-base PASS: the check fails against another checksum"
+# the comparison must fail on a copy of the ECO's DEF with one cell moved by a site
+test-check-eco-null: $(PATCH_RESULTS)/6_final.def
+	@mkdir -p $(ECO_NULL_DIR)
+	awk '$$2 == "scan_enable_buffer_0_0" && $$4 == "+" { $$7 += 480 } { print }' $< > $(ECO_NULL_DIR)/moved_cell.def
+	! cmp -s $< $(ECO_NULL_DIR)/moved_cell.def
+	! $(MAKE) --no-print-directory check-eco-null ECO_NULL_DEF=$(ECO_NULL_DIR)/moved_cell.def ECO_NULL_DIR=$(ECO_NULL_DIR)/moved_cell \
+	  > $(ECO_NULL_DIR)/moved_cell.log 2>&1
+	grep '^ECO NULL FAIL: 1 cells, 0 ports and 0 nets differ, first cell scan_enable_buffer_0_0 moved from PLACED ([0-9]* [0-9]*) [A-Z]* to' \
+	  $(ECO_NULL_DIR)/moved_cell/compare_def.log
+	@echo "test-check-eco-null PASS: the comparison fails on a copy with one cell moved"
 
-# the frozen table of the patch's sign-off, written from the patch's report, and the check that it still matches
+# The frozen table of an ECO's sign-off, written from the patch's report, and the check that it still matches. An
+# ECO commits its own table beside its sign-off configurations and names it here.
 .PHONY: frozen-table check-frozen-table test-frozen-table
-FROZEN_TABLE = signoff/bfn_eco_frozen.toml
+FROZEN_TABLE ?= $(PATCH_DIR)/frozen.toml
+FROZEN_REASON ?= eco/frozen_reason.txt
 PATCH_REPORT = $(PATCH_REPORTS)/eco_patch.txt
+frozen_table = $(PYTHON) flow/eco_frozen.py --start '$$build/layout/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(notdir $(ECO_BASE_RESULTS))/6_final.def' \
+               --reason-file $(FROZEN_REASON)
 frozen-table: $(PATCH_RESULTS)/6_final.gds
-	$(PYTHON) flow/eco_frozen.py $(PATCH_REPORT) $(FROZEN_TABLE)
+	$(frozen_table) $(PATCH_REPORT) $(FROZEN_TABLE)
 
 check-frozen-table:
-	$(call checked_run,check-frozen-table,$(PYTHON) flow/eco_frozen.py $(PATCH_REPORT) $(FROZEN_TABLE) --check,$(PATCH_DIR)/frozen_table.log,FROZEN TABLE PASS)
+	$(call checked_run,check-frozen-table,$(frozen_table) $(PATCH_REPORT) $(FROZEN_TABLE) --check,$(PATCH_DIR)/frozen_table.log,FROZEN TABLE PASS)
 
-# The GDS of release 2.1 against that of 2.0, mask by mask: the layers that changed, through placements and through
+# The GDS of the ECO against that of its base, mask by mask: the layers that changed, through placements and through
 # wires, with the logic placements held to the counts of the patch report.
 .PHONY: compare-masks test-compare-masks
 MASK_COMPARE_DIR = $(BUILD)/compare_masks
 compare-masks:
-	$(call checked_run,compare-masks,$(PYTHON_EXE) flow/compare_masks.py $(RESULTS)/6_final.gds $(PATCH_RESULTS)/6_final.gds \
+	$(call checked_run,compare-masks,$(PYTHON_EXE) flow/compare_masks.py $(ECO_BASE_RESULTS)/6_final.gds $(PATCH_RESULTS)/6_final.gds \
 	  --report $(PATCH_REPORT),$(MASK_COMPARE_DIR)/compare_masks.log,MASK COMPARE PASS)
 
 # the comparison must fail on a report that counts one more added cell
@@ -222,7 +236,7 @@ test-compare-masks:
 	sed 's/^# cells apart from fill: \([0-9]*\) added/echo "# cells apart from fill: $$((\1 + 1)) added"/e' $(PATCH_REPORT) \
 	  > $(MASK_COMPARE_DIR)/one_more.txt
 	grep -q '^# cells apart from fill' $(MASK_COMPARE_DIR)/one_more.txt
-	! $(PYTHON_EXE) flow/compare_masks.py $(RESULTS)/6_final.gds $(PATCH_RESULTS)/6_final.gds --report $(MASK_COMPARE_DIR)/one_more.txt \
+	! $(PYTHON_EXE) flow/compare_masks.py $(ECO_BASE_RESULTS)/6_final.gds $(PATCH_RESULTS)/6_final.gds --report $(MASK_COMPARE_DIR)/one_more.txt \
 	  > $(MASK_COMPARE_DIR)/one_more.log
 	grep '^MISS  logic placements .* the patch report gives' $(MASK_COMPARE_DIR)/one_more.log
 	@echo "test-compare-masks PASS: the comparison fails on a report with one more added cell"
@@ -231,14 +245,15 @@ test-compare-masks:
 test-frozen-table:
 	@mkdir -p $(BUILD)/tests
 	{ cat $(PATCH_REPORT); echo 'swept _00000_ sg13g2_inv_1'; } > $(BUILD)/tests/eco_patch_more.txt
-	! $(PYTHON) flow/eco_frozen.py $(BUILD)/tests/eco_patch_more.txt $(FROZEN_TABLE) --check > $(BUILD)/tests/frozen_table.log 2>&1
+	! $(frozen_table) $(BUILD)/tests/eco_patch_more.txt $(FROZEN_TABLE) --check > $(BUILD)/tests/frozen_table.log 2>&1
 	grep '^FROZEN TABLE FAIL: .* differs from the exceptions' $(BUILD)/tests/frozen_table.log
 	@echo "test-frozen-table PASS: the check fails on a report with one more removed cell"
 
 # floorplan and scan targets on the placed design
 CHECK_DB ?= $(RESULTS)/3_place.odb
 CHECK_VARS = DIE_AREA MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_HALO UTILIZATION_TARGET UTILIZATION_TOLERANCE \
-             SCAN_CHAIN_COUNT SCAN_GROUP_COUNT SCAN_CLOCK_MUX_PATTERNS SCAN_SYNC_FIRST_STAGE
+             SCAN_CHAIN_COUNT SCAN_GROUP_COUNT SCAN_CLOCK_MUX_PATTERNS SCAN_SYNC_FIRST_STAGE \
+             SCAN_ENABLE_LEAF_BUFFER SCAN_ENABLE_TRUNK_BUFFER
 check: $(CHECK_DB)
 	env CHECK_DB=$(CHECK_DB) $(foreach v,$(CHECK_VARS),$(v)="$($(v))") $(LAYOUT_COMMAND) flow/check_floorplan.tcl
 	$(MAKE) --no-print-directory utilization UTILIZATION_DIR=$(abspath $(dir $(CHECK_DB)))
@@ -268,9 +283,19 @@ test-floorplan-check: $(RESULTS)/3_place.odb
 	! $(MAKE) --no-print-directory check CHECK_DB=$(CURDIR)/$(BUILD)/tests/moved_pin.odb > $(BUILD)/tests/moved_pin.log 2>&1
 	grep '^MISS .*pins off their edge or layer.*elem_tdata\[0\]' $(BUILD)/tests/moved_pin.log
 
+# the check must fail on a copy with a buffer between a leaf of the scan enable tree and one clock gate
+test-scan-enable-check: $(RESULTS)/3_place.odb
+	@mkdir -p $(BUILD)/tests
+	env SOURCE_DB=$< BROKEN_DB=$(CURDIR)/$(BUILD)/tests/extra_enable_buffer.odb GATE_FILE=$(CURDIR)/$(BUILD)/tests/extra_enable_buffer.txt \
+	  $(LAYOUT_COMMAND) tests/scan_enable/insert_buffer.tcl
+	! $(MAKE) --no-print-directory check CHECK_DB=$(CURDIR)/$(BUILD)/tests/extra_enable_buffer.odb > $(BUILD)/tests/extra_enable_buffer.log 2>&1
+	grep '^MISS  1 of [0-9]* test enables .* not on a leaf of the scan enable tree' $(BUILD)/tests/extra_enable_buffer.log \
+	  | grep -F "$$(cat $(BUILD)/tests/extra_enable_buffer.txt)/SCE (extra_test_enable_buffer sg13g2_buf_1)"
+	@echo "test-scan-enable-check PASS: the check fails on a clock gate behind a buffer outside the tree"
+
 # clock skew, hold buffers and utilization, on the final layout unless LAYOUT_STAGE names another;
 # they read what is built and rebuild nothing
-.PHONY: skew hold-buffers utilization test-skew test-hold-buffers test-utilization
+.PHONY: skew scan-enable-report hold-buffers utilization test-skew test-hold-buffers test-utilization
 LAYOUT_STAGE ?= 6_final
 SKEW_DB ?= $(FINAL_RESULTS)/$(LAYOUT_STAGE).odb
 SKEW_SDC ?= $(SKEW_DB:.odb=.sdc)
@@ -284,6 +309,13 @@ skew:
 	  SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(RCX_RULES) \
 	  TECH_LEF=$(TECH_LEF) CORNER_CAPACITANCE_SCALES="$(CORNER_CAPACITANCE_SCALES)" $(LAYOUT_COMMAND) flow/clock_skew.tcl | tee $(REPORTS)/$(notdir $(SKEW_DB:.odb=))_clock_skew.rpt
 
+# slew of each level of the scan enable tree, and anything else on the enable, at the slow corner in capture
+scan-enable-report:
+	@mkdir -p $(REPORTS)
+	env REPORT_DB=$(SKEW_DB) REPORT_SDC=constraints/$(DESIGN_NAME)_capture.sdc SLOW_LIB_FILES="$(SLOW_LIB_FILES)" \
+	  PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(RCX_RULES) TECH_LEF=$(TECH_LEF) CORNER_CAPACITANCE_SCALES="$(CORNER_CAPACITANCE_SCALES)" \
+	  $(LAYOUT_COMMAND) flow/scan_enable_report.tcl | tee $(REPORTS)/$(notdir $(SKEW_DB:.odb=))_scan_enable.rpt
+
 hold-buffers:
 	@mkdir -p $(REPORTS)
 	env CHECK_DB=$(HOLD_DB) HOLD_BUFFER_LIMIT=$(HOLD_BUFFER_LIMIT) $(LAYOUT_COMMAND) flow/hold_buffers.tcl \
@@ -291,7 +323,7 @@ hold-buffers:
 
 # Activity of the shift power window, from the power run of the shift configuration: every chain shifting,
 # each register toggling on about half its shifts, and no macro enabled.
-SHIFT_ACTIVITY ?= $(BUILD)/signoff/bfn-eco-shift/activity/activity.tcl
+SHIFT_ACTIVITY ?= $(BUILD)/signoff/bfn-shift/activity/activity.tcl
 SHIFT_DESCRIPTION ?= $(FINAL_RESULTS)/scan_chains.txt
 shift-activity:
 	python3 tests/power/shift_activity.py $(SHIFT_ACTIVITY) $(SHIFT_DESCRIPTION)
@@ -432,7 +464,7 @@ picture-patch: doc/images/bfn_patch.png
 
 doc/images/bfn_patch.png: $(PATCH_RESULTS)/6_final.gds flow/patch_picture.py
 	@mkdir -p $(@D)
-	$(PYTHON_EXE) flow/patch_picture.py $(PATCH_RESULTS)/6_final.gds $(RESULTS)/6_final.def $(PATCH_RESULTS)/6_final.def $@
+	$(PYTHON_EXE) flow/patch_picture.py $(PATCH_RESULTS)/6_final.gds $(ECO_BASE_RESULTS)/6_final.def $(PATCH_RESULTS)/6_final.def $@
 
 # picture of the placed design, drawn from a DEF
 picture: doc/images/bfn_placed.png
@@ -459,7 +491,6 @@ KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdce
              $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
              $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 RTL_SOURCES = $(shell sed -e 's@//.*@@' -e 's@#.*@@' $(RTL_FILE_LIST))
-PATCH_RTL_SOURCES = $(patsubst rtl/%,$(PATCH_DIR)/rtl/%,$(shell sed -e 's@//.*@@' -e 's@#.*@@' rtl/files.f))
 
 # runs a check into its log and ends on one line: name, command, log, the line that a pass prints
 define checked_run
@@ -496,8 +527,8 @@ test-sim-scan: $(SIM_DB) $(SCAN_DESCRIPTION)
 # memory test over APB, with good macros and with one read-data bit stuck in FAULT_MACRO
 FAULT_MACRO ?= buffer1_bank2
 MBIST_SOURCES = tests/mbist/mbist_tb.sv $(SIM_NETLIST) $(KIT_MODELS)
-# the ID that the design reads: release 2.0's RTL and layout unless the patched ones are simulated
-DESIGN_ID ?= 42464e12
+# the ID that the design reads, from the revision cells of the RTL
+DESIGN_ID ?= 42464e13
 $(SIM_DIR)/macro_faults.svh: $(SIM_NETLIST) tests/mbist/macro_faults.py
 	@mkdir -p $(@D)
 	$(PYTHON) tests/mbist/macro_faults.py $(SIM_NETLIST) $@
@@ -574,17 +605,15 @@ doc/scan_chains.txt: $(FINAL_RESULTS)/6_final.odb
 	{ echo '# generated by flow/scan_stitch.tcl in the layout and flow/eco_layout.tcl in the patch, copied by make scan-description'; \
 	  cat $(FINAL_RESULTS)/scan_chains.txt; } > $@
 
-# continuous integration: function sign-off of release 2.0 and of the patched copy of 2.1, the flow through
-# placement with its checks, the netlist simulations, equivalence and the early sign-off of the placed design
+# continuous integration: function sign-off, the flow through placement with its checks, the netlist simulations,
+# equivalence and the early sign-off of the placed design
 .PHONY: ci
 ci:
 	$(MAKE) --no-print-directory check-grade-design test-grade-design
 	signoff run signoff/bfn.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
-	$(MAKE) --no-print-directory patch-sources
-	signoff run signoff/bfn_eco.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/patch_function
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check-flow test-check-flow
-	$(MAKE) --no-print-directory check test-floorplan-check
+	$(MAKE) --no-print-directory check test-floorplan-check test-scan-enable-check
 	$(MAKE) --no-print-directory check-chains test-check-chains test-scan-clock test-bist-switch
 	$(MAKE) --no-print-directory sim-scan sim-mbist sim-xcheck SIM_DB=$(RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory equivalence
@@ -678,13 +707,13 @@ $(VIEW_WORK)/$(DESIGN_NAME)_func_150_view.sdc: $(HANDOFF_DIR)/$(DESIGN_NAME)_fun
 
 # The hand-off carries sign-off's own parasitics of the final layout, one file a corner, which the sign-off run of
 # signoff/bfn.toml writes. The views are written from them too, so that they agree with sign-off timing.
-SIGNOFF_SPEF_DIR ?= $(BUILD)/signoff/bfn-eco/parasitics
+SIGNOFF_SPEF_DIR ?= $(BUILD)/signoff/bfn/parasitics
 SIGNOFF_SPEF_slow = $(SIGNOFF_SPEF_DIR)/slow_1p08V_125C.spef
 SIGNOFF_SPEF_typ = $(SIGNOFF_SPEF_DIR)/typ_1p20V_25C.spef
 SIGNOFF_SPEF_fast = $(SIGNOFF_SPEF_DIR)/fast_1p32V_m40C.spef
 $(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef: $(FINAL_RESULTS)/6_final.gds
 	@mkdir -p $(@D)
-	@test -s $(SIGNOFF_SPEF_$*) || { echo "no sign-off parasitics $(SIGNOFF_SPEF_$*): run the sign-off of signoff/bfn_eco.toml first"; exit 1; }
+	@test -s $(SIGNOFF_SPEF_$*) || { echo "no sign-off parasitics $(SIGNOFF_SPEF_$*): run the sign-off of signoff/bfn.toml first"; exit 1; }
 	cp $(SIGNOFF_SPEF_$*) $@
 
 # One session for each view, with its own corner alone: with several corners loaded, a fast view takes times of the
@@ -818,16 +847,15 @@ test-compare-views:
 # steps run so far. The configurations read build/, so another BUILD is refused unless SIGNOFF_CONFIGS is emptied,
 # and a run without them never ends signed off.
 .PHONY: signoff
-SIGNOFF_CONFIGS ?= signoff/bfn_eco.toml signoff/bfn_eco_shift.toml signoff/bfn_eco_150.toml
+SIGNOFF_CONFIGS ?= signoff/bfn.toml signoff/bfn_shift.toml signoff/bfn_150.toml
 # the configurations run side by side, each on a share of the cores
 SIGNOFF_THREADS ?= 5
 SIGNOFF_SCRIPTS = skew hold-buffers utilization decap-report check check-flow handoff compare-views check-chains sim-scan sim-mbist sim-xcheck \
-                  shift-activity check-frozen-table compare-masks check-base
+                  shift-activity
 # the floorplan and flow checks read the final database, the chain check and the netlist simulations the
 # netlist and the scan description that the hand-off carries
 SIGNOFF_SCRIPT_VARS = CHECK_DB=$(FINAL_RESULTS)/6_final.odb SIM_DB=$(FINAL_RESULTS)/6_final.odb \
-                      SIM_NETLIST=$(HANDOFF_DIR)/$(DESIGN_NAME).v SCAN_DESCRIPTION=$(HANDOFF_DIR)/scan_chains.txt \
-                      RTL_SOURCES="$(PATCH_RTL_SOURCES)" DESIGN_ID=42464e13
+                      SIM_NETLIST=$(HANDOFF_DIR)/$(DESIGN_NAME).v SCAN_DESCRIPTION=$(HANDOFF_DIR)/scan_chains.txt
 SIGNOFF_STEPS = $(BUILD)/signoff_steps
 SIGNOFF_SUMMARY = $(SIGNOFF_STEPS)/summary.txt
 
@@ -844,7 +872,7 @@ signoff_step = step() { \
 signoff:
 	@if [ -n "$(SIGNOFF_CONFIGS)" ] && [ "$(BUILD)" != build ]; then echo "the sign-off configurations read build/, not $(BUILD)"; exit 1; fi
 	@rm -rf $(SIGNOFF_STEPS)
-	@$(signoff_step) layout $(MAKE) --no-print-directory patch-layout
+	@$(signoff_step) layout $(MAKE) --no-print-directory $(FINAL_RESULTS)/6_final.gds
 	@pids=; for config in $(SIGNOFF_CONFIGS); do \
 	  ( $(signoff_step) $$(basename $$config .toml) signoff run -j $(SIGNOFF_THREADS) $$config ) & pids="$$pids $$!"; \
 	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
@@ -881,18 +909,14 @@ path-classes:
 	$(PYTHON) flow/path_classes.py $(PATH_DIR)/func_slow_$(PATH_PERIOD).tsv --bands 0.3,0.6,$(PATH_SLACK_MAX) \
 	  | tee $(PATH_DIR)/func_slow_$(PATH_PERIOD)_classes.txt
 
-# the design descriptions of the 150 MHz grade and of the patched copy of release 2.1, written from design.json
+# the design description of the 150 MHz grade, written from design.json
 .PHONY: grade-design check-grade-design test-grade-design
 grade_design = $(PYTHON) flow/grade_design.py design.json
 grade-design:
 	$(grade_design) design_150.json --period 6.667
-	$(grade_design) design_eco.json --sources build/eco
-	$(grade_design) design_eco_150.json --period 6.667 --sources build/eco
 
 check-grade-design:
 	$(grade_design) design_150.json --period 6.667 --check
-	$(grade_design) design_eco.json --sources build/eco --check
-	$(grade_design) design_eco_150.json --period 6.667 --sources build/eco --check
 
 # the check must fail on a copy whose bench runs at another period
 test-grade-design:

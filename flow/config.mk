@@ -143,18 +143,18 @@ export ROUTE_CAP_MARGIN = 10
 export FILL_CELLS = sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1
 
 # power recovery
-# Cells that keep the setup margin at the slow corner in every mode, and cost no hold at the fast corner, go one drive
-# strength down, in passes from the widest band of spare slack to the narrowest. A cell may step down once a pass.
+# The timer's recovery sizes cells down where setup at the slow corner keeps the margin. Cells that then cost hold
+# at the fast corner or break a slew or load limit go back to their size, before routing and after each route.
 export RECOVER_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 export RECOVER_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
-export RECOVER_SLACK_BANDS = 1.0 0.5 0.25 0.1 1.0 0.5 0.25 0.1
-# Routed again, the resized nets can take longer ways than the old wires, so the routed layout is timed once more and
-# the cells on paths that lost slack go back to their own size, for at most this many rounds of routing.
+# Routed again, the resized nets can take longer ways than their estimate, so the routed layout is timed once more
+# and the cells that it blames go back to their size, for at most this many rounds of routing.
 export RECOVER_ROUTE_ROUNDS = 3
-export RECOVER_SLEW_MARGIN = $(ROUTE_SLEW_MARGIN)
-export RECOVER_CAP_MARGIN = $(ROUTE_CAP_MARGIN)
-# The scan modes are timed in sessions of their own ahead of the stage, so their hold cannot be checked after each
-# pass. A cell is resized only where every cell that drives its inputs keeps this much beyond the hold margin there.
+# The scan modes are timed in sessions of their own ahead of the stage. A cell is resized only where it keeps this
+# much setup beyond the margin in both scan modes.
+export RECOVER_SCAN_SETUP_GUARD = 0.5
+# A smaller input speeds up the cell that drives it. A cell is resized only where every cell that drives its inputs
+# keeps this much hold beyond the margin, at the fast corner in every mode.
 export RECOVER_HOLD_GUARD = 0.05
 export RECOVER_KEEP_CELLS = clkbuf_* clkload* scan_enable_buffer_* spare_* *u_revision_bit* hold* port_buffer_* input_buffer_*
 export RECOVER_KEEP_MASTERS = sg13g2_antennanp sg13g2_tie* sg13g2_dlygate* sg13g2_*lgcp_* $(FILL_CELLS)

@@ -13,199 +13,19 @@ read_db $::env(RECOVER_INPUT_DB)
 set ::clock_tree_built 1
 read_sdc $::env(RECOVER_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
+set db [ord::get_db]
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] extract_corners.tcl]
 
 set setup_margin $::env(RECOVER_SETUP_MARGIN)
 set hold_margin $::env(RECOVER_HOLD_MARGIN)
 set hold_guard $::env(RECOVER_HOLD_GUARD)
-set slew_share [expr {1.0 - $::env(RECOVER_SLEW_MARGIN) / 100.0}]
-set cap_share [expr {1.0 - $::env(RECOVER_CAP_MARGIN) / 100.0}]
+set scan_setup_guard $::env(RECOVER_SCAN_SETUP_GUARD)
 # one picosecond, below which a change of slack is noise of the timer
 set tolerance 0.001
 
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-
-# pin limits from the slow libraries
-set max_capacitance [dict create]
-set max_transition [dict create]
-foreach lib $::env(SLOW_LIB_FILES) {
-  set channel [open $lib]
-  set default_transition ""
-  set cell ""
-  set pin ""
-  while {[gets $channel line] >= 0} {
-    if {[regexp {^\s*default_max_transition\s*:\s*([0-9.eE+-]+)} $line -> value]} {
-      set default_transition $value
-    } elseif {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> cell]} {
-      set pin ""
-    } elseif {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
-      if {$default_transition ne ""} {
-        dict set max_transition $cell/$pin $default_transition
-      }
-    } elseif {$pin ne "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
-      dict set max_capacitance $cell/$pin $value
-    } elseif {$pin ne "" && [regexp {^\s*max_transition\s*:\s*([0-9.eE+-]+)} $line -> value]} {
-      dict set max_transition $cell/$pin $value
-    }
-  }
-  close $channel
-}
-
-# one drive strength down within a family of equivalent cells
-proc dont_use {name} {
-  foreach pattern $::env(DONT_USE_CELLS) {
-    if {[string match $pattern $name]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-set db [ord::get_db]
-set smaller [dict create]
-proc smaller_master {name} {
-  if {[dict exists $::smaller $name]} {
-    return [dict get $::smaller $name]
-  }
-  set choice ""
-  if {[regexp {^(.+)_([0-9]+)$} $name -> family drive]} {
-    set cell [lindex [get_lib_cells */$name] 0]
-    set width [[$::db findMaster $name] getWidth]
-    set best_drive 0
-    foreach candidate [get_lib_cells */${family}_*] {
-      set candidate_name [get_name $candidate]
-      if {![regexp "^[string map {. \\.} $family]_(\[0-9\]+)\$" $candidate_name -> candidate_drive]} {
-        continue
-      }
-      set master [$::db findMaster $candidate_name]
-      if {$candidate_drive >= $drive || $candidate_drive <= $best_drive || $master eq "NULL" || [dont_use $candidate_name]
-          || [$master getWidth] > $width || ![sta::equiv_cells $cell $candidate]} {
-        continue
-      }
-      set choice $candidate_name
-      set best_drive $candidate_drive
-    }
-  }
-  dict set ::smaller $name $choice
-  return $choice
-}
-
-# Registers, clock gates and every other cell with a pin on a clock are kept, so that no clock arrives at another
-# time. The scan modes' clocks come from their slack lists.
-set scan_slacks [dict create]
-set scan_clock_cells [dict create]
-foreach {mode file} $::env(RECOVER_SCAN_SLACKS) {
-  set channel [open $file]
-  while {[gets $channel line] >= 0} {
-    lassign $line name setup hold clock
-    dict set scan_slacks $mode $name [list $setup $hold]
-    if {$clock} {
-      dict set scan_clock_cells $name 1
-    }
-  }
-  close $channel
-}
-
-proc kept {inst} {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master isFiller] || [$master getType] ne "CORE" || [$inst isDoNotTouch]} {
-    return 1
-  }
-  foreach pattern $::env(RECOVER_KEEP_MASTERS) {
-    if {[string match $pattern [$master getName]]} {
-      return 1
-    }
-  }
-  set name [$inst getName]
-  foreach pattern $::env(RECOVER_KEEP_CELLS) {
-    if {[string match $pattern $name]} {
-      return 1
-    }
-  }
-  set cell [sta::db_inst_to_sta $inst]
-  if {[dict exists $::scan_clock_cells [get_full_name $cell]] || [get_property $cell is_clock_gate]} {
-    return 1
-  }
-  foreach pin [get_pins -of_objects $cell] {
-    if {[get_property $pin is_clock]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-set candidates {}
-set cells [dict create]
-set kept_count 0
-foreach inst [$block getInsts] {
-  if {[kept $inst]} {
-    incr kept_count
-  } else {
-    set cell [sta::db_inst_to_sta $inst]
-    lappend candidates $cell
-    dict set cells [get_full_name $cell] $cell
-  }
-}
-utl::info FLW 130 "[llength $candidates] cells may be resized, $kept_count are kept"
-
-proc output_pins {cell} {
-  get_pins -of_objects $cell -filter "direction == output"
-}
-
-proc input_drivers {cell} {
-  set drivers {}
-  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} {
-      continue
-    }
-    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-      lappend drivers [get_full_name [get_cells -of_objects $driver]]
-    }
-  }
-  return $drivers
-}
-
-# Slew at the output and at every load, and the load on the output, against the limits less the flow's margins.
-# A pin over the margin before the change may stay there, but gets no worse.
-proc electrical_figures {cell} {
-  set figures {}
-  foreach pin [output_pins $cell] {
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} {
-      continue
-    }
-    lappend figures [list cap $pin [get_property $net capacitance]]
-    foreach load [get_pins -of_objects $net] {
-      lappend figures [list slew $load [get_property $load slew_max]]
-    }
-  }
-  return $figures
-}
-
-proc electrical_misses {cell before} {
-  set misses 0
-  set master [get_property $cell ref_name]
-  foreach figure [electrical_figures $cell] old $before {
-    lassign $figure kind pin value
-    set old_value [lindex $old 2]
-    set port [get_name [get_property $pin liberty_port]]
-    set pin_cell [get_property [get_cells -of_objects $pin] ref_name]
-    if {$kind eq "cap"} {
-      set key $master/$port
-      set limit [expr {[dict exists $::max_capacitance $key] ? $::cap_share * [dict get $::max_capacitance $key] : ""}]
-    } else {
-      set key $pin_cell/$port
-      set limit [expr {[dict exists $::max_transition $key] ? $::slew_share * [dict get $::max_transition $key] : ""}]
-    }
-    if {$limit ne "" && $value > $limit && ($old_value eq "" || $value > $old_value)} {
-      incr misses
-    }
-  }
-  return $misses
-}
 
 # endpoints under a slack limit, with the slack and the pins of their worst path
 proc endpoint_slacks {path_delay limit} {
@@ -220,13 +40,194 @@ proc endpoint_slacks {path_delay limit} {
   return $slacks
 }
 
-set setup_before [endpoint_slacks max $setup_margin]
-set hold_before [endpoint_slacks min $hold_margin]
+# pins over their slew or load limit, with the timer's limits at both corners
+proc electrical_violators {} {
+  with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+  set pins [dict create]
+  foreach line [split $text "\n"] {
+    if {[string match "*VIOLATED*" $line]} {
+      dict set pins [lindex $line 0] 1
+    }
+  }
+  return $pins
+}
 
-# Cells resized on paths that lost slack, and for hold also the resized loads on those paths' nets, whose smaller
-# input speeds up the path's own driver.
-proc blamed_cells {slacks before margin resized with_loads} {
+set setup_before [endpoint_slacks max $setup_margin]
+set hold_before [endpoint_slacks min [expr {$hold_margin + $hold_guard}]]
+set electrical_before [electrical_violators]
+utl::info FLW 140 "[dict size $electrical_before] pins over their slew or load limit before the recovery"
+
+# scan slack lists of the base layout
+set scan_slacks [dict create]
+set scan_clock_cells [dict create]
+foreach {mode file} $::env(RECOVER_SCAN_SLACKS) {
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    lassign $line name setup hold clock
+    dict set scan_slacks $mode $name [list $setup $hold]
+    if {$clock} {
+      dict set scan_clock_cells $name 1
+    }
+  }
+  close $channel
+}
+
+proc output_pins {cell} {
+  get_pins -of_objects $cell -filter "direction == output"
+}
+
+proc input_drivers {cell} {
+  set drivers {}
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      lappend drivers [get_cells -of_objects $driver]
+    }
+  }
+  return $drivers
+}
+
+proc matches {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Registers, clock gates and every other cell with a pin on a clock stay, so that no clock arrives at another time.
+# Drivers of macro pins stay too, since the SRAM pins' slew limit (0.595 ns at the slow corner) is the tightest of
+# the design.
+proc kept_reason {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller] || [$master getType] ne "CORE"} {
+    return other
+  }
+  if {[matches [$master getName] $::env(RECOVER_KEEP_MASTERS)] || [matches [$inst getName] $::env(RECOVER_KEEP_CELLS)]} {
+    return listed
+  }
+  set cell [sta::db_inst_to_sta $inst]
+  set name [get_full_name $cell]
+  if {[dict exists $::scan_clock_cells $name] || [get_property $cell is_clock_gate]} {
+    return clock
+  }
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin is_clock]} {
+      return clock
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {[[[$load getInst] getMaster] isBlock]} {
+        return macro
+      }
+    }
+  }
+
+  # spare setup in the scan modes, and spare hold at the fast corner ahead of the cell in every mode
+  foreach mode [dict keys $::scan_slacks] {
+    set slacks [dict get $::scan_slacks $mode]
+    if {![dict exists $slacks $name] || [lindex [dict get $slacks $name] 0] < $::setup_margin + $::scan_setup_guard} {
+      return scan_setup
+    }
+  }
+  foreach driver [input_drivers $cell] {
+    set driver_name [get_full_name $driver]
+    foreach pin [output_pins $driver] {
+      set slack [get_property $pin slack_min]
+      if {[string is double -strict $slack] && $slack < $::hold_margin + $::hold_guard} {
+        return hold
+      }
+    }
+    foreach mode [dict keys $::scan_slacks] {
+      set slacks [dict get $::scan_slacks $mode]
+      if {[dict exists $slacks $driver_name] && [lindex [dict get $slacks $driver_name] 1] < $::hold_margin + $::hold_guard} {
+        return hold
+      }
+    }
+  }
+  return ""
+}
+
+# The kept cells are marked dont_touch for the repair alone. Cells that the base marked stay marked.
+set held {}
+set reasons [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    dict incr reasons dont_touch
+    continue
+  }
+  set reason [kept_reason $inst]
+  if {$reason ne ""} {
+    dict incr reasons $reason
+    $inst setDoNotTouch 1
+    lappend held [$inst getName]
+  }
+}
+dict for {reason count} $reasons {
+  utl::info FLW 141 [format "kept, %-10s %6d" $reason $count]
+}
+
+remove_fillers
+source [file join [file dirname [info script]] fastroute.tcl]
+# The base's guides give the incremental route the global routes of every net. Without them the detailed route of
+# the resized nets ended with 1,749 shorts and spacing faults over the macros on Metal5 and TopMetal1.
+read_guides $::env(RECOVER_GUIDES)
+global_route -start_incremental
+
+# placed cells before the recovery
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+}
+
+# The timer's recovery keeps each pin's slew and load limit of both corners, macro pins included, and the setup
+# margin at the slow corner. It sees the func constraints alone, so the kept cells above bound it in the scan modes.
+repair_timing -recover_power 100 -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffering \
+  -skip_buffer_removal
+
+# the recovery may only resize cells
+set resized [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    utl::error FLW 142 "the recovery added $name"
+  }
+  set master [lindex [dict get $cells_before $name] 0]
+  if {[[$inst getMaster] getName] ne $master} {
+    dict set resized $name $master
+  }
+}
+if {[llength [$block getInsts]] != [dict size $cells_before]} {
+  utl::error FLW 143 "the recovery removed cells"
+}
+utl::info FLW 144 "[dict size $resized] cells resized by the recovery"
+
+proc db_name {cell} {
+  [sta::sta_to_db_inst $cell] getName
+}
+
+proc size_back {names} {
+  foreach name $names {
+    set inst [$::block findInst $name]
+    $inst swapMaster [$::db findMaster [dict get $::resized $name]]
+    dict unset ::resized $name
+  }
+}
+
+# Resized cells on paths that lost slack, and for hold also the resized loads on those paths' nets, whose smaller
+# input speeds up the path's own driver. Endpoints that lost slack with no resized cell on their path are counted.
+proc blamed_cells {slacks before margin with_loads} {
   set blamed [dict create]
+  set unexplained 0
   dict for {endpoint entry} $slacks {
     lassign $entry slack pins
     set floor $margin
@@ -236,154 +237,109 @@ proc blamed_cells {slacks before margin resized with_loads} {
     if {$slack >= $floor} {
       continue
     }
+    set found 0
     foreach pin $pins {
       if {[get_property $pin is_port]} {
         continue
       }
-      set name [get_full_name [get_cells -of_objects $pin]]
-      if {[dict exists $resized $name]} {
+      set name [db_name [get_cells -of_objects $pin]]
+      if {[dict exists $::resized $name]} {
         dict set blamed $name 1
+        set found 1
       }
       if {$with_loads} {
         set net [get_nets -quiet -of_objects $pin]
         if {$net ne ""} {
           foreach load [get_pins -of_objects $net -filter "direction == input"] {
-            set name [get_full_name [get_cells -of_objects $load]]
-            if {[dict exists $resized $name]} {
+            set name [db_name [get_cells -of_objects $load]]
+            if {[dict exists $::resized $name]} {
               dict set blamed $name 1
+              set found 1
             }
           }
         }
       }
     }
-    dict set blamed "" 1
-  }
-  return $blamed
-}
-
-proc scan_allows {name band} {
-  foreach mode [dict keys $::scan_slacks] {
-    set slacks [dict get $::scan_slacks $mode]
-    if {![dict exists $slacks $name] || [lindex [dict get $slacks $name] 0] < $::setup_margin + $band} {
-      return 0
+    if {!$found} {
+      incr unexplained
+      utl::warn FLW 145 [format "%s lost slack (%.3f ns) with no resized cell on its path" $endpoint $slack]
     }
   }
-  return 1
+  return [list $blamed $unexplained]
 }
 
-proc scan_hold_allows {drivers} {
-  foreach mode [dict keys $::scan_slacks] {
-    set slacks [dict get $::scan_slacks $mode]
-    foreach driver $drivers {
-      if {[dict exists $slacks $driver] && [lindex [dict get $slacks $driver] 1] < $::hold_margin + $::hold_guard} {
-        return 0
-      }
-    }
-  }
-  return 1
-}
-
-remove_fillers
-source [file join [file dirname [info script]] fastroute.tcl]
-global_route -start_incremental
-
-# placed cells and net pins before the resizing
-proc net_pins {net} {
-  lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
-}
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
-}
-
-# Each pass takes the cells whose output keeps at least the margin and the band in every mode, sizes each one
-# step down, and sizes back every cell that the timing then blames, until no endpoint is blamed.
-set original [dict create]
-foreach band $::env(RECOVER_SLACK_BANDS) {
-  set round [dict create]
-  set electrical_before [dict create]
-  foreach cell $candidates {
-    set name [get_full_name $cell]
-    set master [get_property $cell ref_name]
-    set target [smaller_master $master]
-    if {$target eq ""} {
+# Resized drivers of pins that are newly over their limit, and resized cells that drive those drivers' inputs.
+proc electrical_blame {} {
+  set blamed [dict create]
+  set count 0
+  dict for {pin_name unused} [electrical_violators] {
+    if {[dict exists $::electrical_before $pin_name]} {
       continue
     }
-    set slack ""
-    foreach pin [output_pins $cell] {
-      set pin_slack [get_property $pin slack_max]
-      if {$slack eq "" || $pin_slack < $slack} {
-        set slack $pin_slack
-      }
+    incr count
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $pin_name]
     }
-    if {$slack eq "" || $slack < $setup_margin + $band || ![scan_allows $name $band] || ![scan_hold_allows [input_drivers $cell]]} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
       continue
     }
-    dict set electrical_before $name [electrical_figures $cell]
-    dict set round $name $master
-    replace_cell $cell [lindex [get_lib_cells */$target] 0]
-  }
-  set tried [dict size $round]
-
-  for {set attempt 1} {$attempt <= 20 && [dict size $round] > 0} {incr attempt} {
-    set blamed [dict merge [blamed_cells [endpoint_slacks max $setup_margin] $setup_before $setup_margin $round 0] \
-      [blamed_cells [endpoint_slacks min $hold_margin] $hold_before $hold_margin $round 1]]
-    dict for {name master} $round {
-      if {[electrical_misses [dict get $cells $name] [dict get $electrical_before $name]] > 0} {
-        dict set blamed $name 1
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set cell [get_cells -of_objects $driver]
+      foreach suspect [concat [list $cell] [input_drivers $cell]] {
+        set name [db_name $suspect]
+        if {[dict exists $::resized $name]} {
+          dict set blamed $name 1
+        }
       }
     }
+  }
+  return [list $blamed $count]
+}
+
+# size back until no endpoint and no pin is blamed on a resized cell
+proc size_back_rounds {label} {
+  for {set round 1} {$round <= 20} {incr round} {
+    lassign [blamed_cells [endpoint_slacks max $::setup_margin] $::setup_before $::setup_margin 0] setup setup_unexplained
+    lassign [blamed_cells [endpoint_slacks min $::hold_margin] $::hold_before $::hold_margin 1] hold hold_unexplained
+    lassign [electrical_blame] electrical electrical_count
+    set blamed [dict merge $setup $hold $electrical]
+    utl::info FLW 146 [format "%s, round %d: %d setup, %d hold, %d electrical cells blamed; %d endpoints and %d pins unexplained" \
+      $label $round [dict size $setup] [dict size $hold] [dict size $electrical] [expr {$setup_unexplained + $hold_unexplained}] $electrical_count]
     if {[dict size $blamed] == 0} {
-      break
+      return
     }
-    # an endpoint that lost slack with no resized cell on its path sends the whole pass back
-    if {[dict size $blamed] == 1 && [dict exists $blamed ""]} {
-      set blamed $round
-    }
-    dict for {name master} $round {
-      if {[dict exists $blamed $name]} {
-        replace_cell [dict get $cells $name] [lindex [get_lib_cells */$master] 0]
-        dict unset round $name
-      }
-    }
+    size_back [dict keys $blamed]
   }
-  if {[dict size $round] > 0 && [dict size $blamed] > 0} {
-    dict for {name master} $round {
-      replace_cell [dict get $cells $name] [lindex [get_lib_cells */$master] 0]
-    }
-    set round [dict create]
-  }
-  dict for {name master} $round {
-    if {![dict exists $original $name]} {
-      dict set original $name $master
-    }
-  }
-  utl::info FLW 131 [format "band %.2f ns: %d cells tried, %d resized" $band $tried [dict size $round]]
 }
+size_back_rounds "before routing"
 
-# cells resized by kind, from the resized cells that stand at the end
-proc write_resized {} {
-  set report [open $::env(RECOVER_REPORTS)/recover_cells.txt w]
-  set kinds [dict create]
-  set ::resized [dict create]
-  dict for {name master} $::original {
-    set now [get_property [dict get $::cells $name] ref_name]
-    if {$now eq $master} {
-      continue
-    }
-    puts $report "$name $master $now"
-    dict incr kinds "$master $now"
-    dict set ::resized [[sta::sta_to_db_inst [dict get $::cells $name]] getName] 1
-  }
-  close $report
-  foreach kind [lsort [dict keys $kinds]] {
-    utl::info FLW 132 [format "%-20s -> %-20s %6d" {*}$kind [dict get $kinds $kind]]
-  }
-  utl::info FLW 133 "[dict size $::resized] cells resized"
-}
-
-# Resized cells alone may move. The others are locked around the legalization and get their own status back. The
+# Resized cells alone may move. The others are locked around the legalization and get their own status back. Only
 # nets whose pins changed or moved lose their wires and are routed again.
+proc wire_lengths {} {
+  set lengths [dict create]
+  foreach net [$::block getNets] {
+    set wire [$net getWire]
+    if {![$net isSpecial] && $wire ne "NULL"} {
+      dict set lengths [$net getName] [$wire getLength]
+    }
+  }
+  return $lengths
+}
+
+proc route_violations {} {
+  set count 0
+  set channel [open $::env(RECOVER_REPORTS)/recover_route_drc.rpt]
+  while {[gets $channel line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      incr count
+    }
+  }
+  close $channel
+  return $count
+}
+
 proc place_and_route {} {
   foreach inst [$::block getInsts] {
     if {![dict exists $::resized [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -403,7 +359,7 @@ proc place_and_route {} {
   foreach inst [$::block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    if {[lrange [dict get $::cells_routed $name] 0 2] ne $now} {
+    if {![dict exists $::cells_routed $name] || [lrange [dict get $::cells_routed $name] 0 2] ne $now} {
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
@@ -413,51 +369,82 @@ proc place_and_route {} {
     }
     dict set ::cells_routed $name [concat $now [$inst getPlacementStatus]]
   }
-  foreach {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  utl::info FLW 134 "[dict size $touched] nets to route again"
+  set lengths [wire_lengths]
+  utl::info FLW 134 "[dict size $touched] nets with resized cells"
+
+  # The session removes the wires of the nets whose pins changed and keeps their global routes where it can. Wires
+  # destroyed here ahead of it had their nets routed globally anew, with 523 untouched neighbours, and one of these
+  # took 20 ps off the hold of a macro's data pin.
   global_route -end_incremental
 
-  detailed_route -output_drc $::env(RECOVER_REPORTS)/recover_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  # a further call goes on from the wires of the last one
+  for {set call 1} {$call <= 4} {incr call} {
+    detailed_route -output_drc $::env(RECOVER_REPORTS)/recover_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+      -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+    set violations [route_violations]
+    utl::info FLW 148 "detailed route, call $call: $violations violations"
+    if {$violations == 0} {
+      break
+    }
+  }
+  if {$violations > 0} {
+    utl::error FLW 149 "the detailed route left $violations violations"
+  }
+
+  # wires of the other nets should not have moved
+  set moved 0
+  dict for {name length} [wire_lengths] {
+    if {![dict exists $touched $name] && (![dict exists $lengths $name] || [dict get $lengths $name] != $length)} {
+      incr moved
+    }
+  }
+  utl::info FLW 147 "$moved nets that kept their pins were routed anew"
+
   source [file join [file dirname [info script]] extract_corners.tcl]
 }
 
-# Routed wires of the resized nets can run longer than the old ones, which the choice above could not see. Cells
-# on the paths that then lose slack are sized back and their nets routed once more.
+proc write_resized {} {
+  set report [open $::env(RECOVER_REPORTS)/recover_cells.txt w]
+  set kinds [dict create]
+  dict for {name master} $::resized {
+    set now [[[$::block findInst $name] getMaster] getName]
+    puts $report "$name $master $now"
+    dict incr kinds "$master $now"
+  }
+  close $report
+  foreach kind [lsort [dict keys $kinds]] {
+    utl::info FLW 132 [format "%-20s -> %-20s %6d" {*}$kind [dict get $kinds $kind]]
+  }
+  utl::info FLW 133 "[dict size $::resized] cells resized"
+}
+
+# Routed wires of the resized nets can run longer than the estimate, so the routed layout is checked once more and
+# the cells that it blames go back to their size, with another incremental route.
 set cells_routed $cells_before
 write_resized
 place_and_route
 for {set round 1} {1} {incr round} {
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
-  set standing [dict create]
-  dict for {name master} $original {
-    if {[get_property [dict get $cells $name] ref_name] ne $master} {
-      dict set standing $name $master
-    }
-  }
-  set blamed [dict merge [blamed_cells [endpoint_slacks max $setup_margin] $setup_before $setup_margin $standing 0] \
-    [blamed_cells [endpoint_slacks min $hold_margin] $hold_before $hold_margin $standing 1]]
-  dict unset blamed ""
-  utl::info FLW 136 "routed round $round: [dict size $blamed] resized cells on paths that lost slack"
-  if {[dict size $blamed] == 0} {
+  set count [dict size $resized]
+  global_route -start_incremental
+  size_back_rounds "routed round $round"
+  if {[dict size $resized] == $count} {
     break
   }
   if {$round > $::env(RECOVER_ROUTE_ROUNDS)} {
-    utl::warn FLW 137 "[dict size $blamed] resized cells still stand on paths that lost slack after $::env(RECOVER_ROUTE_ROUNDS) rounds"
-    break
-  }
-  global_route -start_incremental
-  dict for {name master} $blamed {
-    replace_cell [dict get $cells $name] [lindex [get_lib_cells */[dict get $original $name]] 0]
+    utl::error FLW 137 "cells still sized back after $::env(RECOVER_ROUTE_ROUNDS) routed rounds"
   }
   write_resized
   place_and_route
+}
+global_route -end_incremental
+
+foreach name $held {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setDoNotTouch 0
+  }
 }
 
 check_antennas -report_file $::env(RECOVER_REPORTS)/recover_antennas.log

@@ -21,6 +21,11 @@ REPORTS = $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 LOGS = $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 STAMPS = $(BUILD)/stamps
 
+# the power recovery's variant of the final layout (make recover)
+RECOVER_VARIANT = recover
+RECOVER_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(RECOVER_VARIANT)
+RECOVER_REPORTS = $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/$(RECOVER_VARIANT)
+
 # the layout that is signed off and handed off
 FINAL_RESULTS = $(RESULTS)
 
@@ -393,18 +398,21 @@ eco:
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 
-# Power recovery on the routed database: cells that keep slack in every mode and at both corners go one drive
-# strength down, and the resized cells are legalized and their nets routed again (flow/recover.tcl). The scan modes
-# are timed on the base layout first, and their slack lists bound the choice of cells. recover_report.txt holds the
-# figures of both layouts.
+# Power recovery on the routed database: the timer's recovery sizes cells down where setup keeps its margin at the
+# slow corner, and the script sizes back every cell that costs hold at the fast corner or breaks a slew or load
+# limit, before and after the resized cells' nets are routed again (flow/recover.tcl). The scan modes are timed on
+# the base layout first, and their slack lists bound the choice of cells. recover_report.txt holds the figures of
+# both layouts.
 .PHONY: recover
-RECOVER_VARIANT = recover
-RECOVER_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(RECOVER_VARIANT)
-RECOVER_REPORTS = $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/$(RECOVER_VARIANT)
 RECOVER_SCAN_MODES = shift capture
 RECOVER_LIBRARIES = SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" PLATFORM_DIR=$(PLATFORM_DIR) \
                     RCX_RULES=$(RCX_RULES) TECH_LEF=$(TECH_LEF) NUM_CORES=$(NUM_CORES)
 RECOVER_FIGURE_SETS = $(foreach period,$(RECOVER_REPORT_PERIODS),func_$(period)) $(RECOVER_SCAN_MODES)
+RECOVER_VARS = RECOVER_SETUP_MARGIN RECOVER_HOLD_MARGIN RECOVER_HOLD_GUARD RECOVER_SCAN_SETUP_GUARD RECOVER_ROUTE_ROUNDS \
+               RECOVER_KEEP_CELLS RECOVER_KEEP_MASTERS RECOVER_REPORT_PERIODS RECOVER_ACTIVITY SLOW_LIB_FILES FAST_LIB_FILES \
+               DONT_USE_CELLS FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CORNER_CAPACITANCE_SCALES CORE_PERIOD RCX_RULES
+RECOVER_FILES = flow/recover.tcl flow/recover_report.tcl flow/extract_corners.tcl flow/layer_rc.tcl $(FASTROUTE_TCL) \
+                constraints/$(DESIGN_NAME)_func.sdc $(foreach mode,$(RECOVER_SCAN_MODES),constraints/$(DESIGN_NAME)_$(mode).sdc)
 
 # figures of one layout in one mode: database, before or after, mode, period, name of the set, further settings
 recover_figures = env REPORT_DB=$(1) REPORT_SDC=$(CURDIR)/constraints/$(DESIGN_NAME)_$(3).sdc CORE_PERIOD=$(4) REPORT_PREFIX=$(5) \
@@ -423,16 +431,22 @@ define recover_layout_figures
 	cat $(foreach set,$(RECOVER_FIGURE_SETS),$(RECOVER_REPORTS)/$(2)_$(set).txt) > $(RECOVER_REPORTS)/$(2).txt
 endef
 
-recover:
+recover: $(RECOVER_RESULTS)/6_final.gds
+
+$(STAMPS)/recover.hash: $(RESULTS)/6_final.gds FORCE
+	$(call write_stamp,$(RESULTS)/6_final.odb $(RESULTS)/route.guide $(RECOVER_FILES),$(RECOVER_VARS))
+
+# The variant takes the base's earlier stages and scan chains, which the recovery leaves as they are, so that every
+# target that reads FINAL_RESULTS finds them there too.
+$(RECOVER_RESULTS)/6_final.gds: $(STAMPS)/recover.hash
 	rm -rf $(RECOVER_RESULTS) $(RECOVER_REPORTS) && mkdir -p $(RECOVER_RESULTS) $(RECOVER_REPORTS)
+	cp $(RESULTS)/1_* $(RESULTS)/2_* $(RESULTS)/3_* $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/scan_chains.txt $(RECOVER_RESULTS)/
 	date +%s > $(RECOVER_REPORTS)/start_time
 	$(call recover_layout_figures,$(RESULTS)/6_final.odb,before,$(REPORTS)/5_route_drc.rpt)
-	env RECOVER_INPUT_DB=$(RESULTS)/6_final.odb RECOVER_SDC=$(CURDIR)/constraints/$(DESIGN_NAME)_func.sdc CORE_PERIOD=$(CORE_PERIOD) \
+	env RECOVER_INPUT_DB=$(RESULTS)/6_final.odb RECOVER_GUIDES=$(RESULTS)/route.guide RECOVER_SDC=$(CURDIR)/constraints/$(DESIGN_NAME)_func.sdc \
 	  RECOVER_OUTPUT_DB=$(RECOVER_RESULTS)/6_1_fill.odb RECOVER_REPORTS=$(RECOVER_REPORTS) \
 	  RECOVER_SCAN_SLACKS="$(foreach mode,$(RECOVER_SCAN_MODES),$(mode) $(RECOVER_REPORTS)/$(mode)_slacks.txt)" \
-	  $(foreach v,SETUP_MARGIN HOLD_MARGIN HOLD_GUARD SLACK_BANDS ROUTE_ROUNDS SLEW_MARGIN CAP_MARGIN KEEP_CELLS KEEP_MASTERS,RECOVER_$(v)="$(RECOVER_$(v))") \
-	  $(RECOVER_LIBRARIES) CORNER_CAPACITANCE_SCALES="$(CORNER_CAPACITANCE_SCALES)" DONT_USE_CELLS="$(DONT_USE_CELLS)" \
-	  FILL_CELLS="$(FILL_CELLS)" MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
+	  $(foreach v,$(RECOVER_VARS),$(v)="$($(v))") PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) NUM_CORES=$(NUM_CORES) \
 	  $(LAYOUT_COMMAND) flow/recover.tcl 2>&1 | tee $(RECOVER_REPORTS)/recover.log
 	cp $(RESULTS)/6_final.sdc $(RECOVER_RESULTS)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=$(RECOVER_VARIANT) do-6_report do-gds
@@ -443,6 +457,8 @@ recover:
 	  echo; echo "resized from to cells"; awk '{ print $$2, $$3 }' $(RECOVER_REPORTS)/recover_cells.txt | sort | uniq -c | awk '{ print "resized", $$2, $$3, $$1 }'; \
 	  echo; echo "stage seconds $$(cat $(RECOVER_REPORTS)/stage_seconds) activity $(RECOVER_ACTIVITY)"; } \
 	  | column -t | tee $(RECOVER_REPORTS)/recover_report.txt
+
+$(RECOVER_RESULTS)/6_final.def $(RECOVER_RESULTS)/6_final.odb $(RECOVER_RESULTS)/6_final.v $(RECOVER_RESULTS)/scan_chains.txt: $(RECOVER_RESULTS)/6_final.gds ;
 
 # picture of the routed design
 picture-routed: doc/images/bfn_routed.png

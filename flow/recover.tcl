@@ -373,8 +373,8 @@ proc place_and_route {} {
   utl::info FLW 134 "[dict size $touched] nets with resized cells"
 
   # The session removes the wires of the nets whose pins changed and keeps their global routes where it can. Wires
-  # destroyed here ahead of it had their nets routed globally anew, with 523 untouched neighbours, and one of these
-  # took 20 ps off the hold of a macro's data pin.
+  # destroyed here ahead of it had their nets routed globally anew with 523 untouched neighbours, and one of these
+  # took a macro data pin's hold from +0.272 to +0.054 ns.
   global_route -end_incremental
 
   # a further call goes on from the wires of the last one

@@ -282,6 +282,31 @@ on R20b.
      - 0
      - trial patch, not committed: 27 cells copied, 1 repair buffer, no cell of the base moved or resized, 53 nets
        routed again; runs/eco_null.rst
+   * - R22
+     - 01a4962
+     - power recovery on the layout of 4820d0c
+     - +1.154
+     - +0.063
+     - not read
+     - 0
+     - 3,044 cells sized down; sign-off electrical FAIL, 190 slew misses at macro pins; runs/power_recovery.rst
+   * - R23a
+     - 4890cde
+     - sign-off slack, electrical and power
+     - +1.327
+     - +0.048
+     - not read
+     - 0
+     - base of R23b, release 3.0 RTL: PASS; 73.73 mW; cell area 787,698 um2; runs/power_recovery.rst
+   * - R23b
+     - 4aba87b
+     - power recovery on R23a, sign-off slack, electrical and power
+     - +1.188
+     - +0.048
+     - not read
+     - 0
+     - 1,803 cells resized, hold at fast unchanged in every mode: PASS; 73.52 mW; cell area 782,485 um2;
+       runs/power_recovery.rst
 
 Overflow counts global-route edges short of real tracks; against the kit's adjusted capacity the global route
 ends about 1,700 tracks over in R1, beside weight_mem1, and 77 in R2, and detailed routing ends clean.

@@ -141,3 +141,24 @@ export ROUTE_CAP_MARGIN = 10
 # Decoupling cells fill every gap of four sites or more, and filler cells the rest. Placed after detailed routing,
 # as the platform places them, they passed the sign-off DRC on the release 1.0 layout (the decap fill trial).
 export FILL_CELLS = sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1
+
+# power recovery
+# The timer's recovery sizes cells down where setup at the slow corner keeps the margin. Cells that then cost hold
+# at the fast corner or break a slew or load limit go back to their size, before routing and after each route.
+export RECOVER_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
+export RECOVER_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+# Routed again, the resized nets can take longer ways than their estimate, so the routed layout is timed once more
+# and the cells that it blames go back to their size, for at most this many rounds of routing.
+export RECOVER_ROUTE_ROUNDS = 3
+# The scan modes are timed in sessions of their own ahead of the stage. A cell is resized only where it keeps this
+# much setup beyond the margin in both scan modes.
+export RECOVER_SCAN_SETUP_GUARD = 0.5
+# A smaller input speeds up the cell that drives it. A cell is resized only where every cell that drives its inputs
+# keeps this much hold beyond the margin, at the fast corner in every mode.
+export RECOVER_HOLD_GUARD = 0.05
+export RECOVER_KEEP_CELLS = clkbuf_* clkload* scan_enable_buffer_* spare_* *u_revision_bit* hold* port_buffer_* input_buffer_*
+export RECOVER_KEEP_MASTERS = sg13g2_antennanp sg13g2_tie* sg13g2_dlygate* sg13g2_*lgcp_* $(FILL_CELLS)
+# the report's periods: the layout's own and the specification's 133 MHz
+export RECOVER_REPORT_PERIODS = $(CORE_PERIOD) 7.518
+# toggles per clock period at every input, for the typical-corner power of the report
+export RECOVER_ACTIVITY = 0.1

@@ -26,8 +26,9 @@ RECOVER_VARIANT = recover
 RECOVER_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(RECOVER_VARIANT)
 RECOVER_REPORTS = $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/$(RECOVER_VARIANT)
 
-# the layout that is signed off and handed off
-FINAL_RESULTS = $(RESULTS)
+# the layout that is signed off and handed off, and the folder of the reports written on it
+FINAL_RESULTS = $(RECOVER_RESULTS)
+FINAL_REPORTS ?= $(subst /results/,/reports/,$(FINAL_RESULTS))
 
 # A functional ECO is a patch on the routed database that is signed off, in a variant of its own. The variant is
 # not named eco, which the repair of the routed design (make eco) writes.
@@ -309,22 +310,22 @@ UTILIZATION_DIR ?= $(FINAL_RESULTS)
 UTILIZATION_STAGES = 1_synth 2_floorplan 3_place 4_cts 5_1_grt 5_route 6_final
 
 skew:
-	@mkdir -p $(REPORTS)
+	@mkdir -p $(FINAL_REPORTS)
 	env CHECK_DB=$(SKEW_DB) CHECK_SDC=$(SKEW_SDC) SKEW_CLOCKS="$(SKEW_CLOCKS)" SKEW_LIMIT=$(SKEW_LIMIT) \
 	  SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(RCX_RULES) \
-	  TECH_LEF=$(TECH_LEF) CORNER_CAPACITANCE_SCALES="$(CORNER_CAPACITANCE_SCALES)" $(LAYOUT_COMMAND) flow/clock_skew.tcl | tee $(REPORTS)/$(notdir $(SKEW_DB:.odb=))_clock_skew.rpt
+	  TECH_LEF=$(TECH_LEF) CORNER_CAPACITANCE_SCALES="$(CORNER_CAPACITANCE_SCALES)" $(LAYOUT_COMMAND) flow/clock_skew.tcl | tee $(FINAL_REPORTS)/$(notdir $(SKEW_DB:.odb=))_clock_skew.rpt
 
 # slew of each level of the scan enable tree, and anything else on the enable, at the slow corner in capture
 scan-enable-report:
-	@mkdir -p $(REPORTS)
+	@mkdir -p $(FINAL_REPORTS)
 	env REPORT_DB=$(SKEW_DB) REPORT_SDC=constraints/$(DESIGN_NAME)_capture.sdc SLOW_LIB_FILES="$(SLOW_LIB_FILES)" \
 	  PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(RCX_RULES) TECH_LEF=$(TECH_LEF) CORNER_CAPACITANCE_SCALES="$(CORNER_CAPACITANCE_SCALES)" \
-	  $(LAYOUT_COMMAND) flow/scan_enable_report.tcl | tee $(REPORTS)/$(notdir $(SKEW_DB:.odb=))_scan_enable.rpt
+	  $(LAYOUT_COMMAND) flow/scan_enable_report.tcl | tee $(FINAL_REPORTS)/$(notdir $(SKEW_DB:.odb=))_scan_enable.rpt
 
 hold-buffers:
-	@mkdir -p $(REPORTS)
+	@mkdir -p $(FINAL_REPORTS)
 	env CHECK_DB=$(HOLD_DB) HOLD_BUFFER_LIMIT=$(HOLD_BUFFER_LIMIT) $(LAYOUT_COMMAND) flow/hold_buffers.tcl \
-	  | tee $(REPORTS)/$(notdir $(HOLD_DB:.odb=))_hold_buffers.rpt
+	  | tee $(FINAL_REPORTS)/$(notdir $(HOLD_DB:.odb=))_hold_buffers.rpt
 
 # Activity of the shift power window, from the power run of the shift configuration: every chain shifting,
 # each register toggling on about half its shifts, and no macro enabled.
@@ -343,15 +344,15 @@ test-shift-activity:
 
 # every stage that is built, judged at the start; a missing netlist is a miss
 utilization:
-	@mkdir -p $(REPORTS)
+	@mkdir -p $(FINAL_REPORTS)
 	@misses=0; \
 	[ -f $(UTILIZATION_DIR)/1_synth.odb ] || { echo 'MISS  no synthesized netlist in $(UTILIZATION_DIR)'; exit 1; }; \
 	for stage in $(UTILIZATION_STAGES); do \
 	  [ -f $(UTILIZATION_DIR)/$$stage.odb ] || continue; \
 	  env CHECK_DB=$(UTILIZATION_DIR)/$$stage.odb CHECK_STAGE=$$stage UTILIZATION_START_STAGE=1_synth CORE_AREA="$(CORE_AREA)" \
 	    UTILIZATION_TARGET=$(UTILIZATION_TARGET) UTILIZATION_TOLERANCE=$(UTILIZATION_TOLERANCE) \
-	    $(LAYOUT_COMMAND) flow/utilization.tcl > $(REPORTS)/utilization_$$stage.log 2>&1 || misses=$$((misses + 1)); \
-	  grep -E '^(pass|MISS| )' $(REPORTS)/utilization_$$stage.log || { cat $(REPORTS)/utilization_$$stage.log; misses=$$((misses + 1)); }; \
+	    $(LAYOUT_COMMAND) flow/utilization.tcl > $(FINAL_REPORTS)/utilization_$$stage.log 2>&1 || misses=$$((misses + 1)); \
+	  grep -E '^(pass|MISS| )' $(FINAL_REPORTS)/utilization_$$stage.log || { cat $(FINAL_REPORTS)/utilization_$$stage.log; misses=$$((misses + 1)); }; \
 	done; \
 	exit $$misses
 
@@ -360,7 +361,7 @@ DECAP_CAPACITANCE_FF = sg13g2_decap_4 17.92 sg13g2_decap_8 35.47
 .PHONY: decap-report
 decap-report:
 	env DECAP_DB=$(FINAL_RESULTS)/$(LAYOUT_STAGE).odb DECAP_CAPACITANCE_FF="$(DECAP_CAPACITANCE_FF)" $(LAYOUT_COMMAND) flow/decap_report.tcl \
-	  | tee $(REPORTS)/$(LAYOUT_STAGE)_decap.rpt
+	  | tee $(FINAL_REPORTS)/$(LAYOUT_STAGE)_decap.rpt
 
 # each check must fail on a broken copy of a real layout
 test-skew:
@@ -381,7 +382,7 @@ test-utilization:
 	@mkdir -p $(BUILD)/tests/grown
 	env SOURCE_DB=$(FINAL_RESULTS)/1_synth.odb BROKEN_DB=$(CURDIR)/$(BUILD)/tests/grown/1_synth.odb CORE_AREA="$(CORE_AREA)" \
 	  $(LAYOUT_COMMAND) tests/utilization/grow_netlist.tcl
-	! $(MAKE) --no-print-directory utilization UTILIZATION_DIR=$(CURDIR)/$(BUILD)/tests/grown REPORTS=$(CURDIR)/$(BUILD)/tests/grown > $(BUILD)/tests/grown.log 2>&1
+	! $(MAKE) --no-print-directory utilization UTILIZATION_DIR=$(CURDIR)/$(BUILD)/tests/grown FINAL_REPORTS=$(CURDIR)/$(BUILD)/tests/grown > $(BUILD)/tests/grown.log 2>&1
 	grep '^MISS  1_synth .*not within' $(BUILD)/tests/grown.log
 
 # repair of the routed design: incremental global route, repair, detailed route, fill, supply connections

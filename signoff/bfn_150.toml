@@ -5,7 +5,7 @@ patience = 3
 
 [vars]
 build = "build"
-variant = "base"
+variant = "recover"
 
 [files]
 synth = "$build/synth/bfn.v"

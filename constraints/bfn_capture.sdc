@@ -54,8 +54,9 @@ set_input_delay {*}$reset_outside -min 0.0 [get_ports {rst_n presetn}]
 
 # functional ports, applied and strobed by the tester against the group of the registers behind them
 set port_groups {
-    1 {elem_tdata* elem_tvalid elem_tuser elem_tlast beam_tready*} {beam_tdata* beam_tuser* beam_tvalid* beam_tlast*}
-    3 {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*} {apb_prdata* apb_pready apb_pslverr}
+    1 {beam_tready*} {beam_tdata* beam_tuser* beam_tvalid* beam_tlast*}
+    3 {elem_tdata* elem_tvalid elem_tuser elem_tlast apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}
+      {apb_prdata* apb_pready apb_pslverr}
 }
 foreach {group inputs outputs} $port_groups {
     set outside [at_mean_arrival group_clk$group]

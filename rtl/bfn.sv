@@ -33,18 +33,20 @@ module bfn #(
   output logic [15:0]  scan_out
 );
 
-  // Scan chain group of every unit. The split gives the four groups 1,612 to
-  // 1,638 registers each at synthesis with two butterfly units, and the APB
-  // bridge's registers join group 3 through their own multiplexer.
+  // Scan chain group of every unit. The split gives the four groups 1,639 to
+  // 1,648 registers each at synthesis with two butterfly units, and the APB
+  // bridge's registers join group 3 through their own multiplexer. Release 3.0
+  // moved the receiver, buffer control, memory test and test bus, since its
+  // masks and map copy grew group 1 by 64.
   localparam logic [1:0] CONFIG_GROUP = 2'd0;
-  localparam logic [1:0] BUFFER_CTRL_GROUP = 2'd1;
+  localparam logic [1:0] BUFFER_CTRL_GROUP = 2'd3;
   localparam logic [1:0] DRAIN_GROUP = 2'd1;
-  localparam logic [1:0] ELEM_RX_GROUP = 2'd1;
+  localparam logic [1:0] ELEM_RX_GROUP = 2'd3;
   localparam logic [1:0] ENGINE_GROUP = 2'd1;
   localparam logic [1:0] WEIGHT_GROUP = 2'd2;
   localparam logic [1:0] CORE_RESET_GROUP = 2'd3;
-  localparam logic [1:0] MBIST_GROUP = 2'd3;
-  localparam logic [1:0] TEST_BUS_GROUP = 2'd3;
+  localparam logic [1:0] MBIST_GROUP = 2'd1;
+  localparam logic [1:0] TEST_BUS_GROUP = 2'd2;
   localparam logic [1:0][1:0] BUTTERFLY_GROUP = {2'd2, 2'd3};
   localparam logic [11:0][1:0] BANK_GROUP = {
     2'd3, 2'd3, 2'd3, 2'd3,

@@ -1249,3 +1249,14 @@ and 172 removed hold multiplexers take some away. The RTL of 3.0 synthesizes to 
 core, which make utilization checks on every build. Had it exceeded 56%, the drain's map copy would have gone
 first, then the stage-3 mask, since the one serves timing alone and the other costs the most area for its
 saving.
+
+Scan groups
+^^^^^^^^^^^
+
+The engine's two masks and the drain's map copy add 64 registers to scan group 1, which left the chains 404 to 423
+registers long, 4.5% apart, on the first layout of the release. The groups are balanced again by moving whole
+units: the receiver (91 registers) and the buffer control (17) join group 3, the memory test controller with its
+compare pipeline (58) joins group 1, and the test bus copies (28) join group 2. The groups then hold 1,639, 1,640,
+1,645 and 1,648 registers at synthesis. The element stream's ports are applied and strobed against group 3 in
+shift and capture, since the receiver's registers stand behind them, and beam_tready stays with the drain in
+group 1.

@@ -215,12 +215,35 @@ proc db_name {cell} {
   [sta::sta_to_db_inst $cell] getName
 }
 
+# A swap keeps the origin of the master's own frame, which for a rotated cell is not its lower left corner, so
+# every resized cell is put back at the lower left corner and orientation that it had.
+proc restore_place {inst} {
+  lassign [dict get $::cells_before [$inst getName]] master location orient
+  $inst setOrient $orient
+  $inst setLocation {*}$location
+}
+
 proc size_back {names} {
   foreach name $names {
     set inst [$::block findInst $name]
     $inst swapMaster [$::db findMaster [dict get $::resized $name]]
+    restore_place $inst
     dict unset ::resized $name
   }
+}
+
+# A cell that the recovery made wider recovers nothing and cannot be legalized among locked neighbours, so it goes
+# back to its size.
+set grown {}
+dict for {name master} $resized {
+  if {[[[$block findInst $name] getMaster] getWidth] > [[$db findMaster $master] getWidth]} {
+    lappend grown $name
+  }
+}
+size_back $grown
+utl::info FLW 148 "[llength $grown] cells that the recovery made wider sized back"
+dict for {name master} $resized {
+  restore_place [$block findInst $name]
 }
 
 # Resized cells on paths that lost slack, and for hold also the resized loads on those paths' nets, whose smaller
@@ -340,9 +363,11 @@ proc route_violations {} {
   return $count
 }
 
+# A cell that is only ever made narrower keeps a legal place at its origin, so every cell stays where it is, and
+# one sized back fits the place it left.
 proc place_and_route {} {
   foreach inst [$::block getInsts] {
-    if {![dict exists $::resized [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
     }
   }
@@ -353,7 +378,7 @@ proc place_and_route {} {
       $inst setPlacementStatus [lindex [dict get $::cells_before $name] 3]
     }
   }
-  check_placement
+  check_placement -verbose
 
   set touched [dict create]
   foreach inst [$::block getInsts] {

@@ -489,3 +489,150 @@ The bench gained two parts of run backpressure after the release (random phases 
 runs/release_2.1.rst). In CI on commit e33c546 (``make ci`` in a fresh clone), the mutants checks of
 signoff/bfn.toml (RTL of 2.0) and signoff/bfn_eco.toml (patched RTL and bench) drew the same mutants and came to
 25 of 30 each, with the same survivors.
+
+Release 3.0 RTL
+---------------
+
+Release 3.0 changes the RTL for power (commits 395bd2a and 08a02ef). It adds clock gates to the bank ports, the
+drain, the configuration registers, the weight read data, the memory test controller and the test bus copies, and
+writes back only the sent beams in stage 3. The testbench is that of release 2.1 and has not changed since commit
+4820d0c, so a survivor is listed here and not answered. The mutants check ran alone on the RTL of commit 08a02ef,
+once for each clock grade::
+
+   signoff run signoff/bfn.toml --only mutants --out /var/cache/bfn/mut30/run -j 4
+   signoff run signoff/bfn_150.toml --only mutants --out /var/cache/bfn/mut30/run150 -j 4
+
+The input hashes in both reports (RTL, bench and design file) match the files of commit 08a02ef. The scan groups
+of four units then changed in rtl/bfn.sv (commit 180e8ca), and the check ran once more on that RTL, which is the
+release's, with the pending list empty::
+
+   signoff run signoff/bfn.toml --only mutants --out /var/cache/bfn/mut30/run2 -j 4
+   PASS  mutants      2 of 2 items passed, 767 s
+
+It drew the same mutants, caught the same 26 and left the same four survivors, so the proofs below hold for it.
+Both runs drew the same mutants and gave each the same verdict, and the 150 MHz run differs only in the bench run
+that caught a mutant first. signoff/bfn_shift.toml reads the same design.json and bench as signoff/bfn.toml, and
+its mutants check was not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - All modules (bar 26)
+     - Control logic (bar 14)
+     - Time
+   * - bfn
+     - 26 of 30 (1 proved equivalent)
+     - 20 of 20 (1 proved equivalent, 1 set aside)
+     - 827 s
+   * - bfn-150
+     - 26 of 30 (1 proved equivalent)
+     - 20 of 20 (1 proved equivalent, 1 set aside)
+     - 798 s
+
+Both bars are met. The run of signoff/bfn.toml still found the row of release 2.1 in signoff/pending, and its only
+failed item asks for that row to go::
+
+   FAIL  mutants      2 of 3 items passed, 827 s
+           fail pending/*: nothing fails under the pending row bfn*:mutants: remove the row
+
+The row has since been removed, and the run of signoff/bfn_150.toml, made without it, reads
+``PASS  mutants      2 of 2 items passed, 798 s``. Its items read::
+
+   all      86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
+   control  100 % (at least 70), 20 of 20 caught (1 others proved equivalent, 1 set aside)
+
+The figure rises from 25 to 26 because the draw moved with the RTL, not because the bench improved. The new clock
+gates change the text of config_regs, drain_unit and bank_port, so the draw no longer picks the held address and
+data of config_regs (2.1 mutant 9 and control 91) or the drain's pipe_port (2.1 mutant 20), and it picks
+a_read_done, a register new in 3.0. Mutant 22 (wait_count bit 2 stuck at 0) was proved equivalent, as in
+2.1. In the control logic, 92 (the map gate's enable with '!active' stuck at 1) was proved equivalent, and 104
+(macro_b_write of bank port 3 never reset) was set aside by rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 58
+
+   * - Mutant
+     - Change
+     - Why no run sees it
+   * - 0
+     - mbist_ctrl.sv:98, state[2] stuck at 0 in the IDLE decode of bist_clear, so the clear is also decoded in
+       MARCH
+     - As in 2.0. A start comes only from an MBIST write that config_regs accepts while mbist_running is low, and
+       RUNNING is high in every state but IDLE, so no start reaches MARCH. The controller's new clock gate is open
+       in MARCH and on a start, so it changes nothing here.
+   * - 3
+     - fft_engine.sv:147, pipe_stage never reset
+     - As in 2.0. Every use of pipe_stage that reaches the banks or STATUS goes with the valid bit of its own
+       stage, which is reset.
+   * - 19
+     - bank_port.sv:147, a_read_done of bank port 9 (buffer 2, bank 1) never reset
+     - New in 3.0. a_read_done only opens the clock gate of read_data, which the same reset clears. In functional
+       mode the core reset spans at least two clk edges, at which macro_a_enable is held at 0, so the mutant's
+       a_read_done is 0 again before the release. In the scan modes rst_n acts directly, and a pulse between two
+       capture edges leaves it at 1, so read_data takes the disabled macro's output at the next edge while the
+       design keeps 0. The engine and the drain take read_data only in stages whose valid bits the reset cleared,
+       and every read that sets one again reloads read_data first. Once the chains are stitched, read_data is a
+       scan register, but scan_out is tied to 0 in the RTL and the bench does not check it.
+   * - 21
+     - fft_engine.sv:130, count[2] inverted while the engine is idle
+     - Proved equivalent by the longer proof below. As in 2.0, start and flush clear count, and while idle it
+       reaches only fields that are used with a valid bit.
+
+Proof time of the survivors
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+In the check, each of the four proofs ran under ``prlimit --cpu=20``. Its log ends with no verdict, after the
+first bounded search (``No output failed in 7 frames``) for 0, 3 and 21 and during register correspondence for
+19. The check deletes each mutant's model (proofN.blif) after its proof. The four models were therefore made
+again from the run's proof.blif by setting the mutant's select (onN) to 1. Made in the same way, the models of
+mutants 11 to 16, which had been copied while the run went, were identical byte for byte to the check's own.
+
+Each proof then ran alone with its command file from the run (proofs/proofN.log.cmd), without the prlimit prefix
+and in a folder beside the run that holds proof.aig and the models, under a wall limit of 45 minutes. The four
+ran side by side, one thread each::
+
+   cd /var/cache/bfn/mut30/alone && timeout 2700 yosys-abc -c 'read_blif proofN.blif; strash; miter proof.aig; scleanup; &get; &lcorr; &scl; &scorr; &put; dprove -r -m -j -F 2 -V 0 -A 8 -E 500'
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 42 14 34
+
+   * - Survivor
+     - Change
+     - CPU time
+     - Outcome
+   * - 0
+     - bist_clear decoded in MARCH as well as IDLE
+     - 280 s
+     - undecided, the prover gave up
+   * - 3
+     - fft_engine pipe_stage never reset
+     - 463 s
+     - undecided, the prover gave up
+   * - 19
+     - a_read_done of bank port 9 never reset
+     - 79 s
+     - undecided, the prover gave up
+   * - 21
+     - fft_engine count bit 2 inverted while idle
+     - 288 s
+     - equivalent
+
+No proof reached the wall limit. The three undecided proofs ended on the prover's own limit of 60 s for its last
+step, as the log of survivor 0 shows::
+
+   Reached timeout (60 seconds) in frame 319.
+   Networks are UNDECIDED.   Time =   267.53 sec
+
+and that of survivor 21 ends with::
+
+   Verification of invariant with 154 clauses was successful.  Time =     0.00 sec
+   Networks are equivalent.  Time =   260.89 sec
+
+No proof found a counterexample, so there is none to trace to the ports or to an idle macro. Survivor 21 is kept
+a survivor by the check's CPU limit alone, because its proof needs about 288 s. With that time the check would have
+replaced 21 by the next mutant drawn. The draw meets its bar without that, so no pending row is needed for it.
+In release 1.1 the proofs of the like changes to bist_clear and pipe_stage were undecided as well, after 414 s
+and 669 s.

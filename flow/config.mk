@@ -137,6 +137,7 @@ export ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export ROUTE_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 # Slew and load are repaired once more on the extracted wires, with a smaller share in hand than before routing.
 export ROUTE_SLEW_MARGIN = 10
+export ROUTE_PIN_BUFFER = sg13g2_buf_4
 export ROUTE_CAP_MARGIN = 10
 # Decoupling cells fill every gap of four sites or more, and filler cells the rest. Placed after detailed routing,
 # as the platform places them, they passed the sign-off DRC on the release 1.0 layout (the decap fill trial).

@@ -24,6 +24,20 @@ if {$violation_count > 0} {
   detailed_route {*}$::all_args
   source [file join [file dirname [info script]] extract_corners.tcl]
 }
+with_output_to_variable violations { report_check_types -max_slew -max_capacitance -violators }
+set ::route_repair_pins [regexp -all -inline -line {^(\S+/\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)\s*$} $violations]
+set ::route_repair_pins [lmap {line name} $::route_repair_pins { set name }]
+set ::route_repair_pins [lsort -unique [lmap name $::route_repair_pins {
+  if {[[[[sta::sta_to_db_pin [get_pins $name]] getInst] getMaster] isBlock]} { set name } else { continue }
+}]]
+utl::info FLW 74 "[llength $::route_repair_pins] macro pins over their limit after the second round"
+if {[llength $::route_repair_pins] > 0} {
+  set ::route_repair_hold 0
+  source [file join [file dirname [info script]] route_repair.tcl]
+  detailed_route {*}$::all_args
+  source [file join [file dirname [info script]] extract_corners.tcl]
+}
+unset ::route_repair_pins
 report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -min -digits 3
 report_worst_slack -max -digits 3

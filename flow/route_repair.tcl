@@ -31,6 +31,30 @@ if {$::route_repair_hold} {
 # release 1.1 a weight macro address net read 21 to 90 ps over. The extracted design is repaired again here, after
 # the hold buffers, which can weaken a net's driver.
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
+
+# A macro pin that two rounds of repair left over its limit gets a buffer of its own beside it, since the repair's
+# buffer stayed too far from the pin (a BIST address pin of release 3.0 read 0.39 ns against 0.38 at the fast
+# corner after both rounds).
+if {[info exists ::route_repair_pins]} {
+  set index 0
+  foreach name $::route_repair_pins {
+    set pin [get_pins $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    set box [$iterm getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    set macro [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    if {[$box yMin] - [$macro yMin] < [$macro yMax] - [$box yMax]} {
+      set y [expr {[$macro yMin] / double($dbu) - 15.0}]
+    } else {
+      set y [expr {[$macro yMax] / double($dbu) + 15.0}]
+    }
+    insert_buffer -load_pins $pin -buffer_cell $::env(ROUTE_PIN_BUFFER) -location [list $x $y] \
+      -buffer_name pin_slew_buffer_$index -net_name pin_slew_net_$index
+    utl::info FLW 73 "buffer beside $name at ($x, $y)"
+    incr index
+  }
+}
 detailed_placement
 check_placement
 

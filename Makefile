@@ -866,8 +866,10 @@ test-compare-views:
 # and a run without them never ends signed off.
 .PHONY: signoff
 SIGNOFF_CONFIGS ?= signoff/bfn.toml signoff/bfn_shift.toml signoff/bfn_150.toml
-# the configurations run side by side, each on a share of the cores
+# the configurations run side by side, each on a share of the cores; SIGNOFF_OPTIONS=--record writes their figures
+# into runs/signoff.csv, against which the release runs compare theirs
 SIGNOFF_THREADS ?= 5
+SIGNOFF_OPTIONS ?=
 SIGNOFF_SCRIPTS = skew hold-buffers utilization decap-report check check-flow handoff compare-views check-chains sim-scan sim-mbist sim-xcheck \
                   shift-activity check-eco-null compare-release power-breakdown
 # the floorplan and flow checks read the final database, the chain check and the netlist simulations the
@@ -892,7 +894,7 @@ signoff:
 	@rm -rf $(SIGNOFF_STEPS)
 	@$(signoff_step) layout $(MAKE) --no-print-directory $(FINAL_RESULTS)/6_final.gds
 	@pids=; for config in $(SIGNOFF_CONFIGS); do \
-	  ( $(signoff_step) $$(basename $$config .toml) signoff run -j $(SIGNOFF_THREADS) $$config ) & pids="$$pids $$!"; \
+	  ( $(signoff_step) $$(basename $$config .toml) signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) $$config ) & pids="$$pids $$!"; \
 	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
 	@for script in $(SIGNOFF_SCRIPTS); do \
 	  $(signoff_step) $$script $(MAKE) --no-print-directory $$script $(SIGNOFF_SCRIPT_VARS) || exit 1; \

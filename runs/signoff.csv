@@ -41,81 +41,6 @@ bfn-150,setup_slack_ns,0.56728
 bfn-150,synth_cells,32516
 bfn-150,timed_endpoints,67911
 bfn-150,wire_length_um,3.39405e+06
-bfn-eco,bench_latency_cycles,1568
-bfn-eco,bench_power_end_ns,129253
-bfn-eco,bench_power_start_ns,75357
-bfn-eco,bench_random_sink_drops,0
-bfn-eco,bench_random_sink_latency_cycles,2069
-bfn-eco,bench_shift_end_ns,63317
-bfn-eco,bench_shift_start_ns,42837
-bfn-eco,bench_slow_sink_latency_cycles,2073
-bfn-eco,bench_staggered_sink_drops,0
-bfn-eco,bench_staggered_sink_latency_cycles,2087
-bfn-eco,bench_vector_cycles,16
-bfn-eco,cell_area_um2,785479
-bfn-eco,core_area_um2,3.25476e+06
-bfn-eco,die_area_um2,3.33802e+06
-bfn-eco,excepted_endpoints,206
-bfn-eco,exceptions,17
-bfn-eco,hold_slack_ns,0.041457
-bfn-eco,max_delays_ns,27.518
-bfn-eco,multicycles,7
-bfn-eco,period_ns,7.518
-bfn-eco,power_mw,84.0717
-bfn-eco,setup_slack_ns,1.16902
-bfn-eco,synth_cells,32122
-bfn-eco,timed_endpoints,67991
-bfn-eco,wire_length_um,3.42784e+06
-bfn-eco-150,bench_latency_cycles,1568
-bfn-eco-150,bench_power_end_ns,121428
-bfn-eco-150,bench_power_start_ns,73625
-bfn-eco-150,bench_random_sink_drops,0
-bfn-eco-150,bench_random_sink_latency_cycles,2069
-bfn-eco-150,bench_shift_end_ns,63317
-bfn-eco-150,bench_shift_start_ns,42837
-bfn-eco-150,bench_slow_sink_latency_cycles,2079
-bfn-eco-150,bench_staggered_sink_drops,0
-bfn-eco-150,bench_staggered_sink_latency_cycles,2087
-bfn-eco-150,bench_vector_cycles,16
-bfn-eco-150,cell_area_um2,785479
-bfn-eco-150,core_area_um2,3.25476e+06
-bfn-eco-150,die_area_um2,3.33802e+06
-bfn-eco-150,excepted_endpoints,206
-bfn-eco-150,exceptions,17
-bfn-eco-150,hold_slack_ns,0.041457
-bfn-eco-150,max_delays_ns,26.667
-bfn-eco-150,multicycles,7
-bfn-eco-150,period_ns,6.667
-bfn-eco-150,power_mw,94.736
-bfn-eco-150,setup_slack_ns,0.318019
-bfn-eco-150,synth_cells,32122
-bfn-eco-150,timed_endpoints,67991
-bfn-eco-150,wire_length_um,3.42784e+06
-bfn-eco-shift,bench_latency_cycles,1568
-bfn-eco-shift,bench_power_end_ns,129253
-bfn-eco-shift,bench_power_start_ns,75357
-bfn-eco-shift,bench_random_sink_drops,0
-bfn-eco-shift,bench_random_sink_latency_cycles,2069
-bfn-eco-shift,bench_shift_end_ns,63317
-bfn-eco-shift,bench_shift_start_ns,42837
-bfn-eco-shift,bench_slow_sink_latency_cycles,2073
-bfn-eco-shift,bench_staggered_sink_drops,0
-bfn-eco-shift,bench_staggered_sink_latency_cycles,2087
-bfn-eco-shift,bench_vector_cycles,16
-bfn-eco-shift,cell_area_um2,785479
-bfn-eco-shift,core_area_um2,3.25476e+06
-bfn-eco-shift,die_area_um2,3.33802e+06
-bfn-eco-shift,excepted_endpoints,206
-bfn-eco-shift,exceptions,17
-bfn-eco-shift,hold_slack_ns,0.041457
-bfn-eco-shift,max_delays_ns,27.518
-bfn-eco-shift,multicycles,7
-bfn-eco-shift,period_ns,10
-bfn-eco-shift,power_mw,27.1363
-bfn-eco-shift,setup_slack_ns,1.16902
-bfn-eco-shift,synth_cells,32122
-bfn-eco-shift,timed_endpoints,67991
-bfn-eco-shift,wire_length_um,3.42784e+06
 bfn-shift,bench_latency_cycles,1568
 bfn-shift,bench_power_end_ns,129253
 bfn-shift,bench_power_start_ns,75357

@@ -410,10 +410,11 @@ registers. The shift and capture Liberty views give the timing at the pins, with
    * - scan_in[c], scan_out[c]
      - group_clk(c/4)
      - input and output windows above
-   * - elem_*, beam_tready, beam_tdata, beam_tuser, beam_tvalid, beam_tlast
+   * - beam_tready, beam_tdata, beam_tuser, beam_tvalid, beam_tlast
      - group_clk1
      - input and output windows above
-   * - apb_paddr, apb_psel, apb_penable, apb_pwrite, apb_pwdata, apb_prdata, apb_pready, apb_pslverr
+   * - elem_* (group_clk1 before release 3.0), apb_paddr, apb_psel, apb_penable, apb_pwrite, apb_pwdata,
+       apb_prdata, apb_pready, apb_pslverr
      - group_clk3
      - input and output windows above
    * - clk, pclk
@@ -716,6 +717,30 @@ of 2.0 unchanged. The new cells stand in free sites, and the wires of the nets t
    * - Timing views
      - every mode at both grades: bfn_func_CORNER.lib at 7.518 ns and bfn_func_150_CORNER.lib at 6.667 ns, from
        bfn_func.sdc and bfn_func_150.sdc, beside the shift and capture views
+
+Release 3.0
+-----------
+
+Release 3.0 is a new layout of the function of release 2.1, with 14% less power in the workload. Outline, pins and
+their order, supply taps, layers and the places of the macros are those of 2.0 and 2.1, so the block drops into the
+same place. Every cell and wire is new, so the chip takes the new views of every kind.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - Release 3.0 against 2.1
+   * - Function, registers, ID
+     - unchanged; the bench's runs give the same outputs at the same times on both RTLs (make compare-release)
+   * - Power and drop
+     - see the figures below; the current of each rail falls with the power
+   * - Scan
+     - 16 chains in 4 groups, 409 to 412 registers, in a new order (scan description). The element stream's ports
+       are applied and strobed against group_clk3 in shift and capture, where release 2.1 took group_clk1, since
+       the receiver's registers joined group 3.
+   * - Timing views
+     - every mode at both grades, as for 2.1
 
 Sign-off figures
 ----------------

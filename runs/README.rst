@@ -308,6 +308,44 @@ on R20b.
      - 1,803 cells resized, hold at fast unchanged in every mode: PASS; 73.52 mW; cell area 782,485 um2;
        runs/power_recovery.rst
 
+   * - R24
+     - before 395bd2a
+     - sign-off power on the first layout of the 3.0 RTL
+     - not read
+     - not read
+     - not read
+     - 0
+     - clock gates, stage-3 write-back and tied port A data in; placed -1.414 ns at 6.667 ns before the answer select
+       and the drain's map copy; 75.29 mW (goal 75.6); runs/power_2.1.rst, doc/plan.rst (Release 3.0)
+   * - R25
+     - 2cc1846
+     - placement and sign-off power, slack, electrical, clocks
+     - +1.327 (133 MHz)
+     - +0.048
+     - not read
+     - 0
+     - setup repair at placement: +0.381 ns at 6.667 ns before the tree; 73.73 mW; full sign-off of the same layout
+       28 passed, mutants (pending row left) and record (2.1's figures) failed
+   * - R26
+     - 180e8ca
+     - rebalanced scan groups, power recovery
+     - +1.185 (133 MHz)
+     - +0.077
+     - not read
+     - 0
+     - chains 409 to 412 (0.7%) where R25 read 404 to 423 (4.5%); the recovery's swap moved four rotated cells onto
+       their neighbours until each resized cell was put back at its own corner; 72.42 mW; electrical FAIL, one BIST
+       address pin 0.4957 ns at typical (0.476), the same on the base layout
+   * - R27
+     - 7703c6d
+     - route repair with a buffer beside a macro pin left over its limit
+     - +1.185 (133 MHz)
+     - +0.077
+     - not read
+     - 0
+     - slack and electrical PASS; final DEF SHA-256 6377a11e..., the one that make signoff of 518661e rebuilt in a
+       clean checkout
+
 Overflow counts global-route edges short of real tracks; against the kit's adjusted capacity the global route
 ends about 1,700 tracks over in R1, beside weight_mem1, and 77 in R2, and detailed routing ends clean.
 

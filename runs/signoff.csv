@@ -2,63 +2,75 @@ name,figure,value
 bfn,bench_latency_cycles,1568
 bfn,bench_power_end_ns,129253
 bfn,bench_power_start_ns,75357
+bfn,bench_random_sink_drops,0
+bfn,bench_random_sink_latency_cycles,2069
 bfn,bench_shift_end_ns,63317
 bfn,bench_shift_start_ns,42837
 bfn,bench_slow_sink_latency_cycles,2073
+bfn,bench_staggered_sink_drops,0
+bfn,bench_staggered_sink_latency_cycles,2087
 bfn,bench_vector_cycles,16
-bfn,cell_area_um2,780381
+bfn,cell_area_um2,775420
 bfn,core_area_um2,3.25476e+06
 bfn,die_area_um2,3.33802e+06
-bfn,excepted_endpoints,206
+bfn,excepted_endpoints,198
 bfn,exceptions,17
-bfn,hold_slack_ns,0.041062
+bfn,hold_slack_ns,0.077428
 bfn,max_delays_ns,27.518
 bfn,multicycles,7
 bfn,period_ns,7.518
-bfn,power_mw,83.8776
-bfn,setup_slack_ns,1.41828
-bfn,synth_cells,32516
-bfn,timed_endpoints,67911
-bfn,wire_length_um,3.39405e+06
+bfn,power_mw,72.4153
+bfn,setup_slack_ns,1.18486
+bfn,synth_cells,32407
+bfn,timed_endpoints,69026
+bfn,wire_length_um,3.45407e+06
 bfn-150,bench_latency_cycles,1568
 bfn-150,bench_power_end_ns,121428
 bfn-150,bench_power_start_ns,73625
+bfn-150,bench_random_sink_drops,0
+bfn-150,bench_random_sink_latency_cycles,2069
 bfn-150,bench_shift_end_ns,63317
 bfn-150,bench_shift_start_ns,42837
 bfn-150,bench_slow_sink_latency_cycles,2079
+bfn-150,bench_staggered_sink_drops,0
+bfn-150,bench_staggered_sink_latency_cycles,2087
 bfn-150,bench_vector_cycles,16
-bfn-150,cell_area_um2,780381
+bfn-150,cell_area_um2,775420
 bfn-150,core_area_um2,3.25476e+06
 bfn-150,die_area_um2,3.33802e+06
-bfn-150,excepted_endpoints,206
+bfn-150,excepted_endpoints,198
 bfn-150,exceptions,17
-bfn-150,hold_slack_ns,0.041062
+bfn-150,hold_slack_ns,0.077428
 bfn-150,max_delays_ns,26.667
 bfn-150,multicycles,7
 bfn-150,period_ns,6.667
-bfn-150,power_mw,94.5171
-bfn-150,setup_slack_ns,0.56728
-bfn-150,synth_cells,32516
-bfn-150,timed_endpoints,67911
-bfn-150,wire_length_um,3.39405e+06
+bfn-150,power_mw,81.6057
+bfn-150,setup_slack_ns,0.333864
+bfn-150,synth_cells,32407
+bfn-150,timed_endpoints,69026
+bfn-150,wire_length_um,3.45407e+06
 bfn-shift,bench_latency_cycles,1568
 bfn-shift,bench_power_end_ns,129253
 bfn-shift,bench_power_start_ns,75357
+bfn-shift,bench_random_sink_drops,0
+bfn-shift,bench_random_sink_latency_cycles,2069
 bfn-shift,bench_shift_end_ns,63317
 bfn-shift,bench_shift_start_ns,42837
 bfn-shift,bench_slow_sink_latency_cycles,2073
+bfn-shift,bench_staggered_sink_drops,0
+bfn-shift,bench_staggered_sink_latency_cycles,2087
 bfn-shift,bench_vector_cycles,16
-bfn-shift,cell_area_um2,780381
+bfn-shift,cell_area_um2,775420
 bfn-shift,core_area_um2,3.25476e+06
 bfn-shift,die_area_um2,3.33802e+06
-bfn-shift,excepted_endpoints,206
+bfn-shift,excepted_endpoints,198
 bfn-shift,exceptions,17
-bfn-shift,hold_slack_ns,0.041062
+bfn-shift,hold_slack_ns,0.077428
 bfn-shift,max_delays_ns,27.518
 bfn-shift,multicycles,7
 bfn-shift,period_ns,10
-bfn-shift,power_mw,27.0045
-bfn-shift,setup_slack_ns,1.41828
-bfn-shift,synth_cells,32516
-bfn-shift,timed_endpoints,67911
-bfn-shift,wire_length_um,3.39405e+06
+bfn-shift,power_mw,26.4333
+bfn-shift,setup_slack_ns,1.18486
+bfn-shift,synth_cells,32407
+bfn-shift,timed_endpoints,69026
+bfn-shift,wire_length_um,3.45407e+06

@@ -617,7 +617,8 @@ areas. Rows J1 to J19 give each case and what the specification should do about 
      - low
      - Take P4's enable from the registered issue and leave its first stage on the free clock, or report
        clock-gating setup after the clock tree at 6.667 ns at every corner.
-     - Sign-off slack in bfn-150 (clock-gating checks, to be confirmed).
+     - Sign-off slack in bfn-150, whose timing checks the gates' enables: setup +0.334 ns at the slow corner, worst
+       on a macro read, in make signoff of release 3.0.
    * - J16
      - P10 sizes cells down on the routed layout with slack kept at both grades. It does not name shift and capture,
        where shift hold is most of the repair, nor the cells that it must leave (clock and scan enable trees, spare,

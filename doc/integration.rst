@@ -745,8 +745,8 @@ same place. Every cell and wire is new, so the chip takes the new views of every
 Sign-off figures
 ----------------
 
-The figures below come from the release run of release 2.0 (runs/release_2.0.rst): ``make signoff`` on a clean
-checkout of commit 9819076, with the whole sign-off runs of signoff/bfn.toml, signoff/bfn_shift.toml and
+The figures below come from the release run of release 3.0 (runs/release_3.0.rst): ``make signoff`` on a clean
+checkout of commit 518661e, with the whole sign-off runs of signoff/bfn.toml, signoff/bfn_shift.toml and
 signoff/bfn_150.toml and the project's scripts on that layout. Figures marked derived are computed from the
 figures of the same run, at the 1.2 V supply.
 
@@ -758,35 +758,35 @@ figures of the same run, at the 1.2 V supply.
      - Value
      - Run
    * - Setup slack, slow corner
-     - +1.418 ns func (+0.567 ns at 150 MHz), +4.141 ns shift, +4.141 ns capture
-     - release 2.0
+     - +1.185 ns func (+0.334 ns at 150 MHz), +4.071 ns shift, +5.145 ns capture
+     - release 3.0
    * - Hold slack, fast corner
-     - +0.118 ns func, +0.135 ns shift, +0.041 ns capture
-     - release 2.0
+     - +0.077 ns func, +0.131 ns shift, +0.107 ns capture
+     - release 3.0
    * - Clock skew (``make skew``)
-     - 0.19 ns clk, at most 0.22 ns in each group
-     - release 2.0
+     - 0.29 ns clk, at most 0.27 ns in each group
+     - release 3.0
    * - Hold buffers (``make hold-buffers``)
-     - 2.79% of cell area
-     - release 2.0
+     - 2.61% of cell area
+     - release 3.0
    * - Power, func (workload)
-     - 83.9 mW at 133 MHz, 94.5 mW at 150 MHz
-     - release 2.0
+     - 72.4 mW at 133 MHz, 81.6 mW at 150 MHz
+     - release 3.0
    * - Power, shift (random scan data)
-     - 27.0 mW
-     - release 2.0
+     - 26.4 mW
+     - release 3.0
    * - Current of one rail (derived)
-     - 69.9 mA func at 133 MHz, 78.8 mA at 150 MHz, 22.5 mA shift
-     - release 2.0
+     - 60.3 mA func at 133 MHz, 68.0 mA at 150 MHz, 22.0 mA shift
+     - release 3.0
    * - Static drop inside the block, larger rail
-     - 6.59 mV (0.55%) func at 133 MHz, 7.42 mV (0.62%) at 150 MHz, 2.13 mV (0.18%) shift
-     - release 2.0
+     - 6.50 mV (0.54%) func at 133 MHz, 7.33 mV (0.61%) at 150 MHz, 2.49 mV (0.21%) shift
+     - release 3.0
    * - Share left for the chip's grid at each tap (derived)
-     - 12.6 mV (1.05%) func at 133 MHz, 11.8 mV (0.98%) at 150 MHz, 17.1 mV (1.42%) shift, at the powers above
-     - release 2.0
+     - 12.7 mV (1.06%) func at 133 MHz, 11.9 mV (0.99%) at 150 MHz, 16.7 mV (1.39%) shift, at the powers above
+     - release 3.0
    * - Timing views against flat timing (``make compare-views``)
      - every arc within 3 ps, tolerance 25 ps
-     - release 2.0
+     - release 3.0
    * - Decoupling (``make decap-report``)
-     - 2.86 nF, 95.6% of the filled area
-     - release 2.0
+     - 2.86 nF, 95.1% of the filled area
+     - release 3.0

@@ -200,3 +200,17 @@ Not checked
   were not run on the variant.
 - The scan modes are timed only before the stage and in its report. A hold loss there would show in the report and
   at sign-off, not in the stage's own checks.
+
+Release layout
+--------------
+
+The stage then ran on the layout of the rebalanced scan groups (commit 180e8ca), where it stopped in legalization
+with four overlaps. Two causes were found and mended in flow/recover.tcl. The timer's recovery had made five cells
+wider, which cannot be legalized among locked neighbours and recover nothing, so they now go back to their size.
+A swap keeps the origin of the master's own frame, which for a rotated cell is not its lower left corner, so a
+cell resized and then sized back stood shifted onto its neighbour. Every resized cell is now put back at the lower
+left corner and orientation that it had, and every cell stays locked. On the release layout (make signoff of
+518661e) the stage sized down 2,853 cells, put back 5, sized back 15 after routing, and kept 2,833 smaller. Its
+report reads setup at 6.667 ns +0.439 to +0.324 ns, hold at fast unchanged in every mode within 2 ps, cell area
+784,926 to 775,404 um2, and 98.4 to 96.2 mW at 0.1 activity. Sign-off's power of the two layouts is given in
+runs/release_3.0.rst.

@@ -346,6 +346,17 @@ on R20b.
      - slack and electrical PASS; final DEF SHA-256 6377a11e..., the one that make signoff of 518661e rebuilt in a
        clean checkout
 
+   * - R28
+     - 518661e
+     - release 3.0
+     - +1.185 (133 MHz), +0.334 (150 MHz)
+     - +0.077
+     - not read
+     - 0
+     - make signoff SIGNOFF_OPTIONS=--record from a clean checkout: bfn, bfn_shift and bfn_150 SIGNOFF PASS, 28
+       passed each; 72.42 mW at 133 MHz (goal 75.6), 81.61 mW at 150 MHz, 26.43 mW in shift; every project script
+       passes; runs/release_3.0.rst
+
 Overflow counts global-route edges short of real tracks; against the kit's adjusted capacity the global route
 ends about 1,700 tracks over in R1, beside weight_mem1, and 77 in R2, and detailed routing ends clean.
 
@@ -406,3 +417,9 @@ mutants.rst.
      - 19 of 20
      - OPEN, the survivors of M7 less the sram_2p one, which the capture run now catches (mutants.rst, Release 2.1
        RTL)
+   * - M9
+     - default, RTL of release 3.0 (08a02ef, and 180e8ca after the scan groups moved), in ``--only mutants`` runs of
+       bfn and bfn_150 and in the three sign-off runs of the release
+     - 26 of 30
+     - 20 of 20
+     - PASS; survivors 0, 3, 19 and 21, of which 21 proves equivalent after 288 s (mutants.rst, Release 3.0 RTL)

@@ -273,3 +273,20 @@ The macros stayed black boxes, and density was not checked, since the block has 
    PASS  drc          3 of 3 items passed, 2040 s
            note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
            note: density was not checked
+
+Release 3.0
+-----------
+
+The extra rules were run on the GDS of release 3.0 (final DEF SHA-256 6377a11e...) in the project's checkout at
+commit eca1e6f, whose build holds the layout that ``make signoff`` of 518661e rebuilt in a clean checkout:
+``signoff run CONFIG --only drc -j 4``, with a copy of signoff/bfn.toml in which ``extra_rules = true`` and the name
+is bfn-extra, beside the last ``--release`` run. It took 1,870 s on four cores.
+
+The check passed with no marker in any of the 862 rules of the main deck and the extra rules. The macros stayed
+black boxes, and density was not checked, since the block has no metal fill.
+
+::
+
+   PASS  drc          3 of 3 items passed, 1870 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked

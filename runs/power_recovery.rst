@@ -212,5 +212,6 @@ cell resized and then sized back stood shifted onto its neighbour. Every resized
 left corner and orientation that it had, and every cell stays locked. On the release layout (make signoff of
 518661e) the stage sized down 2,853 cells, put back 5, sized back 15 after routing, and kept 2,833 smaller. Its
 report reads setup at 6.667 ns +0.439 to +0.324 ns, hold at fast unchanged in every mode within 2 ps, cell area
-784,926 to 775,404 um2, and 98.4 to 96.2 mW at 0.1 activity. Sign-off's power of the two layouts is given in
-runs/release_3.0.rst.
+784,926 to 775,404 um2, and 98.4 to 96.2 mW at 0.1 activity. Sign-off's power in the workload fell from 72.955 mW
+(``signoff run signoff/bfn.toml -D variant=base --only power``) to 72.415 mW (the release run), 0.540 mW, of which
+0.510 mW in combinational cells (13.717 to 13.207 mW).

@@ -15,6 +15,13 @@ unexport $(filter-out $(VARIABLES_BEFORE) VARIABLES_BEFORE,$(.VARIABLES))
 
 # BUILD lets a second work area run beside the main one
 BUILD ?= build
+
+# sign-off configurations of the outline (bfn.toml and its twins, or bfn_tall.toml and its twins), and the
+# folders that their runs write
+SIGNOFF_BASE = $(if $(filter tall,$(OUTLINE)),bfn_tall,bfn)
+SIGNOFF_BUILD = $(if $(filter tall,$(OUTLINE)),build_tall,build)
+signoff_out = $(BUILD)/signoff/$(subst _,-,$(basename $(notdir $(1))))
+PICTURE_NAME = $(SIGNOFF_BASE)
 WORK_HOME = $(CURDIR)/$(BUILD)/layout
 RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 REPORTS = $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base
@@ -47,12 +54,12 @@ RTL_INPUTS = $(sort $(RTL_FILE_LIST) $(wildcard $(dir $(RTL_FILE_LIST))*.sv $(di
              $(wildcard $(shell sed -e 's@//.*@@' -e 's@#.*@@' $(RTL_FILE_LIST) 2>/dev/null)))
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-       WORK_HOME=$(WORK_HOME) BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) SDC_FILE=$(abspath $(SDC_FILE)) \
+       WORK_HOME=$(WORK_HOME) BUILD=$(BUILD) OUTLINE=$(OUTLINE) NUM_CORES=$(NUM_CORES) SDC_FILE=$(abspath $(SDC_FILE)) \
        -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 # settings and scripts that each stage reads
 SYNTH_VARS = CORE_PERIOD SYNTH_MARGIN DESIGN_NAME TECH_LEF SLOW_LIB_FILES DONT_USE_CELLS TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT
-FLOORPLAN_VARS = CORE_PERIOD PLATFORM ADDITIONAL_LEFS CORNERS SLOW_LIB_FILES FAST_LIB_FILES DIE_AREA CORE_AREA CHANNEL_HEIGHTS \
+FLOORPLAN_VARS = CORE_PERIOD RESET_REMOVAL_GROUPS PLATFORM ADDITIONAL_LEFS CORNERS SLOW_LIB_FILES FAST_LIB_FILES DIE_AREA CORE_AREA CHANNEL_HEIGHTS \
                  MACRO_HALO SCAN_ENABLE_NET SCAN_CLOCK_PORT MIN_ROUTING_LAYER MAX_ROUTING_LAYER PIN_HORIZONTAL_LAYERS PIN_VERTICAL_LAYERS \
                  MACRO_PLACE_HALO DONT_USE_CELLS PLACE_SITE CORNER_CAPACITANCE_SCALES REVISION_CELLS
 PLACE_VARS = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN SETUP_SLACK_MARGIN PLACE_SETUP_MARGIN SLEW_MARGIN CAP_MARGIN SCAN_CHAIN_COUNT SCAN_GROUP_COUNT \
@@ -64,7 +71,8 @@ ROUTE_VARS = FILL_CELLS ROUTE_HOLD_MARGIN ROUTE_SETUP_MARGIN ROUTE_SLEW_MARGIN R
 FINAL_VARS = ADDITIONAL_GDS
 FLOORPLAN_FILES = $(SYNTH_NETLIST) $(SYNTH_SDC) $(LAYER_PARASITICS_FILE) $(MAKE_TRACKS) $(FASTROUTE_TCL) $(PRE_FLOORPLAN_TCL) \
                   $(POST_FLOORPLAN_TCL) \
-                  $(MACRO_PLACEMENT_TCL) $(POST_MACRO_PLACE_TCL) $(PDN_TCL) $(POST_PDN_TCL)
+                  $(FLOW_DIR)/floorplan_common.tcl $(MACRO_PLACEMENT_TCL) $(FLOW_DIR)/pins_common.tcl $(POST_MACRO_PLACE_TCL) $(PIN_ORDER_FILE) $(POST_TAPCELL_TCL) \
+                  $(PDN_TCL) $(POST_PDN_TCL)
 PLACE_FILES = $(POST_GLOBAL_PLACE_TCL) $(POST_RESIZE_TCL) $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/spare_cells.tcl $(FLOW_DIR)/scan_enable_tree.tcl
 CTS_FILES = $(POST_CTS_TCL)
 GRT_FILES = $(FASTROUTE_TCL)
@@ -257,7 +265,7 @@ test-frozen-table:
 
 # floorplan and scan targets on the placed design
 CHECK_DB ?= $(RESULTS)/3_place.odb
-CHECK_VARS = DIE_AREA MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_HALO UTILIZATION_TARGET UTILIZATION_TOLERANCE \
+CHECK_VARS = OUTLINE PIN_ORDER_FILE DIE_AREA MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_HALO UTILIZATION_TARGET UTILIZATION_TOLERANCE \
              SCAN_CHAIN_COUNT SCAN_GROUP_COUNT SCAN_CLOCK_MUX_PATTERNS SCAN_SYNC_FIRST_STAGE \
              SCAN_ENABLE_LEAF_BUFFER SCAN_ENABLE_TRUNK_BUFFER
 check: $(CHECK_DB)
@@ -329,7 +337,7 @@ hold-buffers:
 
 # Activity of the shift power window, from the power run of the shift configuration: every chain shifting,
 # each register toggling on about half its shifts, and no macro enabled.
-SHIFT_ACTIVITY ?= $(BUILD)/signoff/bfn-shift/activity/activity.tcl
+SHIFT_ACTIVITY ?= $(call signoff_out,$(SIGNOFF_BASE)_shift)/activity/activity.tcl
 SHIFT_DESCRIPTION ?= $(FINAL_RESULTS)/scan_chains.txt
 shift-activity:
 	python3 tests/power/shift_activity.py $(SHIFT_ACTIVITY) $(SHIFT_DESCRIPTION)
@@ -409,11 +417,34 @@ RECOVER_SCAN_MODES = shift capture
 RECOVER_LIBRARIES = SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" PLATFORM_DIR=$(PLATFORM_DIR) \
                     RCX_RULES=$(RCX_RULES) TECH_LEF=$(TECH_LEF) NUM_CORES=$(NUM_CORES)
 RECOVER_FIGURE_SETS = $(foreach period,$(RECOVER_REPORT_PERIODS),func_$(period)) $(RECOVER_SCAN_MODES)
-RECOVER_VARS = RECOVER_SETUP_MARGIN RECOVER_HOLD_MARGIN RECOVER_HOLD_GUARD RECOVER_SCAN_SETUP_GUARD RECOVER_ROUTE_ROUNDS \
+RECOVER_VARS = RECOVER_RESTORE_MOVED RECOVER_SETUP_MARGIN RECOVER_HOLD_MARGIN RECOVER_HOLD_GUARD RECOVER_SCAN_SETUP_GUARD RECOVER_ROUTE_ROUNDS \
                RECOVER_KEEP_CELLS RECOVER_KEEP_MASTERS RECOVER_REPORT_PERIODS RECOVER_ACTIVITY SLOW_LIB_FILES FAST_LIB_FILES \
                DONT_USE_CELLS FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CORNER_CAPACITANCE_SCALES CORE_PERIOD RCX_RULES
 RECOVER_FILES = flow/recover.tcl flow/recover_report.tcl flow/extract_corners.tcl flow/layer_rc.tcl $(FASTROUTE_TCL) \
                 constraints/$(DESIGN_NAME)_func.sdc $(foreach mode,$(RECOVER_SCAN_MODES),constraints/$(DESIGN_NAME)_$(mode).sdc)
+
+# standard-cell area by channel, the nets that cross each row of banks against the tracks of the gap between the
+# columns, and the longest nets, on the placed design unless CHANNEL_DB names another
+.PHONY: channel-report
+CHANNEL_DB ?= $(RESULTS)/3_place.odb
+channel-report:
+	@mkdir -p $(REPORTS)
+	env CHANNEL_DB=$(CHANNEL_DB) MACRO_HALO=$(MACRO_HALO) $(LAYOUT_COMMAND) flow/channel_report.tcl 2>&1 | grep FLW | tee $(REPORTS)/channel_report.txt
+
+# the worst paths of the final layout in one mode, setup at the slow corner or hold at the fast one, on the flow's
+# own extraction: make worst-paths WORST_MODE=capture WORST_DELAY=min
+.PHONY: worst-paths
+WORST_MODE ?= func
+WORST_DELAY ?= max
+WORST_COUNT ?= 20
+WORST_PERIOD ?= $(CORE_PERIOD)
+WORST_DB ?= $(FINAL_RESULTS)/6_final.odb
+worst-paths:
+	@mkdir -p $(BUILD)/paths
+	env REPORT_DB=$(WORST_DB) REPORT_SDC=$(CURDIR)/constraints/$(DESIGN_NAME)_$(WORST_MODE).sdc REPORT_DELAY=$(WORST_DELAY) CORE_PERIOD=$(WORST_PERIOD) \
+	  REPORT_COUNT=$(WORST_COUNT) CORNER_CAPACITANCE_SCALES="$(CORNER_CAPACITANCE_SCALES)" $(RECOVER_LIBRARIES) \
+	  $(LAYOUT_COMMAND) flow/worst_paths.tcl > $(BUILD)/paths/worst_$(WORST_MODE)_$(WORST_DELAY).log 2>&1
+	grep -v '^read \|generated-by' $(BUILD)/paths/worst_$(WORST_MODE)_$(WORST_DELAY).log
 
 # figures of one layout in one mode: database, before or after, mode, period, name of the set, further settings
 recover_figures = env REPORT_DB=$(1) REPORT_SDC=$(CURDIR)/constraints/$(DESIGN_NAME)_$(3).sdc CORE_PERIOD=$(4) REPORT_PREFIX=$(5) \
@@ -462,35 +493,35 @@ $(RECOVER_RESULTS)/6_final.gds: $(STAMPS)/recover.hash
 $(RECOVER_RESULTS)/6_final.def $(RECOVER_RESULTS)/6_final.odb $(RECOVER_RESULTS)/6_final.v $(RECOVER_RESULTS)/scan_chains.txt: $(RECOVER_RESULTS)/6_final.gds ;
 
 # picture of the routed design
-picture-routed: doc/images/bfn_routed.png
+picture-routed: doc/images/$(PICTURE_NAME)_routed.png
 
-doc/images/bfn_routed.png: $(FINAL_RESULTS)/6_final.def flow/save_routed_image.tcl
+doc/images/$(PICTURE_NAME)_routed.png: $(FINAL_RESULTS)/6_final.def flow/save_routed_image.tcl
 	@mkdir -p $(@D)
 	env QT_QPA_PLATFORM=offscreen LEF_FILES="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" DEF_FILE=$< IMAGE_FILE=$(CURDIR)/$@ \
 	  $(PICTURE_COMMAND) flow/save_routed_image.tcl
 
 # picture of the final layout with the spare and revision cells marked, drawn from its GDS
-picture-spares: doc/images/bfn_spares.png
+picture-spares: doc/images/$(PICTURE_NAME)_spares.png
 
-doc/images/bfn_spares.png: $(FINAL_RESULTS)/6_final.gds $(BUILD)/handoff/spare_cells.txt flow/spare_picture.py
+doc/images/$(PICTURE_NAME)_spares.png: $(FINAL_RESULTS)/6_final.gds $(BUILD)/handoff/spare_cells.txt flow/spare_picture.py
 	@mkdir -p $(@D)
 	$(PYTHON_EXE) flow/spare_picture.py $(FINAL_RESULTS)/6_final.gds $(BUILD)/handoff/spare_cells.txt $(FINAL_RESULTS)/6_final.def $@
 
 # picture of the patched layout with the cells that the patch added and removed marked, drawn from its GDS
-picture-patch: doc/images/bfn_patch.png
+picture-patch: doc/images/$(PICTURE_NAME)_patch.png
 
-doc/images/bfn_patch.png: $(PATCH_RESULTS)/6_final.gds flow/patch_picture.py
+doc/images/$(PICTURE_NAME)_patch.png: $(PATCH_RESULTS)/6_final.gds flow/patch_picture.py
 	@mkdir -p $(@D)
 	$(PYTHON_EXE) flow/patch_picture.py $(PATCH_RESULTS)/6_final.gds $(ECO_BASE_RESULTS)/6_final.def $(PATCH_RESULTS)/6_final.def $@
 
 # picture of the placed design, drawn from a DEF
-picture: doc/images/bfn_placed.png
+picture: doc/images/$(PICTURE_NAME)_placed.png
 
 $(RESULTS)/3_place.def: $(RESULTS)/3_place.odb
 	echo 'read_db $<; write_def $@' > $(RESULTS)/write_def.tcl
 	$(LAYOUT_COMMAND) $(RESULTS)/write_def.tcl
 
-doc/images/bfn_placed.png: $(RESULTS)/3_place.def flow/save_image.tcl
+doc/images/$(PICTURE_NAME)_placed.png: $(RESULTS)/3_place.def flow/save_image.tcl
 	@mkdir -p $(@D)
 	env QT_QPA_PLATFORM=offscreen LEF_FILES="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" DEF_FILE=$< IMAGE_FILE=$(CURDIR)/$@ \
 	  $(PICTURE_COMMAND) flow/save_image.tcl
@@ -623,11 +654,11 @@ doc/scan_chains.txt: $(FINAL_RESULTS)/6_final.odb
 	  cat $(FINAL_RESULTS)/scan_chains.txt; } > $@
 
 # continuous integration: function sign-off, the flow through placement with its checks, the netlist simulations,
-# equivalence and the early sign-off of the placed design
+# equivalence and the early sign-off of the placed design, then the tall outline through placement
 .PHONY: ci
 ci:
 	$(MAKE) --no-print-directory check-grade-design test-grade-design
-	signoff run signoff/bfn.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+	signoff run signoff/$(SIGNOFF_BASE).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 	$(MAKE) --no-print-directory compare-release test-compare-release
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check-flow test-check-flow
@@ -636,7 +667,16 @@ ci:
 	$(MAKE) --no-print-directory sim-scan sim-mbist sim-xcheck SIM_DB=$(RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory $(RESULTS)/3_place.def
-	signoff run signoff/bfn.toml --early $(RESULTS)/3_place.def
+	signoff run signoff/$(SIGNOFF_BASE).toml --early $(RESULTS)/3_place.def --out $(call signoff_out,$(SIGNOFF_BASE))-early
+	$(MAKE) --no-print-directory OUTLINE=tall ci-outline
+
+# the tall outline through placement with its floorplan and chain checks and the early sign-off of the placed design
+.PHONY: ci-outline
+ci-outline:
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory check test-floorplan-check check-chains
+	$(MAKE) --no-print-directory $(RESULTS)/3_place.def
+	signoff run signoff/$(SIGNOFF_BASE).toml --early $(RESULTS)/3_place.def --out $(call signoff_out,$(SIGNOFF_BASE))-early
 
 # The platform's own fill, decap cells included, on a copy of the routed database, then its DRC and a table of
 # the markers. A failing DRC (exit 1) still goes on to the table, and a sign-off error (exit 2) stops the target.
@@ -646,7 +686,7 @@ TRIAL_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(TRIAL_VARI
 TRIAL_REPORTS = $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/$(TRIAL_VARIANT)
 TRIAL_SIGNOFF = $(BUILD)/signoff/$(TRIAL_VARIANT)
 platform-fill-trial: $(TRIAL_RESULTS)/6_final.gds
-	signoff run signoff/bfn.toml --only drc -D variant=$(TRIAL_VARIANT) -j $(NUM_CORES) --out $(TRIAL_SIGNOFF) || test $$? -eq 1
+	signoff run signoff/$(SIGNOFF_BASE).toml --only drc -D variant=$(TRIAL_VARIANT) -j $(NUM_CORES) --out $(TRIAL_SIGNOFF) || test $$? -eq 1
 	env MARKER_DB=$(TRIAL_RESULTS)/6_final.odb MARKER_DIR=$(TRIAL_SIGNOFF)/drc \
 	  MARKER_TABLE=$(TRIAL_REPORTS)/drc_markers.txt $(LAYOUT_COMMAND) flow/drc_markers.tcl
 
@@ -724,14 +764,15 @@ $(VIEW_WORK)/$(DESIGN_NAME)_func_150_view.sdc: $(HANDOFF_DIR)/$(DESIGN_NAME)_fun
 	! grep -n 'set_driving_cell' $@
 
 # The hand-off carries sign-off's own parasitics of the final layout, one file a corner, which the sign-off run of
-# signoff/bfn.toml writes. The views are written from them too, so that they agree with sign-off timing.
-SIGNOFF_SPEF_DIR ?= $(BUILD)/signoff/bfn/parasitics
+# outline's functional configuration writes. The views are written from them too, so that they agree with sign-off
+# timing.
+SIGNOFF_SPEF_DIR ?= $(call signoff_out,$(SIGNOFF_BASE))/parasitics
 SIGNOFF_SPEF_slow = $(SIGNOFF_SPEF_DIR)/slow_1p08V_125C.spef
 SIGNOFF_SPEF_typ = $(SIGNOFF_SPEF_DIR)/typ_1p20V_25C.spef
 SIGNOFF_SPEF_fast = $(SIGNOFF_SPEF_DIR)/fast_1p32V_m40C.spef
 $(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef: $(FINAL_RESULTS)/6_final.gds
 	@mkdir -p $(@D)
-	@test -s $(SIGNOFF_SPEF_$*) || { echo "no sign-off parasitics $(SIGNOFF_SPEF_$*): run the sign-off of signoff/bfn.toml first"; exit 1; }
+	@test -s $(SIGNOFF_SPEF_$*) || { echo "no sign-off parasitics $(SIGNOFF_SPEF_$*): run the sign-off of signoff/$(SIGNOFF_BASE).toml first"; exit 1; }
 	cp $(SIGNOFF_SPEF_$*) $@
 
 # One session for each view, with its own corner alone: with several corners loaded, a fast view takes times of the
@@ -862,10 +903,10 @@ test-compare-views:
 # Sign-off from a clean checkout: the layout, the sign-off command for each configuration,
 # then the project's own scripts on the final layout. An open sign-off, whose misses all stand in signoff/pending,
 # exits 0, so the scripts still run. The first step that fails ends the target with the summary of the
-# steps run so far. The configurations read build/, so another BUILD is refused unless SIGNOFF_CONFIGS is emptied,
-# and a run without them never ends signed off.
+# steps run so far. The configurations read build/ (build_tall/ with OUTLINE=tall), so another BUILD is refused
+# unless SIGNOFF_CONFIGS is emptied, and a run without them never ends signed off.
 .PHONY: signoff
-SIGNOFF_CONFIGS ?= signoff/bfn.toml signoff/bfn_shift.toml signoff/bfn_150.toml
+SIGNOFF_CONFIGS ?= signoff/$(SIGNOFF_BASE).toml signoff/$(SIGNOFF_BASE)_shift.toml signoff/$(SIGNOFF_BASE)_150.toml
 # the configurations run side by side, each on a share of the cores; SIGNOFF_OPTIONS=--record writes their figures
 # into runs/signoff.csv, against which the release runs compare theirs
 SIGNOFF_THREADS ?= 5
@@ -890,11 +931,12 @@ signoff_step = step() { \
 }; step
 
 signoff:
-	@if [ -n "$(SIGNOFF_CONFIGS)" ] && [ "$(BUILD)" != build ]; then echo "the sign-off configurations read build/, not $(BUILD)"; exit 1; fi
+	@if [ -n "$(SIGNOFF_CONFIGS)" ] && [ "$(BUILD)" != $(SIGNOFF_BUILD) ]; then echo "the sign-off configurations read $(SIGNOFF_BUILD)/, not $(BUILD)"; exit 1; fi
 	@rm -rf $(SIGNOFF_STEPS)
 	@$(signoff_step) layout $(MAKE) --no-print-directory $(FINAL_RESULTS)/6_final.gds
 	@pids=; for config in $(SIGNOFF_CONFIGS); do \
-	  ( $(signoff_step) $$(basename $$config .toml) signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) $$config ) & pids="$$pids $$!"; \
+	  ( $(signoff_step) $$(basename $$config .toml) signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS) $$config \
+	    --out $(BUILD)/signoff/$$(basename $$config .toml | tr _ -) ) & pids="$$pids $$!"; \
 	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
 	@for script in $(SIGNOFF_SCRIPTS); do \
 	  $(signoff_step) $$script $(MAKE) --no-print-directory $$script $(SIGNOFF_SCRIPT_VARS) || exit 1; \
@@ -948,7 +990,7 @@ test-compare-release:
 # (flow/power_breakdown.py). The candidates of the power work name registers of release 2.1, so they are printed
 # only for a run of that release (POWER_OPTIONS empty).
 .PHONY: power-breakdown test-power-breakdown
-POWER_RUN ?= $(BUILD)/signoff/bfn
+POWER_RUN ?= $(call signoff_out,$(SIGNOFF_BASE))
 POWER_DIR ?= $(BUILD)/power
 POWER_OPTIONS ?= --no-candidates
 power-breakdown:

@@ -72,6 +72,16 @@ set_max_delay -ignore_clock_latency 20.0 -from [get_ports presetn]
 # the APB reset synchronizer.
 set_input_delay {*}[at_mean_arrival group_clk0] -min 0.0 [get_ports {rst_n presetn}]
 
+# In capture the group clocks pulse together, so a reset applied with group 0 meets the synchronizers of every
+# group at the arrival of their own clock, which the staggered waveform here does not show. The tall outline's core
+# reset synchronizer hangs on group 3 at a later arrival, so its flow adds the removal against the groups that
+# RESET_REMOVAL_GROUPS lists. The wide outline met it by margin and lists none.
+if {[info exists ::env(RESET_REMOVAL_GROUPS)]} {
+    foreach group $::env(RESET_REMOVAL_GROUPS) {
+        set_input_delay {*}[at_mean_arrival group_clk$group] -min 0.0 -add_delay [get_ports {rst_n presetn}]
+    }
+}
+
 # crossings between clk and pclk
 # request, acknowledge and the reset flag pass two-stage synchronizers, and address, data and read data are held stable
 # for two destination cycles before they are sampled, so one destination period bounds every path

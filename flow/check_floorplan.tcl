@@ -25,7 +25,12 @@ lassign $::env(DIE_AREA) die_lx die_ly die_ux die_uy
 set ratio [expr {double([$die dx]) / [$die dy]}]
 result [expr {[microns [$die dx]] == $die_ux - $die_lx && [microns [$die dy]] == $die_uy - $die_ly}] \
   "die [microns [$die dx]] x [microns [$die dy]] um as set in the flow"
-result [expr {$ratio >= 1.25 && $ratio <= 1.42}] "die is wider than tall, about 4:3 ([format %.3f $ratio])"
+set tall [expr {$::env(OUTLINE) eq "tall"}]
+if {$tall} {
+  result [expr {$ratio >= 0.70 && $ratio <= 0.80}] "die is taller than wide, about 3:4 ([format %.3f $ratio])"
+} else {
+  result [expr {$ratio >= 1.25 && $ratio <= 1.42}] "die is wider than tall, about 4:3 ([format %.3f $ratio])"
+}
 
 # macros: place, orientation and keep-out
 set macros [dict create]
@@ -57,7 +62,21 @@ dict for {key inst} $macros {
   } else {
     set want [expr {$key eq "weight0" ? "R0" : "MX"}]
     result [expr {[$inst getOrient] eq $want}] "$name orientation [$inst getOrient] ($want)"
-    result [expr {[$box xMin] < $core_center && [$box xMax] > $core_center}] "$name in the spine"
+    if {!$tall} {
+      result [expr {[$box xMin] < $core_center && [$box xMax] > $core_center}] "$name in the spine"
+    }
+  }
+}
+# in the tall outline the weight macros stand at the west end of channel 2, between the buffer 1 banks
+if {$tall && [dict exists $macros bank10] && [dict exists $macros bank11]} {
+  set channel_low [[[dict get $macros bank11] getBBox] yMax]
+  set channel_high [[[dict get $macros bank10] getBBox] yMin]
+  foreach key {weight0 weight1} {
+    if {[dict exists $macros $key]} {
+      set box [[dict get $macros $key] getBBox]
+      result [expr {[$box xMax] < $core_center && [$box yMin] > $channel_low && [$box yMax] < $channel_high}] \
+        "[[dict get $macros $key] getName] in the west half of channel 2"
+    }
   }
 }
 foreach {buffer} {0 1 2} {
@@ -128,6 +147,35 @@ foreach bterm [$block getBTerms] {
   }
 }
 result [expr {[llength $wrong] == 0}] "[llength $wrong] pins off their edge or layer [lrange $wrong 0 5]"
+
+# in the tall outline each edge keeps the order of the wide outline's pins, as the order file lists them
+if {$tall} {
+  set listed [dict create]
+  set stream [open $::env(PIN_ORDER_FILE)]
+  while {[gets $stream line] >= 0} {
+    if {![string match #* $line]} {
+      lassign $line edge index name layer
+      dict lappend listed $edge $name
+    }
+  }
+  close $stream
+  set placed [dict create]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set edge [pin_edge $box $die]
+    set along [expr {$edge eq "south" ? [$box xMin] : [$box yMin]}]
+    dict lappend placed $edge [list $along [$bterm getName]]
+  }
+  foreach edge {west east south} {
+    set order [lmap entry [lsort -integer -index 0 [dict get $placed $edge]] {lindex $entry 1}]
+    set expected [dict get $listed $edge]
+    set first_difference [lsearch -exact [lmap a $order b $expected {expr {$a eq $b}}] 0]
+    result [expr {$order eq $expected}] "[llength $order] pins of the $edge edge in the order of the wide outline[expr {$first_difference < 0 ? "" : ", first difference at [lindex $order $first_difference]"}]"
+  }
+}
 foreach net {VDD VSS} {
   foreach edge {north south} {
     set count [expr {[dict exists $taps $net,$edge] ? [dict get $taps $net,$edge] : 0}]

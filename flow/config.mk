@@ -28,9 +28,15 @@ export CORE_PERIOD = 6.667
 # Synthesis is timed in functional mode alone. With the flow's constraints it also timed the functional logic
 # between the staggered group clocks of shift, where a bank port's address missed its slot by 1.5 ns. It then took
 # the core clock for out of reach and aimed every path at a looser one.
+# The block has two outlines of one netlist: wide (4:3, the default) and tall (3:4), each in a build folder of its own.
+OUTLINE ?= wide
+ifeq ($(filter wide tall,$(OUTLINE)),)
+$(error OUTLINE is wide or tall, not $(OUTLINE))
+endif
+BUILD ?= $(if $(filter tall,$(OUTLINE)),build_tall,build)
+
 export SYNTH_CONSTRAINTS = $(PROJECT_DIR)/constraints/bfn_func.sdc
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/bfn_flow.sdc
-BUILD ?= build
 export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/$(BUILD)/synth/bfn.v
 export DONT_USE_CELLS += sg13g2_IOPad*
 # margin inside the core clock that synthesis aims for, in ns
@@ -44,12 +50,30 @@ export CORNER_CAPACITANCE_SCALES = slow 1.12 fast 0.88
 # The outline is set here alone, and the floorplan, pin and grid scripts derive every position from the die.
 # Frozen RTL: 0.574 mm2 of synthesized cells and 1.254 mm2 of macros need a core of 3.265 mm2 for 56%, which
 # a 4:3 core of 2,090 by 1,562 um gives inside a 10 um margin.
+export BLOCK_MARGIN = 10
+ifeq ($(OUTLINE),tall)
+# The tall outline has the same core, turned upright. Its banks stand in the same three pairs of rows, and the
+# columns leave a gap of 156 um between them, so the engine, the butterflies, the weights and the drain take a
+# full-width channel 2 between the pairs and channels 1 and 3 hold little beyond their bank ports.
+export BLOCK_WIDTH = 1582
+export BLOCK_HEIGHT = 2110
+export CHANNEL_HEIGHTS = 200 818 250
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan_tall.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins_tall.tcl
+export PIN_ORDER_FILE = $(FLOW_DIR)/pin_order_3.0.txt
+# The core reset synchronizer hangs on group 3 here, so the flow times the resets' removal in capture against the
+# arrival of every group (see the flow's constraints).
+export RESET_REMOVAL_GROUPS = 1 2 3
+export POST_TAPCELL_TCL = $(FLOW_DIR)/gap_rows.tcl
+else
 export BLOCK_WIDTH = 2110
 export BLOCK_HEIGHT = 1582
-export BLOCK_MARGIN = 10
+export CHANNEL_HEIGHTS = 250 300 170
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
+endif
 export DIE_AREA = 0 0 $(BLOCK_WIDTH) $(BLOCK_HEIGHT)
 export CORE_AREA = $(BLOCK_MARGIN) $(BLOCK_MARGIN) $(shell expr $(BLOCK_WIDTH) - $(BLOCK_MARGIN)) $(shell expr $(BLOCK_HEIGHT) - $(BLOCK_MARGIN))
-export CHANNEL_HEIGHTS = 250 300 170
 export UTILIZATION_TARGET = 0.56
 export UTILIZATION_TOLERANCE = 0.03
 export MACRO_HALO = 10
@@ -61,8 +85,6 @@ export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/pre_floorplan.tcl
 export REVISION_CELLS = *u_revision_bit.u_*
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
-export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
-export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/supply_pins.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -151,6 +173,10 @@ export RECOVER_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 # Routed again, the resized nets can take longer ways than their estimate, so the routed layout is timed once more
 # and the cells that it blames go back to their size, for at most this many rounds of routing.
 export RECOVER_ROUTE_ROUNDS = 3
+# The recovery may shift a cell that it does not resize, and in the tall outline such a cell overlapped a resized
+# one put back. There every cell that the recovery moved goes back. Release 3.0's recovery left one such cell where
+# it was moved, legally, and its layout is kept as it was built.
+export RECOVER_RESTORE_MOVED = $(if $(filter tall,$(OUTLINE)),1,0)
 # The scan modes are timed in sessions of their own ahead of the stage. A cell is resized only where it keeps this
 # much setup beyond the margin in both scan modes.
 export RECOVER_SCAN_SETUP_GUARD = 0.5

@@ -246,6 +246,20 @@ dict for {name master} $resized {
   restore_place [$block findInst $name]
 }
 
+# The recovery legalizes as it resizes and may shift a neighbour that it did not resize, which can then overlap a
+# resized cell put back above. With RECOVER_RESTORE_MOVED such cells go back to their places too.
+set moved 0
+foreach inst [$block getInsts] {
+  lassign [dict get $cells_before [$inst getName]] master location orient
+  if {![dict exists $resized [$inst getName]] && ([$inst getLocation] ne $location || [$inst getOrient] ne $orient)} {
+    if {$::env(RECOVER_RESTORE_MOVED)} {
+      restore_place $inst
+    }
+    incr moved
+  }
+}
+utl::info FLW 155 "$moved cells that the recovery moved without resizing, [expr {$::env(RECOVER_RESTORE_MOVED) ? "put back" : "left"}]"
+
 # Resized cells on paths that lost slack, and for hold also the resized loads on those paths' nets, whose smaller
 # input speeds up the path's own driver. Endpoints that lost slack with no resized cell on their path are counted.
 proc blamed_cells {slacks before margin with_loads} {

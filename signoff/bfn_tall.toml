@@ -1,4 +1,5 @@
 include = "signoff/bfn.limits.toml"
+name = "bfn-tall"
 design = "design.json"
 patience = 3
 
@@ -13,7 +14,7 @@ def = "$build/layout/results/ihp-sg13g2/bfn/$variant/6_final.def"
 gds = "$build/layout/results/ihp-sg13g2/bfn/$variant/6_final.gds"
 
 [[macro]]
-name = "bfn-tall"
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

@@ -297,6 +297,16 @@ test-floorplan-check: $(RESULTS)/3_place.odb
 	! $(MAKE) --no-print-directory check CHECK_DB=$(CURDIR)/$(BUILD)/tests/moved_pin.odb > $(BUILD)/tests/moved_pin.log 2>&1
 	grep '^MISS .*pins off their edge or layer.*elem_tdata\[0\]' $(BUILD)/tests/moved_pin.log
 
+# the tall outline's check must fail on a copy with two east pins swapped and a south pin moved beside the gap
+.PHONY: test-pin-order-check
+test-pin-order-check: $(RESULTS)/3_place.odb
+	@mkdir -p $(BUILD)/tests
+	env SOURCE_DB=$< BROKEN_DB=$(CURDIR)/$(BUILD)/tests/swapped_pins.odb $(LAYOUT_COMMAND) tests/floorplan/swap_pins.tcl
+	! $(MAKE) --no-print-directory check CHECK_DB=$(CURDIR)/$(BUILD)/tests/swapped_pins.odb > $(BUILD)/tests/swapped_pins.log 2>&1
+	grep '^MISS  1 south pins outside the gap between the lowest banks' $(BUILD)/tests/swapped_pins.log
+	grep '^MISS  328 pins of the east edge in the order of the wide outline, first difference at' $(BUILD)/tests/swapped_pins.log
+	@echo "test-pin-order-check PASS: the check fails on swapped east pins and on a south pin outside the gap"
+
 # the check must fail on a copy with a buffer between a leaf of the scan enable tree and one clock gate
 test-scan-enable-check: $(RESULTS)/3_place.odb
 	@mkdir -p $(BUILD)/tests
@@ -674,7 +684,7 @@ ci:
 .PHONY: ci-outline
 ci-outline:
 	$(MAKE) --no-print-directory place
-	$(MAKE) --no-print-directory check test-floorplan-check check-chains
+	$(MAKE) --no-print-directory check test-floorplan-check test-pin-order-check check-chains
 	$(MAKE) --no-print-directory $(RESULTS)/3_place.def
 	signoff run signoff/$(SIGNOFF_BASE).toml --early $(RESULTS)/3_place.def --out $(call signoff_out,$(SIGNOFF_BASE))-early
 

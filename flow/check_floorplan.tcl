@@ -169,6 +169,15 @@ if {$tall} {
     set along [expr {$edge eq "south" ? [$box xMin] : [$box yMin]}]
     dict lappend placed $edge [list $along [$bterm getName]]
   }
+  # the south pins stand in the gap between the lowest banks, which block Metal2 to Metal4 on either side
+  if {[dict exists $macros bank21] && [dict exists $macros bank23]} {
+    set gap_low [[[dict get $macros bank21] getBBox] xMax]
+    set gap_high [[[dict get $macros bank23] getBBox] xMin]
+    set outside [lmap entry [dict get $placed south] {
+      expr {[lindex $entry 0] >= $gap_low && [lindex $entry 0] <= $gap_high ? [continue] : [lindex $entry 1]}
+    }]
+    result [expr {[llength $outside] == 0}] "[llength $outside] south pins outside the gap between the lowest banks [lrange $outside 0 5]"
+  }
   foreach edge {west east south} {
     set order [lmap entry [lsort -integer -index 0 [dict get $placed $edge]] {lindex $entry 1}]
     set expected [dict get $listed $edge]

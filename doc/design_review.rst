@@ -648,3 +648,109 @@ areas. Rows J1 to J19 give each case and what the specification should do about 
      - low
      - Say there that release 3.0 reads 0x4246_4E13 and serves both grades.
      - Every bench run reads the ID.
+
+Release 3.1
+-----------
+
+The chapter on the tall outline (specification, section Release 3.1) was reviewed by one reviewer who read only
+the requirements and that chapter, with the kit's macro and cell views for technology figures. The cases were
+worked by hand and in short Python computations of the reviewer's own: area, pin spacing and tracks from the
+chapter's geometry, buffered wire delay from the slow Liberty and the platform's wire RC (0.45 to 0.70 ns/mm), the
+macro read path from the bank's Liberty, and the static drop of a pinned strap with the load placed as the
+chapter's table places it. Rows K1 to K13 give each case, what the chapter does about it and the run that settles
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The requirements ask for an outline of about 4:3, wider than tall, and the tall die is 0.750.
+     - high
+     - The tall outline is a second layout for the chip's second floorplan, whose slot is taller than wide. The
+       wide outline stays the default and is unchanged. The floorplan check reads the outline of the layout that
+       it checks (OUTLINE), and holds the tall one to 0.70 to 0.80 with the wide one's pin order.
+     - make check on each outline, in make signoff and in CI.
+   * - K2
+     - Shift drop. The requirements say that shift draws close to full-load current. With all of the logic's
+       current drawn in channel 2 at mid-height, the chapter's strap model gives 20.1 mV at 1.25 times full load,
+       over the 19.2 mV limit.
+     - high
+     - The limit in shift is stated at the power of shifting random scan data, which sign-off measures with the
+       bench's shift run. The chapter's third of the functional power was an estimate and is replaced by that run.
+     - Sign-off ir of bfn_tall_shift.
+   * - K3
+     - Functional drop. With the load at mid-height and the bank accesses spread over the rows, the strap model
+       gives 15.4 mV at 1.25 times the workload, not about 9 mV, and the scaling from the wide outline does not
+       hold.
+     - medium
+     - The limit of 19.2 mV (1.6%) is already stated at the workload's own power, 2% at 1.25 times, so the factor
+       does not apply twice. The chapter gives the measured drop and drops the scaled estimate.
+     - Sign-off ir of bfn_tall and bfn_tall_150.
+   * - K4
+     - The longest bank-port wire runs from channel 3 (about 1.69 mm to the middle of channel 2), not from channel
+       1. It leaves 3.9 ns at 6.667 ns.
+     - low
+     - Corrected in the chapter.
+     - Sign-off slack at both grades.
+   * - K5
+     - Placed nets of 1.9 to 2.0 mm inside a butterfly show that its registers spread over much of channel 2, at a
+       routed slack of +0.061 ns at 6.667 ns.
+     - medium
+     - No fence. The butterflies' registers lie within 450 by 440 um (5th to 95th percentile) at the east middle
+       of channel 2; the long nets are a few partial products pulled toward the engine and the bank ports. The
+       worst path at 6.667 ns runs in the configuration's level table, not in a butterfly.
+     - Sign-off slack of bfn_tall_150.
+   * - K6
+     - The macro read path keeps 0.41 to 0.68 ns at 6.667 ns only while each bank's clock and its read registers
+       stay within about 0.4 ns. The memory test must compare at the bank ports.
+     - low
+     - The read registers stand at the pin edges and share the bank port's leaves of the tree, as in the wide
+       outline. The memory test compares in each bank port (specification, Memory test).
+     - Sign-off slack at both grades, make sim-mbist on the final netlist.
+   * - K7
+     - The beam outputs' budget of 3.75 ns with 2.0 to 2.4 ns of insertion may miss at 6.667 ns.
+     - medium
+     - Port budgets are counted from the mean clock arrival (integration notes, Neighbours and port budgets), so
+       the insertion is not spent twice.
+     - Sign-off slack and ports of bfn_tall_150.
+   * - K8
+     - The insertion spread of 1.83 to 2.31 ns exceeds the 0.45 ns that the chapter says the tree keeps, and the
+       group trees and their offsets are not given.
+     - medium
+     - The spread is the tree builder's estimate over all sinks, clock gates' outputs included, and the bound
+       applies to its own skew. The chapter gives the skew of every clock from the routed layout.
+     - make skew (clk and each group within 0.6 ns), sign-off hold in capture, make hold-buffers.
+   * - K9
+     - 678 nets between channels 2 and 3 are 105% of the gap's 648 tracks, and TopMetal1 keeps about 470 tracks
+       beside its straps, so nets must climb over the banks at the mouths.
+     - medium
+     - The chapter gives the straps' share of TopMetal1. The router uses the flow's tracks of 0.48 um on Metal2
+       and Metal4 (flow/tracks.tcl).
+     - Detailed route with no violation, sign-off drc and routing.
+   * - K10
+     - The channel heights sum to 12.1 um less than the core's free height, and are not one scale of the start.
+     - low
+     - Every bank row is snapped to the placement rows, down for the upper row of a pair and up for the lower,
+       which takes the 12.1 um. The chapter gives the rows' positions.
+     - make check (channels measured from the placed banks).
+   * - K11
+     - Area, utilization, macro fit and halos recomputed.
+     - none
+     - None needed.
+     - make utilization.
+   * - K12
+     - The south pins take 154.7 of the 155.9 um gap, and a pin that snaps beside the gap would land on a bank.
+     - low
+     - The floorplan check of the tall outline finds every south pin inside the gap.
+     - make check, test-pin-order-check (fails on a south pin moved beside the gap).
+   * - K13
+     - Tracks lost to rails and via stacks in the gap, and the overflow figures, recomputed.
+     - none
+     - None needed.
+     - None.

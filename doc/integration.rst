@@ -11,7 +11,9 @@ specification (doc/plan.rst).
 Outline and placement
 ---------------------
 
-The block is a rectangle, wider than tall, drawn and signed off in R0. The coordinates in this chapter are taken
+The block has two outlines of one netlist. This chapter describes the wide one (4:3), the default of the
+repository, and section `Release 3.1: the tall outline`_ gives what differs in the tall one (3:4). Each is a
+rectangle drawn and signed off in R0. The coordinates in this chapter are taken
 from the final layout and counts from the lower left corner of the die in R0. The abstract view gives the same
 outline and pins. When an instance is mirrored, its pin edges and taps are mirrored with it.
 
@@ -39,7 +41,7 @@ Pins
 ^^^^
 
 Each signal pin is a 0.20 x 0.72 um shape at the die edge, 0.72 um deep. The pins of each edge lie within the
-ranges below. The abstract view gives the place of each pin.
+ranges below, read from the final DEF of release 3.0. The abstract view gives the place of each pin.
 
 .. list-table::
    :header-rows: 1
@@ -54,17 +56,17 @@ ranges below. The abstract view gives the place of each pin.
      - 27
      - west
      - Metal3, Metal5
-     - y 1,180.52 to 1,305.04 (channel 1)
+     - y 1,180.62 to 1,341.06 (channel 1)
    * - beam_tdata, beam_tuser, beam_tvalid, beam_tlast, beam_tready
      - 328
      - east
      - Metal3, Metal5
-     - y 616.04 to 886.72 (channel 2)
+     - y 612.78 to 885.78 (channel 2)
    * - apb_*, clk, pclk, rst_n, presetn, scan_clk, test_mode, scan_en, scan_in, scan_out
      - 120
      - south
      - Metal2, Metal4
-     - x 713.66 to 1,119.94 (the spine)
+     - x 713.76 to 1,236.00 (the spine)
 
 The clock, reset and test pins sit on the south edge at the following centres.
 
@@ -77,25 +79,25 @@ The clock, reset and test pins sit on the south edge at the following centres.
      - Centre x (um)
    * - scan_clk
      - Metal2
-     - 987.36
+     - 1,137.12
    * - clk
-     - Metal4
-     - 990.24
+     - Metal2
+     - 1,141.92
    * - scan_en
      - Metal2
-     - 991.20
+     - 1,134.24
    * - pclk
      - Metal2
-     - 995.04
+     - 1,147.68
    * - presetn
      - Metal2
-     - 967.20
+     - 1,078.56
    * - test_mode
      - Metal2
-     - 1,043.04
+     - 1,236.00
    * - rst_n
      - Metal4
-     - 1,119.84
+     - 1,155.36
 
 Layers and keep-out
 ^^^^^^^^^^^^^^^^^^^
@@ -790,3 +792,70 @@ figures of the same run, at the 1.2 V supply.
    * - Decoupling (``make decap-report``)
      - 2.86 nF, 95.1% of the filled area
      - release 3.0
+
+Release 3.1: the tall outline
+-----------------------------
+
+Release 3.1 adds a second layout of release 3.0's netlist for the chip's second floorplan, whose slot is taller
+than wide. Function, registers, ID, port budgets, scan chains and groups, supply, layers and the hand-off's kinds of
+view are those of the wide layout, and the pins keep the wide layout's order and layers on every edge. A chip
+floorplan takes one outline or the other. Both abstract views name the macro bfn, so the two sets of views are not
+read into one chip library.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Tall outline
+   * - Build
+     - ``make OUTLINE=tall handoff`` writes the views to build_tall/handoff (the wide ones go to build/handoff),
+       with the same file names; ``make OUTLINE=tall signoff`` signs them off with signoff/bfn_tall.toml,
+       bfn_tall_shift.toml and bfn_tall_150.toml
+   * - Die
+     - 1,582 x 2,110 um (3.338 mm2)
+   * - Core
+     - 10.08 to 1,572.00 um by 11.34 to 2,097.90 um, 1,561.92 x 2,086.56 um (3.259 mm2)
+   * - Margin between die and core
+     - 10.08 um west, 11.34 um south, 10.00 um east, 12.10 um north
+   * - Starting utilization
+     - 55.9%, as for the wide outline
+   * - Rows of banks
+     - y = 11.34, 396.90, 536.76, 1,489.32, 1,629.18 and 1,958.04 um; west column at x = 10.08 um, east column at
+       x = 868.80 um; weight macros at x = 10.08 um, y = 941.22 (weight_mem1) and 1,103.76 um (weight_mem0)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 10 18 36
+
+   * - Ports
+     - Pins
+     - Edge
+     - Layers
+     - Range along the edge (um)
+   * - elem_tdata, elem_tvalid, elem_tuser, elem_tlast
+     - 27
+     - west
+     - Metal3, Metal5
+     - y 1,060.92 to 1,102.92 (between the weight macros)
+   * - beam_tdata, beam_tuser, beam_tvalid, beam_tlast, beam_tready
+     - 328
+     - east
+     - Metal3, Metal5
+     - y 674.94 to 1,488.06 (channel 2)
+   * - apb_*, clk, pclk, rst_n, presetn, scan_clk, test_mode, scan_en, scan_in, scan_out
+     - 120
+     - south
+     - Metal2, Metal4
+     - x 713.76 to 868.32 (the gap between the lowest banks)
+
+The clock, reset and test pins stand on the south edge at x = 835.68 (scan_en), 839.52 (scan_clk), 846.24 (clk),
+851.04 (pclk), 790.08 (presetn), 859.20 (rst_n, Metal4) and 868.32 um (test_mode), all on Metal2 but rst_n.
+
+Each rail keeps six 10 x 10 um taps on TopMetal1, at y 0 to 10 um and 2,100 to 2,110 um. The VDD taps are centred
+at x = 104.14, 784.54 and 1,464.94 um, and each VSS tap 13 um east of its VDD tap. The middle pair lies over the gap
+between the bank columns, the others over the columns. The chip's grid must join all twelve tap shapes, as for the
+wide outline.
+
+The gap between the bank columns (x 712.9 to 868.8 um) has no cell rows. Nothing in it is a keep-out for the chip,
+since the abstract blocks every occupied layer over the whole die in both outlines.

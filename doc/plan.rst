@@ -1260,3 +1260,177 @@ compare pipeline (58) joins group 1, and the test bus copies (28) join group 2. 
 1,645 and 1,648 registers at synthesis. The element stream's ports are applied and strobed against group 3 in
 shift and capture, since the receiver's registers stand behind them, and beam_tready stays with the drain in
 group 1.
+
+Release 3.1: the tall outline
+-----------------------------
+
+Release 3.1 adds a second layout of the block for the chip's second floorplan, whose slot for each polarization is
+taller than wide. Both layouts are built from the RTL of release 3.0 and its synthesis, so they carry one function,
+one register map and the ID 0x4246_4E13. The wide layout of 3.0 (4:3) stays the default and rebuilds unchanged.
+``make OUTLINE=tall`` selects the tall one (3:4), which builds in build_tall/ beside build/, and every target of
+the flow, the hand-off and ``make signoff`` follows the variable.
+
+Outline
+^^^^^^^
+
+The tall die is the wide one turned upright: 1,582 by 2,110 um, 3,338,020 um2, with a core of 1,562 by 2,090 um
+inside the same 10 um margin. The core area, 3,264,580 um2, and so the starting utilization of 55.9% are those of
+the wide outline. The macros, supply taps, routing layers, scan chains and groups, spare cells, revision cells and
+fill are carried over.
+
+Why the columns do not carry over
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A bank is 703 by 137 um with all its pins on one long edge, and it is never turned, since a bank on its side would
+put its Metal2 pins, 0.51 um apart, on an edge that Metal2 cannot reach along its own direction, and its Metal4
+supply pins parallel to the Metal5 straps that join them to the grid. Two banks side by side take 1,406 um of the
+1,562 um core width, which leaves 156 um between the columns in place of the wide outline's spine of 684 um. That
+gap cannot hold the engine, the butterflies and the drain, which with the weighting and one buffer's bank ports
+take 0.63 mm2 of placed cells in the tall layout, and a third column does not fit. The logic therefore moves out of
+the gap into the channels, which now span the full width.
+
+Floorplan
+^^^^^^^^^
+
+.. code-block:: text
+
+                     north edge: 3 supply taps per rail on TopMetal1
+      +------------------------------+------+------------------------------+
+      | buffer0_bank0   R0           | gap  | buffer0_bank2   R0           |
+      |   channel 1 (192 um): bank ports of buffer 0                       |
+      | buffer0_bank1   MX           | no   | buffer0_bank3   MX           |
+      | buffer1_bank0   R0           | rows | buffer1_bank2   R0           |
+      |   channel 2 (816 um): bank ports of buffer 1, engine, butterflies, |
+      | weight_mem0 R0                      drain and beam port registers  |
+   -> | (gap: receiver, weighting)                                         | ->
+ elem | weight_mem1 MX                                                     | beam
+      | buffer1_bank1   MX           |      | buffer1_bank3   MX           |
+      | buffer2_bank0   R0           |      | buffer2_bank2   R0           |
+      |   channel 3 (249 um): bank ports of buffer 2, APB, test            |
+      | buffer2_bank1   MX           | pins | buffer2_bank3   MX           |
+      +------------------------------+------+------------------------------+
+                  south edge: clocks, resets, APB and test pins in the gap;
+                              3 supply taps per rail
+
+The banks keep the wide outline's three facing pairs of rows, in a west and an east column flush with the core's
+edges, so each of the three channels is faced by the four banks of one buffer and holds their bank ports. The
+channel heights start from 200, 818 and 250 um and are scaled together to fill the core height. Each bank row is
+then snapped to the placement rows, the upper row of a pair down and the lower one up, which leaves channels of
+191.9, 815.6 and 248.6 um. The rows stand at y = 11.34, 396.90, 536.76, 1,489.32, 1,629.18 and 1,958.04 um, the
+west column at x = 10.08 um and the east one at 868.80 um. Channel 2 is the big one and sits in the middle, where the transform's traffic to the twelve bank ports
+has the shortest way to either end. The element stream enters on the west edge between the two weight macros,
+which stand at the west end of channel 2, face each other across a gap of 44 um that holds their read registers,
+and leave bands of 267 um to the banks above and below for the ports of buffer 1. The weighting and the fill sit
+beside them, the engine and the butterflies take the middle of the channel, and the drain and the beam port
+registers its east end, beside the beam pins. Channels 1 and 3 hold little beyond their bank ports, and channel 3
+also the APB bridge and the memory test, next to the south pins.
+
+Metal1 to Metal4 cannot cross a bank, so every wire between channels runs through the gap between the columns
+or on TopMetal1 over the banks. The gap has no cell rows (flow/gap_rows.tcl removes them after the rows are cut),
+so it has no rails and none of the via stacks that the TopMetal1 straps drop to the rails, and all of its Metal2
+and Metal4 tracks serve those wires. The halos of 10 um round every macro stay blocked to cells.
+
+Figures that decide it
+^^^^^^^^^^^^^^^^^^^^^^
+
+From ``make OUTLINE=tall channel-report`` on the placed design of the layout of commit a830daa, and the flow's
+logs of that layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Tall
+     - Wide (3.0)
+   * - Channels 1, 2, 3 (um)
+     - 191.9, 815.6, 248.6
+     - 248.6, 305.3, 173.0
+   * - Space between the columns (um)
+     - 155.9, no rows
+     - 683.9 (spine, with rows)
+   * - Cells in channels 1, 2, 3 (um2, share of the channel's area)
+     - 40,837 (13.6%), 633,576 (49.7%), 56,780 (14.6%)
+     - logic in the spine
+   * - Nets across the rows between channels 1 and 2, 2 and 3, 3 and the south edge
+     - 364, 678, 118
+     - none: the channels open on the spine
+   * - Upright tracks for them
+     - 648 on Metal2 and Metal4 in the gap (0.48 um), about 470 on TopMetal1 over the width beside its straps
+     - 
+   * - Pins and spacing: west, east, south
+     - 27 at 1.62 um, 328 at 2.49 um, 120 at 1.30 um
+     - 27 at 6.2 um, 328 at 0.83 um, 120 at 4.4 um
+   * - Global-route overflow before detailed routing (tracks over the adjusted capacity)
+     - 6,988, 1.1% of the die over 100%
+     - 148, 0.1%
+   * - Placed setup slack at 6.667 ns, slow corner, before the tree
+     - +0.227 ns
+     - +0.355 ns
+
+The crossing between channels 2 and 3 carries the broadcast write and address buses to the ports of buffer 2,
+their read data back, the APB bridge's access to the configuration registers, and logic that the placer spreads
+into channel 3. It is the busiest place of the layout. Global routing counts 6,988 tracks of overflow against the
+adjusted capacity of the layers, all on edges that still have free tracks, most of it at the mouths of that crossing
+and on TopMetal1 over the banks beside it, and the detailed router ends with no violation.
+
+The longest wires at 6.667 ns run from the bank ports to the butterflies in the middle of channel 2. From the
+west end of the lowest banks' pin edge it is about 930 um across and 760 um along the die (1.7 mm), and from
+channel 1 about 1.6 mm, each from a register to a register. At 0.45 to 0.70 ns/mm for a repeated wire at the slow
+corner such a wire takes about 0.8 to 1.2 ns of the 6.667 ns.
+The placed design has the longest data nets at 1.9 to 2.0 mm (a butterfly partial product to its adder stage, and
+a buffered broadcast net). The element inputs reach their first registers within about 50 um, the beam outputs
+leave registers at the east end of channel 2, and the APB and test pins cross the 157 um of the lowest row of
+banks to channel 3.
+
+Pins
+^^^^
+
+Each edge carries the pins of the wide outline in the wide outline's order and on its layers, so that the chip's
+wiring meets both layouts in one sequence. flow/pin_order.py writes that order from the final DEF of release 3.0
+into flow/pin_order_3.0.txt, and flow/pins_tall.tcl spreads each edge's pins evenly over its range: elem_*
+between the weight macros, beam_* along channel 2, and the APB, clock, reset and test pins in the gap below the
+lowest banks. The floorplan check compares the order on every edge with the file.
+
+Power grid and drop
+^^^^^^^^^^^^^^^^^^^
+
+The grid script is that of the wide outline and derives every strap from the core: 5 um TopMetal1 straps at
+75.6 um, Metal5 straps over every macro, and three pairs of 10 um straps, one over each column and one in the gap
+between them, which reach the north and south edges and carry the taps (VDD at x = 104.1, 784.5 and 1,464.9 um,
+VSS 13 um east of each). The pinned straps are now 2,090 um long, 4.4 ohm end to end at 0.021 ohm a square. At the
+wide outline's workload power of 72.4 mW each rail carries about 60 mA. If a pinned strap carried a third of it
+alone, drawn evenly and fed from both ends, it would drop I R / 8, about 11 mV (0.9%), at mid-height. Channel 2,
+in the middle, holds 87% of the placed cells, and with the logic's current drawn there and the macros' spread
+over the bank rows the same strap drops about 12 mV at the workload's power. The limit is 19.2 mV (1.6%) at the
+workload's own power, and the same in shift at the power of shifting random data, which the wide outline measured
+at 26.4 mW. Sign-off's static drop of the layout gives the figures.
+
+Clock and scan enable
+^^^^^^^^^^^^^^^^^^^^^
+
+The clock pins stand in the gap on the south edge, so every tree starts there and climbs through the gap to the
+channels. The core clock tree of the tall layout has 1.83 to 2.31 ns of insertion over all its sinks at its
+builder's estimate, clock gates included, against 1.70 to 2.10 ns in the wide one, for the extra 500 um of height.
+The builder bounds its own skew at registers by 0.45 ns, and ``make skew`` measures the routed skew of clk and of
+each group clock against the limit of 0.6 ns. The scan enable tree is built by location as in the wide outline (833, 105, 14, 2 and 1 buffers a level).
+
+Flow settings of the tall outline
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+- The flow's constraints time the resets' removal in capture against every scan group (RESET_REMOVAL_GROUPS).
+  In capture the group clocks pulse together, and the core reset synchronizer of the tall layout hangs on group
+  3 at a later arrival than group 0, against which alone the flow timed it. The first tall layout read -0.137 ns
+  of removal there in capture, and +0.029 ns with the setting.
+- The power recovery puts back every cell that the timer moved without resizing (RECOVER_RESTORE_MOVED). In the
+  tall layout it moved 16, two of which overlapped resized cells put back at their places. The wide layout keeps
+  the recovery of release 3.0, which left one such cell legally where it was moved.
+
+Other arrangements
+^^^^^^^^^^^^^^^^^^
+
+- Soft blockages over the gap in place of removing its rows: global routing read 7,501 tracks of overflow with
+  2.1% of the die over 100%, against 3,040 and 0.2% with the rows removed (pins placed freely in both). The rails
+  and via stacks in the gap took about a quarter of its tracks.
+- Free pin placement: 3,040 tracks of overflow and +0.302 ns of routed setup at 6.667 ns, against 6,988 and
+  +0.061 ns with the wide outline's pin order, which the chip's wiring needs.
+- A die of about 1,620 by 2,060 um keeps the area and widens the gap by 38 um, at an aspect ratio of 0.79.

@@ -64,11 +64,16 @@ export PIN_ORDER_FILE = $(FLOW_DIR)/pin_order_3.0.txt
 # The core reset synchronizer hangs on group 3 here, so the flow times the resets' removal in capture against the
 # arrival of every group (see the flow's constraints).
 export RESET_REMOVAL_GROUPS = 1 2 3
+# The placer pulled some of the macros' read-data registers away from the pin edges toward their loads in the
+# channel, which cost the macro read path up to 0.3 ns at 6.667 ns, so they are put back at the pins after global
+# placement.
+export PIN_EDGE_REGISTERS = 1
 export POST_TAPCELL_TCL = $(FLOW_DIR)/gap_rows.tcl
 else
 export BLOCK_WIDTH = 2110
 export BLOCK_HEIGHT = 1582
 export CHANNEL_HEIGHTS = 250 300 170
+export PIN_EDGE_REGISTERS = 0
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
 endif

@@ -1,3 +1,9 @@
+# read-data registers at the macros' pin edges, where the outline asks for it, ahead of the chains, which are
+# stitched by location
+if {$::env(PIN_EDGE_REGISTERS)} {
+  source [file join [file dirname [info script]] pin_edge_registers.tcl]
+}
+
 # scan chains, then the spare cells, which join no chain
 source [file join [file dirname [info script]] scan_stitch.tcl]
 

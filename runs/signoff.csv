@@ -74,3 +74,78 @@ bfn-shift,setup_slack_ns,1.18486
 bfn-shift,synth_cells,32407
 bfn-shift,timed_endpoints,69026
 bfn-shift,wire_length_um,3.45407e+06
+bfn-tall,bench_latency_cycles,1568
+bfn-tall,bench_power_end_ns,129253
+bfn-tall,bench_power_start_ns,75357
+bfn-tall,bench_random_sink_drops,0
+bfn-tall,bench_random_sink_latency_cycles,2069
+bfn-tall,bench_shift_end_ns,63317
+bfn-tall,bench_shift_start_ns,42837
+bfn-tall,bench_slow_sink_latency_cycles,2073
+bfn-tall,bench_staggered_sink_drops,0
+bfn-tall,bench_staggered_sink_latency_cycles,2087
+bfn-tall,bench_vector_cycles,16
+bfn-tall,cell_area_um2,779085
+bfn-tall,core_area_um2,2.81624e+06
+bfn-tall,die_area_um2,3.33802e+06
+bfn-tall,excepted_endpoints,214
+bfn-tall,exceptions,17
+bfn-tall,hold_slack_ns,0.052468
+bfn-tall,max_delays_ns,27.518
+bfn-tall,multicycles,7
+bfn-tall,period_ns,7.518
+bfn-tall,power_mw,73.2661
+bfn-tall,setup_slack_ns,1.28292
+bfn-tall,synth_cells,32407
+bfn-tall,timed_endpoints,69026
+bfn-tall,wire_length_um,3.73066e+06
+bfn-tall-150,bench_latency_cycles,1568
+bfn-tall-150,bench_power_end_ns,121428
+bfn-tall-150,bench_power_start_ns,73625
+bfn-tall-150,bench_random_sink_drops,0
+bfn-tall-150,bench_random_sink_latency_cycles,2069
+bfn-tall-150,bench_shift_end_ns,63317
+bfn-tall-150,bench_shift_start_ns,42837
+bfn-tall-150,bench_slow_sink_latency_cycles,2079
+bfn-tall-150,bench_staggered_sink_drops,0
+bfn-tall-150,bench_staggered_sink_latency_cycles,2087
+bfn-tall-150,bench_vector_cycles,16
+bfn-tall-150,cell_area_um2,779085
+bfn-tall-150,core_area_um2,2.81624e+06
+bfn-tall-150,die_area_um2,3.33802e+06
+bfn-tall-150,excepted_endpoints,214
+bfn-tall-150,exceptions,17
+bfn-tall-150,hold_slack_ns,0.052468
+bfn-tall-150,max_delays_ns,26.667
+bfn-tall-150,multicycles,7
+bfn-tall-150,period_ns,6.667
+bfn-tall-150,power_mw,82.5635
+bfn-tall-150,setup_slack_ns,0.431921
+bfn-tall-150,synth_cells,32407
+bfn-tall-150,timed_endpoints,69026
+bfn-tall-150,wire_length_um,3.73066e+06
+bfn-tall-shift,bench_latency_cycles,1568
+bfn-tall-shift,bench_power_end_ns,129253
+bfn-tall-shift,bench_power_start_ns,75357
+bfn-tall-shift,bench_random_sink_drops,0
+bfn-tall-shift,bench_random_sink_latency_cycles,2069
+bfn-tall-shift,bench_shift_end_ns,63317
+bfn-tall-shift,bench_shift_start_ns,42837
+bfn-tall-shift,bench_slow_sink_latency_cycles,2073
+bfn-tall-shift,bench_staggered_sink_drops,0
+bfn-tall-shift,bench_staggered_sink_latency_cycles,2087
+bfn-tall-shift,bench_vector_cycles,16
+bfn-tall-shift,cell_area_um2,779085
+bfn-tall-shift,core_area_um2,2.81624e+06
+bfn-tall-shift,die_area_um2,3.33802e+06
+bfn-tall-shift,excepted_endpoints,214
+bfn-tall-shift,exceptions,17
+bfn-tall-shift,hold_slack_ns,0.052468
+bfn-tall-shift,max_delays_ns,27.518
+bfn-tall-shift,multicycles,7
+bfn-tall-shift,period_ns,10
+bfn-tall-shift,power_mw,27.5306
+bfn-tall-shift,setup_slack_ns,1.28292
+bfn-tall-shift,synth_cells,32407
+bfn-tall-shift,timed_endpoints,69026
+bfn-tall-shift,wire_length_um,3.73066e+06

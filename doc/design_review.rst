@@ -683,7 +683,7 @@ it.
      - high
      - The limit in shift is stated at the power of shifting random scan data, which sign-off measures with the
        bench's shift run. The chapter's third of the functional power was an estimate and is replaced by that run.
-     - Sign-off ir of bfn_tall_shift.
+     - Sign-off ir of bfn_tall_shift: 2.51 mV (0.21%) at 27.53 mW (make signoff of 4c9450e).
    * - K3
      - Functional drop. With the load at mid-height and the bank accesses spread over the rows, the strap model
        gives 15.4 mV at 1.25 times the workload, not about 9 mV, and the scaling from the wide outline does not
@@ -691,48 +691,51 @@ it.
      - medium
      - The limit of 19.2 mV (1.6%) is already stated at the workload's own power, 2% at 1.25 times, so the factor
        does not apply twice. The chapter gives the measured drop and drops the scaled estimate.
-     - Sign-off ir of bfn_tall and bfn_tall_150.
+     - Sign-off ir of bfn_tall and bfn_tall_150: 7.53 mV (0.63%) at 73.27 mW and 8.49 mV (0.71%) at 82.56 mW.
    * - K4
      - The longest bank-port wire runs from channel 3 (about 1.69 mm to the middle of channel 2), not from channel
        1. It leaves 3.9 ns at 6.667 ns.
      - low
      - Corrected in the chapter.
-     - Sign-off slack at both grades.
+     - Sign-off slack at both grades: +1.283 ns at 133 MHz, +0.432 ns at 150 MHz (slow corner).
    * - K5
      - Placed nets of 1.9 to 2.0 mm inside a butterfly show that its registers spread over much of channel 2, at a
        routed slack of +0.061 ns at 6.667 ns.
      - medium
-     - No fence. The butterflies' registers lie within 450 by 440 um (5th to 95th percentile) at the east middle
-       of channel 2; the long nets are a few partial products pulled toward the engine and the bank ports. The
-       worst path at 6.667 ns runs in the configuration's level table, not in a butterfly.
-     - Sign-off slack of bfn_tall_150.
+     - No fence. Nine tenths of each butterfly's registers lie within about 450 to 550 um by 330 to 440 um in the
+       east half of channel 2, and the long nets are a few partial products pulled toward the engine and the bank
+       ports. The +0.061 ns came from bank reads whose registers the placer had pulled from the pins, and with the
+       registers at the pin edges the routed layout reads +0.326 ns (flow) before sign-off.
+     - Sign-off slack of bfn_tall_150: +0.432 ns.
    * - K6
      - The macro read path keeps 0.41 to 0.68 ns at 6.667 ns only while each bank's clock and its read registers
        stay within about 0.4 ns. The memory test must compare at the bank ports.
      - low
      - The read registers stand at the pin edges and share the bank port's leaves of the tree, as in the wide
        outline. The memory test compares in each bank port (specification, Memory test).
-     - Sign-off slack at both grades, make sim-mbist on the final netlist.
+     - Sign-off slack at both grades (the read registers now stand at the pin edges), make sim-mbist on the final
+       netlist (pass, a faulty macro named alone).
    * - K7
      - The beam outputs' budget of 3.75 ns with 2.0 to 2.4 ns of insertion may miss at 6.667 ns.
      - medium
      - Port budgets are counted from the mean clock arrival (integration notes, Neighbours and port budgets), so
        the insertion is not spent twice.
-     - Sign-off slack and ports of bfn_tall_150.
+     - Sign-off slack of bfn_tall_150 (57 of 57 items, ports among them).
    * - K8
      - The insertion spread of 1.83 to 2.31 ns exceeds the 0.45 ns that the chapter says the tree keeps, and the
        group trees and their offsets are not given.
      - medium
      - The spread is the tree builder's estimate over all sinks, clock gates' outputs included, and the bound
        applies to its own skew. The chapter gives the skew of every clock from the routed layout.
-     - make skew (clk and each group within 0.6 ns), sign-off hold in capture, make hold-buffers.
+     - make skew: clk 0.385 ns, groups 0.134 to 0.295 ns; sign-off hold in capture +0.052 ns; make hold-buffers
+       2.94%.
    * - K9
      - 678 nets between channels 2 and 3 are 105% of the gap's 648 tracks, and TopMetal1 keeps about 470 tracks
        beside its straps, so nets must climb over the banks at the mouths.
      - medium
      - The chapter gives the straps' share of TopMetal1. The router uses the flow's tracks of 0.48 um on Metal2
        and Metal4 (flow/tracks.tcl).
-     - Detailed route with no violation, sign-off drc and routing.
+     - Detailed route with no violation; sign-off drc and routing pass.
    * - K10
      - The channel heights sum to 12.1 um less than the core's free height, and are not one scale of the start.
      - low

@@ -859,3 +859,47 @@ wide outline.
 
 The gap between the bank columns (x 712.9 to 868.8 um) has no cell rows. Nothing in it is a keep-out for the chip,
 since the abstract blocks every occupied layer over the whole die in both outlines.
+
+The tall layout's figures come from ``make signoff OUTLINE=tall`` on a clean checkout of commit 4c9450e
+(the record of release 3.1), derived figures as above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 40 22
+
+   * - Figure
+     - Value
+     - Run
+   * - Setup slack, slow corner
+     - +1.283 ns func (+0.432 ns at 150 MHz), +4.425 ns shift, +4.685 ns capture
+     - release 3.1
+   * - Hold slack, fast corner
+     - +0.097 ns func, +0.097 ns shift, +0.052 ns capture
+     - release 3.1
+   * - Clock skew (``make skew``)
+     - 0.39 ns clk, at most 0.30 ns in each group
+     - release 3.1
+   * - Hold buffers (``make hold-buffers``)
+     - 2.94% of cell area
+     - release 3.1
+   * - Power, func (workload)
+     - 73.3 mW at 133 MHz, 82.6 mW at 150 MHz
+     - release 3.1
+   * - Power, shift (random scan data)
+     - 27.5 mW
+     - release 3.1
+   * - Current of one rail (derived)
+     - 61.1 mA func at 133 MHz, 68.8 mA at 150 MHz, 22.9 mA shift
+     - release 3.1
+   * - Static drop inside the block, larger rail
+     - 7.53 mV (0.63%) func at 133 MHz, 8.49 mV (0.71%) at 150 MHz, 2.51 mV (0.21%) shift
+     - release 3.1
+   * - Share left for the chip's grid at each tap (derived)
+     - 11.7 mV (0.97%) func at 133 MHz, 10.7 mV (0.89%) at 150 MHz, 16.7 mV (1.39%) shift, at the powers above
+     - release 3.1
+   * - Timing views against flat timing (``make compare-views``)
+     - every arc within 3 ps, tolerance 25 ps
+     - release 3.1
+   * - Decoupling (``make decap-report``)
+     - 2.55 nF, 95.1% of the filled area
+     - release 3.1

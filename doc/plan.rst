@@ -1333,8 +1333,8 @@ and Metal4 tracks serve those wires. The halos of 10 um round every macro stay b
 Figures that decide it
 ^^^^^^^^^^^^^^^^^^^^^^
 
-From ``make OUTLINE=tall channel-report`` on the placed design of the layout of commit a830daa, and the flow's
-logs of that layout.
+From ``make OUTLINE=tall channel-report`` and ``make OUTLINE=tall timing`` on the placed design of commit
+4c9450e, and the flow's logs of that layout.
 
 .. list-table::
    :header-rows: 1
@@ -1349,10 +1349,10 @@ logs of that layout.
      - 155.9, no rows
      - 683.9 (spine, with rows)
    * - Cells in channels 1, 2, 3 (um2, share of the channel's area)
-     - 40,837 (13.6%), 633,576 (49.7%), 56,780 (14.6%)
+     - 40,604 (13.5%), 637,036 (50.0%), 51,358 (13.2%)
      - logic in the spine
    * - Nets across the rows between channels 1 and 2, 2 and 3, 3 and the south edge
-     - 364, 678, 118
+     - 369, 623, 118
      - none: the channels open on the spine
    * - Upright tracks for them
      - 648 on Metal2 and Metal4 in the gap (0.48 um), about 470 on TopMetal1 over the width beside its straps
@@ -1361,24 +1361,28 @@ logs of that layout.
      - 27 at 1.62 um, 328 at 2.49 um, 120 at 1.30 um
      - 27 at 6.2 um, 328 at 0.83 um, 120 at 4.4 um
    * - Global-route overflow before detailed routing (tracks over the adjusted capacity)
-     - 6,988, 1.1% of the die over 100%
+     - 4,506, 0.3% of the die over 100%
      - 148, 0.1%
+   * - Global-route wire length
+     - 4.56 m
+     - 4.34 m
    * - Placed setup slack at 6.667 ns, slow corner, before the tree
-     - +0.227 ns
+     - +0.558 ns
      - +0.355 ns
 
 The crossing between channels 2 and 3 carries the broadcast write and address buses to the ports of buffer 2,
 their read data back, the APB bridge's access to the configuration registers, and logic that the placer spreads
-into channel 3. It is the busiest place of the layout. Global routing counts 6,988 tracks of overflow against the
-adjusted capacity of the layers, all on edges that still have free tracks, most of it at the mouths of that crossing
-and on TopMetal1 over the banks beside it, and the detailed router ends with no violation.
+into channel 3. It is the busiest place of the layout, with 623 nets against the gap's 648 tracks, so some climb to
+TopMetal1 over the banks beside it. Global routing counts 4,506 tracks of overflow against the adjusted capacity
+of the layers, all on edges that still have free tracks, most of it on Metal2 at the banks' pin edges and at the
+mouths of that crossing, and the detailed router ends with no violation.
 
 The longest wires at 6.667 ns run from the bank ports to the butterflies in the middle of channel 2. From the
 west end of the lowest banks' pin edge it is about 930 um across and 760 um along the die (1.7 mm), and from
 channel 1 about 1.6 mm, each from a register to a register. At 0.45 to 0.70 ns/mm for a repeated wire at the slow
 corner such a wire takes about 0.8 to 1.2 ns of the 6.667 ns.
-The placed design has the longest data nets at 1.9 to 2.0 mm (a butterfly partial product to its adder stage, and
-a buffered broadcast net). The element inputs reach their first registers within about 50 um, the beam outputs
+The placed design has the longest data nets at 1.9 to 2.0 mm (a read-data register of channel 1 to its load, a
+butterfly partial product to its adder stage, and a buffered broadcast net), each a full cycle from a register. The element inputs reach their first registers within about 50 um, the beam outputs
 leave registers at the east end of channel 2, and the APB and test pins cross the 157 um of the lowest row of
 banks to channel 3.
 
@@ -1403,20 +1407,29 @@ alone, drawn evenly and fed from both ends, it would drop I R / 8, about 11 mV (
 in the middle, holds 87% of the placed cells, and with the logic's current drawn there and the macros' spread
 over the bank rows the same strap drops about 12 mV at the workload's power. The limit is 19.2 mV (1.6%) at the
 workload's own power, and the same in shift at the power of shifting random data, which the wide outline measured
-at 26.4 mW. Sign-off's static drop of the layout gives the figures.
+at 26.4 mW. Sign-off measured 7.53 mV (0.63%) at the workload's 73.27 mW, 8.49 mV (0.71%) at 150 MHz and 2.51 mV
+(0.21%) in shift (make signoff of 4c9450e), below the estimate, since the 5 um straps and the Metal5 over the banks
+carry more of the current than the estimate allows.
 
 Clock and scan enable
 ^^^^^^^^^^^^^^^^^^^^^
 
 The clock pins stand in the gap on the south edge, so every tree starts there and climbs through the gap to the
-channels. The core clock tree of the tall layout has 1.83 to 2.31 ns of insertion over all its sinks at its
+channels. The core clock tree of the tall layout has 1.81 to 2.26 ns of insertion over all its sinks at its
 builder's estimate, clock gates included, against 1.70 to 2.10 ns in the wide one, for the extra 500 um of height.
 The builder bounds its own skew at registers by 0.45 ns, and ``make skew`` measures the routed skew of clk and of
-each group clock against the limit of 0.6 ns. The scan enable tree is built by location as in the wide outline (833, 105, 14, 2 and 1 buffers a level).
+each group clock against the limit of 0.6 ns: 0.385 ns for clk (0.293 ns wide) and 0.134 to 0.295 ns for the
+groups at the slow corner, with the registers' clock arriving 2.18 to 2.57 ns after the clk pin. The scan enable tree is built by location as in the wide outline (833, 105, 14, 2 and 1 buffers a level).
 
 Flow settings of the tall outline
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
+- Every register that a macro's read data loads is put at the macro's pin edge after global placement
+  (PIN_EDGE_REGISTERS, flow/pin_edge_registers.tcl), one row beyond the halo and level with its pin, and the
+  detailed placer legalizes it there. The placer had pulled some of the 832 registers up to 0.7 mm toward their
+  loads, and a bank read then set the worst setup at 6.667 ns, +0.061 ns after routing. With the registers at the
+  pins it reads +0.583 ns before the power recovery and +0.326 ns after it, and global routing counts 4,506
+  tracks of overflow against 6,988.
 - The flow's constraints time the resets' removal in capture against every scan group (RESET_REMOVAL_GROUPS).
   In capture the group clocks pulse together, and the core reset synchronizer of the tall layout hangs on group
   3 at a later arrival than group 0, against which alone the flow timed it. The first tall layout read -0.137 ns
@@ -1432,5 +1445,6 @@ Other arrangements
   2.1% of the die over 100%, against 3,040 and 0.2% with the rows removed (pins placed freely in both). The rails
   and via stacks in the gap took about a quarter of its tracks.
 - Free pin placement: 3,040 tracks of overflow and +0.302 ns of routed setup at 6.667 ns, against 6,988 and
-  +0.061 ns with the wide outline's pin order, which the chip's wiring needs.
+  +0.061 ns with the wide outline's pin order, which the chip's wiring needs (both before the read-data registers
+  were put at the pin edges).
 - A die of about 1,620 by 2,060 um keeps the area and widens the gap by 38 um, at an aspect ratio of 0.79.

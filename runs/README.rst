@@ -357,6 +357,52 @@ on R20b.
        passed each; 72.42 mW at 133 MHz (goal 75.6), 81.61 mW at 150 MHz, 26.43 mW in shift; every project script
        passes; runs/release_3.0.rst
 
+   * - R29a
+     - before a830daa
+     - tall outline, first layout
+     - +0.298 (150 MHz)
+     - -0.007 (capture)
+     - 0 (7,501 over the adjusted capacity)
+     - 0
+     - soft blockages in the gap between the bank columns, pins placed freely; 2.1% of the die over 100% at global
+       route, at the crossing between channels 2 and 3; removal of rst_n at the core reset synchronizer in capture
+   * - R29b
+     - before a830daa
+     - tall outline, rows removed from the gap
+     - +0.302 (150 MHz)
+     - +0.024 (capture)
+     - 0 (3,040)
+     - 0
+     - no rails or via stacks in the gap; 0.2% of the die over 100%
+   * - R29c
+     - before a830daa
+     - tall outline, pins in the order of 3.0
+     - +0.041 (150 MHz)
+     - -0.137 (capture)
+     - 0 (6,846)
+     - 0
+     - the wide outline's pin order and layers on every edge; worst setup in the configuration's level table; the
+       capture removal at the core reset synchronizer, clocked by group 3, which the flow timed against group 0 alone
+   * - R29d
+     - a830daa
+     - tall outline, removal against every group, recovery puts back moved cells
+     - +0.061 (150 MHz), +0.912 (133 MHz)
+     - +0.029 (capture)
+     - 0 (6,988)
+     - 0
+     - the recovery had moved 16 cells that it did not resize, two onto resized cells put back (a placement check
+       stopped the stage); worst setup on a bank read whose register stood 0.7 mm from the pin
+   * - R29e
+     - 4c9450e
+     - tall outline, read-data registers at the pin edges
+     - +0.326 (150 MHz), +1.177 (133 MHz)
+     - +0.050 (capture), +0.087 (func)
+     - 0 (4,506)
+     - 0
+     - 832 registers put at their macros' pins after global placement; placed +0.558 ns at 6.667 ns before the tree;
+       0.3% of the die over 100%; final DEF SHA-256 cfd83b66..., the same in the project's build and in the clean
+       checkout of make signoff
+
 Overflow counts global-route edges short of real tracks; against the kit's adjusted capacity the global route
 ends about 1,700 tracks over in R1, beside weight_mem1, and 77 in R2, and detailed routing ends clean.
 

@@ -1317,13 +1317,14 @@ edges, so each of the three channels is faced by the four banks of one buffer an
 channel heights start from 200, 818 and 250 um and are scaled together to fill the core height. Each bank row is
 then snapped to the placement rows, the upper row of a pair down and the lower one up, which leaves channels of
 191.9, 815.6 and 248.6 um. The rows stand at y = 11.34, 396.90, 536.76, 1,489.32, 1,629.18 and 1,958.04 um, the
-west column at x = 10.08 um and the east one at 868.80 um. Channel 2 is the big one and sits in the middle, where the transform's traffic to the twelve bank ports
-has the shortest way to either end. The element stream enters on the west edge between the two weight macros,
-which stand at the west end of channel 2, face each other across a gap of 44 um that holds their read registers,
-and leave bands of 267 um to the banks above and below for the ports of buffer 1. The weighting and the fill sit
-beside them, the engine and the butterflies take the middle of the channel, and the drain and the beam port
-registers its east end, beside the beam pins. Channels 1 and 3 hold little beyond their bank ports, and channel 3
-also the APB bridge and the memory test, next to the south pins.
+west column at x = 10.08 um and the east one at 868.80 um. Channel 2 is the big one and sits in the middle, where
+the transform's traffic to the twelve bank ports has the shortest way to either end. The element stream enters on
+the west edge between the two weight macros, which stand at the west end of channel 2, face each other across a gap
+of 44 um that holds their read registers, and leave bands of 267 um to the banks above and below for the ports of
+buffer 1. In the placed layout the weighting and the configuration registers sit east of them, the engine in the
+middle of the channel, the butterflies east of it, and the drain and the beam port registers at the east end,
+beside the beam pins. Channels 1 and 3 hold little beyond their bank ports, and channel 3 also the APB bridge, the
+reset synchronizers and the scan clock generator, next to the south pins.
 
 Metal1 to Metal4 cannot cross a bank, so every wire between channels runs through the gap between the columns
 or on TopMetal1 over the banks. The gap has no cell rows (flow/gap_rows.tcl removes them after the rows are cut),
@@ -1356,7 +1357,7 @@ From ``make OUTLINE=tall channel-report`` and ``make OUTLINE=tall timing`` on th
      - none: the channels open on the spine
    * - Upright tracks for them
      - 648 on Metal2 and Metal4 in the gap (0.48 um), about 470 on TopMetal1 over the width beside its straps
-     - 
+     - not needed
    * - Pins and spacing: west, east, south
      - 27 at 1.62 um, 328 at 2.49 um, 120 at 1.30 um
      - 27 at 6.2 um, 328 at 0.83 um, 120 at 4.4 um
@@ -1380,11 +1381,11 @@ mouths of that crossing, and the detailed router ends with no violation.
 The longest wires at 6.667 ns run from the bank ports to the butterflies in the middle of channel 2. From the
 west end of the lowest banks' pin edge it is about 930 um across and 760 um along the die (1.7 mm), and from
 channel 1 about 1.6 mm, each from a register to a register. At 0.45 to 0.70 ns/mm for a repeated wire at the slow
-corner such a wire takes about 0.8 to 1.2 ns of the 6.667 ns.
-The placed design has the longest data nets at 1.9 to 2.0 mm (a read-data register of channel 1 to its load, a
-butterfly partial product to its adder stage, and a buffered broadcast net), each a full cycle from a register. The element inputs reach their first registers within about 50 um, the beam outputs
-leave registers at the east end of channel 2, and the APB and test pins cross the 157 um of the lowest row of
-banks to channel 3.
+corner such a wire takes about 0.8 to 1.2 ns of the 6.667 ns. The placed design has the longest data nets at 1.9
+to 2.0 mm (a read-data register of channel 1 to its load, a butterfly partial product to its adder stage, and a
+buffered broadcast net), each a full cycle from a register. The element inputs reach their first registers within
+about 50 um, the beam outputs leave registers at the east end of channel 2, and the APB and test pins cross the
+157 um of the lowest row of banks to channel 3.
 
 Pins
 ^^^^
@@ -1419,20 +1420,22 @@ channels. The core clock tree of the tall layout has 1.81 to 2.26 ns of insertio
 builder's estimate, clock gates included, against 1.70 to 2.10 ns in the wide one, for the extra 500 um of height.
 The builder bounds its own skew at registers by 0.45 ns, and ``make skew`` measures the routed skew of clk and of
 each group clock against the limit of 0.6 ns: 0.385 ns for clk (0.293 ns wide) and 0.134 to 0.295 ns for the
-groups at the slow corner, with the registers' clock arriving 2.18 to 2.57 ns after the clk pin. The scan enable tree is built by location as in the wide outline (833, 105, 14, 2 and 1 buffers a level).
+groups at the slow corner, with the registers' clock arriving 2.18 to 2.57 ns after the clk pin. The scan enable
+tree is built by location as in the wide outline (833, 105, 14, 2 and 1 buffers a level).
 
 Flow settings of the tall outline
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 - Every register that a macro's read data loads is put at the macro's pin edge after global placement
   (PIN_EDGE_REGISTERS, flow/pin_edge_registers.tcl), one row beyond the halo and level with its pin, and the
-  detailed placer legalizes it there. The placer had pulled some of the 832 registers up to 0.7 mm toward their
-  loads, and a bank read then set the worst setup at 6.667 ns, +0.061 ns after routing. With the registers at the
+  detailed placer legalizes it there. The placer had pulled some of the 832 registers far toward their loads (one
+  bank read drove 130 fF of wire through a buffer), and a bank read then set the worst setup at 6.667 ns, +0.061 ns
+  after routing. With the registers at the
   pins it reads +0.583 ns before the power recovery and +0.326 ns after it, and global routing counts 4,506
   tracks of overflow against 6,988.
 - The flow's constraints time the resets' removal in capture against every scan group (RESET_REMOVAL_GROUPS).
   In capture the group clocks pulse together, and the core reset synchronizer of the tall layout hangs on group
-  3 at a later arrival than group 0, against which alone the flow timed it. The first tall layout read -0.137 ns
+  3 at a later arrival than group 0, against which alone the flow timed it. A tall layout read -0.137 ns
   of removal there in capture, and +0.029 ns with the setting.
 - The power recovery puts back every cell that the timer moved without resizing (RECOVER_RESTORE_MOVED). In the
   tall layout it moved 16, two of which overlapped resized cells put back at their places. The wide layout keeps

@@ -403,6 +403,18 @@ on R20b.
        0.3% of the die over 100%; final DEF SHA-256 cfd83b66..., the same in the project's build and in the clean
        checkout of make signoff
 
+   * - R30
+     - 4c9450e
+     - release 3.1, tall outline
+     - +1.283 (133 MHz), +0.432 (150 MHz)
+     - +0.097 (func), +0.052 (capture)
+     - 0 (4,506)
+     - 0
+     - make signoff OUTLINE=tall SIGNOFF_OPTIONS=--record from a clean checkout: bfn_tall, bfn_tall_shift and
+       bfn_tall_150 SIGNOFF PASS, 29 passed each; 73.27 mW at 133 MHz (goal 75.6), 82.56 mW at 150 MHz, 27.53 mW in
+       shift; every project script passes; the --release runs at dde8d01 SIGNOFF PASS, 30 passed each;
+       runs/release_3.1.rst
+
 Overflow counts global-route edges short of real tracks; against the kit's adjusted capacity the global route
 ends about 1,700 tracks over in R1, beside weight_mem1, and 77 in R2, and detailed routing ends clean.
 

@@ -290,3 +290,22 @@ black boxes, and density was not checked, since the block has no metal fill.
    PASS  drc          3 of 3 items passed, 1870 s
            note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
            note: density was not checked
+
+Release 3.1, tall outline
+-------------------------
+
+The extra rules were run on the GDS of the tall outline (final DEF SHA-256 cfd83b66...) in the checkout where
+``make OUTLINE=tall signoff`` built it, at commit dde8d01: ``signoff run CONFIG --only drc -j 3``, with a copy of
+signoff/bfn_tall.toml in which ``extra_rules = true`` and the name is bfn-tall-extra, after the ``--release`` runs.
+It took 1,529 s on three cores. A first attempt at four cores beside the sign-off runs ran six parts at about 3 GB
+each and left the machine short of memory, and was stopped.
+
+The check passed with no marker in any of the 862 rules of the main deck and the extra rules, and every report of
+its nine parts is empty. The macros stayed black boxes, and density was not checked, since the block has no metal
+fill.
+
+::
+
+   PASS  drc          3 of 3 items passed, 1529 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked

@@ -28,8 +28,11 @@ every configuration passes and every script passes``. It built the layout from s
 power-recovery stage (final DEF SHA-256 cfd83b66..., the same as the project's own build of the same files), ran
 signoff/bfn_tall.toml, bfn_tall_shift.toml and bfn_tall_150.toml side by side with five threads each, and then every
 script of the project on the final layout. The option wrote the runs' figures into runs/signoff.csv, which commit
-dde8d01 holds. A first attempt of the same run was stopped after the 150 MHz configuration was killed for want of
-memory, while the kit's extra DRC rules ran beside it, and was started again alone.
+dde8d01 holds. Three earlier runs of make signoff on the tall outline did not finish. On a830daa every check of
+bfn_tall failed at once, since the configuration had taken its own name in place of the weight macro's (fixed in
+7aceff7). The run on 7aceff7 was stopped for the layout of 4c9450e, whose read-data registers stand at the pin
+edges. The first run on 4c9450e was stopped after its 150 MHz configuration was killed for want of memory, while
+the kit's extra DRC rules ran beside it, and was started again alone.
 
 .. list-table::
    :header-rows: 1

@@ -37,8 +37,8 @@ that the specification carries, and the test or run that covers it. Bench runs a
    * - O4
      - A commit followed by a malformed frame stayed pending until reset.
      - medium
-     - The commit applies at a frame start, and each completed frame's tag is copied forward, so a dropped frame loses
-       no commit.
+     - The commit applies at a frame start, or as soon as the receiver is not inside a frame, and each completed
+       frame's tag is copied forward, so a dropped frame loses no commit.
      - Bench run ``test=malformed``: commit, malformed frame, good frame with the new configuration.
    * - L1
      - The scan clock generator had no clock in func, macro clock pins had no clock in the scan modes, and scan_en was
@@ -369,14 +369,11 @@ the chains held. Rows H1 to H10 give the faults that were shown and what became 
      - Outcome
      - Covered by
    * - H1
-     - With the sinks in phase at 2,087 cycles, one port's beam_tready low for 17 cycles in mid-frame raises every
-       later frame to 2,103 cycles while frames stay back to back, and later stops add up.
+     - With the sinks in phase, one port's beam_tready low for 17 cycles in mid-frame can raise every later frame
+       by 16 cycles while frames stay back to back, and later stops add up.
      - medium
      - No change of the design. Sinks that take exactly one transfer in 16 cycles cannot catch up, and the drain
-       cannot serve a port that is not ready. The interface chapter states the rule, and the README lists it. It
-       first said that each missed slot delays every later transfer of every port by 16 cycles; the bench's sink
-       stop showed a frame's latency growing by 2 cycles for one missed slot with port p at slot 14 - 2p, and the
-       chapter now gives 16k - 15 to 16k cycles after k missed slots, exactly 16k with the sinks in phase.
+       cannot serve a port that is not ready. The interface chapter states the rule, and the README lists it.
      - The reviewer's and the plan's cycle models; bench run backpressure of 2.1 (sink stop: port 3 misses one
        slot and then 40 more, with the sinks in phase and at slot 14 - 2p; latency within the rule, nothing
        dropped), added after the release's sign-off runs.

@@ -258,9 +258,9 @@ A reset of one domain alone has the following effects at the ports.
        the first commit, because no committed configuration exists.
    * - rst_n alone
      - apb_*
-     - Every access ends with PSLVERR after one wait state until the bridge has seen the core leave reset. An
-       access in flight when rst_n fell also ends with PSLVERR. All registers but WEIGHT read their reset values,
-       and weight_mem0 is active.
+     - Every access ends with PSLVERR until the bridge has seen the core leave reset, at most 6 pclk cycles
+       after rst_n rises. An access in flight when rst_n fell also ends with PSLVERR. All registers but WEIGHT
+       read their reset values, and weight_mem0 is active.
    * - presetn alone
      - apb_*
      - apb_pready stays low and no transfer is accepted until the release. A transfer already in its access phase

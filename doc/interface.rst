@@ -155,7 +155,8 @@ The receiver checks each frame as it arrives:
    * - elem_tlast high at sample 1,023
      - The frame is complete and goes to the transform.
    * - elem_tlast high before sample 1,023
-     - The frame is dropped and counted as malformed. The receiver waits for elem_tuser.
+     - The frame is dropped without that beat's sample and counted as malformed. The receiver waits for
+       elem_tuser.
    * - sample 1,023 without elem_tlast
      - The frame is dropped and counted as malformed. The receiver waits for elem_tuser.
    * - any beat without elem_tuser while waiting
@@ -196,13 +197,13 @@ has taken the last sample of the sub-channel before it (sub-channel 0 once that 
 comes before the first write of that frame can reach the sub-channel's data, so that a read of the drain never meets
 a write of the fill in a bank. Its remaining ports get no transfer for it, and DRAIN_DROP_COUNT counts the sub-
 channel once. With back-to-back frames this happens only when a port takes less than one transfer every 16
-cycles on average, or misses more than 61 of its slots in all while the element stream does not pause.
+cycles on average, or misses more than 61 of its slots in all while the element stream does not pause. A beat
+that ends a fill early with elem_tlast drops nothing.
 
 Sinks that take exactly one transfer every 16 cycles leave the drain no spare rate. Each slot that a sink misses
 delays that port's later transfers by 16 cycles until the element stream pauses for as long, and a frame's latency
-grows by up to 16 cycles for each slot missed before it ends: by exactly 16 when the sinks are in phase, and by
-16k - 15 to 16k cycles after k missed slots when they are not. One missed slot can therefore take a frame's
-latency above 2,100 cycles, and the latency limit holds again after such a pause.
+grows by at most 16k cycles after k slots missed before it ends. Missed slots can therefore take a frame's latency
+above 2,100 cycles, and the latency limit holds again after such a pause.
 
 Throughput and latency
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -303,7 +304,7 @@ STATUS fields:
    * - 0
      - COMMIT_PENDING
      - RO
-     - A commit waits for the next frame start.
+     - A commit waits for the receiver to leave a frame or for the next frame start.
    * - 1
      - ACTIVE_WEIGHTS
      - RO
@@ -338,11 +339,11 @@ Commits and the shadow set
 --------------------------
 
 SCALING, MAP, LEVEL and the shadow weight macro form the shadow set. A write to COMMIT sets COMMIT_PENDING. At
-the next frame start (an elem_tuser beat that the receiver accepts), or at once when the receiver is not inside a
-frame, the core applies the commit: it copies SCALING, MAP and LEVEL into the frame's configuration, swaps the
-weight macros if SWAP was set, sets CONFIG_VALID and clears COMMIT_PENDING. The frame that starts with that beat,
-and every frame after it until the next commit, is processed with the new configuration. A frame dropped after
-its start keeps the commit for the next frame.
+the next frame start (an elem_tuser beat that the receiver accepts), or as soon as the receiver is not inside a
+frame (at once, or when the frame in progress completes or is dropped), the core applies the commit: it copies
+SCALING, MAP and LEVEL into the frame's configuration, swaps the weight macros if SWAP was set, sets CONFIG_VALID
+and clears COMMIT_PENDING. The frame that starts with that beat, and every frame after it until the next commit,
+is processed with the new configuration. A frame dropped after its start keeps the commit for the next frame.
 
 Each frame carries its own copy of the configuration from its start to its last transfer, so a commit can follow
 every frame, and a slow drain never mixes two frames' levels or map.
@@ -402,7 +403,8 @@ Resets
      - Frames in flight are lost and beam_tvalid falls. The shadow set (weights aside), every frame
        configuration, COMMIT_PENDING, the counters, the sticky bits and the memory test are cleared,
        CONFIG_VALID is 0 and weight_mem0 is active. Frames are refused until the first commit after release.
-       While the core is in reset, and until the APB bridge has seen it leave reset, every APB access ends
+       While the core is in reset, and until the APB bridge has seen it leave reset, at most 6 pclk cycles
+       after rst_n rises, every APB access ends
        with PSLVERR. An access whose request was in flight when rst_n fell also ends with PSLVERR. A weight
        write among such accesses may have reached the macro. Nothing else that such an access asked for takes
        effect after the reset. Every beam port register is cleared, so beam_tvalid, beam_tdata, beam_tuser and
@@ -412,7 +414,7 @@ Resets
        already in its access phase. The core keeps running on its committed configuration. An access whose
        request was in flight when presetn fell either takes effect exactly as issued or not at all, and the
        bridge starts no new request until the core has finished it. apb_prdata, apb_pready and apb_pslverr
-       are 0 from the fall of presetn until the next access answers.
+       are 0 from the fall of presetn until the next access phase.
 
 A reset ends at the second rising edge of its own clock after the pin rises. The first cycle after reset is the
 cycle that starts at that edge. An elem_tuser beat in that cycle is seen by the receiver (it is refused, because
@@ -423,12 +425,14 @@ APB timing
 ^^^^^^^^^^
 
 Every access is carried to the core over a four-phase handshake and waits with PREADY low until the core answers.
-A typical access takes 8 to 10 pclk cycles from its setup phase. An access refused by the bridge itself (core in
-reset) ends after one wait state.
+An access takes 9 to 12 pclk cycles from its setup cycle to its apb_pready cycle, both counted, and up to 14 when
+it starts in the first pclk cycles after either reset ends. An access refused by the bridge itself (core in reset)
+ends after one wait state, or two when its setup phase is the first pclk cycle after presetn's reset ends.
 
 apb_pready is high for one pclk cycle, the last cycle of an access phase, and low in every other cycle.
 apb_pslverr is high only in that cycle. apb_prdata changes only at an edge at which apb_psel is high, and holds
-between accesses. It carries read data only in the apb_pready cycle of a read.
+between accesses. It can change at any edge of an access phase and holds the read data in the apb_pready cycle of a
+read.
 
 Test
 ----

@@ -196,8 +196,8 @@ buffer is filled again by the next frame.
 Each frame carries a configuration tag (scaling, levels, map). There are four tags, used by accepted frames in
 turn, so a tag is rewritten only after its frame has fully drained or been dropped. The transform reads its frame's
 scaling, and every drain read takes its level and port number from its frame's tag and carries them down the drain
-pipeline. When frame n completes, the next tag is loaded with a copy of frame n's tag. A commit applied at the next
-frame start overwrites that copy with the shadow set.
+pipeline. When frame n completes, the next tag is loaded with a copy of frame n's tag. A commit applied before the next
+frame starts overwrites that copy with the shadow set.
 
 Latency
 ^^^^^^^
@@ -711,7 +711,7 @@ Drain drop
 
 The drain drops a sub-channel once the receiver has taken the last sample of the sub-channel before it in the
 next frame for the same buffer, so before the first write of that frame can reach the sub-channel's data, which
-comes W + 1 cycles after the receiver takes the sample. The interface chapter now says so. The RTL is unchanged,
+comes W + 1 cycles after the receiver takes the sample. The interface chapter states the rule. The RTL is unchanged,
 because this is what keeps a read of the drain from meeting a write of the fill in a bank.
 
 Power grid
@@ -976,10 +976,10 @@ the delay stays while frames arrive back to back, until a pause in the element s
 The next fill of a frame's buffer reaches sub-channel k 2,048 + 16k cycles after the frame's last sample, while at
 a latency L the drain reads sub-channel k by L - 1,015 + 16k cycles after that sample. That leaves 3,063 - L
 cycles, 976 at the worst latency of 2,087, and nothing is dropped until stops add up to more. A sink that takes one
-transfer in 16 cycles loses 16 cycles for each slot that it misses, so the margin is 61 missed slots since the last
+transfer in 16 cycles loses at most 16 cycles for each slot that it misses, so the margin is 61 missed slots since the last
 pause of the element stream. In the cycle model one port stopped in mid-frame for 975 cycles lost nothing in four
-mixes of phases, and stopped for 1,000 cycles lost up to two sub-channels. The latency limit goes first: at 2,087 cycles, one missed slot (a stop of 17 cycles) can take every later frame
-to 2,103 cycles until the element stream pauses. In the bench (run backpressure, sink stop) sinks in phase went
+mixes of phases, and stopped for 1,000 cycles lost up to two sub-channels. The latency limit goes first: missed slots can take later frames above 2,100 cycles until the element stream
+pauses, by at most 16 cycles a slot. In the bench (run backpressure, sink stop) sinks in phase went
 from 2,073 to 2,089 cycles, exactly 16 a slot, and sinks at slot 14 - 2p from 2,084 to 2,086, since the stopped
 port's last transfer had come 14 cycles before the frame's last. The specification's sinks take exactly one transfer in 16 cycles and so can never catch
 up, and the drain cannot serve a port that is not ready. The interface chapter states the rule.

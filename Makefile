@@ -977,7 +977,7 @@ compare-release:
 	rm -rf $(COMPARE_DIR) && mkdir -p $(COMPARE_DIR)/base
 	git archive $(COMPARE_COMMIT) rtl | tar -x -C $(COMPARE_DIR)/base
 	@misses=0; for run in $(BENCH_RUNS); do \
-	  $(call simulate_two_tops,bfn_tb,port_trace,$(COMPARE_SOURCES) $(addprefix $(COMPARE_DIR)/base/,$(RTL_SOURCES)) $(KIT_MODELS),+test=$$run +trace=$(COMPARE_DIR)/$$run.base) \
+	  $(call simulate_two_tops,bfn_tb,port_trace,$(COMPARE_SOURCES) $$(sed -e 's@//.*@@' -e '/^ *$$/d' -e 's@^@$(COMPARE_DIR)/base/@' $(COMPARE_DIR)/base/rtl/files.f) $(KIT_MODELS),+test=$$run +trace=$(COMPARE_DIR)/$$run.base) \
 	    > $(COMPARE_DIR)/$$run.base.log 2>&1; \
 	  $(call simulate_two_tops,bfn_tb,port_trace,$(COMPARE_SOURCES) $(COMPARE_CURRENT) $(KIT_MODELS),+test=$$run +trace=$(COMPARE_DIR)/$$run.current) \
 	    > $(COMPARE_DIR)/$$run.current.log 2>&1; \

@@ -6,6 +6,7 @@
     "rtl/clock_mux.sv",
     "rtl/bit_sync.sv",
     "rtl/reset_sync.sv",
+    "rtl/core_reset_sync.sv",
     "rtl/scan_clock_gen.sv",
     "rtl/sram_1p.sv",
     "rtl/sram_2p.sv",

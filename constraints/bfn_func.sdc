@@ -57,7 +57,9 @@ set_output_delay {*}$apb_outside -max 9.0 [get_ports {apb_prdata* apb_pready apb
 set_output_delay {*}$apb_outside -min 0.0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 
 # resets
-# both are asynchronous and enter only their own two-stage synchronizers, so one period of their clock bounds them
+# Both are asynchronous and clear only the two stages of their own synchronizers, so one period of their clock
+# bounds them. The second stage of the core's clears the beam port registers, and every other core register takes a
+# reset that a register on clk drives.
 set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency 20.0 -from [get_ports presetn]

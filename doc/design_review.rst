@@ -98,7 +98,7 @@ that the specification carries, and the test or run that covers it. Bench runs a
    * - R3
      - A commit request in flight across a short rst_n pulse executed after the reset, although software saw PSLVERR.
      - high
-     - rst_n sets a core flag asynchronously, and the core takes no request until the bridge has acknowledged the flag
+     - The core's reset sets a core flag, and the core takes no request until the bridge has acknowledged the flag
        with its request low.
      - Bench run ``test=rstn``.
    * - R4
@@ -570,8 +570,8 @@ areas. Rows J1 to J19 give each case and what the specification should do about 
        Test), and give the group of each gate.
      - ``test=scan``, make sim-scan through all 16 chains.
    * - J12
-     - rst_n and presetn in mid-frame, with an access in the first cycle after each. Every gated group either resets
-       asynchronously (the enables, valid bits, counters, controller, copies and decoding) or is read only with a
+     - rst_n and presetn in mid-frame, with an access in the first cycle after each. Every gated group either is
+       reset (the enables, valid bits, counters, controller, copies and decoding) or is read only with a
        valid bit or after its own load (read data, addresses, the drain's stages, the masks and the map copy). The
        enables are reset registers, so the gates are closed at the release and the first access after it loads
        through them. presetn resets no gated register, and the core's access registers load only in ALIGN, from

@@ -233,9 +233,10 @@ group.
 Resets
 ^^^^^^
 
-rst_n resets the clk domain and presetn the pclk domain, both active low. Each is asserted asynchronously and
-released through a two-stage synchronizer on its own clock (u_core_reset_sync, u_apb_reset_sync), so neither
-pin needs to be synchronous to its clock. A reset ends at the second rising edge of the clock after the pin
+rst_n resets the clk domain and presetn the pclk domain, both active low. Each is released through a two-stage
+synchronizer on its own clock (u_core_reset_sync, u_apb_reset_sync), so neither pin needs to be synchronous to
+its clock. presetn is asserted asynchronously. rst_n clears the beam port registers from its fall and the rest
+of the core at the second rising clk edge after it, so clk must run while rst_n is low. A reset ends at the second rising edge of the clock after the pin
 rises, and the first cycle after reset starts at that edge. In the scan modes test_mode bypasses both
 synchronizers, and the pins act directly.
 
@@ -259,7 +260,7 @@ A reset of one domain alone has the following effects at the ports.
    * - rst_n alone
      - apb_*
      - Every access ends with PSLVERR until the bridge has seen the core leave reset, at most 6 pclk cycles
-       after rst_n rises. An access in flight when rst_n fell also ends with PSLVERR. All registers but WEIGHT
+       after rst_n rises. An access in flight when the core entered reset also ends with PSLVERR. All registers but WEIGHT
        read their reset values, and weight_mem0 is active.
    * - presetn alone
      - apb_*

@@ -27,7 +27,8 @@ Ports
      - in
      - 1
      - async
-     - Core reset, active low. Asserted asynchronously, released through a two-stage synchronizer on clk.
+     - Core reset, active low. Clears the beam port registers at once and the rest of the core at a clk edge,
+       and is released through a two-stage synchronizer on clk.
    * - pclk
      - in
      - 1
@@ -386,9 +387,10 @@ are empty, and runs a March C- test (w0; up r0 w1; up r1 w0; down r0 w1; down r1
 0xFFFF_FFFF on all 14 macros in parallel, through the macros' BIST pins. The two-port banks are tested twice, through
 port A and then through port B. A transfer already in a beam port register stays there until taken.
 
-When the test ends, RUNNING falls, DONE rises, FAIL is set if any macro failed, and MBIST_FAIL shows which. The test
-takes about 5,200 core cycles. The weights and buffers are destroyed, so frames are refused until the next commit,
-and software must rewrite the weights first.
+When the test ends, RUNNING falls, DONE rises, FAIL is set if any macro failed, and MBIST_FAIL shows which. A core
+reset ends the test at once, with RUNNING, DONE, FAIL and MBIST_FAIL cleared. The test takes about 5,200 core
+cycles. The weights and buffers are destroyed, so frames are refused until the next commit, and software must
+rewrite the weights first.
 
 Resets
 ------
@@ -400,15 +402,16 @@ Resets
    * - Reset
      - Effect
    * - rst_n alone
-     - Frames in flight are lost and beam_tvalid falls. The shadow set (weights aside), every frame
-       configuration, COMMIT_PENDING, the counters, the sticky bits and the memory test are cleared,
-       CONFIG_VALID is 0 and weight_mem0 is active. Frames are refused until the first commit after release.
-       While the core is in reset, and until the APB bridge has seen it leave reset, at most 6 pclk cycles
-       after rst_n rises, every APB access ends
-       with PSLVERR. An access whose request was in flight when rst_n fell also ends with PSLVERR. A weight
-       write among such accesses may have reached the macro. Nothing else that such an access asked for takes
-       effect after the reset. Every beam port register is cleared, so beam_tvalid, beam_tdata, beam_tuser and
-       beam_tlast are 0 from the fall of rst_n until the first transfer after the release.
+     - The core enters reset at the second rising clk edge after rst_n falls. Frames in flight are lost and
+       beam_tvalid falls. The shadow set (weights aside), every frame configuration, COMMIT_PENDING, the
+       counters, the sticky bits and the memory test are cleared, CONFIG_VALID is 0 and weight_mem0 is active.
+       Frames are refused until the first commit after release. While the core is in reset, and until the APB
+       bridge has seen it leave reset, at most 6 pclk cycles after rst_n rises, every APB access ends with
+       PSLVERR. An access whose request was in flight when the core entered reset also ends with PSLVERR. A
+       weight write among such accesses may have reached the macro, and every other weight keeps its value.
+       Nothing else that such an access asked for takes effect after the reset. Every beam port register is
+       cleared, so beam_tvalid, beam_tdata, beam_tuser and beam_tlast are 0 from the fall of rst_n until the
+       first transfer after the release.
    * - presetn alone
      - The APB bridge holds PREADY low and accepts no transfer until its release, and then takes a transfer
        already in its access phase. The core keeps running on its committed configuration. An access whose
@@ -417,7 +420,8 @@ Resets
        are 0 from the fall of presetn until the next access phase.
 
 A reset ends at the second rising edge of its own clock after the pin rises. The first cycle after reset is the
-cycle that starts at that edge. An elem_tuser beat in that cycle is seen by the receiver (it is refused, because
+cycle that starts at that edge. clk must run while rst_n is low, and a low pulse of rst_n that meets no rising clk
+edge still resets the core for one cycle, which ends at the third rising edge after the pin rises. An elem_tuser beat in that cycle is seen by the receiver (it is refused, because
 no configuration exists). One cycle earlier it is lost, and the frame is counted as malformed at its next beat.
 An APB transfer whose access phase is under way in the first pclk cycle after presetn's release is taken.
 

@@ -247,17 +247,21 @@ starts, with request and acknowledge both low, so an APB reset cannot change an 
 take. The core samples them two clk cycles after the synchronized request rises, and holds its read data and error
 flag stable from before its acknowledge rises until the request falls.
 
-rst_n sets a core flag asynchronously. While it is set the core ignores the request, and the bridge ends every
-access with PSLVERR. The bridge acknowledges the flag, over a second four-phase handshake, only with its own request
-low, and the core clears the flag on that acknowledge. A request that was in flight when rst_n fell therefore can
-never execute after the reset.
+The core's reset sets a core flag. While it is set the core ignores the request, and the bridge ends every access
+with PSLVERR. The bridge acknowledges the flag, over a second four-phase handshake, only with its own request low,
+and the core clears the flag on that acknowledge. A request that was in flight when the core's reset took effect
+therefore can never execute after the reset.
 
 Resets
 ------
 
-rst_n resets the clk domain and presetn the pclk domain. Both are asserted asynchronously and released through a
-two-stage synchronizer in their own domain. In the scan modes the synchronizers are bypassed. The effect of each
-reset alone is given in the interface chapter.
+rst_n resets the clk domain and presetn the pclk domain. Each is released through a two-stage synchronizer in its
+own domain. presetn is asserted asynchronously. rst_n clears the beam port registers from its fall, and every other
+register of the clk domain at the second rising clk edge after its fall, through a second synchronizer that asserts
+and releases the core reset only at clk edges. The registers that drive macro pins take that reset synchronously,
+so no macro pin changes between clk edges, and the test bus copies clear BIST_EN one cycle after their accesses.
+In the scan modes the synchronizers are bypassed. The effect of each reset alone is given in the interface
+chapter.
 
 Memory test
 -----------
@@ -267,7 +271,8 @@ each column of macros (from release 2.0; before, from each bank port's own regis
 the net of its CLK. Each bank port compares its own read data and keeps a fail flag. Before BIST_EN changes, and
 after, every macro stays idle for at least one cycle, as the macro's datasheet requires: the controller holds its
 requests for two cycles on each side, and the datapath is flushed from the start of the test until ten cycles
-after BIST_EN falls. Assertions in sram_1p and sram_2p check this in every simulation of the RTL.
+after BIST_EN falls. A core reset during the test clears the accesses one cycle before BIST_EN. Assertions in
+sram_1p and sram_2p check this in every simulation of the RTL.
 
 Scan
 ----

@@ -62,13 +62,15 @@ module bank_port #(
   // The read strobe of port A and the write strobe of port B now equal the
   // enables, but each macro pin keeps its own register as before. Without them
   // the scan groups come out 2.2% apart.
+  // The macro pin registers take reset_n as a synchronous reset, so the pins
+  // change only at clock edges; the address and data gates open in reset.
   logic       a_enable_next;
   logic [7:0] a_address_next;
 
   assign a_enable_next = engine_read_hit || drain_read_hit;
   assign a_address_next = engine_read_hit ? engine_read_address[BANK] : drain_read_address;
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge clock) begin
     if (!reset_n) begin
       macro_a_enable <= 1'b0;
       macro_a_read <= 1'b0;
@@ -83,12 +85,12 @@ module bank_port #(
 
   clock_gate u_read_gate (
     .clock       (clock),
-    .enable      (a_enable_next),
+    .enable      (a_enable_next || !reset_n),
     .test_enable (test_enable),
     .gated_clock (a_address_clock)
   );
 
-  always_ff @(posedge a_address_clock or negedge reset_n) begin
+  always_ff @(posedge a_address_clock) begin
     if (!reset_n) begin
       macro_a_address <= '0;
     end else begin
@@ -105,7 +107,7 @@ module bank_port #(
   assign b_address_next = engine_write_hit ? engine_write_address[BANK] : fill_address;
   assign write_data_next = engine_write_hit ? engine_write_data[BANK] : fill_data;
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge clock) begin
     if (!reset_n) begin
       macro_b_enable <= 1'b0;
       macro_b_write <= 1'b0;
@@ -120,12 +122,12 @@ module bank_port #(
 
   clock_gate u_write_gate (
     .clock       (clock),
-    .enable      (b_enable_next),
+    .enable      (b_enable_next || !reset_n),
     .test_enable (test_enable),
     .gated_clock (write_clock)
   );
 
-  always_ff @(posedge write_clock or negedge reset_n) begin
+  always_ff @(posedge write_clock) begin
     if (!reset_n) begin
       macro_b_address <= '0;
       macro_write_data <= '0;

@@ -109,14 +109,20 @@ module bfn #(
   );
 
   // resets
+  // port_reset_n clears the beam port registers from the fall of rst_n, and
+  // core_reset_n, which changes only at clk edges, every other core register.
+  logic port_reset_n;
   logic core_reset_n;
+  logic core_reset_late_n;
   logic apb_reset_n;
 
-  reset_sync u_core_reset_sync (
-    .clock       (core_clock[CORE_RESET_GROUP]),
-    .reset_n     (rst_n),
-    .test_mode   (test_mode),
-    .reset_n_out (core_reset_n)
+  core_reset_sync u_core_reset_sync (
+    .clock             (core_clock[CORE_RESET_GROUP]),
+    .reset_n           (rst_n),
+    .test_mode         (test_mode),
+    .port_reset_n      (port_reset_n),
+    .core_reset_n      (core_reset_n),
+    .core_reset_late_n (core_reset_late_n)
   );
 
   reset_sync u_apb_reset_sync (
@@ -308,21 +314,30 @@ module bfn #(
   };
 
   // The test bus changes only while the test is enabled, and takes the enable's
-  // fall one cycle later, so its copies are clocked only then.
+  // fall one cycle later, so its copies are clocked only then, and in reset.
+  // The copies drive macro pins, so core_reset_n resets them synchronously. It
+  // clears the accesses at once and the enable one edge later, with
+  // core_reset_late_n, so that BIST_EN keeps an idle cycle before it falls.
   logic west_east_clock;
   logic weight_test_clock;
+  logic test_bus_reset;
+
+  assign test_bus_reset = !core_reset_n || !core_reset_late_n;
 
   clock_gate u_test_bus_gate (
     .clock       (core_clock[TEST_BUS_GROUP]),
-    .enable      (bist_enable || west_test.enable),
+    .enable      (bist_enable || west_test.enable || test_bus_reset),
     .test_enable (scan_enable),
     .gated_clock (west_east_clock)
   );
 
-  always_ff @(posedge west_east_clock or negedge core_reset_n) begin
-    if (!core_reset_n) begin
+  always_ff @(posedge west_east_clock) begin
+    if (!core_reset_late_n) begin
       west_test <= '0;
       east_test <= '0;
+    end else if (!core_reset_n) begin
+      west_test <= '{enable: west_test.enable, default: '0};
+      east_test <= '{enable: east_test.enable, default: '0};
     end else begin
       west_test <= test_request;
       east_test <= test_request;
@@ -339,14 +354,20 @@ module bfn #(
 
   clock_gate u_weight_test_gate (
     .clock       (core_clock[WEIGHT_GROUP]),
-    .enable      (bist_enable || weight_test_enable),
+    .enable      (bist_enable || weight_test_enable || test_bus_reset),
     .test_enable (scan_enable),
     .gated_clock (weight_test_clock)
   );
 
-  always_ff @(posedge weight_test_clock or negedge core_reset_n) begin
-    if (!core_reset_n) begin
+  always_ff @(posedge weight_test_clock) begin
+    if (!core_reset_late_n) begin
       weight_test_enable <= 1'b0;
+      weight_test_access <= 1'b0;
+      weight_test_write <= 1'b0;
+      weight_test_read <= 1'b0;
+      weight_test_address <= '0;
+      weight_test_write_ones <= 1'b0;
+    end else if (!core_reset_n) begin
       weight_test_access <= 1'b0;
       weight_test_write <= 1'b0;
       weight_test_read <= 1'b0;
@@ -596,6 +617,7 @@ module bfn #(
   drain_unit u_drain_unit (
     .clock              (core_clock[DRAIN_GROUP]),
     .reset_n            (core_reset_n),
+    .port_reset_n       (port_reset_n),
     .test_enable        (scan_enable),
     .flush              (mbist_running),
     .start              (drain_start),

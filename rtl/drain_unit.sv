@@ -1,6 +1,7 @@
 module drain_unit (
   input  logic              clock,
   input  logic              reset_n,
+  input  logic              port_reset_n,
   input  logic              test_enable,
   input  logic              flush,
 
@@ -392,14 +393,15 @@ module drain_unit (
   assign port_load_port = pipe_port[LAST_STAGE];
 
   // port registers, held until taken
+  // port_reset_n clears them from the fall of rst_n, before the rest of the core.
   for (genvar p = 0; p < 8; p++) begin : gen_port
     logic port_load;
     logic port_clock;
 
     assign port_load = port_load_valid && port_load_port == 3'(p);
 
-    always_ff @(posedge clock or negedge reset_n) begin
-      if (!reset_n) begin
+    always_ff @(posedge clock or negedge port_reset_n) begin
+      if (!port_reset_n) begin
         beam_tvalid[p] <= 1'b0;
       end else if (port_load) begin
         beam_tvalid[p] <= 1'b1;
@@ -419,8 +421,8 @@ module drain_unit (
     logic [5:0]  user;
     logic        last;
 
-    always_ff @(posedge port_clock or negedge reset_n) begin
-      if (!reset_n) begin
+    always_ff @(posedge port_clock or negedge port_reset_n) begin
+      if (!port_reset_n) begin
         data <= '0;
         user <= '0;
         last <= 1'b0;

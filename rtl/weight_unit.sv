@@ -85,6 +85,8 @@ module weight_unit (
   end
 
   // macro pin registers
+  // They take reset_n as a synchronous reset, so the pins change only at clock
+  // edges; the write data gate opens in reset.
   logic [1:0]       enable_next;
   logic [1:0]       write_next;
   logic [1:0][7:0]  address_next;
@@ -107,7 +109,7 @@ module weight_unit (
     write_data_next = weight_write_data;
   end
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge clock) begin
     if (!reset_n) begin
       macro_enable <= '0;
       macro_write <= '0;
@@ -129,12 +131,12 @@ module weight_unit (
 
   clock_gate u_write_gate (
     .clock       (clock),
-    .enable      (write_data_load),
+    .enable      (write_data_load || !reset_n),
     .test_enable (test_enable),
     .gated_clock (write_clock)
   );
 
-  always_ff @(posedge write_clock or negedge reset_n) begin
+  always_ff @(posedge write_clock) begin
     if (!reset_n) begin
       macro_write_data <= '0;
     end else begin

@@ -57,7 +57,7 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_reset_sync.stage_0", "u_core_reset_sync.stage_1"]
 modes = ["func"]
-reason = "the core reset is asserted asynchronously and released through its two-stage synchronizer"
+reason = "rst_n clears only the two stages of the core reset synchronizer; the beam port registers take the second stage, and the other core registers a reset that changes only at clk edges"
 
 [[crossing]]
 scheme = "reset"

@@ -38,6 +38,24 @@ if {[llength $::route_repair_pins] > 0} {
   source [file join [file dirname [info script]] extract_corners.tcl]
 }
 unset ::route_repair_pins
+
+# Last hold rounds
+# The hold repair above estimates the wires of the nets that it changes. On a tall layout the routed wires gave
+# sharper slews at a bank's write data pins, whose hold time grows with the slew, and a pin read -0.142 ns after
+# the repair. The extracted design takes up to three more hold rounds while hold is missed, since each round's
+# rerouting can again leave a pin short, though by less (-0.101 ns after the first).
+for {set round 1} {$round <= 3} {incr round} {
+  set hold_paths [find_timing_paths -path_delay min -group_path_count 1]
+  set hold_slack [tcl::mathfunc::min {*}[lmap path $hold_paths { get_property $path slack }]]
+  utl::info FLW 75 "worst hold slack [format %.3f $hold_slack] ns before hold round $round"
+  if {$hold_slack >= 0.0} {
+    break
+  }
+  set ::route_repair_hold 1
+  source [file join [file dirname [info script]] route_repair.tcl]
+  detailed_route {*}$::all_args
+  source [file join [file dirname [info script]] extract_corners.tcl]
+}
 report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -min -digits 3
 report_worst_slack -max -digits 3

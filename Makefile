@@ -537,7 +537,7 @@ doc/images/$(PICTURE_NAME)_placed.png: $(RESULTS)/3_place.def flow/save_image.tc
 	  $(PICTURE_COMMAND) flow/save_image.tcl
 
 # netlist simulations and the chain check, on the placed netlist unless SIM_DB or SIM_NETLIST names another
-.PHONY: sim-scan test-sim-scan sim-mbist test-sim-mbist sim-xcheck test-sim-xcheck check-chains test-check-chains test-bist-switch
+.PHONY: sim-scan test-sim-scan sim-mbist test-sim-mbist sim-xcheck test-sim-xcheck check-chains test-check-chains test-bist-switch test-reset-macro-pins
 SIM_DB ?= $(RESULTS)/3_place.odb
 SIM_NETLIST ?= $(SIM_DB:.odb=.v)
 SCAN_DESCRIPTION ?= $(RESULTS)/scan_chains.txt
@@ -656,6 +656,22 @@ test-bist-switch:
 	grep -E 'quiet_at_bist_switch' $(BUILD)/tests/bist_switch/mbist.log
 	@echo "test-bist-switch PASS: the wrappers' assertion fails when a test read meets the change of BIST_EN"
 
+# The wrappers also check that every macro pin changes only at a rising clock edge. The bench's run with rst_n in
+# the memory test and in traffic must fail that check and the BIST_EN assertion on the RTL of c6c83d2 with the
+# current wrappers, since its core reset cleared the macro pins when rst_n fell, and pass on the current RTL.
+RESET_PINS_COMMIT ?= c6c83d2
+RESET_PINS_DIR = $(BUILD)/tests/reset_macro_pins
+test-reset-macro-pins:
+	rm -rf $(RESET_PINS_DIR) && mkdir -p $(RESET_PINS_DIR)/base
+	git archive $(RESET_PINS_COMMIT) rtl | tar -x -C $(RESET_PINS_DIR)/base
+	cp rtl/sram_1p.sv rtl/sram_2p.sv $(RESET_PINS_DIR)/base/rtl/
+	! $(call simulate,bfn_tb,tb/bfn_tb.sv $$(sed -e 's@//.*@@' -e '/^ *$$/d' -e 's@^@$(RESET_PINS_DIR)/base/@' $(RESET_PINS_DIR)/base/rtl/files.f) \
+	  $(KIT_MODELS),,+test=rstn_macros) > $(RESET_PINS_DIR)/base.log 2>&1
+	grep -m 1 'pin_change_at_clock_edge: .* changed at' $(RESET_PINS_DIR)/base.log
+	grep -m 1 'quiet_before_bist_switch' $(RESET_PINS_DIR)/base.log
+	$(call checked_run,test-reset-macro-pins current RTL,$(call simulate,bfn_tb,tb/bfn_tb.sv $(RTL_SOURCES) $(KIT_MODELS),,+test=rstn_macros),$(RESET_PINS_DIR)/current.log,BENCH PASS)
+	@echo "test-reset-macro-pins PASS: the pin check and the BIST_EN assertion fail on the RTL of $(RESET_PINS_COMMIT) alone"
+
 # the scan description of the final layout, a hand-off view kept in the repository
 scan-description: doc/scan_chains.txt
 
@@ -673,7 +689,7 @@ ci:
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check-flow test-check-flow
 	$(MAKE) --no-print-directory check test-floorplan-check test-scan-enable-check
-	$(MAKE) --no-print-directory check-chains test-check-chains test-scan-clock test-bist-switch
+	$(MAKE) --no-print-directory check-chains test-check-chains test-scan-clock test-bist-switch test-reset-macro-pins
 	$(MAKE) --no-print-directory sim-scan sim-mbist sim-xcheck SIM_DB=$(RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory $(RESULTS)/3_place.def

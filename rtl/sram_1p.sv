@@ -32,6 +32,39 @@ module sram_1p (
   quiet_after_bist_switch : assert property (@(posedge clock)
     !$isunknown($past(bist_enable)) && $changed(bist_enable) |=> !(access || bist_access_allowed));
 
+`ifndef SYNTHESIS
+  // pins driven from logic may change only in the time step of a rising clock
+  // edge, at which the macro samples them. A change out of an unknown value is
+  // the power-up's. disable_access changes only with the clocks stopped, so the
+  // pins are not judged while it is high or until the first edge after it falls.
+  localparam int PINS = 11;
+  localparam string PIN_NAMES [PINS] = '{"A_MEN", "A_WEN", "A_REN", "A_ADDR", "A_DIN", "A_BIST_EN", "A_BIST_MEN",
+                                         "A_BIST_WEN", "A_BIST_REN", "A_BIST_ADDR", "A_BIST_DIN"};
+  logic [0:PINS-1][31:0] pins;
+  logic [0:PINS-1][31:0] pins_before;
+  realtime rise_time = -1.0;
+  logic disabled_since_rise = 1'b1;
+
+  assign pins = '{32'(access), 32'(write), 32'(read), 32'(address), write_data, 32'(bist_enable),
+                  32'(bist_access_allowed), 32'(bist_write), 32'(bist_read), 32'(bist_address), {32{bist_write_ones}}};
+
+  always @(posedge clock) begin
+    rise_time = $realtime;
+    disabled_since_rise = disable_access;
+  end
+
+  always @(posedge disable_access)
+    disabled_since_rise = 1'b1;
+
+  always @(pins) begin
+    for (int p = 0; p < PINS; p++)
+      pin_change_at_clock_edge : assert (pins[p] === pins_before[p] || $isunknown(pins_before[p])
+                                         || disable_access !== 1'b0 || disabled_since_rise !== 1'b0 || $realtime == rise_time)
+        else $error("%m: %s changed at %0t, between rising edges of the clock", PIN_NAMES[p], $realtime);
+    pins_before = pins;
+  end
+`endif
+
   RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
     .A_CLK       (clock),
     .A_MEN       (access),

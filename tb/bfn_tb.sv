@@ -3246,6 +3246,218 @@ module bfn_tb;
     check_registers();
   endtask
 
+  // rst_n in the memory test and in traffic
+
+  // a weight word that a write cut by rst_n may or may not have reached (an index of macro_word, or -1)
+  int either_word = -1;
+  logic [31:0] either_old = '0;
+  logic [31:0] either_new = '0;
+
+  // both weight sets as software sees them: the shadow set, then the other one after a commit with a swap
+  task automatic read_back_weights();
+    logic [31:0] value;
+    bit error;
+    int index;
+    for (int set = 0; set < 2; set++) begin
+      if (set == 1)
+        commit(1'b1);
+      for (int i = 0; i < 256; i++) begin
+        index = (active_macro ? 0 : 256) + i;
+        if (index == either_word) begin
+          raw_read(ADDR_WEIGHT + 12'(4 * i), value, error);
+          if (error || (value !== either_old && value !== either_new))
+            fail($sformatf("weight_mem%0d word %0d after the cut write reads %08h (PSLVERR %0b), expected %08h or %08h",
+                           index / 256, i, value, error, either_old, either_new));
+          else
+            $display("weight_mem%0d word %0d holds its %s value after the cut write", index / 256, i,
+                     value === either_new ? "new" : "old");
+          macro_word[index] = value;
+        end
+        else begin
+          if (!macro_known[index])
+            fail($sformatf("bench schedule: weight_mem%0d word %0d is not known", index / 256, i));
+          read(ADDR_WEIGHT + 12'(4 * i));
+        end
+      end
+    end
+    either_word = -1;
+  endtask
+
+  // writes to consecutive words of the shadow set from a pclk edge in a fixed phase to clk, with rst_n falling
+  // lead_ns before clk edge fall_edge (2 or later) after that pclk edge and held for 20 cycles. The writes stop
+  // at the first refused one, and last and word give the last write issued.
+  task automatic writes_across_reset(input int first, input int count, input int fall_edge, input real lead_ns,
+                                     output int last, output logic [31:0] word);
+    bit shadow = ~active_macro;
+    logic [31:0] words [0:7];
+    realtime started [0:7];
+    bit error [0:7];
+    int issued = 0;
+    int taken = 0;
+    realtime fall_ns = 0.0;
+    longint fall;
+    logic [31:0] value;
+    bit aborted;
+    int waits;
+    int index;
+    for (int n = 0; n < count; n++) begin
+      index = shadow * 256 + first + n;
+      do
+        words[n] = $urandom;
+      while (words[n] === macro_word[index] || words[n] === macro_word[index ^ 256]);
+    end
+    do
+      @(posedge pclk);
+    while (pclk_count % 3 != 0);
+    fork
+      begin
+        @(negedge pclk);
+        for (int n = 0; n < count; n++) begin
+          started[n] = $realtime;
+          apb_transfer(1'b1, ADDR_WEIGHT + 12'(4 * (first + n)), words[n], value, error[n], aborted, waits);
+          issued++;
+          if (error[n])
+            break;
+        end
+      end
+      begin
+        repeat (fall_edge - 1)
+          @(posedge clk);
+        #(clk_period_ns - lead_ns);
+        fall_ns = $realtime;
+        assert_core_reset();
+      end
+    join
+    fall = cycle;
+    while (cycle < fall + 20)
+      @(posedge clk);
+    abandon_frames(1'b1);
+    release_core_reset();
+    settle_core_release();
+
+    // a write refused after rst_n fell has no effect, and the one in flight may have reached the macro
+    for (int n = 0; n < issued; n++) begin
+      index = shadow * 256 + first + n;
+      if (!error[n]) begin
+        macro_word[index] = words[n];
+        taken++;
+      end
+      else if (started[n] < fall_ns) begin
+        either_word = index;
+        either_old = macro_word[index];
+        either_new = words[n];
+      end
+    end
+    last = shadow * 256 + first + issued - 1;
+    word = words[issued - 1];
+    $display("rst_n %0.3f ns before clk edge %0d after the reference: %0d of %0d writes to weight_mem%0d from word %0d taken%s",
+             lead_ns, fall_edge, taken, issued, shadow, first, either_word >= 0 ? ", one cut" : "");
+  endtask
+
+  // writes across rst_n in traffic, then both weight sets read back and a frame checked. Table 0 stays in the set
+  // that was active before the reset. kept says whether the last write issued reached its macro.
+  task automatic traffic_reset_point(input int first, input int count, input int fall_edge, input real lead_ns,
+                                     output bit kept);
+    int frame = frames_started % 8;
+    int last;
+    logic [31:0] word;
+    send(STREAM_GOOD, frame);
+    send(STREAM_GOOD, (frame + 1) % 8);
+    wait_frames_started(frames_started + 1);
+    repeat (100)
+      @(posedge clk);
+    writes_across_reset(first, count, fall_edge, lead_ns, last, word);
+    read_back_weights();
+    kept = macro_word[last] === word;
+    if (find_table(active_macro) != 0)
+      fail("bench schedule: weight table 0 is not active after the read-back");
+    write_config(1);
+    commit(1'b0);
+    send(STREAM_GOOD, frame);
+    wait_stream_idle();
+    wait_drained();
+    check_registers();
+  endtask
+
+  // rst_n at random points of the memory test and of traffic, and across weight writes
+  task automatic run_rstn_macros();
+    int delay;
+    real phase_ns;
+    real lead_ns;
+    longint start;
+    longint fall;
+    int early = 2;
+    int late = 32;
+    int middle;
+    bit kept;
+    deadline_ns = $realtime + 4.0e6;
+    start_up(0, 1);
+
+    // memory test, one delay from each quarter of 100 to 5,000 cycles and one phase from each quarter of the cycle
+    for (int point = 0; point < 4; point++) begin
+      delay = 100 + 1225 * point + int'($urandom % 1225);
+      phase_ns = clk_period_ns * (real'(point) + 0.05 + 0.9 * real'($urandom % 1000) / 1000.0) / 4.0;
+      write(ADDR_MBIST, 32'h1);
+      start = cycle;
+      if (!mbist_running)
+        fail("memory test start refused");
+      repeat (delay)
+        @(posedge clk);
+      $display("rst_n %0d cycles into the memory test, %0.3f ns after a clk edge", cycle - start, phase_ns);
+      #(phase_ns);
+      assert_core_reset();
+      fall = cycle;
+      while (cycle < fall + 20)
+        @(posedge clk);
+      abandon_frames(1'b1);
+      release_core_reset();
+      settle_core_release();
+      read(ADDR_MBIST);
+      load_table(0);
+      write_config(1);
+      commit(1'b1);
+      send(STREAM_GOOD, point);
+      wait_stream_idle();
+      wait_drained();
+      check_registers();
+    end
+
+    // traffic with table 0 active in weight_mem1, table 5 in the shadow set and pclk locked to clk
+    load_table(5);
+    pclk_half_ns = clk_period_ns * 4.0 / 3.0;
+    pclk_locked = 1'b1;
+
+    // six writes with rst_n at a random edge and phase among them
+    for (int point = 0; point < 3; point++) begin
+      lead_ns = 0.01 + (clk_period_ns - 0.02) * real'($urandom % 1000) / 1000.0;
+      traffic_reset_point(int'($urandom % 250), 6, 2 + int'($urandom % 140), lead_ns, kept);
+    end
+
+    // one write with rst_n 300 ps before an edge, halving the span to the first edge at which the write is kept
+    traffic_reset_point(int'($urandom % 256), 1, early, 0.3, kept);
+    if (kept)
+      fail($sformatf("a weight write is taken with rst_n before clk edge %0d after its reference edge", early));
+    traffic_reset_point(int'($urandom % 256), 1, late, 0.3, kept);
+    if (!kept)
+      fail($sformatf("a weight write is not taken with rst_n before clk edge %0d after its reference edge", late));
+    while (late - early > 1) begin
+      middle = (early + late) / 2;
+      traffic_reset_point(int'($urandom % 256), 1, middle, 0.3, kept);
+      if (kept)
+        late = middle;
+      else
+        early = middle;
+    end
+    $display("a weight write is taken with rst_n before clk edge %0d after its reference edge and later", late);
+
+    // the macro samples the write at one of these edges, so rst_n falls a few hundred ps before it once
+    for (int edge_number = late - 1; edge_number <= late + 3; edge_number++) begin
+      lead_ns = 0.1 + 0.4 * real'($urandom % 1000) / 1000.0;
+      traffic_reset_point(int'($urandom % 256), 1, edge_number, lead_ns, kept);
+    end
+    check_registers();
+  endtask
+
   // main
 
   initial begin
@@ -3307,6 +3519,8 @@ module bfn_tb;
       "malformed": run_malformed();
       "presetn": run_presetn();
       "rstn": run_rstn();
+      // outside the sign-off bench, run by make test-reset-macro-pins
+      "rstn_macros": run_rstn_macros();
       "saturation": run_saturation();
       "mbist": begin
         run_mbist();

@@ -235,10 +235,11 @@ Resets
 
 rst_n resets the clk domain and presetn the pclk domain, both active low. Each is released through a two-stage
 synchronizer on its own clock (u_core_reset_sync, u_apb_reset_sync), so neither pin needs to be synchronous to
-its clock. presetn is asserted asynchronously. rst_n clears the beam port registers from its fall and the rest
-of the core at the second rising clk edge after it, so clk must run while rst_n is low. A reset ends at the second rising edge of the clock after the pin
-rises, and the first cycle after reset starts at that edge. In the scan modes test_mode bypasses both
-synchronizers, and the pins act directly.
+its clock. presetn is asserted asynchronously, and its reset ends at the second rising pclk edge after the pin
+rises. rst_n clears the beam port registers from its fall and the rest of the core at the second rising clk edge
+after it, so clk must run while rst_n is low. The beam port registers leave reset at the second rising clk edge
+after rst_n rises and the rest of the core at the third, and the first cycle after reset starts at that edge. In
+the scan modes test_mode bypasses both synchronizers, and the pins act directly.
 
 A reset of one domain alone has the following effects at the ports.
 

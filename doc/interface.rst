@@ -27,8 +27,8 @@ Ports
      - in
      - 1
      - async
-     - Core reset, active low. Clears the beam port registers at once and the rest of the core at a clk edge,
-       and is released through a two-stage synchronizer on clk.
+     - Core reset, active low. Clears the beam port registers at once and the rest of the core at a clk edge.
+       Released through a two-stage synchronizer on clk.
    * - pclk
      - in
      - 1
@@ -419,10 +419,12 @@ Resets
        bridge starts no new request until the core has finished it. apb_prdata, apb_pready and apb_pslverr
        are 0 from the fall of presetn until the next access phase.
 
-A reset ends at the second rising edge of its own clock after the pin rises. The first cycle after reset is the
-cycle that starts at that edge. clk must run while rst_n is low, and a low pulse of rst_n that meets no rising clk
-edge still resets the core for one cycle, which ends at the third rising edge after the pin rises. An elem_tuser beat in that cycle is seen by the receiver (it is refused, because
-no configuration exists). One cycle earlier it is lost, and the frame is counted as malformed at its next beat.
+presetn's reset ends at the second rising pclk edge after the pin rises. rst_n's reset ends at the second rising
+clk edge after the pin rises for the beam port registers, and at the third for the rest of the core. clk must run
+while rst_n is low, and a low pulse of rst_n that meets no rising clk edge still resets the core for one cycle.
+The first cycle after reset is the cycle that starts at the edge where the reset ends. An elem_tuser beat in the
+core's first cycle is seen by the receiver (it is refused, because no configuration exists). One cycle earlier it
+is lost, and the frame is counted as malformed at its next beat.
 An APB transfer whose access phase is under way in the first pclk cycle after presetn's release is taken.
 
 APB timing

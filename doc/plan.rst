@@ -258,7 +258,8 @@ Resets
 rst_n resets the clk domain and presetn the pclk domain. Each is released through a two-stage synchronizer in its
 own domain. presetn is asserted asynchronously. rst_n clears the beam port registers from its fall, and every other
 register of the clk domain at the second rising clk edge after its fall, through a second synchronizer that asserts
-and releases the core reset only at clk edges. The registers that drive macro pins take that reset synchronously,
+and releases the core reset only at clk edges. That reset ends one edge after the synchronizer's, since no stage of
+the synchronizer but its last may feed another register. The registers that drive macro pins take that reset synchronously,
 so no macro pin changes between clk edges, and the test bus copies clear BIST_EN one cycle after their accesses.
 In the scan modes the synchronizers are bypassed. The effect of each reset alone is given in the interface
 chapter.

@@ -4,6 +4,7 @@ module bank_port #(
 ) (
   input  logic            clock,
   input  logic            reset_n,
+  input  logic            sync_reset_n,
   input  logic            test_enable,
 
   input  logic            engine_read_valid,
@@ -62,7 +63,7 @@ module bank_port #(
   // The read strobe of port A and the write strobe of port B now equal the
   // enables, but each macro pin keeps its own register as before. Without them
   // the scan groups come out 2.2% apart.
-  // The macro pin registers take reset_n as a synchronous reset, so the pins
+  // The macro pin registers take sync_reset_n as a synchronous reset, so the pins
   // change only at clock edges; the address and data gates open in reset.
   logic       a_enable_next;
   logic [7:0] a_address_next;
@@ -71,7 +72,7 @@ module bank_port #(
   assign a_address_next = engine_read_hit ? engine_read_address[BANK] : drain_read_address;
 
   always_ff @(posedge clock) begin
-    if (!reset_n) begin
+    if (!sync_reset_n) begin
       macro_a_enable <= 1'b0;
       macro_a_read <= 1'b0;
     end else begin
@@ -85,13 +86,13 @@ module bank_port #(
 
   clock_gate u_read_gate (
     .clock       (clock),
-    .enable      (a_enable_next || !reset_n),
+    .enable      (a_enable_next || !sync_reset_n),
     .test_enable (test_enable),
     .gated_clock (a_address_clock)
   );
 
   always_ff @(posedge a_address_clock) begin
-    if (!reset_n) begin
+    if (!sync_reset_n) begin
       macro_a_address <= '0;
     end else begin
       macro_a_address <= a_address_next;
@@ -108,7 +109,7 @@ module bank_port #(
   assign write_data_next = engine_write_hit ? engine_write_data[BANK] : fill_data;
 
   always_ff @(posedge clock) begin
-    if (!reset_n) begin
+    if (!sync_reset_n) begin
       macro_b_enable <= 1'b0;
       macro_b_write <= 1'b0;
     end else begin
@@ -122,13 +123,13 @@ module bank_port #(
 
   clock_gate u_write_gate (
     .clock       (clock),
-    .enable      (b_enable_next || !reset_n),
+    .enable      (b_enable_next || !sync_reset_n),
     .test_enable (test_enable),
     .gated_clock (write_clock)
   );
 
   always_ff @(posedge write_clock) begin
-    if (!reset_n) begin
+    if (!sync_reset_n) begin
       macro_b_address <= '0;
       macro_write_data <= '0;
     end else begin

@@ -111,9 +111,11 @@ module bfn #(
   // resets
   // port_reset_n clears the beam port registers from the fall of rst_n, and
   // core_reset_n, which changes only at clk edges, every other core register.
+  // The macro pin registers take sync_reset_n synchronously.
   logic port_reset_n;
   logic core_reset_n;
-  logic core_reset_late_n;
+  logic sync_reset_n;
+  logic sync_reset_late_n;
   logic apb_reset_n;
 
   core_reset_sync u_core_reset_sync (
@@ -122,7 +124,8 @@ module bfn #(
     .test_mode         (test_mode),
     .port_reset_n      (port_reset_n),
     .core_reset_n      (core_reset_n),
-    .core_reset_late_n (core_reset_late_n)
+    .sync_reset_n      (sync_reset_n),
+    .sync_reset_late_n (sync_reset_late_n)
   );
 
   reset_sync u_apb_reset_sync (
@@ -315,14 +318,14 @@ module bfn #(
 
   // The test bus changes only while the test is enabled, and takes the enable's
   // fall one cycle later, so its copies are clocked only then, and in reset.
-  // The copies drive macro pins, so core_reset_n resets them synchronously. It
+  // The copies drive macro pins, so sync_reset_n resets them synchronously. It
   // clears the accesses at once and the enable one edge later, with
-  // core_reset_late_n, so that BIST_EN keeps an idle cycle before it falls.
+  // sync_reset_late_n, so that BIST_EN keeps an idle cycle before it falls.
   logic west_east_clock;
   logic weight_test_clock;
   logic test_bus_reset;
 
-  assign test_bus_reset = !core_reset_n || !core_reset_late_n;
+  assign test_bus_reset = !sync_reset_n || !sync_reset_late_n;
 
   clock_gate u_test_bus_gate (
     .clock       (core_clock[TEST_BUS_GROUP]),
@@ -332,10 +335,10 @@ module bfn #(
   );
 
   always_ff @(posedge west_east_clock) begin
-    if (!core_reset_late_n) begin
+    if (!sync_reset_late_n) begin
       west_test <= '0;
       east_test <= '0;
-    end else if (!core_reset_n) begin
+    end else if (!sync_reset_n) begin
       west_test <= '{enable: west_test.enable, default: '0};
       east_test <= '{enable: east_test.enable, default: '0};
     end else begin
@@ -360,14 +363,14 @@ module bfn #(
   );
 
   always_ff @(posedge weight_test_clock) begin
-    if (!core_reset_late_n) begin
+    if (!sync_reset_late_n) begin
       weight_test_enable <= 1'b0;
       weight_test_access <= 1'b0;
       weight_test_write <= 1'b0;
       weight_test_read <= 1'b0;
       weight_test_address <= '0;
       weight_test_write_ones <= 1'b0;
-    end else if (!core_reset_n) begin
+    end else if (!sync_reset_n) begin
       weight_test_access <= 1'b0;
       weight_test_write <= 1'b0;
       weight_test_read <= 1'b0;
@@ -433,6 +436,7 @@ module bfn #(
   weight_unit u_weight_unit (
     .clock              (core_clock[WEIGHT_GROUP]),
     .reset_n            (core_reset_n),
+    .sync_reset_n       (sync_reset_n),
     .test_enable        (scan_enable),
     .sample_valid       (sample_valid),
     .sample_data        (sample_data),
@@ -665,6 +669,7 @@ module bfn #(
     ) u_bank_port (
       .clock                (core_clock[BANK_GROUP[i]]),
       .reset_n              (core_reset_n),
+      .sync_reset_n         (sync_reset_n),
       .test_enable          (scan_enable),
       .engine_read_valid    (engine_read_valid),
       .engine_read_buffer   (engine_read_buffer),

@@ -1,6 +1,7 @@
 module weight_unit (
   input  logic            clock,
   input  logic            reset_n,
+  input  logic            sync_reset_n,
   input  logic            test_enable,
 
   input  logic            sample_valid,
@@ -85,7 +86,7 @@ module weight_unit (
   end
 
   // macro pin registers
-  // They take reset_n as a synchronous reset, so the pins change only at clock
+  // They take sync_reset_n as a synchronous reset, so the pins change only at clock
   // edges; the write data gate opens in reset.
   logic [1:0]       enable_next;
   logic [1:0]       write_next;
@@ -110,7 +111,7 @@ module weight_unit (
   end
 
   always_ff @(posedge clock) begin
-    if (!reset_n) begin
+    if (!sync_reset_n) begin
       macro_enable <= '0;
       macro_write <= '0;
       macro_read <= '0;
@@ -131,13 +132,13 @@ module weight_unit (
 
   clock_gate u_write_gate (
     .clock       (clock),
-    .enable      (write_data_load || !reset_n),
+    .enable      (write_data_load || !sync_reset_n),
     .test_enable (test_enable),
     .gated_clock (write_clock)
   );
 
   always_ff @(posedge write_clock) begin
-    if (!reset_n) begin
+    if (!sync_reset_n) begin
       macro_write_data <= '0;
     end else begin
       macro_write_data <= write_data_next;

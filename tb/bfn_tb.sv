@@ -1424,11 +1424,11 @@ module bfn_tb;
     clear_core_model();
   endtask
 
-  // the design's reset ends at the second rising clk edge after rst_n rises
+  // the core's reset ends at the third rising clk edge after rst_n rises
   task automatic release_core_reset();
     @(negedge clk);
     rst_n = 1'b1;
-    rx_blind_through = cycle;
+    rx_blind_through = cycle + 1;
     stream_abort = 1'b0;
     core_in_reset = 1'b0;
     core_release_window = 1'b1;
@@ -1808,7 +1808,8 @@ module bfn_tb;
 
     // elem_tuser in the first cycle after the release is seen and refused; an APB write at once
     release_core_reset();
-    @(posedge clk);
+    repeat (2)
+      @(posedge clk);
     #0.1;
     send(STREAM_GOOD, 0);
     reg_write(ADDR_MAP, configs[3 * CONFIG_WORDS + 1], taken);
@@ -1839,6 +1840,7 @@ module bfn_tb;
     repeat (5) @(posedge clk);
     abandon_frames(1'b1);
     release_core_reset();
+    @(posedge clk);
     #0.1;
     send(STREAM_GOOD, 4);
     send(STREAM_GOOD, 5);
@@ -1856,7 +1858,7 @@ module bfn_tb;
         assert_core_reset();
         #4.0;
         rst_n = 1'b1;
-        rx_blind_through = cycle + 2;
+        rx_blind_through = cycle + 1;
         stream_abort = 1'b0;
         core_in_reset = 1'b0;
         core_release_window = 1'b1;
@@ -2775,7 +2777,7 @@ module bfn_tb;
 
     // reads from the first pclk cycle after the reset ends, until one is taken
     release_core_reset();
-    repeat (2)
+    repeat (3)
       @(posedge clk);
     refused = 0;
     do begin

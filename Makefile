@@ -982,11 +982,14 @@ clean:
 include tools/equivalence.mk
 
 # The bench's runs on the RTL of release 2.1 (commit 4820d0c, rtl/ of 41e183e with its patch applied) and on
-# the current RTL: the outputs must change alike, at the same times, in every run.
+# the current RTL: the outputs must change alike, at the same times, in every run but those left out below.
 .PHONY: compare-release test-compare-release
 COMPARE_COMMIT ?= 4820d0c
 COMPARE_DIR = $(BUILD)/compare_release
-BENCH_RUNS = $(sort $(shell $(PYTHON) -c "import json; print(' '.join(a.split('=', 1)[1] for a in json.load(open('design.json'))['bench']['plusargs']))") staggered random_sinks sink_stop random_phases mbist_midframe)
+# From release 3.2 the core enters reset two clk edges after rst_n falls and leaves it one edge later than before,
+# so the run rstn, which reads the counters in the first cycles after a release, is left out.
+COMPARE_LEFT_OUT = rstn
+BENCH_RUNS = $(filter-out $(COMPARE_LEFT_OUT),$(sort $(shell $(PYTHON) -c "import json; print(' '.join(a.split('=', 1)[1] for a in json.load(open('design.json'))['bench']['plusargs']))") staggered random_sinks sink_stop random_phases mbist_midframe))
 COMPARE_SOURCES = tb/bfn_tb.sv tests/compare/port_trace.sv
 COMPARE_CURRENT ?= $(RTL_SOURCES)
 compare-release:
@@ -999,7 +1002,7 @@ compare-release:
 	    > $(COMPARE_DIR)/$$run.current.log 2>&1; \
 	  $(PYTHON) tests/compare/compare_traces.py $$run $(COMPARE_DIR)/$$run.base $(COMPARE_DIR)/$$run.current || misses=$$((misses + 1)); \
 	done; \
-	if [ $$misses -eq 0 ]; then echo "COMPARE RELEASE PASS: $(words $(BENCH_RUNS)) runs alike"; else echo "COMPARE RELEASE FAIL: $$misses runs differ"; exit 1; fi
+	if [ $$misses -eq 0 ]; then echo "COMPARE RELEASE PASS: $(words $(BENCH_RUNS)) runs alike, left out: $(COMPARE_LEFT_OUT)"; else echo "COMPARE RELEASE FAIL: $$misses runs differ"; exit 1; fi
 
 # the comparison must fail on a copy of the current RTL whose drain sends beam words with one bit inverted
 test-compare-release:

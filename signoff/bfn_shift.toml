@@ -38,6 +38,13 @@ modes = ["func"]
 input_ns = [0.0, 3.75]
 output_ns = [0.0, 3.75]
 
+# the bench's run of rst_n at the macro pins, beside the twelve runs that design.json allows
+[[extra_bench]]
+top = "bfn_tb"
+files = ["tb/bfn_tb.sv"]
+plusargs = ["+test=rstn_macros"]
+timescale = "1ns/1ps"
+
 # decks
 # The kit's extra rules run on one core and take over an hour on a die of this size. The release leaves them out
 # for blocks of over 10,000 cells, and every run prints that they are left out.

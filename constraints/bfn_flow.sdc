@@ -27,8 +27,20 @@ foreach group {0 1 2 3} {
         [get_pins u_scan_clock_gen.group_gate_$group.u_cell/GCLK]
 }
 
+# Capture clocks every group once, together, so a path between two groups meets a hold check there that the
+# staggered shift waveform does not give. The capture waveform is timed beside it, on the same clock pins, so that
+# repair also serves the hold of such paths (a layout read -0.007 ns from an APB bridge register on group 3 to
+# the configuration registers on group 0 without it).
+foreach group {0 1 2 3} {
+    create_generated_clock -name capture_clk$group -add -master_clock scan_clk -source [get_ports scan_clk] \
+        -edges {5 6 13} [get_pins u_scan_clock_gen.group_gate_$group.u_cell/GCLK]
+}
+set_clock_groups -physically_exclusive -group {group_clk0 group_clk1 group_clk2 group_clk3} \
+    -group {capture_clk0 capture_clk1 capture_clk2 capture_clk3}
+
 # test_mode selects one set or the other at every clock multiplexer
-set_clock_groups -logically_exclusive -group {clk pclk} -group {scan_clk group_clk0 group_clk1 group_clk2 group_clk3}
+set_clock_groups -logically_exclusive -group {clk pclk} \
+    -group {scan_clk group_clk0 group_clk1 group_clk2 group_clk3 capture_clk0 capture_clk1 capture_clk2 capture_clk3}
 
 set_clock_uncertainty -setup 0.2 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -112,6 +124,22 @@ foreach group {0 1 2 3} {
         set_output_delay {*}$group_outside -max 16.0 [get_ports "scan_out\[$chain\]"]
         set_output_delay {*}$group_outside -min 0.0 [get_ports "scan_out\[$chain\]"]
     }
+}
+
+# functional ports in the scan modes, applied and strobed by the tester against the group of the registers behind
+# them, as the shift and capture modes time them (without them a layout missed hold by 13 ps from apb_paddr[6] to
+# the bridge's address register on group 3)
+set port_groups {
+    1 {beam_tready*} {beam_tdata* beam_tuser* beam_tvalid* beam_tlast*}
+    3 {elem_tdata* elem_tvalid elem_tuser elem_tlast apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}
+      {apb_prdata* apb_pready apb_pslverr}
+}
+foreach {group inputs outputs} $port_groups {
+    set group_outside [at_mean_arrival group_clk$group]
+    set_input_delay {*}$group_outside -max 16.0 -add_delay [get_ports $inputs]
+    set_input_delay {*}$group_outside -min 0.0 -add_delay [get_ports $inputs]
+    set_output_delay {*}$group_outside -max 16.0 -add_delay [get_ports $outputs]
+    set_output_delay {*}$group_outside -min 0.0 -add_delay [get_ports $outputs]
 }
 
 # scan ports against the core clock too, as the functional mode holds them

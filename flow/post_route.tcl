@@ -39,6 +39,23 @@ if {[llength $::route_repair_pins] > 0} {
 }
 unset ::route_repair_pins
 
+# A setup round
+# The routed wires can cost a path more than their estimate: a tall layout ended its routing at -0.051 ns at
+# 6.667 ns, on a butterfly path whose two long nets cross a row of banks. The extracted design takes one setup
+# round when setup is missed, aiming at the routed setup margin, ahead of the last hold rounds. Aimed at zero, the
+# round left +0.015 ns.
+set setup_paths [find_timing_paths -path_delay max -group_path_count 1]
+set setup_slack [tcl::mathfunc::min {*}[lmap path $setup_paths { get_property $path slack }]]
+utl::info FLW 76 "worst setup slack [format %.3f $setup_slack] ns after the slew and load rounds"
+if {$setup_slack < 0.0} {
+  set ::route_repair_hold 0
+  set ::route_repair_setup 1
+  source [file join [file dirname [info script]] route_repair.tcl]
+  set ::route_repair_setup 0
+  detailed_route {*}$::all_args
+  source [file join [file dirname [info script]] extract_corners.tcl]
+}
+
 # Last hold rounds
 # The hold repair above estimates the wires of the nets that it changes. On a tall layout the routed wires gave
 # sharper slews at a bank's write data pins, whose hold time grows with the slew, and a pin read -0.142 ns after

@@ -26,6 +26,11 @@ if {$::route_repair_hold} {
     -skip_cell_moves -skip_placing_again
 }
 
+# setup on the routed wires, in the round that asks for it
+if {[info exists ::route_repair_setup] && $::route_repair_setup} {
+  repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -skip_pin_swap -skip_cell_moves -skip_placing_again
+}
+
 # Slew and load on the routed wires
 # Slew was repaired before routing alone, so a long routed net could end over a pin's limit: on four layouts of
 # release 1.1 a weight macro address net read 21 to 90 ps over. The extracted design is repaired again here, after

@@ -415,6 +415,98 @@ on R20b.
        shift; every project script passes; the --release runs at dde8d01 SIGNOFF PASS, 30 passed each;
        runs/release_3.1.rst
 
+   * - R31a
+     - before a21e7f7
+     - RTL of 97a3274, both outlines, one hold round after routing
+     - +0.166 wide, +0.171 tall (150 MHz)
+     - wide +0.082 (func), +0.011 (shift, capture); tall -0.141 (func)
+     - not read
+     - 0
+     - the flow's own figures after the power recovery; the tall layout left buffer2_bank2's B_DIN[22] at -0.142 ns
+       after routing, where the hold repair's estimate had read +0.124 ns
+   * - R31b
+     - before a21e7f7
+     - tall, one more hold round
+     - not read
+     - -0.101 (func)
+     -
+     - 0
+     - the round mended B_DIN[22], and B_DIN[20] read -0.101 ns after its rerouting
+   * - R31c
+     - a21e7f7
+     - both outlines, up to three more hold rounds
+     - +0.524 tall (150 MHz)
+     - tall +0.129 (func), +0.045 (shift, capture)
+     - not read
+     - 0
+     - tall rounds from -0.142, -0.101 and -0.076 ns to +0.124 ns; the wide layout took none; sign-off's crossing
+       check on the wide layout failed twice (stage_0 fed two registers besides stage_1, and rst_n reached 43 test bus
+       copies' D pins in func)
+   * - R31d
+     - aacde44
+     - core reset assertion stage on stage_1, both outlines
+     - +0.294 wide, +0.265 tall (150 MHz)
+     - wide +0.106 (func), +0.005 (shift), -0.007 (capture); tall +0.011 (func)
+     - not read
+     - 0
+     - capture from the APB bridge's write_data[9] on group 3 to access_data[9] on group 0, which the flow's
+       constraints did not time
+   * - R31e
+     - before 799d12d
+     - capture clocks in the flow's constraints
+     - +0.313 wide, +0.225 tall (150 MHz)
+     - wide -0.013 (shift, capture); tall +0.010 (func)
+     - not read
+     - 0
+     - the capture paths between groups mended; apb_paddr[6] to the bridge's address[4] now worst, which sign-off's
+       slack check read at -0.0079 ns in shift and capture
+   * - R31f
+     - before 799d12d
+     - the scan modes' port delays in the flow's constraints
+     - +0.310 wide, -0.039 tall (150 MHz)
+     - wide +0.132 (func), +0.110 (shift), +0.078 (capture); tall +0.096 (func)
+     - not read
+     - 0
+     - the tall layout's worst setup at 6.667 ns on a butterfly path with two nets of 0.17 and 0.19 pF that cross a
+       row of banks from placement (-0.051 ns before the power recovery)
+   * - R31g
+     - before 799d12d
+     - tall, one setup round after routing aimed at 0
+     - +0.015 tall (150 MHz)
+     - +0.095 (func)
+     - not read
+     - 0
+     - the round resized two cells on the one endpoint below zero
+   * - R31h
+     - 799d12d
+     - tall, the setup round aimed at the routed setup margin
+     - +0.325 tall (150 MHz)
+     - +0.096 (func), +0.105 (shift, capture)
+     - not read
+     - 0
+     - 120 buffers and 40 cells resized on 10 endpoints
+
+   * - R32
+     - 299f017
+     - release 3.2, wide outline
+     - +1.187 (133 MHz), +0.336 (150 MHz)
+     - +0.122 (func), +0.113 (shift, capture)
+     - not read
+     - 0
+     - make signoff SIGNOFF_OPTIONS=--record in a clean checkout: bfn, bfn_shift and bfn_150 SIGNOFF OPEN, 28 passed
+       each, mutants open (25 of 30); 73.65 mW at 133 MHz, 82.99 mW at 150 MHz, 26.61 mW in shift; compare-views
+       fails on a hold arc from scan_in[12] against pclk; final DEF SHA-256 e97eb8d8...; runs/release_3.2.rst
+   * - R33
+     - 299f017
+     - release 3.2, tall outline
+     - +1.268 (133 MHz), +0.417 (150 MHz)
+     - +0.088 (func), +0.123 (shift, capture)
+     - not read
+     - 0
+     - make OUTLINE=tall signoff SIGNOFF_OPTIONS=--record in the same checkout: bfn_tall, bfn_tall_shift and
+       bfn_tall_150 SIGNOFF OPEN, 28 passed each, mutants open; 73.59 mW at 133 MHz, 82.92 mW at 150 MHz, 27.24 mW
+       in shift; every project script passes; final DEF SHA-256 6515077a...
+
 Overflow counts global-route edges short of real tracks; against the kit's adjusted capacity the global route
 ends about 1,700 tracks over in R1, beside weight_mem1, and 77 in R2, and detailed routing ends clean.
 

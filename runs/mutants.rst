@@ -636,3 +636,50 @@ a survivor by the check's CPU limit alone, because its proof needs about 288 s. 
 replaced 21 by the next mutant drawn. The draw meets its bar without that, so no pending row is needed for it.
 In release 1.1 the proofs of the like changes to bist_clear and pipe_stage were undecided as well, after 414 s
 and 669 s.
+
+Release 3.2 RTL
+---------------
+
+Release 3.2 changes the core reset (rtl/core_reset_sync.sv, new) and the macro pin registers of the bank ports, the
+weight unit and the test bus copies, and the bench adds the run rstn_macros, which every sign-off configuration runs
+as an extra bench. The check ran in make signoff of the wide outline on commit 799d12d, whose bfn_150 run reads::
+
+   FAIL  mutants      1 of 2 items passed, 3979 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+
+The six configurations of make signoff on commit 299f017, both outlines, drew the same mutants and gave each the
+same verdict (signoff/pending then listing the check, so each reads OPEN). The draw moved with the RTL again and now
+holds 32 mutants, of which 23 (a synchronous reset stuck in a write
+gate's enable) was set aside by rule and 24 (wait_count bit 2 stuck at 0) proved equivalent, as before. Four of
+the five survivors are those of release 3.0 under new numbers, and none of the runs can see them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Mutant
+     - Change
+     - Why no run sees it
+   * - 0
+     - mbist_ctrl.sv:98, state[2] stuck at 0 in the IDLE decode of bist_clear
+     - the clear would also fire on a start during the March test, which the configuration refuses while the test
+       runs
+   * - 4
+     - fft_engine pipe_stage never reset
+     - read only with pipe_valid, which is reset
+   * - 20
+     - a_read_done of bank port 9 never reset
+     - loads macro_a_enable every cycle, which the synchronous reset clears, and read data is read only with a valid
+       bit
+   * - 22
+     - fft_engine count bit 2 inverted while idle
+     - count is loaded with 0 at every start (proved equivalent in 288 s under release 3.0)
+   * - 16
+     - reset_sync.sv:22, presetn stuck at 1 through the scan bypass into the APB bridge's acknowledge synchronizer
+     - in the scan modes presetn then leaves that synchronizer as it was, which shortens the first access after
+       presetn in capture cycles; the interface chapter gives no access length in capture cycles and the capture
+       run checks none
+
+Mutant 16 is new in the draw. A capture run that pulses presetn alone and checks the length of the next access
+would see it, once the interface chapter states that length. Until then signoff/pending lists the check for every
+configuration, as it did in release 2.1, and the check still runs and prints its figures.

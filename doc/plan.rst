@@ -1457,3 +1457,67 @@ Other arrangements
   +0.061 ns with the wide outline's pin order, which the chip's wiring needs (both before the read-data registers
   were put at the pin edges).
 - A die of about 1,620 by 2,060 um keeps the area and widens the gap by 38 um, at an aspect ratio of 0.79.
+
+Release 3.2: the core reset at the macro pins
+---------------------------------------------
+
+Release 3.2 changes how rst_n reaches the registers of the clk domain, and lays out both outlines again. Until
+release 3.1 the second stage of the core reset synchronizer cleared every core register from the fall of rst_n,
+among them the registers that drive the pins of the 14 macros. Their pins then changed at the time the pin fell,
+inside the macros' setup and hold windows, and a reset during the memory test stopped BIST_EN and the test
+accesses together, against the datasheet's idle cycle on each side of a change of BIST_EN.
+
+Reset
+^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - Net
+     - Driven by
+     - Loads
+   * - port_reset_n
+     - stage_1
+     - clears of the beam port registers, from the fall of rst_n to the second rising clk edge after its rise
+   * - core_reset_n
+     - core_state
+     - clears of every other register of the clk domain, from the second rising clk edge after the fall to the
+       third after the rise
+   * - sync_reset_n
+     - core_state
+     - synchronous reset of the registers that drive macro pins (bank ports, weight unit, test bus copies)
+   * - sync_reset_late_n
+     - core_late
+     - synchronous reset of BIST_EN in the three test bus copies, one edge after their accesses
+
+rst_n clears only stage_0 and stage_1, and stage_0 feeds stage_1 alone, as a synchronizer's first stage must.
+assert_0 and assert_1 sample stage_1 without a clear, and core_state loads assert_0 or, while assert_1 is low, stage_1.
+The core reset therefore falls one edge after assert_0 has taken the fall of stage_1, and rises one edge after stage_1.
+A low pulse of rst_n that meets no rising edge still holds stage_1 low until assert_0 has seen it, so it gives one
+cycle of core reset. In the scan modes core_reset_n and port_reset_n follow rst_n, while sync_reset_n and
+sync_reset_late_n stay the scan registers that drive them, so rst_n reaches no data pin in func.
+
+The macro pin registers load 0 on sync_reset_n at a clk edge, and the clock gates of their addresses and data open
+while it is low. Every register that feeds them is cleared by core_reset_n, which changes only at clk edges, so
+nothing that a macro pin samples changes between edges when rst_n falls. A register that samples a beam port
+register cleared at the fall settles for a cycle before the macro pin registers load from it. The test bus copies
+clear their accesses on sync_reset_n and BIST_EN on sync_reset_late_n one edge later, so the macros see a cycle
+without access before BIST_EN falls and stay idle after it.
+
+core_state is a register on clk, so sign-off times the recovery and removal of every clear that it drives, as it did
+for the synchronizer's output before. One case rests on the structure alone: when rst_n falls again in the cycle
+after stage_1 rises, core_state samples that fall directly and may settle late, at an edge at which the core is
+still in its reset state and no macro is accessed.
+
+Flow
+^^^^
+
+- The flow's constraints add capture's four group clocks, which pulse together, on the same clock pins as the
+  staggered shift clocks, and the scan modes' delays of the element, beam and APB ports. Repair thus serves the hold
+  of paths between groups in capture and from the ports in both scan modes, which sign-off times and the flow did
+  not (-0.007 and -0.008 ns on the first layouts of the new RTL).
+- After the slew and load rounds on the routed design, one setup round runs when setup is missed at the flow's
+  6.667 ns, and up to three hold rounds while hold is missed, each on the extracted design. The routed wires into
+  the banks left hold at -0.142 ns after the single hold round that the flow had run, and a tall layout ended at
+  -0.047 ns of setup.

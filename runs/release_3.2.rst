@@ -179,6 +179,13 @@ delays, which sign-off times; and a tall layout ended its routing below zero at 
 nets cross a row of banks. Sign-off's crossing check on the layout of the first RTL failed twice, and the second
 RTL answers it.
 
+CI
+--
+
+.ci/run in a fresh shallow clone of 299f017 with an empty HOME, alone on the machine, ended with exit 0 in 16
+minutes (19:11 to 19:27), the reset test, the function sign-off with the extra bench and the comparison with
+release 2.1 among its steps. The commits after 299f017 change only records and documents.
+
 Not done
 --------
 

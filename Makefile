@@ -537,7 +537,8 @@ doc/images/$(PICTURE_NAME)_placed.png: $(RESULTS)/3_place.def flow/save_image.tc
 	  $(PICTURE_COMMAND) flow/save_image.tcl
 
 # netlist simulations and the chain check, on the placed netlist unless SIM_DB or SIM_NETLIST names another
-.PHONY: sim-scan test-sim-scan sim-mbist test-sim-mbist sim-xcheck test-sim-xcheck check-chains test-check-chains test-bist-switch test-reset-macro-pins
+.PHONY: sim-scan test-sim-scan sim-mbist test-sim-mbist sim-xcheck test-sim-xcheck check-chains test-check-chains test-bist-switch test-reset-macro-pins \
+        test-capture-presetn
 SIM_DB ?= $(RESULTS)/3_place.odb
 SIM_NETLIST ?= $(SIM_DB:.odb=.v)
 SCAN_DESCRIPTION ?= $(RESULTS)/scan_chains.txt
@@ -672,6 +673,27 @@ test-reset-macro-pins:
 	$(call checked_run,test-reset-macro-pins current RTL,$(call simulate,bfn_tb,tb/bfn_tb.sv $(RTL_SOURCES) $(KIT_MODELS),,+test=rstn_macros),$(RESET_PINS_DIR)/current.log,BENCH PASS)
 	@echo "test-reset-macro-pins PASS: the pin check and the BIST_EN assertion fail on the RTL of $(RESET_PINS_COMMIT) alone"
 
+# The capture run times APB accesses in capture cycles, after presetn too (interface chapter, Test). It must fail on
+# a copy of the bridge whose acknowledge synchronizer presetn leaves as it was in the scan modes, on the four register
+# and two weight accesses that follow a pulse at once, and the current RTL must give no such failure. Both runs keep
+# the capture run's four-state listed miss, so neither can end with BENCH PASS.
+CAPTURE_PRESETN_DIR = $(BUILD)/tests/capture_presetn
+test-capture-presetn:
+	rm -rf $(CAPTURE_PRESETN_DIR) && mkdir -p $(CAPTURE_PRESETN_DIR)
+	sed '/u_acknowledge_sync (/,/reset_n/s/[.]reset_n (presetn)/.reset_n (presetn | bfn_tb.dut.test_mode)/' rtl/apb_bridge.sv \
+	  > $(CAPTURE_PRESETN_DIR)/apb_bridge.sv
+	test "$$(grep -c 'presetn | bfn_tb.dut.test_mode' $(CAPTURE_PRESETN_DIR)/apb_bridge.sv)" = 1
+	$(call simulate,bfn_tb,tb/bfn_tb.sv $(filter-out rtl/apb_bridge.sv,$(RTL_SOURCES)) $(CAPTURE_PRESETN_DIR)/apb_bridge.sv \
+	  $(KIT_MODELS),,+test=capture) > $(CAPTURE_PRESETN_DIR)/copy.log 2>&1 & \
+	$(call simulate,bfn_tb,tb/bfn_tb.sv $(RTL_SOURCES) $(KIT_MODELS),,+test=capture) > $(CAPTURE_PRESETN_DIR)/current.log 2>&1; \
+	wait $$!
+	grep '^run capture: ' $(CAPTURE_PRESETN_DIR)/copy.log
+	grep '^run capture: ' $(CAPTURE_PRESETN_DIR)/current.log
+	test "$$(grep -c 'in capture cycles took 16 scan cycles, expected 17' $(CAPTURE_PRESETN_DIR)/copy.log)" = 4
+	test "$$(grep -c 'in capture cycles took 20 scan cycles, expected 21' $(CAPTURE_PRESETN_DIR)/copy.log)" = 2
+	! grep -E 'scan cycles, expected|after presetn fell|not answered' $(CAPTURE_PRESETN_DIR)/current.log
+	@echo "test-capture-presetn PASS: the access lengths after presetn in capture cycles fail on the copy alone"
+
 # the scan description of the final layout, a hand-off view kept in the repository
 scan-description: doc/scan_chains.txt
 
@@ -689,7 +711,7 @@ ci:
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check-flow test-check-flow
 	$(MAKE) --no-print-directory check test-floorplan-check test-scan-enable-check
-	$(MAKE) --no-print-directory check-chains test-check-chains test-scan-clock test-bist-switch test-reset-macro-pins
+	$(MAKE) --no-print-directory check-chains test-check-chains test-scan-clock test-bist-switch test-reset-macro-pins test-capture-presetn
 	$(MAKE) --no-print-directory sim-scan sim-mbist sim-xcheck SIM_DB=$(RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory $(RESULTS)/3_place.def

@@ -416,7 +416,8 @@ Resets
      - The APB bridge holds PREADY low and accepts no transfer until its release, and then takes a transfer
        already in its access phase. The core keeps running on its committed configuration. An access whose
        request was in flight when presetn fell either takes effect exactly as issued or not at all, and the
-       bridge starts no new request until the core has finished it. apb_prdata, apb_pready and apb_pslverr
+       bridge starts no new request until the core has finished it (in functional mode; Test gives capture
+       cycles). apb_prdata, apb_pready and apb_pslverr
        are 0 from the fall of presetn until the next access phase.
 
 presetn's reset ends at the second rising pclk edge after the pin rises. rst_n's reset ends at the second rising
@@ -456,6 +457,11 @@ the next slot 3 edge samples it.
 
 In both scan modes the reset synchronizers are bypassed, so rst_n and presetn act directly, and the macros are
 held disabled. The scan description in the hand-off views gives each chain's group, length and register order.
+
+In capture cycles the APB bridge and the core clock together, once a scan cycle. With the core out of reset, a
+register access then takes 16 scan cycles from its setup cycle to its apb_pready cycle, both counted, and a weight
+access 20, each one more when presetn fell and rose in the scan cycle before the setup cycle. A presetn pulse during
+an access in capture cycles can leave the next access answered early, with the read data of the access it met.
 
 A memory test that runs in capture cycles reads neither pattern back from the disabled macros, so it ends with
 FAIL set and MBIST_FAIL at 0x3FFF. The registers keep their values when test_mode falls while every clock is

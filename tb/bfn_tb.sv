@@ -400,8 +400,10 @@ module bfn_tb;
       capture_changes[group]++;
   endtask
 
+  // In the scan modes presetn acts directly, and the APB outputs are 0 from its fall (interface chapter, Resets),
+  // so their change at the fall, with presetn already low, is no group edge's.
   always @(apb_pready or apb_pslverr or apb_prdata)
-    if (slot_check)
+    if (slot_check && !(test_mode && presetn === 1'b0))
       fork
         check_group_edge($realtime, 3, "APB output");
       join_none
@@ -2454,6 +2456,91 @@ module bfn_tb;
     wait_stream_idle();
   endtask
 
+  // Access lengths in capture cycles (interface chapter, Test): a register access takes 16 scan cycles from its setup
+  // cycle to its apb_pready cycle, both counted, and a weight access 20, one more when presetn fell and rose in
+  // the scan cycle before the setup cycle.
+  localparam int CAPTURE_REGISTER_CYCLES = 16;
+  localparam int CAPTURE_WEIGHT_CYCLES = 20;
+
+  task automatic capture_timed_access(input bit write_access, input logic [11:0] address, input logic [31:0] data,
+                                      input int expected_cycles, input string what);
+    int cycles = 1;
+    bit completed = 1'b0;
+    next_scan_cycle();
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write_access;
+    apb_paddr = address;
+    apb_pwdata = data;
+    next_scan_cycle();
+    apb_penable = 1'b1;
+    while (!completed && cycles < 100) begin
+      next_scan_cycle();
+      cycles++;
+      if (apb_pready === 1'b1) begin
+        completed = 1'b1;
+        if (apb_pslverr !== 1'b0)
+          fail($sformatf("%s: APB %s of %03h in capture cycles ended with PSLVERR", what,
+                         write_access ? "write" : "read", address));
+        if (!write_access && address < ADDR_WEIGHT && apb_prdata !== data)
+          fail($sformatf("%s: read of %03h in capture cycles gave %08h, expected %08h", what, address, apb_prdata,
+                         data));
+      end
+    end
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    if (!completed)
+      fail($sformatf("%s: APB %s of %03h in capture cycles not answered in 100 scan cycles", what,
+                     write_access ? "write" : "read", address));
+    else if (cycles != expected_cycles)
+      fail($sformatf("%s: APB %s of %03h in capture cycles took %0d scan cycles, expected %0d", what,
+                     write_access ? "write" : "read", address, cycles, expected_cycles));
+  endtask
+
+  // presetn low from the start of a scan cycle for one or two scan_clk periods, so that it rises before the
+  // cycle's group edge and no access is under way
+  task automatic capture_presetn_pulse(input int periods);
+    next_scan_cycle();
+    presetn = 1'b0;
+    #1;
+    if (apb_prdata !== '0 || apb_pready !== 1'b0 || apb_pslverr !== 1'b0)
+      fail($sformatf("APB outputs %08h, PREADY %b, PSLVERR %b 1 ns after presetn fell in capture cycles, expected 0",
+                     apb_prdata, apb_pready, apb_pslverr));
+    repeat (periods)
+      @(negedge scan_clk);
+    presetn = 1'b1;
+  endtask
+
+  task automatic capture_access_lengths();
+    string what;
+    capture_timed_access(1'b0, ADDR_ID, ID_VALUE, CAPTURE_REGISTER_CYCLES, "register read");
+    capture_timed_access(1'b1, ADDR_SCALING, 32'h0000_0003, CAPTURE_REGISTER_CYCLES, "register write");
+    capture_timed_access(1'b0, ADDR_SCALING, 32'h0000_0003, CAPTURE_REGISTER_CYCLES, "register read back");
+    capture_timed_access(1'b0, ADDR_WEIGHT + 12'h010, '0, CAPTURE_WEIGHT_CYCLES, "weight read");
+    // The setup cycle follows the pulse's cycle at once (one cycle more) or one cycle later (no change). The
+    // pulse's cycle itself carries no access, since next_scan_cycle() starts the setup cycle at the next one.
+    for (int periods = 1; periods <= 2; periods++) begin
+      for (int gap = 0; gap <= 1; gap++) begin
+        what = $sformatf("after presetn low for %0d scan_clk periods, setup %0d scan cycles later", periods, gap + 1);
+        capture_presetn_pulse(periods);
+        repeat (gap)
+          next_scan_cycle();
+        capture_timed_access(1'b0, ADDR_ID, ID_VALUE, CAPTURE_REGISTER_CYCLES + (gap == 0), {what, ", register read"});
+        capture_presetn_pulse(periods);
+        repeat (gap)
+          next_scan_cycle();
+        capture_timed_access(1'b1, ADDR_SCALING, 32'h0000_0005, CAPTURE_REGISTER_CYCLES + (gap == 0),
+                             {what, ", register write"});
+        capture_presetn_pulse(periods);
+        repeat (gap)
+          next_scan_cycle();
+        capture_timed_access(1'b0, ADDR_WEIGHT + 12'h010, '0, CAPTURE_WEIGHT_CYCLES + (gap == 0),
+                             {what, ", weight read"});
+        capture_timed_access(1'b0, ADDR_SCALING, 32'h0000_0005, CAPTURE_REGISTER_CYCLES, {what, ", read back"});
+      end
+    end
+  endtask
+
   task automatic run_capture();
     string taken_list = "";
     logic [31:0] value;
@@ -2493,6 +2580,7 @@ module bfn_tb;
       next_scan_cycle();
     slot_check = 1'b1;
     capture_expect(ADDR_ID, ID_VALUE, "after the resets in test mode");
+    capture_access_lengths();
 
     // A second rst_n pulse at each scan cycle of the first accesses after a first one. Whatever access the
     // second pulse meets, SCALING reads its reset value once the core has left reset.

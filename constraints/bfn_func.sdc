@@ -75,8 +75,13 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
 # scan ports
 # The chains stand still in this mode and nothing reads the scan ports, so they are held to the core clock with the
-# demodulator ports' budget. Their real budgets are timed in the shift and capture modes.
+# demodulator ports' budget. A chain may also start or end at a register on pclk. Against clk alone, the hold side
+# of such a path falls under the crossing's hold exception above and goes untimed, while a timing view of the block
+# still gives it a hold check; so the ports hold their minimum against pclk as well. The setup side of such a path
+# stays bounded by the crossing's maximum delay. Their real budgets are timed in the shift and capture modes.
 set_input_delay {*}$core_outside -max 3.75 [get_ports scan_in*]
 set_input_delay {*}$core_outside -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$core_outside -max 3.75 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]
+set_input_delay {*}$apb_outside -min 0.0 -add_delay [get_ports scan_in*]
+set_output_delay {*}$apb_outside -min 0.0 -add_delay [get_ports scan_out*]

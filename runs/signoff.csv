@@ -13,7 +13,7 @@ bfn,bench_vector_cycles,16
 bfn,cell_area_um2,782943
 bfn,core_area_um2,3.25476e+06
 bfn,die_area_um2,3.33802e+06
-bfn,excepted_endpoints,208
+bfn,excepted_endpoints,270
 bfn,exceptions,17
 bfn,hold_slack_ns,0.077652
 bfn,max_delays_ns,27.518
@@ -38,7 +38,7 @@ bfn-150,bench_vector_cycles,16
 bfn-150,cell_area_um2,782943
 bfn-150,core_area_um2,3.25476e+06
 bfn-150,die_area_um2,3.33802e+06
-bfn-150,excepted_endpoints,208
+bfn-150,excepted_endpoints,270
 bfn-150,exceptions,17
 bfn-150,hold_slack_ns,0.077652
 bfn-150,max_delays_ns,26.667
@@ -63,7 +63,7 @@ bfn-shift,bench_vector_cycles,16
 bfn-shift,cell_area_um2,782943
 bfn-shift,core_area_um2,3.25476e+06
 bfn-shift,die_area_um2,3.33802e+06
-bfn-shift,excepted_endpoints,208
+bfn-shift,excepted_endpoints,270
 bfn-shift,exceptions,17
 bfn-shift,hold_slack_ns,0.077652
 bfn-shift,max_delays_ns,27.518
@@ -88,7 +88,7 @@ bfn-tall,bench_vector_cycles,16
 bfn-tall,cell_area_um2,781117
 bfn-tall,core_area_um2,2.81624e+06
 bfn-tall,die_area_um2,3.33802e+06
-bfn-tall,excepted_endpoints,200
+bfn-tall,excepted_endpoints,264
 bfn-tall,exceptions,17
 bfn-tall,hold_slack_ns,0.087833
 bfn-tall,max_delays_ns,27.518
@@ -113,7 +113,7 @@ bfn-tall-150,bench_vector_cycles,16
 bfn-tall-150,cell_area_um2,781117
 bfn-tall-150,core_area_um2,2.81624e+06
 bfn-tall-150,die_area_um2,3.33802e+06
-bfn-tall-150,excepted_endpoints,200
+bfn-tall-150,excepted_endpoints,264
 bfn-tall-150,exceptions,17
 bfn-tall-150,hold_slack_ns,0.087833
 bfn-tall-150,max_delays_ns,26.667
@@ -138,7 +138,7 @@ bfn-tall-shift,bench_vector_cycles,16
 bfn-tall-shift,cell_area_um2,781117
 bfn-tall-shift,core_area_um2,2.81624e+06
 bfn-tall-shift,die_area_um2,3.33802e+06
-bfn-tall-shift,excepted_endpoints,200
+bfn-tall-shift,excepted_endpoints,264
 bfn-tall-shift,exceptions,17
 bfn-tall-shift,hold_slack_ns,0.087833
 bfn-tall-shift,max_delays_ns,27.518

@@ -1521,3 +1521,45 @@ Flow
   6.667 ns, and up to three hold rounds while hold is missed, each on the extracted design. The routed wires into
   the banks left hold at -0.142 ns after the single hold round that the flow had run, and a tall layout ended at
   -0.047 ns of setup.
+
+Release 3.3: the scan ports against pclk, and APB accesses in capture cycles
+----------------------------------------------------------------------------
+
+Release 3.3 keeps the RTL and both layouts of release 3.2 and changes the functional mode's constraints, the bench's
+capture run and the interface chapter.
+
+Constraints
+^^^^^^^^^^^
+
+The wide layout's chain 12 starts at the APB bridge's address[4], a register on pclk. In the functional mode the
+scan ports were held to clk alone, so the hold of that path fell under the clk-to-pclk hold exception and went
+untimed, while the block's func and func_150 timing views give every input one hold arc for each clock that
+captures it, and so one from scan_in[12] against pclk. The functional constraints now hold the scan ports' minimum
+against pclk as well, inputs and outputs, so that flat timing has each arc that a view has, whatever register a chain
+starts or ends at. The setup side of such a path stays bounded by the crossing's maximum delay, and no exception
+changes.
+
+The flow's constraints stay as they are. They hold each scan input's minimum against the group clock of its chain,
+which reaches the chain's first register through the same tree below the clock multiplexer, so repair already
+serves that path (+0.36 ns at the fast corner in func on the layout of 3.2). The same lines added to the flow's
+constraints gave both outlines a new placement with 1.3% more cell area, 74.24 and 74.42 mW against 73.65 and 73.59,
+and in the tall outline one macro pin over the slew limit at the fast corner (runs R34a and R34b), and were not
+taken. The layouts of release 3.2 therefore rebuild unchanged.
+
+Capture cycles
+^^^^^^^^^^^^^^
+
+In capture cycles the bridge and the core clock together at the slot 2 edge of each scan cycle, so an APB access has
+a fixed length there: 16 scan cycles for a register and 20 for a weight, from the setup cycle to the apb_pready
+cycle. presetn acts directly in the scan modes and sets the bridge's acknowledge synchronizer, which then reads high
+for two bridge edges, so an access whose setup cycle follows presetn's cycle at once takes one cycle more. The
+capture run checks both lengths; a copy of the bridge whose synchronizer presetn leaves alone in the scan modes fails
+it (make test-capture-presetn), which is the mutant that survived the draw of release 3.2.
+
+The functional mode's protection after presetn rests on pclk being slower than clk: two pclk edges after presetn
+the core has seen the request fall and raised its busy mark. In capture cycles both clocks tick once a scan cycle,
+and a presetn pulse during an access can let the bridge start the next access while the core still finishes the one
+that was cut, so that access is answered early with the cut access's read data (seen on the RTL with a register read
+cut at its sixth scan cycle, the next read of SCALING answered after 5 scan cycles with the ID). The interface chapter
+states it, and the design is not changed for it: it touches only a tester that pulses presetn during an access in
+capture cycles.

@@ -490,7 +490,7 @@ on R20b.
      - 299f017
      - release 3.2, wide outline
      - +1.187 (133 MHz), +0.336 (150 MHz)
-     - +0.122 (func), +0.113 (shift, capture)
+     - +0.122 (func), +0.113 (shift), +0.078 (capture)
      - not read
      - 0
      - make signoff SIGNOFF_OPTIONS=--record in a clean checkout: bfn, bfn_shift and bfn_150 SIGNOFF OPEN, 28 passed
@@ -506,6 +506,44 @@ on R20b.
      - make OUTLINE=tall signoff SIGNOFF_OPTIONS=--record in the same checkout: bfn_tall, bfn_tall_shift and
        bfn_tall_150 SIGNOFF OPEN, 28 passed each, mutants open; 73.59 mW at 133 MHz, 82.92 mW at 150 MHz, 27.24 mW
        in shift; every project script passes; final DEF SHA-256 6515077a...
+   * - R34a
+     - before 9d1a668
+     - wide, the scan ports' minimum against pclk in the flow's constraints too
+     - +1.245 (133 MHz, sign-off), +0.316 (150 MHz, flow)
+     - +0.097 (sign-off, 133 MHz)
+     - not read
+     - 0
+     - a new placement from the floorplan on (synthesis netlist unchanged); cell area 792,935 um2 (3.2: 782,926),
+       flow power estimate 107 mW (102); signoff run bfn.toml --only timing,power: 74.24 mW; not taken
+   * - R34b
+     - before 9d1a668
+     - tall, the same constraints
+     - +1.270 (133 MHz, sign-off), +0.162 (150 MHz, flow)
+     - +0.071 (sign-off, 133 MHz)
+     - not read
+     - 0
+     - cell area 790,844 um2 (3.2: 781,041), 74.42 mW; signoff run bfn_tall.toml --only timing,power fails
+       electrical: buffer1_bank2 A_MEN 0.390 ns of slew at the fast corner (at most 0.38); not taken
+   * - R35
+     - 99da69a
+     - release 3.3, wide outline (the layout of R32)
+     - +1.187 (133 MHz), +0.336 (150 MHz)
+     - +0.122 (func), +0.113 (shift), +0.078 (capture)
+     - not read
+     - 0
+     - make signoff SIGNOFF_OPTIONS=--record in a clean checkout: bfn, bfn_shift and bfn_150 SIGNOFF PASS, 29 passed
+       each, mutants 26 of 30; every project script passes, compare-views among them; final DEF SHA-256
+       e97eb8d8..., that of R32; runs/release_3.3.rst
+   * - R36
+     - 99da69a
+     - release 3.3, tall outline (the layout of R33)
+     - +1.268 (133 MHz), +0.417 (150 MHz)
+     - +0.088 (func), +0.123 (shift, capture)
+     - not read
+     - 0
+     - make OUTLINE=tall signoff SIGNOFF_OPTIONS=--record in the same checkout: bfn_tall, bfn_tall_shift and
+       bfn_tall_150 SIGNOFF PASS, 29 passed each; every project script passes; final DEF SHA-256 6515077a..., that
+       of R33
 
 Overflow counts global-route edges short of real tracks; against the kit's adjusted capacity the global route
 ends about 1,700 tracks over in R1, beside weight_mem1, and 77 in R2, and detailed routing ends clean.

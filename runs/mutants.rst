@@ -683,3 +683,23 @@ the five survivors are those of release 3.0 under new numbers, and none of the r
 Mutant 16 is new in the draw. A capture run that pulses presetn alone and checks the length of the next access
 would see it, once the interface chapter states that length. Until then signoff/pending lists the check for every
 configuration, as it did in release 2.1, and the check still runs and prints its figures.
+
+Release 3.3
+-----------
+
+Release 3.3 keeps the RTL of 3.2, so the draw is the same 32 mutants. The capture run now times APB accesses in
+capture cycles, plain and after presetn pulses (interface chapter, Test), and mutant 16 fails it: with the bridge's
+acknowledge synchronizer left as it was by presetn in the scan modes, the six accesses whose setup cycle follows a
+pulse at once take 16 and 20 scan cycles where the chapter gives 17 and 21. make test-capture-presetn shows the same
+six failures on a copy of the bridge with that change, and none on the RTL. The three configurations of make signoff
+of the wide outline on commit 99da69a read::
+
+   PASS  mutants      2 of 2 items passed, 3639 s
+   all: 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent, 1 set aside)
+   control: 100 % (at least 70), 20 of 20 caught (1 others proved equivalent, 1 set aside)
+
+with 16 caught by test=capture; the three tall configurations read the same. Survivors 0, 4, 20 and 22 stay as the table of Release 3.2 RTL gives them: none
+changes a port in any run that the ports can drive. Mutant 0 needs a memory test start while the controller is in
+its March state, which the configuration refuses while a test runs and which only a scan load could set up; 4 and 20 are
+registers without reset that are read only under a valid bit or loaded in every cycle of the reset; 22 changes a
+count that every start loads with 0.

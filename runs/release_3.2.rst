@@ -146,7 +146,7 @@ setup, fast corner for hold.
      - +4.071, +5.145 -> +4.326, +5.107
      - +4.425, +4.685 -> +4.196, +4.534
    * - Hold func, shift, capture (ns)
-     - +0.077, +0.131, +0.107 -> +0.122, +0.113, +0.113
+     - +0.077, +0.131, +0.107 -> +0.122, +0.113, +0.078
      - +0.097, +0.097, +0.052 -> +0.088, +0.123, +0.123
    * - Power 133 MHz, 150 MHz, shift (mW)
      - 72.42, 81.61, 26.43 -> 73.65, 82.99, 26.61

@@ -150,8 +150,12 @@ Release runs
 ------------
 
 The ``--release`` run of each configuration ran to its end in the same checkout, brought to commit 57798ec (the rows
-of runs/signoff.csv that make signoff wrote), on the same layouts, each with its own ``--out`` and five threads, the
-three of an outline side by side: the wide ones from 00:38 to 01:31, the tall ones from 02:28, still running when this was written.
+of runs/signoff.csv that make signoff wrote), each with its own ``--out`` and five threads, the three of an outline
+side by side: the wide ones from 00:38 to 01:31 on the layout that make signoff had built. The tall ones ran later, from
+03:23 to 04:24, after the machine had been restarted and the work area emptied. For them, ``make OUTLINE=tall
+NUM_CORES=8`` built the tall layout again in the same checkout from synthesis to GDS. Its synthesized netlist
+(c6eb4b3a...) and final DEF (6515077a...) are the same files, byte for byte, as those that make signoff had signed
+off.
 
 .. list-table::
    :header-rows: 1
@@ -169,14 +173,33 @@ three of an outline side by side: the wide ones from 00:38 to 01:31, the tall on
    * - signoff/bfn_150.toml
      - SIGNOFF PASS
      - 30 passed; lock 2 of 2, goals 7 of 7, record 27 of 27, mutants 2 of 2; 50 minutes
+   * - signoff/bfn_tall.toml
+     - SIGNOFF PASS
+     - 30 passed; lock 2 of 2, goals 7 of 7, record 27 of 27, mutants 2 of 2; 60 minutes
+   * - signoff/bfn_tall_shift.toml
+     - SIGNOFF PASS
+     - 30 passed; lock 2 of 2, goals 6 of 6, record 27 of 27, mutants 2 of 2; 61 minutes
+   * - signoff/bfn_tall_150.toml
+     - SIGNOFF PASS
+     - 30 passed; lock 2 of 2, goals 7 of 7, record 27 of 27, mutants 2 of 2; 56 minutes
 
-::
+The release checks of signoff/bfn.toml read::
 
    PASS  lock         3 of 3 items passed, 0 s
    PASS  mutants      2 of 2 items passed, 3168 s
    PASS  goals        7 of 7 items passed, 0 s
    PASS  record       27 of 27 items passed, 0 s
    SIGNOFF PASS bfn: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+and of signoff/bfn_tall.toml::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  mutants      2 of 2 items passed, 3583 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       27 of 27 items passed, 0 s
+   SIGNOFF PASS bfn-tall: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Each tall run's mutants check read 86.667 % (26 of 30 caught) and control 100 % (20 of 20), as in make signoff.
 
 Not done
 --------

@@ -204,6 +204,12 @@ Each tall run's mutants check read 86.667 % (26 of 30 caught) and control 100 % 
 Not done
 --------
 
-The kit's extra DRC rules and a design review of the change were not run for release 3.3. A rehearsal of CI
-(.ci/run in a fresh clone) was not made for this release; make test-capture-presetn, the one step that CI gains,
-ran in the project's checkout and passed.
+The kit's extra DRC rules and a design review of the change were not run for release 3.3.
+
+CI
+--
+
+.ci/run ran in a fresh clone of commit c2c4981 (the release's records, no change to what CI runs from 57798ec) with
+an empty HOME and passed in 14 minutes 25 seconds, make test-capture-presetn among its steps::
+
+   test-capture-presetn PASS: the access lengths after presetn in capture cycles fail on the copy alone

@@ -689,8 +689,8 @@ test-capture-presetn:
 	wait $$!
 	grep '^run capture: ' $(CAPTURE_PRESETN_DIR)/copy.log
 	grep '^run capture: ' $(CAPTURE_PRESETN_DIR)/current.log
-	test "$$(grep -c 'in capture cycles took 16 scan cycles, expected 17' $(CAPTURE_PRESETN_DIR)/copy.log)" = 4
-	test "$$(grep -c 'in capture cycles took 20 scan cycles, expected 21' $(CAPTURE_PRESETN_DIR)/copy.log)" = 2
+	test "$$(grep -c 'in capture cycles took 17 scan cycles, expected 18' $(CAPTURE_PRESETN_DIR)/copy.log)" = 4
+	test "$$(grep -c 'in capture cycles took 21 scan cycles, expected 22' $(CAPTURE_PRESETN_DIR)/copy.log)" = 2
 	! grep -E 'scan cycles, expected|after presetn fell|not answered' $(CAPTURE_PRESETN_DIR)/current.log
 	@echo "test-capture-presetn PASS: the access lengths after presetn in capture cycles fail on the copy alone"
 

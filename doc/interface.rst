@@ -459,8 +459,8 @@ In both scan modes the reset synchronizers are bypassed, so rst_n and presetn ac
 held disabled. The scan description in the hand-off views gives each chain's group, length and register order.
 
 In capture cycles the APB bridge and the core clock together, once a scan cycle. With the core out of reset, a
-register access then takes 16 scan cycles from its setup cycle to its apb_pready cycle, both counted, and a weight
-access 20, each one more when presetn fell and rose in the scan cycle before the setup cycle. A presetn pulse during
+register access then takes 17 scan cycles from its setup cycle to its apb_pready cycle, both counted, and a weight
+access 21, each one more when presetn fell and rose in the scan cycle before the setup cycle. A presetn pulse during
 an access in capture cycles can leave the next access answered early, with the read data of the access it met.
 
 A memory test that runs in capture cycles reads neither pattern back from the disabled macros, so it ends with

@@ -1550,8 +1550,8 @@ Capture cycles
 ^^^^^^^^^^^^^^
 
 In capture cycles the bridge and the core clock together at the slot 2 edge of each scan cycle, so an APB access has
-a fixed length there: 16 scan cycles for a register and 20 for a weight, from the setup cycle to the apb_pready
-cycle. presetn acts directly in the scan modes and sets the bridge's acknowledge synchronizer, which then reads high
+a fixed length there, one for a register access and one for a weight access, which the interface chapter (Test)
+gives. presetn acts directly in the scan modes and sets the bridge's acknowledge synchronizer, which then reads high
 for two bridge edges, so an access whose setup cycle follows presetn's cycle at once takes one cycle more. The
 capture run checks both lengths; a copy of the bridge whose synchronizer presetn leaves alone in the scan modes fails
 it (make test-capture-presetn), which is the mutant that survived the draw of release 3.2.
@@ -1559,7 +1559,8 @@ it (make test-capture-presetn), which is the mutant that survived the draw of re
 The functional mode's protection after presetn rests on pclk being slower than clk: two pclk edges after presetn
 the core has seen the request fall and raised its busy mark. In capture cycles both clocks tick once a scan cycle,
 and a presetn pulse during an access can let the bridge start the next access while the core still finishes the one
-that was cut, so that access is answered early with the cut access's read data (seen on the RTL with a register read
-cut at its sixth scan cycle, the next read of SCALING answered after 5 scan cycles with the ID). The interface chapter
+that was cut, so that access is answered early with the cut access's read data (seen on the RTL with a read of ID cut
+by presetn in its sixth scan cycle: the read of SCALING set up in the next scan cycle was answered in its eighth,
+counted as in the interface chapter, with the ID). The interface chapter
 states it, and the design is not changed for it: it touches only a tester that pulses presetn during an access in
 capture cycles.

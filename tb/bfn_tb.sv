@@ -2456,12 +2456,14 @@ module bfn_tb;
     wait_stream_idle();
   endtask
 
-  // Access lengths in capture cycles (interface chapter, Test): a register access takes 16 scan cycles from its setup
-  // cycle to its apb_pready cycle, both counted, and a weight access 20, one more when presetn fell and rose in
+  // Access lengths in capture cycles (interface chapter, Test): a register access takes 17 scan cycles from its setup
+  // cycle to its apb_pready cycle, both counted, and a weight access 21, one more when presetn fell and rose in
   // the scan cycle before the setup cycle.
-  localparam int CAPTURE_REGISTER_CYCLES = 16;
-  localparam int CAPTURE_WEIGHT_CYCLES = 20;
+  localparam int CAPTURE_REGISTER_CYCLES = 17;
+  localparam int CAPTURE_WEIGHT_CYCLES = 21;
 
+  // cycles is the number of the scan cycle under way, the setup cycle being 1: the slot 2 edge that ends it samples
+  // the APB inputs set after its slot 3 edge, and the apb_pready seen there, which no edge changes before it.
   task automatic capture_timed_access(input bit write_access, input logic [11:0] address, input logic [31:0] data,
                                       input int expected_cycles, input string what);
     int cycles = 1;
@@ -2473,10 +2475,9 @@ module bfn_tb;
     apb_paddr = address;
     apb_pwdata = data;
     next_scan_cycle();
+    cycles++;
     apb_penable = 1'b1;
-    while (!completed && cycles < 100) begin
-      next_scan_cycle();
-      cycles++;
+    while (!completed && cycles <= 100) begin
       if (apb_pready === 1'b1) begin
         completed = 1'b1;
         if (apb_pslverr !== 1'b0)
@@ -2485,6 +2486,9 @@ module bfn_tb;
         if (!write_access && address < ADDR_WEIGHT && apb_prdata !== data)
           fail($sformatf("%s: read of %03h in capture cycles gave %08h, expected %08h", what, address, apb_prdata,
                          data));
+      end else begin
+        next_scan_cycle();
+        cycles++;
       end
     end
     apb_psel = 1'b0;

@@ -703,3 +703,8 @@ changes a port in any run that the ports can drive. Mutant 0 needs a memory test
 its March state, which the configuration refuses while a test runs and which only a scan load could set up; 4 and 20 are
 registers without reset that are read only under a valid bit or loaded in every cycle of the reset; 22 changes a
 count that every start loads with 0.
+
+After release 3.3 the capture run counts an access from its setup cycle to its apb_pready cycle, both counted, as
+the interface chapter does (runs/release_3.3.rst, Correction after release 3.3). Under that count mutant 16's six
+accesses take 17 and 21 scan cycles where 18 and 22 are due; the run printed 16 and 20 against 17 and 21 above.
+The draw and the catch are unchanged.

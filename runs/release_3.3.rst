@@ -213,3 +213,83 @@ CI
 an empty HOME and passed in 14 minutes 25 seconds, make test-capture-presetn among its steps::
 
    test-capture-presetn PASS: the access lengths after presetn in capture cycles fail on the copy alone
+
+Correction after release 3.3
+----------------------------
+
+The lengths of the Tests section above are one scan cycle short. capture_timed_access set its count to 1 for the
+setup cycle, raised penable, and then added one for each scan cycle before reading apb_pready, so the first access
+cycle was never counted: it read 16 and 20 where the interface chapter's count (from the setup cycle to the
+apb_pready cycle, both counted, as in APB timing) gives 17 and 21, and 16 and 20 for the mutant where 17 and 21 are
+due. Commit 953bd7b makes the count the number of the scan cycle under way, reads apb_pready in every access cycle,
+expects 17 and 21 (18 and 22 after presetn), and gives 17 and 21 in the interface chapter. RTL, constraints and
+layouts are unchanged. The runs below used Poppy with four threads on the RTL of 953bd7b.
+
+An edge-level probe (not committed) added this monitor to a copy of the bench and ran ``+test=capture``::
+
+   always @(posedge scan_clk) begin
+     probe_sampled = {apb_psel, apb_penable, apb_pready};
+     #0.5;
+     if (test_mode && scan_slot == 2 && !scan_edge_shift)
+       $display("PROBE %0t edge %0d psel %b penable %b pready %b", ...);
+   end
+
+At the capture run's first access the slot 2 edges sampled psel 1 and penable 0 at edge 45 (the setup cycle),
+psel, penable 1 and pready 0 at edges 46 to 60 (15 wait states) and pready 1 at edge 61: 17 scan cycles, both
+counted. At edge 61 psel and penable were already 0: the bench lowers them after the slot 3 edge of the apb_pready
+cycle, before the edge that samples apb_pready, in all 431 accesses of the run. The bridge's RESPOND state ignores
+them. A second copy that holds them to that edge in capture_timed_access had psel and penable at 1 at the
+apb_pready edge of its 20 timed accesses, and its run ended as the bench's does (only the listed miss, H10), so
+the lengths and data are the same. The README lists the weakness.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - run on the RTL of 953bd7b
+     - result
+   * - the capture run (``+test=capture``)
+     - ``run capture: 22613 clk cycles, 1536 transfers checked, 1 errors``, the listed miss alone
+   * - a copy of the bench expecting 16 and 20
+     - fails: "register read: APB read of 000 in capture cycles took 17 scan cycles, expected 16", 20 failures
+       (the bench stops there)
+   * - a copy of the bench expecting 18 and 22
+     - fails: "took 17 scan cycles, expected 18", 20 failures
+   * - make test-capture-presetn
+     - PASS: the copy of the bridge takes 17 scan cycles for 18 four times and 21 for 22 twice (7 errors with
+       the listed miss); the RTL gives no length failure (1 error, the listed miss)
+
+A third probe (not committed) cut a read of ID with a presetn pulse of one scan_clk period falling at the start
+of its k-th scan cycle, with psel and penable lowered after the pulse, and then timed a read of SCALING (which held
+5) set up in the next scan cycle. Counted as in the interface chapter:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - cut in scan cycle
+     - next read of SCALING
+   * - 4
+     - answered in its 9th scan cycle with the ID (42464e13)
+   * - 5
+     - answered in its 18th scan cycle with 5
+   * - 6
+     - answered in its 8th scan cycle with the ID
+   * - 7
+     - answered in its 7th scan cycle with the ID
+
+The Tests section's figure (a read of ID cut at its sixth scan cycle, the next read answered after 5 scan cycles)
+came from the probe of release 3.3, whose source was not kept; none of the four cuts above gives it, and the plan
+and the README now give the figure of cut 6.
+
+.ci/run ran in a fresh clone of commit 953bd7b with an empty HOME and passed in 20 minutes 29 seconds. Its function
+sign-off ran the bench on the new count; its mutants check read::
+
+   PASS  mutants      2 of 2 items passed, 876 s
+   all: 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent, 1 set aside)
+   control: 100 % (at least 70), 20 of 20 caught (1 others proved equivalent, 1 set aside)
+
+with mutant 16 caught by test=capture and survivors 0, 4, 20 and 22, as in release 3.3. Its make
+test-capture-presetn read ``run capture: 22618 clk cycles, 1536 transfers checked, 7 errors`` on the copy,
+``... 22613 clk cycles, 1536 transfers checked, 1 errors`` on the RTL, and passed. No layout and no full sign-off
+ran for the correction, since neither the RTL nor the layouts changed.

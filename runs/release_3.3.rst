@@ -220,8 +220,8 @@ Correction after release 3.3
 The lengths of the Tests section above are one scan cycle short. capture_timed_access set its count to 1 for the
 setup cycle, raised penable, and then added one for each scan cycle before reading apb_pready, so the first access
 cycle was never counted: it read 16 and 20 where the interface chapter's count (from the setup cycle to the
-apb_pready cycle, both counted, as in APB timing) gives 17 and 21, and 16 and 20 for the mutant where 17 and 21 are
-due. Commit 953bd7b makes the count the number of the scan cycle under way, reads apb_pready in every access cycle,
+apb_pready cycle, both counted, as in APB timing) gives 17 and 21, and on the mutant's six accesses after presetn it
+read 16 and 20 for accesses of 17 and 21 where 18 and 22 are due. Commit 953bd7b makes the count the number of the scan cycle under way, reads apb_pready in every access cycle,
 expects 17 and 21 (18 and 22 after presetn), and gives 17 and 21 in the interface chapter. RTL, constraints and
 layouts are unchanged. The runs below used Poppy with four threads on the RTL of 953bd7b.
 
